@@ -301,7 +301,9 @@ Throughput and latency
   answers in order sustain at least 990 lines per 1,000 core cycles (integer, and floating point
   times its cycles per line), counted between the first and the last read accepted.
 - A ``REDUCE`` result is written into the response queue at most 27 core cycles after the hub
-  sends the staging write of the command's last line to the lane partitions.
+  sends the staging write of the command's last line to the lane partitions, when no earlier
+  response is waiting and the response queue has room. Cycles in which the queue is full, because
+  ``rsp_ready`` is held low, are not counted.
 
 Test and scan
 -------------

@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each fault below was
+shown with a concrete failing case, and the plan was fixed. The cover column names the testbench run by its plusargs, or the
+sign-off check or run record that shows the fix. A run marked planned does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - ``da_req_ready`` registered at its pin. The output register is then loaded from the ready of
+       two cycles before, so a line is sent twice (later lines land one entry off) or lost (the
+       command hangs). ``rsp_ready`` can repeat a response in the same way.
+     - high
+     - ``da_req_ready`` and ``rsp_ready`` select hold or advance of a two-entry output buffer.
+       ``cmd_ready`` and ``da_rsp_ready`` stay registered, and their receivers keep two spare
+       entries.
+     - ``+test=random +seed=1`` and ``+test=random +seed=2`` with both readies random every cycle,
+       checking that no line or response is lost or repeated (planned). The ready-to-select path in
+       every sign-off timing run.
+   * - DR-2
+     - A mesh reset of 6 to 8 cycles at line 10 of a 128-line command. The command finishes into a
+       live queue after both sides have left reset, and its response goes to the first new command.
+       Every later response is then off by one.
+     - high
+     - Every command taken before the synchronized mesh reset is marked in its response slot, and
+       its response is dropped when it completes.
+     - ``+test=reset_mesh`` during a 128-line ``MAP`` under steady ``llc_fill``. The first
+       response after the reset must belong to the first command after it (planned).
+   * - DR-3
+     - ``core_rst_n`` falls while ``cmd_ready`` is a register that learns of it through a two-flop
+       synchronizer. One to three flits are accepted and then flushed with no response. After a
+       mesh reset the mesh side can raise ``cmd_ready`` before the core side has left its clear.
+     - high
+     - ``cmd_ready`` and ``rsp_valid`` fall before the other domain enters reset and rise only after
+       a round-trip acknowledgement that both sides of the queue have left reset (the mechanism was
+       later changed, see DR-16). The minimum reset lengths cover the round trip.
+     - ``+test=reset_min``, with a core reset in each mesh cycle of a command transfer and a mesh
+       reset in each core cycle of a response transfer, at the minimum length (planned).
+   * - DR-4
+     - FP32 elements 2^24, 1, 1 and -2^24 over four lines. With partials chosen by cycle slot, no
+       stall gives 1.0, a one-cycle delay of line 2 gives 2.0 and two FP lanes give 0.0, so the
+       model cannot match the RTL.
+     - high
+     - Two partials per element, chosen by the parity of the line index, folded in the fixed tree
+       of the interface specification, section Floating point, for every lane count.
+     - ``+test=directed`` with that case, and FP commands in ``+test=random`` under random
+       data-array delays and ``llc_fill`` stalls, against the model. Both at ``FP_LANES`` = 4 and,
+       with the package constant changed, at 2 (planned).
+   * - DR-5
+     - With two FP lanes a 128-line FP32 ``REDUCE`` staged at one line a cycle reads its last line
+       128 cycles after staging it, so the result comes about 150 cycles after the last staging
+       write. With separate load commands a correct run fails the bound.
+     - high
+     - ``MAP`` and ``REDUCE`` stream their own operands, reads are issued at the compute rate of the
+       type, and the bound counts from the staging write of the command's own last line.
+     - The ``REDUCE_BOUND`` assertion in every run. ``+test=directed`` with ``REDUCE`` of 1, 5 and
+       128 lines of every type with no contention, and one whose last line comes after a
+       demand-fill delay (planned).
+   * - DR-6
+     - The result buffer has one write port. A staging write of B and the result write of an
+       earlier line fall in the same cycle at data-array delays above about 5 cycles, and one is
+       lost. A write-back or a following command can read a line before its result lands.
+     - high
+     - The buffers are internal to the engine. The hub reserves the fixed-latency result write cycle
+       at issue, so staging never meets it. A command's first read waits until every earlier write
+       has been accepted.
+     - ``+test=directed`` with a binary ``MAP`` at data-array delays of 0 to 40 cycles, and a
+       ``MAP`` followed by a ``REDUCE`` of its output for n from 1 to 6 (planned). The partition's
+       assertion on the write-port rule in every run.
+   * - DR-7
+     - A 1-line ``REDUCE`` behind a long ``MAP`` with a 40-cycle data array finishes first, and its
+       response would leave ahead of the ``MAP``'s.
+     - medium
+     - A response slot per command, taken in command order at issue and drained in order. A
+       ``REDUCE`` issues only with a free slot.
+     - ``+test=directed`` with short commands behind long ones and a slow data array, and
+       ``+test=random``, responses checked in order against the model (planned).
+   * - DR-8
+     - The hub's west part at 130 x 51 um held the top's cells and macros at about 70% of its area,
+       against 53% in a partition, before any hold buffers on the TLB and port inputs.
+     - medium
+     - The west part is sized from its contents, 130 x 67 um at about 58%. The die grew to 280 x
+       375 um with a 33% notch.
+     - Utilization by region and the congestion map of the first placed top, in its run record
+       (planned).
+   * - DR-9
+     - Scan adds 11 to 13% of area on ASAP7 and routing a further 8 to 24%, so a 15% allowance put a
+       130 x 80 um partition at 55 to 62% against the 54% target.
+     - medium
+     - A 30% allowance, giving 130 x 88 um. Macro hold is 63 ps, not 50 ps.
+     - The routed partition's utilization in its run record, and the floorplan check in CI
+       (planned).
+   * - DR-10
+     - With our own trunk, branches behind a clock gate are not balanced against free ones (84 ps
+       on a 72-gate ASAP7 block). Gated and free port registers then sit about 42 ps either side of
+       the mean, outside the port-register window of sign-off.
+     - medium
+     - Port registers use load-enable muxes and no clock gate. An own trunk lists every gated net for
+       the tree builder.
+     - Sign-off's clocks check at both levels, at SS and FF, with the port skew recorded (planned).
+   * - DR-11
+     - If the data array were not reset with ``core_rst_n``, the answer to a read made before the
+       reset would be staged into the first new command.
+     - low
+     - The interface specification makes it an integration requirement. The bench's data-array
+       model follows it, and an assertion checks that no response arrives with no read outstanding.
+     - ``+test=reset_core`` with reads outstanding (planned), and that assertion in every run.
+   * - DR-12
+     - Three FP lanes take ceil(4/3) = 2 cycles a line, the same as two, for one more adder and an
+       uneven fold.
+     - low
+     - ``FP_LANES`` is 4 or 2, chosen at the first synthesis as the value that brings the partition
+       nearest its planned size.
+     - The cell count for both values in the first synthesis record (planned).
+
+Second review
+-------------
+
+The revised plan was reviewed again in the same way. Its six cases are numbered on from the first
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-13
+     - A ``CONFIG`` rewrites the TLB way of a page that a stream holds as its kept translation. The
+       next command on that page still uses the old physical page and reads or writes the wrong
+       lines.
+     - high
+     - A ``CONFIG`` waits until every earlier command has issued all its data-array requests, then
+       drops the kept translation of every stream (the interface specification, section
+       Translation).
+     - ``+test=tlb``, which remaps the page used last (planned).
+   * - DR-14
+     - A reset of one domain between flit 0 and flit 1 of a ``MAP``. The side that was not reset
+       hands the remaining flit to the cleared side, which decodes it as flit 0 of a new command.
+     - high
+     - On a core reset the mesh side keeps track of flit boundaries and discards the rest of the cut
+       command. On a mesh reset the core side discards its partial command and drops the response
+       of every command already handed on (the interface specification, sections Core reset alone
+       and Mesh reset alone).
+     - ``+test=reset_core`` and ``+test=reset_mesh`` with a reset between flit 0 and flit 1
+       (planned).
+   * - DR-15
+     - A request granted by the arbiter waits in the output buffer while the LLC gets the next grant
+       for the same line. The order at the array is then not the grant order, and the plan's
+       ordering rule between the NCC and other LLC traffic does not hold.
+     - high
+     - The order is that of acceptance at the array. The slice holds ``da_req_ready`` low in every
+       cycle in which ``llc_gnt`` is high, and a ``MAP`` responds only after the handshake of its
+       last write (the interface specification, sections Ordering and Data-array port).
+     - ``+test=directed`` with ``da_req_ready`` held low on the last write of a ``MAP`` (planned).
+   * - DR-16
+     - The plan forced ``cmd_ready`` and ``rsp_valid`` low asynchronously from a copy of the core
+       reset. That edge can fall inside the mesh stop's setup window, so the mesh stop may see a
+       handshake that the NCC did not.
+     - high
+     - Both fall from ``mesh_clk`` registers after a synchronizer. The core domain enters its reset
+       only after that acknowledgement, and the minimum reset length covers the delay.
+     - ``+test=reset_min``, which sweeps the start of the reset over the cycles of a transfer
+       (planned).
+   * - DR-17
+     - The 27-cycle bound was checked at the response slot. The slot then drains into the response
+       queue, which the cache's completion timer counts to, so a design could pass the assertion and
+       still be late.
+     - medium
+     - The bound and its assertion end at the write into the response queue (``REDUCE_BOUND``).
+     - The assertion in every run. ``+test=workload`` and the ``REDUCE`` cases of
+       ``+test=directed`` (planned).
+   * - DR-18
+     - A ``MAP`` whose destination overlaps a source at an offset. The plan's rule (each overlapped
+       line ends with its old or new value) accepts a lost write and rejects a correct result
+       computed from a source line that this command had already written.
+     - medium
+     - Each source read may return the line from before or after this command's write to it, and
+       every enabled destination byte is written with the result computed from the values read (the
+       interface specification, section Ordering).
+     - ``+test=directed`` with a ``MAP`` of n = 192 and dst = A + 64, each write checked against the
+       values that were read (planned).
+
+Found sound
+-----------
+
+These were checked and need no change: the macro sizes, pin sides and timing, the notch share and
+channel widths, pin counts against the M4, M5 and M7 pitches, about 850 wires across ``u_lane0`` on
+2,031 M7 tracks, the one-cycle TLB path (about 600 ps after the macro), the uncertainties, the 1% and
+2% IR split and macro powers, the flit and TLB field widths, one scan chain set per clock domain and
+the 64-bit integer sums, which stay within 2^47 over 4,096 lines.
+
+Later work that changes the architecture is reviewed in the same way, and its findings are added
+here.
