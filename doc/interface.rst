@@ -261,7 +261,7 @@ own domain and bypassed when ``test_mode`` is 1. Each must stay low for at least
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-- ``cmd_ready`` and ``rsp_valid`` fall from mesh-domain registers within three ``mesh_clk``
+- ``cmd_ready`` and ``rsp_valid`` fall from mesh-domain registers within four ``mesh_clk``
   edges of ``core_rst_n`` falling. The core domain then enters its reset, within four ``core_clk``
   edges of that acknowledgement. No transfer on the command or response port completes while the
   core domain is in reset.
