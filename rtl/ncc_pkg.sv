@@ -12,15 +12,15 @@ package ncc_pkg;
   localparam int VADDR_BITS     = 40;                // virtual line address
   localparam int COUNT_BITS     = 13;                // 1 to 4096 lines
 
-  // FP adder lanes per partition: 4 or 2
-  localparam int FP_LANES            = 4;
+  // FP adder lanes per partition: 4 or 2; 2 brings the partition nearest its planned size
+  localparam int FP_LANES            = 2;
   localparam int FP_CYCLES_PER_LINE  = 4 / FP_LANES;
 
   // LANE PARTITION TIMING (cycles, counted from the cycle a signal is at the partition pin)
   localparam int LANE_STAGE_LATENCY  = 2;   // stage write visible to an issue this many cycles later
   localparam int LANE_RESULT_LATENCY = 8;   // MAP result in the result buffer, for every type
   localparam int LANE_DRAIN_LATENCY  = 4;   // drain_data at the pins after drain_valid
-  localparam int LANE_FOLD_BUDGET    = 13;  // part_valid at the latest after issue_last
+  localparam int LANE_FOLD_BUDGET    = 12 + FP_CYCLES_PER_LINE;  // part_valid after issue_last: 13, or 14 with two FP lanes
   localparam int REDUCE_BOUND        = 27;  // staging of the last line to the response queue write
 
   // OPCODES
