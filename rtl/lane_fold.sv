@@ -10,6 +10,13 @@ module lane_fold
   input  logic                 rst_n,
   input  logic                 scan_en,
 
+  // token of the cycle before start
+  input  logic                 next_start,
+  input  logic                 next_set,
+  input  logic                 next_fp,
+  input  logic                 next_bf16,
+  input  logic                 next_max,
+
   // one token a command, in the cycle after the last line's accumulator update
   input  logic                 start,
   input  logic                 start_set,
@@ -17,9 +24,8 @@ module lane_fold
   input  logic                 start_bf16,
   input  logic                 start_max,
 
-  // accumulator read
-  output logic                 read_set,
-  output logic                 read_slot,
+  // accumulator read, one-hot by set * SLOTS + slot, for the cycle after
+  output logic [2*SLOTS-1:0]   read_pick_next,
   input  logic [SLOT_BITS-1:0] read_even,
   input  logic [SLOT_BITS-1:0] read_odd,
 
@@ -97,25 +103,39 @@ module lane_fold
   end
 
   // LEVEL 0: EVEN WITH ODD
-  // The second slot of a two-lane build reads one cycle later, from the token one stage on.
+  // The second slot of a two-lane build is read one cycle later, for the token one stage on.
+  // Read picks and lane controls of every level are registered a cycle ahead, a copy for each
+  // lane, so that no held token flag has to choose them in the cycle of use.
+  logic                 p_upper_next;
+  logic                 p_set_next;
   logic                 p_enable;
-  logic                 p_bf16;
-  logic                 p_max;
+  logic [FP_LANES-1:0]  p_bf16;
+  logic [FP_LANES-1:0]  p_max;
   logic [SLOT_BITS-1:0] p_result;
-  logic [127:0]         p_value;
+  logic [SLOT_BITS-1:0] p_value;
 
-  if (SLOTS == 1) begin : g_p_whole
-    assign read_slot = 1'b0;
-    assign read_set  = token_set[0];
-    assign p_enable  = busy[0];
-    assign p_bf16    = token_bf16[0];
-    assign p_max     = token_max[0];
-  end else begin : g_p_halves
-    assign read_slot = busy[1];
-    assign read_set  = read_slot ? token_set[1] : token_set[0];
-    assign p_enable  = busy[0] | busy[1];
-    assign p_bf16    = read_slot ? token_bf16[1] : token_bf16[0];
-    assign p_max     = read_slot ? token_max[1] : token_max[0];
+  assign p_upper_next = (SLOTS > 1) && busy[0];
+  assign p_set_next   = p_upper_next ? token_set[0] : next_set;
+
+  always_comb begin
+    for (int j = 0; j < 2*SLOTS; j++) begin
+      read_pick_next[j] = (p_set_next == (j / SLOTS)) && ((SLOTS == 1) || (p_upper_next == (j % SLOTS)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_enable <= 1'b0;
+    end else begin
+      p_enable <= (next_start & next_fp) | p_upper_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < FP_LANES; k++) begin
+      p_bf16[k] <= p_upper_next ? token_bf16[0] : next_bf16;
+      p_max[k]  <= p_upper_next ? token_max[0] : next_max;
+    end
   end
 
   for (genvar k = 0; k < FP_LANES; k++) begin : g_p_lane
@@ -123,67 +143,69 @@ module lane_fold
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (p_enable),
-      .bf16    (p_bf16),
-      .op_max  (p_max),
+      .bf16    (p_bf16[k]),
+      .op_max  (p_max[k]),
       .a       (read_even[32*k +: 32]),
       .b       (read_odd[32*k +: 32]),
       .result  (p_result[32*k +: 32])
     );
   end
 
-  for (genvar h = 0; h < SLOTS; h++) begin : g_p_store
-    logic store_clk;
+  // Level 1 takes the slots of a token in turn, so one register holds both and needs no pick.
+  logic p_clk;
 
-    ncc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (busy[h + 1]),
-      .scan_en   (scan_en),
-      .gated_clk (store_clk)
-    );
+  ncc_clock_gate u_p_gate (
+    .clk       (clk),
+    .enable    (busy[1] | ((SLOTS > 1) && busy[2])),
+    .scan_en   (scan_en),
+    .gated_clk (p_clk)
+  );
 
-    logic [SLOT_BITS-1:0] value;
-
-    always_ff @(posedge store_clk) begin
-      value <= p_result;
-    end
-
-    assign p_value[SLOT_BITS*h +: SLOT_BITS] = value;
+  always_ff @(posedge p_clk) begin
+    p_value <= p_result;
   end
 
   // LEVEL 1: ELEMENT PAIRS
   localparam int L1_LANES = FP_LANES / 2;
   localparam int L1_BITS  = 32 * L1_LANES;
 
-  logic               l1_enable;
-  logic               l1_bf16;
-  logic               l1_max;
-  logic [L1_BITS-1:0] l1_result;
-  logic [63:0]        l1_value;
-  logic [64*L1_LANES-1:0] l1_source;
+  logic                   l1_upper_next;
+  logic                   l1_enable;
+  logic [L1_LANES-1:0]    l1_pair_bf16;     // copy of l1_bf16 for the pair swap
+  logic [L1_LANES-1:0]    l1_bf16;
+  logic [L1_LANES-1:0]    l1_max;
+  logic [L1_BITS-1:0]     l1_result;
+  logic [63:0]            l1_value;
 
-  if (SLOTS == 1) begin : g_l1_whole
-    assign l1_enable = busy[2];
-    assign l1_bf16   = token_bf16[2];
-    assign l1_max    = token_max[2];
-    assign l1_source = p_value;
-  end else begin : g_l1_halves
-    assign l1_enable = busy[2] | busy[3];
-    assign l1_bf16   = busy[3] ? token_bf16[3] : token_bf16[2];
-    assign l1_max    = busy[3] ? token_max[3] : token_max[2];
-    assign l1_source = busy[3] ? p_value[127:64] : p_value[63:0];
+  assign l1_upper_next = (SLOTS > 1) && busy[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_enable <= 1'b0;
+    end else begin
+      l1_enable <= busy[1] | l1_upper_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < L1_LANES; j++) begin
+      l1_pair_bf16[j] <= l1_upper_next ? token_bf16[2] : token_bf16[1];
+      l1_bf16[j]      <= l1_upper_next ? token_bf16[2] : token_bf16[1];
+      l1_max[j]       <= l1_upper_next ? token_max[2] : token_max[1];
+    end
   end
 
   for (genvar j = 0; j < L1_LANES; j++) begin : g_l1_lane
     logic [63:0] operands;
 
-    assign operands = pair_up(l1_source[64*j +: 64], l1_bf16);
+    assign operands = pair_up(p_value[64*j +: 64], l1_pair_bf16[j]);
 
     ncc_fp_lane u_lane (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (l1_enable),
-      .bf16    (l1_bf16),
-      .op_max  (l1_max),
+      .bf16    (l1_bf16[j]),
+      .op_max  (l1_max[j]),
       .a       (operands[31:0]),
       .b       (operands[63:32]),
       .result  (l1_result[32*j +: 32])
@@ -216,6 +238,11 @@ module lane_fold
   logic [31:0] l2_result;
   logic [31:0] l2_value;
   logic        l2_clk;
+  logic        l2_bf16;     // copy of token_bf16[L2_STAGE] for the lane
+
+  always_ff @(posedge clk) begin
+    l2_bf16 <= token_bf16[L2_STAGE-1];
+  end
 
   assign l2_operands = pair_up(l1_value, token_bf16[L2_STAGE]);
 
@@ -223,7 +250,7 @@ module lane_fold
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (busy[L2_STAGE]),
-    .bf16    (token_bf16[L2_STAGE]),
+    .bf16    (l2_bf16),
     .op_max  (token_max[L2_STAGE]),
     .a       (l2_operands[31:0]),
     .b       (l2_operands[63:32]),

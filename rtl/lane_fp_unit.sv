@@ -25,9 +25,8 @@ module lane_fp_unit
   // MAP result, one slot a cycle from the cycle after the line
   output logic [SLOT_BITS-1:0] map_result,
 
-  // accumulator read for the fold
-  input  logic                 fold_set,
-  input  logic                 fold_slot,
+  // accumulator read for the fold, one-hot by set * SLOTS + slot, a cycle ahead
+  input  logic [2*SLOTS-1:0]   fold_pick_next,
   output logic [SLOT_BITS-1:0] fold_even,
   output logic [SLOT_BITS-1:0] fold_odd
 );
@@ -40,7 +39,6 @@ module lane_fp_unit
   endfunction
 
   // LINE REGISTERS
-  // The operand of each lane is picked by a one-hot select that is decoded a cycle early.
   logic       line_valid;
   logic       line_reduce;
   logic       line_bf16;
@@ -72,65 +70,75 @@ module lane_fp_unit
     end
   end
 
-  // SLOT SEQUENCE
-  // With two lanes the upper half of a line is held and done in the next cycle.
-  logic                 slot_valid;
-  logic                 slot_reduce;
-  logic                 slot_bf16;
-  logic                 slot_max;
-  logic                 slot_set;
-  logic                 slot_parity;
-  logic                 slot_index;
-  logic                 slot_pick_b;
-  logic [3:0]           slot_pick_acc;
-  logic [SLOT_BITS-1:0] slot_a;
-  logic [SLOT_BITS-1:0] slot_b;
-  logic [SLOT_BITS-1:0] slot_acc [4];
+  // SLOT REGISTERS
+  // The next slot is the upper half of the line in the line registers, else the lower half
+  // of the next line. Its controls and operand picks are registered a cycle ahead, with a copy
+  // for each lane, so that no single flop fans out to every operand bit of the lanes.
+  logic take_upper;
+  logic slot_load;
+
+  assign take_upper = (SLOTS > 1) && line_valid;
+  assign slot_load  = next_valid | take_upper;
+
+  logic slot_valid;
+  logic slot_reduce;
+  logic slot_set;
+  logic slot_parity;
+  logic slot_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= slot_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      slot_reduce <= take_upper ? line_reduce : next_reduce;
+      slot_set    <= take_upper ? line_set : next_set;
+      slot_parity <= take_upper ? line_parity : next_parity;
+      slot_index  <= take_upper;
+    end
+  end
+
+  // LANE PICKS
+  // pick_b[h] takes B half h, pick_acc[4*h + i] accumulator i (set * 2 + parity) of slot h.
+  logic [FP_LANES-1:0]  lane_bf16;
+  logic [FP_LANES-1:0]  lane_max;
+  logic [FP_LANES-1:0]  lane_upper;
+  logic [1:0]           lane_pick_b [FP_LANES];
+  logic [4*SLOTS-1:0]   lane_pick_acc [FP_LANES];
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      for (int k = 0; k < FP_LANES; k++) begin
+        lane_bf16[k]      <= take_upper ? line_bf16 : next_bf16;
+        lane_max[k]       <= take_upper ? line_max : next_max;
+        lane_upper[k]     <= take_upper;
+        lane_pick_b[k][0] <= !take_upper && !next_reduce;
+        lane_pick_b[k][1] <= take_upper && line_pick_b;
+        for (int i = 0; i < 4; i++) begin
+          lane_pick_acc[k][i] <= !take_upper && next_reduce && ({next_set, next_parity} == 2'(i));
+          if (SLOTS > 1) begin
+            lane_pick_acc[k][4*SLOTS-4+i] <= take_upper && line_pick_acc[i];
+          end
+        end
+      end
+    end
+  end
+
+  // SLOT OPERANDS
+  logic [SLOT_BITS-1:0] a_high;
+  logic [SLOT_BITS-1:0] b_high;
+  logic [SLOT_BITS-1:0] accumulator [2][2][SLOTS];
 
   if (SLOTS == 1) begin : g_whole
-    assign slot_valid    = line_valid;
-    assign slot_reduce   = line_reduce;
-    assign slot_bf16     = line_bf16;
-    assign slot_max      = line_max;
-    assign slot_set      = line_set;
-    assign slot_parity   = line_parity;
-    assign slot_index    = 1'b0;
-    assign slot_pick_b   = line_pick_b;
-    assign slot_pick_acc = line_pick_acc;
-    assign slot_a        = a_line;
-    assign slot_b        = b_line;
+    assign a_high = '0;
+    assign b_high = '0;
   end else begin : g_halves
-    logic        upper_valid;
-    logic        upper_reduce;
-    logic        upper_bf16;
-    logic        upper_max;
-    logic        upper_set;
-    logic        upper_parity;
-    logic        upper_pick_b;
-    logic [3:0]  upper_pick_acc;
-    logic        upper_clk;
-    logic [63:0] upper_a;
-    logic [63:0] upper_b;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        upper_valid <= 1'b0;
-      end else begin
-        upper_valid <= line_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (line_valid) begin
-        upper_reduce   <= line_reduce;
-        upper_bf16     <= line_bf16;
-        upper_max      <= line_max;
-        upper_set      <= line_set;
-        upper_parity   <= line_parity;
-        upper_pick_b   <= line_pick_b;
-        upper_pick_acc <= line_pick_acc;
-      end
-    end
+    logic upper_clk;
 
     ncc_clock_gate u_upper_gate (
       .clk       (clk),
@@ -140,43 +148,36 @@ module lane_fp_unit
     );
 
     always_ff @(posedge upper_clk) begin
-      upper_a <= a_line[127:64];
-      upper_b <= b_line[127:64];
+      a_high <= a_line[127:64];
+      b_high <= b_line[127:64];
     end
-
-    assign slot_valid    = line_valid | upper_valid;
-    assign slot_index    = upper_valid;
-    assign slot_reduce   = upper_valid ? upper_reduce : line_reduce;
-    assign slot_bf16     = upper_valid ? upper_bf16 : line_bf16;
-    assign slot_max      = upper_valid ? upper_max : line_max;
-    assign slot_set      = upper_valid ? upper_set : line_set;
-    assign slot_parity   = upper_valid ? upper_parity : line_parity;
-    assign slot_pick_b   = upper_valid ? upper_pick_b : line_pick_b;
-    assign slot_pick_acc = upper_valid ? upper_pick_acc : line_pick_acc;
-    assign slot_a        = upper_valid ? upper_a : a_line[63:0];
-    assign slot_b        = upper_valid ? upper_b : b_line[63:0];
   end
 
   // LANES
-  logic [SLOT_BITS-1:0] lane_b;
   logic [SLOT_BITS-1:0] lane_result;
 
-  always_comb begin
-    lane_b = {SLOT_BITS{slot_pick_b}} & slot_b;
-    for (int i = 0; i < 4; i++) begin
-      lane_b = lane_b | ({SLOT_BITS{slot_pick_acc[i]}} & slot_acc[i]);
-    end
-  end
-
   for (genvar k = 0; k < FP_LANES; k++) begin : g_lane
+    logic [31:0] a;
+    logic [31:0] b;
+
+    always_comb begin
+      a = lane_upper[k] ? a_high[32*k +: 32] : a_line[32*k +: 32];
+      b = ({32{lane_pick_b[k][0]}} & b_line[32*k +: 32]) | ({32{lane_pick_b[k][1]}} & b_high[32*k +: 32]);
+      for (int h = 0; h < SLOTS; h++) begin
+        for (int i = 0; i < 4; i++) begin
+          b = b | ({32{lane_pick_acc[k][4*h + i]}} & accumulator[i / 2][i % 2][h][32*k +: 32]);
+        end
+      end
+    end
+
     ncc_fp_lane u_lane (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (slot_valid),
-      .bf16    (slot_bf16),
-      .op_max  (slot_max),
-      .a       (slot_a[32*k +: 32]),
-      .b       (lane_b[32*k +: 32]),
+      .bf16    (lane_bf16[k]),
+      .op_max  (lane_max[k]),
+      .a       (a),
+      .b       (b),
       .result  (lane_result[32*k +: 32])
     );
   end
@@ -212,8 +213,6 @@ module lane_fp_unit
   assign start_set[0] = next_valid & next_reduce & next_first & ~next_set;
   assign start_set[1] = next_valid & next_reduce & next_first & next_set;
 
-  logic [SLOT_BITS-1:0] accumulator [2][2][SLOTS];
-
   for (genvar s = 0; s < 2; s++) begin : g_set
     for (genvar p = 0; p < 2; p++) begin : g_parity
       for (genvar h = 0; h < SLOTS; h++) begin : g_slot
@@ -236,20 +235,29 @@ module lane_fp_unit
 
         assign accumulator[s][p][h] = value;
       end
-
-      if (SLOTS == 1) begin : g_pick_whole
-        assign slot_acc[2*s + p] = accumulator[s][p][0];
-      end else begin : g_pick_halves
-        assign slot_acc[2*s + p] = slot_index ? accumulator[s][p][SLOTS-1] : accumulator[s][p][0];
-      end
     end
   end
 
   // FOLD READ
-  logic fold_index;
+  // One pick copy for each lane and parity.
+  logic [2*SLOTS-1:0] fold_pick [FP_LANES][2];
 
-  assign fold_index = (SLOTS == 1) ? 1'b0 : fold_slot;
-  assign fold_even  = accumulator[fold_set][0][fold_index];
-  assign fold_odd   = accumulator[fold_set][1][fold_index];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < FP_LANES; k++) begin
+      fold_pick[k][0] <= fold_pick_next;
+      fold_pick[k][1] <= fold_pick_next;
+    end
+  end
+
+  always_comb begin
+    fold_even = '0;
+    fold_odd  = '0;
+    for (int k = 0; k < FP_LANES; k++) begin
+      for (int j = 0; j < 2*SLOTS; j++) begin
+        fold_even[32*k +: 32] = fold_even[32*k +: 32] | ({32{fold_pick[k][0][j]}} & accumulator[j / SLOTS][0][j % SLOTS][32*k +: 32]);
+        fold_odd[32*k +: 32]  = fold_odd[32*k +: 32]  | ({32{fold_pick[k][1][j]}} & accumulator[j / SLOTS][1][j % SLOTS][32*k +: 32]);
+      end
+    end
+  end
 
 endmodule

@@ -3,6 +3,7 @@ module lane_int_alu
   import ncc_pkg::*;
 (
   input  logic [8:0]   op_select,   // one-hot, indexed by op_t
+  input  logic [3:0]   subtract,    // all but ADD, a copy for each 32-bit word
   input  logic         width8,
   input  logic         width16,
   input  logic [127:0] a,
@@ -29,12 +30,14 @@ module lane_int_alu
   // ADDER
   // Each 32-bit word is added in one 35-bit adder with a spacer bit between bytes:
   // the spacer kills the carry (add), forces it (subtract) or passes it (same element).
-  logic         subtract;
   logic [127:0] b_term;
   logic [127:0] sum;
 
-  assign subtract = ~op_select[OP_ADD];
-  assign b_term   = subtract ? ~b : b;
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      b_term[32*w +: 32] = b[32*w +: 32] ^ {32{subtract[w]}};
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -45,11 +48,11 @@ module lane_int_alu
         x[9*k +: 8] = a[32*w + 8*k +: 8];
         y[9*k +: 8] = b_term[32*w + 8*k +: 8];
         if (k < 3) begin
-          x[9*k + 8] = cut[4*w + k + 1] ? subtract : 1'b1;
-          y[9*k + 8] = cut[4*w + k + 1] ? subtract : 1'b0;
+          x[9*k + 8] = cut[4*w + k + 1] ? subtract[w] : 1'b1;
+          y[9*k + 8] = cut[4*w + k + 1] ? subtract[w] : 1'b0;
         end
       end
-      s = {x, 1'b1} + {y, subtract};
+      s = {x, 1'b1} + {y, subtract[w]};
       for (int k = 0; k < 4; k++) begin
         sum[32*w + 8*k +: 8] = s[9*k + 1 +: 8];
       end

@@ -39,15 +39,16 @@ module lane_int_reduce
     end
   end
 
-  // STAGE 1: BYTE PAIRS AND HALF WORDS
-  // INT8 words leave this stage as two 10-bit byte-pair values, the others as their word value.
+  // STAGE 1: BYTE PAIRS
+  // INT8 words leave this stage as two 10-bit byte-pair values, INT16 words as their two
+  // extended halves and INT32 words as their value. The halves are folded in stage 2, which
+  // has the time for it.
   logic [33:0] stage1_value [4];
 
   for (genvar w = 0; w < 4; w++) begin : g_word
     logic [9:0]  byte_value [4];
     logic [9:0]  byte_pair [2];
     logic [16:0] half_value [2];
-    logic [16:0] half_fold;
 
     for (genvar k = 0; k < 4; k++) begin : g_byte
       assign byte_value[k] = {{2{~bitwise & a_line[32*w + 8*k + 7]}}, a_line[32*w + 8*k +: 8]};
@@ -65,19 +66,11 @@ module lane_int_reduce
       );
     end
 
-    lane_int_combine #(.WIDTH(17)) u_half_fold (
-      .select   (select),
-      .subtract (subtract),
-      .x        (half_value[0]),
-      .y        (half_value[1]),
-      .result   (half_fold)
-    );
-
     always_comb begin
       if (width8) begin
         stage1_value[w] = {14'h0, byte_pair[1], byte_pair[0]};
       end else if (width16) begin
-        stage1_value[w] = {{17{half_fold[16]}}, half_fold};
+        stage1_value[w] = {half_value[1], half_value[0]};
       end else begin
         stage1_value[w] = {{2{~bitwise & a_line[32*w + 31]}}, a_line[32*w +: 32]};
       end
@@ -92,6 +85,7 @@ module lane_int_reduce
   logic       subtract_q [1:4];
   logic       bitwise_q [1:4];
   logic       width8_q;
+  logic       width16_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,6 +107,7 @@ module lane_int_reduce
     subtract_q[1] <= subtract;
     bitwise_q[1]  <= bitwise;
     width8_q      <= width8;
+    width16_q     <= width16;
     for (int i = 2; i <= 4; i++) begin
       first[i]      <= first[i-1];
       set[i]        <= set[i-1];
@@ -145,7 +140,8 @@ module lane_int_reduce
 
   // STAGE 2: WORD VALUES
   for (genvar w = 0; w < 4; w++) begin : g_word_value
-    logic [9:0] byte_fold;
+    logic [9:0]  byte_fold;
+    logic [16:0] half_fold;
 
     lane_int_combine #(.WIDTH(10)) u_byte_fold (
       .select   (select_q[1]),
@@ -155,7 +151,23 @@ module lane_int_reduce
       .result   (byte_fold)
     );
 
-    assign word_value[w] = width8_q ? {{24{byte_fold[9]}}, byte_fold} : word1[w];
+    lane_int_combine #(.WIDTH(17)) u_half_fold (
+      .select   (select_q[1]),
+      .subtract (subtract_q[1]),
+      .x        (word1[w][16:0]),
+      .y        (word1[w][33:17]),
+      .result   (half_fold)
+    );
+
+    always_comb begin
+      if (width8_q) begin
+        word_value[w] = {{24{byte_fold[9]}}, byte_fold};
+      end else if (width16_q) begin
+        word_value[w] = {{17{half_fold[16]}}, half_fold};
+      end else begin
+        word_value[w] = word1[w];
+      end
+    end
   end
 
   always_ff @(posedge stage_clk[2]) begin

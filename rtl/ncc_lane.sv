@@ -77,32 +77,45 @@ module ncc_lane
   assign issue_take = issue_valid_q & reset_n;
   assign drain_take = drain_valid_q & reset_n;
 
-  always_ff @(posedge core_clk) begin
-    if (stage_valid) begin
-      stage_target_q <= stage_target;
-      stage_index_q  <= stage_index;
-      stage_data_q   <= stage_data;
-    end
+  // Every input pin goes straight to a flop. The control flops load every cycle and are read only
+  // with their valid, and the data flops sit behind a clock gate that the valid pin enables.
+  logic stage_data_clk;
+  logic issue_scalar_clk;
+
+  ncc_clock_gate u_stage_data_gate (
+    .clk       (core_clk),
+    .enable    (stage_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_data_clk)
+  );
+
+  ncc_clock_gate u_issue_scalar_gate (
+    .clk       (core_clk),
+    .enable    (issue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (issue_scalar_clk)
+  );
+
+  always_ff @(posedge stage_data_clk) begin
+    stage_data_q <= stage_data;
+  end
+
+  always_ff @(posedge issue_scalar_clk) begin
+    issue_scalar_q <= issue_scalar;
   end
 
   always_ff @(posedge core_clk) begin
-    if (issue_valid) begin
-      issue_reduce_q    <= issue_reduce;
-      issue_type_q      <= issue_type;
-      issue_op_q        <= issue_op;
-      issue_scalar_en_q <= issue_scalar_en;
-      issue_scalar_q    <= issue_scalar;
-      issue_index_q     <= issue_index;
-      issue_first_q     <= issue_first;
-      issue_last_q      <= issue_last;
-      issue_parity_q    <= issue_parity;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (drain_valid) begin
-      drain_index_q <= drain_index;
-    end
+    stage_target_q    <= stage_target;
+    stage_index_q     <= stage_index;
+    issue_reduce_q    <= issue_reduce;
+    issue_type_q      <= issue_type;
+    issue_op_q        <= issue_op;
+    issue_scalar_en_q <= issue_scalar_en;
+    issue_index_q     <= issue_index;
+    issue_first_q     <= issue_first;
+    issue_last_q      <= issue_last;
+    issue_parity_q    <= issue_parity;
+    drain_index_q     <= drain_index;
   end
 
   // COMMAND SET
@@ -310,6 +323,7 @@ module ncc_lane
 
   // INTEGER MAP
   logic [8:0]   alu_select;
+  logic [3:0]   alu_subtract;
   logic         alu_width8;
   logic         alu_width16;
   logic [127:0] alu_result;
@@ -319,6 +333,9 @@ module ncc_lane
       for (int i = 0; i < 9; i++) begin
         alu_select[i] <= (op2 == 4'(i));
       end
+      for (int w = 0; w < 4; w++) begin
+        alu_subtract[w] <= (op2 != OP_ADD);
+      end
       alu_width8  <= (type2 == TYPE_INT8);
       alu_width16 <= (type2 == TYPE_INT16);
     end
@@ -326,6 +343,7 @@ module ncc_lane
 
   lane_int_alu u_int_alu (
     .op_select (alu_select),
+    .subtract  (alu_subtract),
     .width8    (alu_width8),
     .width16   (alu_width16),
     .a         (a_line),
@@ -334,30 +352,28 @@ module ncc_lane
   );
 
   // FP LANES
-  logic [SLOT_BITS-1:0] fp_result;
-  logic                 fold_read_set;
-  logic                 fold_read_slot;
+  logic [SLOT_BITS-1:0]            fp_result;
+  logic [2*FP_CYCLES_PER_LINE-1:0] fold_pick_next;
   logic [SLOT_BITS-1:0] fold_even;
   logic [SLOT_BITS-1:0] fold_odd;
 
   lane_fp_unit u_fp_unit (
-    .clk         (core_clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .next_valid  (valid2 & fp2),
-    .next_reduce (reduce2),
-    .next_first  (first2),
-    .next_parity (parity2),
-    .next_set    (set2),
-    .next_bf16   (bf16_2),
-    .next_max    (max2),
-    .a_line      (a_line),
-    .b_line      (b_line),
-    .map_result  (fp_result),
-    .fold_set    (fold_read_set),
-    .fold_slot   (fold_read_slot),
-    .fold_even   (fold_even),
-    .fold_odd    (fold_odd)
+    .clk            (core_clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .next_valid     (valid2 & fp2),
+    .next_reduce    (reduce2),
+    .next_first     (first2),
+    .next_parity    (parity2),
+    .next_set       (set2),
+    .next_bf16      (bf16_2),
+    .next_max       (max2),
+    .a_line         (a_line),
+    .b_line         (b_line),
+    .map_result     (fp_result),
+    .fold_pick_next (fold_pick_next),
+    .fold_even      (fold_even),
+    .fold_odd       (fold_odd)
   );
 
   // RESULT WRITE
@@ -459,6 +475,7 @@ module ncc_lane
 
   // FOLD
   // The token leaves stage 4 with the last line, when its accumulators are complete.
+  logic fold_next;
   logic fold_start;
   logic fold_start_set;
   logic fold_start_fp;
@@ -469,9 +486,11 @@ module ncc_lane
     if (!reset_n) begin
       fold_start <= 1'b0;
     end else begin
-      fold_start <= valid4 & reduce4 & last4;
+      fold_start <= fold_next;
     end
   end
+
+  assign fold_next = valid4 & reduce4 & last4;
 
   always_ff @(posedge core_clk) begin
     fold_start_set  <= set4;
@@ -481,22 +500,26 @@ module ncc_lane
   end
 
   lane_fold u_fold (
-    .clk        (core_clk),
-    .rst_n      (reset_n),
-    .scan_en    (scan_en),
-    .start      (fold_start),
-    .start_set  (fold_start_set),
-    .start_fp   (fold_start_fp),
-    .start_bf16 (fold_start_bf16),
-    .start_max  (fold_start_max),
-    .read_set   (fold_read_set),
-    .read_slot  (fold_read_slot),
-    .read_even  (fold_even),
-    .read_odd   (fold_odd),
-    .done       (fold_done),
-    .done_set   (fold_done_set),
-    .done_fp    (fold_done_fp),
-    .done_value (fold_value)
+    .clk            (core_clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .next_start     (fold_next),
+    .next_set       (set4),
+    .next_fp        (fp4),
+    .next_bf16      (bf16_4),
+    .next_max       (max4),
+    .start          (fold_start),
+    .start_set      (fold_start_set),
+    .start_fp       (fold_start_fp),
+    .start_bf16     (fold_start_bf16),
+    .start_max      (fold_start_max),
+    .read_pick_next (fold_pick_next),
+    .read_even      (fold_even),
+    .read_odd       (fold_odd),
+    .done           (fold_done),
+    .done_set       (fold_done_set),
+    .done_fp        (fold_done_fp),
+    .done_value     (fold_value)
   );
 
   // OUTPUT REGISTERS
