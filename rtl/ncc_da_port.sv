@@ -34,45 +34,35 @@ module ncc_da_port (
 );
 
   // SPARE ENTRY
+  // The spare registers load on every push that finds the output entry full, and only the valid
+  // bit depends on da_req_ready. A copy that is not needed, because the entry left in the same
+  // cycle, is never marked valid.
   logic         spare_valid;
   logic         spare_write;
   logic [39:0]  spare_address;
   logic [511:0] spare_data;
   logic [63:0]  spare_mask;
   logic         spare_last;
+  logic         spare_fill;
   logic         out_valid;
   logic         out_last;
-  logic         advance;
-  logic         spare_load;
   logic         spare_clk;
   logic         spare_data_clk;
 
-  // da_req_ready only selects between holding and advancing, so it meets no register at its pin.
-  assign advance      = !out_valid || da_req_ready;
-  assign spare_load   = push && !advance;
+  assign spare_fill   = push && out_valid;
   assign buffer_space = !spare_valid;
   assign buffer_busy  = out_valid || spare_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-    end else if (spare_load) begin
-      spare_valid <= 1'b1;
-    end else if (advance) begin
-      spare_valid <= 1'b0;
-    end
-  end
-
   ncc_clock_gate u_spare_gate (
     .clk       (clk),
-    .enable    (spare_load),
+    .enable    (spare_fill),
     .scan_en   (scan_en),
     .gated_clk (spare_clk)
   );
 
   ncc_clock_gate u_spare_data_gate (
     .clk       (clk),
-    .enable    (spare_load && push_write),
+    .enable    (spare_fill && push_write),
     .scan_en   (scan_en),
     .gated_clk (spare_data_clk)
   );
@@ -89,15 +79,14 @@ module ncc_da_port (
   end
 
   // OUTPUT ENTRY
-  // The value taken on an advance comes from registers and the push alone, so da_req_ready drives
-  // nothing but the last select in front of each pin register. Write data changes only with a write.
-  logic         next_valid;
-  logic         next_last;
-  logic         next_write;
-  logic [39:0]  next_address;
-  logic [511:0] next_data;
-  logic [63:0]  next_mask;
-  logic         next_data_load;
+  // The next entry comes from the spare or the push, and write data changes only with a write.
+  logic                    next_valid;
+  logic                    next_last;
+  (* keep *) logic         next_write;
+  (* keep *) logic [39:0]  next_address;
+  (* keep *) logic [511:0] next_data;
+  (* keep *) logic [63:0]  next_mask;
+  logic                    next_data_load;
 
   assign next_valid     = spare_valid || push;
   assign next_last      = spare_valid ? spare_last : push && push_last;
@@ -107,36 +96,47 @@ module ncc_da_port (
   assign next_data      = !next_data_load ? da_req_wdata : spare_valid ? spare_data : push_data;
   assign next_mask      = !next_data_load ? da_req_wbe : spare_valid ? spare_mask : push_mask;
 
+  // HOLD OR ADVANCE
+  // Every register of the buffer takes a hold value or an advance value, both made from registers
+  // and the push, and da_req_ready is only the select between them. An empty entry holds what an
+  // advance would load. The keep attributes stop synthesis from folding the select back into a
+  // load enable, which would put a gate on da_req_ready ahead of its whole fan-out.
+  (* keep *) logic         take_valid;
+  (* keep *) logic         keep_valid;
+  (* keep *) logic         take_last;
+  (* keep *) logic         keep_last;
+  (* keep *) logic         keep_spare;
+  (* keep *) logic         take_accept;
+  (* keep *) logic         keep_write;
+  (* keep *) logic [39:0]  keep_address;
+  (* keep *) logic [511:0] keep_data;
+  (* keep *) logic [63:0]  keep_mask;
+
+  assign take_valid   = rst_n && next_valid;
+  assign keep_valid   = rst_n && (out_valid || next_valid);
+  assign take_last    = rst_n && next_last;
+  assign keep_last    = rst_n && (out_valid ? out_last : next_last);
+  assign keep_spare   = rst_n && out_valid && (spare_valid || push);
+  assign take_accept  = rst_n && out_valid && out_last;
+  assign keep_write   = out_valid ? da_req_write : next_write;
+  assign keep_address = out_valid ? da_req_addr : next_address;
+  assign keep_data    = out_valid ? da_req_wdata : next_data;
+  assign keep_mask    = out_valid ? da_req_wbe : next_mask;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_last  <= 1'b0;
-    end else if (advance) begin
-      out_valid <= next_valid;
-      out_last  <= next_last;
-    end
+    out_valid     <= da_req_ready ? take_valid : keep_valid;
+    out_last      <= da_req_ready ? take_last : keep_last;
+    spare_valid   <= !da_req_ready && keep_spare;
+    last_accepted <= da_req_ready && take_accept;
+    da_req_write  <= da_req_ready ? next_write : keep_write;
+    da_req_addr   <= da_req_ready ? next_address : keep_address;
+    da_req_wdata  <= da_req_ready ? next_data : keep_data;
+    da_req_wbe    <= da_req_ready ? next_mask : keep_mask;
   end
 
   // The valid pin also falls with the core reset register, in the first cycle of the reset, since the
   // synchronous clear of out_valid takes effect one edge later.
   assign da_req_valid = out_valid && rst_n;
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      da_req_write <= next_write;
-      da_req_addr  <= next_address;
-      da_req_wdata <= next_data;
-      da_req_wbe   <= next_mask;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_accepted <= 1'b0;
-    end else begin
-      last_accepted <= out_valid && da_req_ready && out_last;
-    end
-  end
 
   assign buffer_reads     = (out_valid && !da_req_write) || (spare_valid && !spare_write);
   assign buffer_two_reads = out_valid && !da_req_write && spare_valid && !spare_write;

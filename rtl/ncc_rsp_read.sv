@@ -24,10 +24,8 @@ module ncc_rsp_read (
   logic        pop;
   logic [64:0] selected;
   logic [64:0] entry;
-  logic        advance;
   logic        spare_valid;
   logic [64:0] spare;
-  logic [64:0] head_next;
   logic        spare_clk;
 
   // READ POINTER
@@ -67,28 +65,26 @@ module ncc_rsp_read (
   assign entry = selected & {65{pop}};
 
   // OUTPUT BUFFER
-  // rsp_ready only selects between holding and advancing. Whether an entry is popped
-  // depends on registers alone.
-  assign advance = rsp_ready || !rsp_valid;
+  // Every register here takes a hold value or an advance value, both made from registers, and
+  // rsp_ready is only the select between them. An empty head holds what an advance would load.
+  // The keep attributes stop synthesis from folding the select back into a load enable, which
+  // would put a gate on rsp_ready ahead of its whole fan-out.
+  (* keep *) logic        take_valid;
+  (* keep *) logic        keep_valid;
+  (* keep *) logic        keep_spare;
+  (* keep *) logic [64:0] take_head;
+  (* keep *) logic [64:0] keep_head;
+
+  assign take_head  = spare_valid ? spare : entry;
+  assign take_valid = !mesh_stop && (spare_valid || pop);
+  assign keep_valid = !mesh_stop && (rsp_valid || spare_valid || pop);
+  assign keep_spare = !mesh_stop && rsp_valid && (spare_valid || pop);
+  assign keep_head  = rsp_valid ? {rsp_fault, rsp_data} : take_head;
 
   always_ff @(posedge mesh_clk) begin
-    if (mesh_stop) begin
-      rsp_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (advance) begin
-      rsp_valid   <= spare_valid || pop;
-      spare_valid <= 1'b0;
-    end else begin
-      spare_valid <= spare_valid || pop;
-    end
-  end
-
-  assign head_next = spare_valid ? spare : entry;
-
-  always_ff @(posedge mesh_clk) begin
-    if (advance) begin
-      {rsp_fault, rsp_data} <= head_next;
-    end
+    rsp_valid             <= rsp_ready ? take_valid : keep_valid;
+    spare_valid           <= !rsp_ready && keep_spare;
+    {rsp_fault, rsp_data} <= rsp_ready ? take_head : keep_head;
   end
 
   ncc_clock_gate u_spare_gate (

@@ -320,12 +320,55 @@ module ncc_seq_issue
     end
   end
 
-  assign part_slot_valid = tag_valid[tag_read];
-  assign part_slot       = tag_slot[tag_read];
-  assign part_drop       = tag_drop[tag_read];
-  assign part_fp         = tag_fp[tag_read];
-  assign part_bf16       = tag_bf16[tag_read];
-  assign part_op         = tag_op[tag_read];
-  assign part_index      = tag_index[tag_read];
+  // READ SIDE
+  // The entry that the next partial will use is copied into registers ahead of it, so the top
+  // reduction starts from flops and not from the tag read multiplexer. The copy follows the
+  // entry exactly, including a tag written into it in the same cycle.
+  logic        read_next;
+  logic        read_hit;
+  logic        head_valid;
+  logic [2:0]  head_slot;
+  logic        head_drop;
+  logic        head_fp;
+  logic        head_bf16;
+  logic [3:0]  head_op;
+  logic [12:0] head_index;
+
+  assign read_next = rst_n && (part_valid ? !tag_read : tag_read);
+  assign read_hit  = tag_push && (tag_write == read_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= read_hit || tag_valid[read_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_hit) begin
+      head_slot  <= record_slot[head[1:0]];
+      head_drop  <= record_fault[head[1:0]];
+      head_fp    <= record_fp[head[1:0]];
+      head_bf16  <= (record_type[head[1:0]] == TYPE_BF16);
+      head_op    <= record_op[head[1:0]];
+      head_index <= record_lines[head[1:0]];
+    end else begin
+      head_slot  <= tag_slot[read_next];
+      head_drop  <= tag_drop[read_next];
+      head_fp    <= tag_fp[read_next];
+      head_bf16  <= tag_bf16[read_next];
+      head_op    <= tag_op[read_next];
+      head_index <= tag_index[read_next];
+    end
+  end
+
+  assign part_slot_valid = head_valid;
+  assign part_slot       = head_slot;
+  assign part_drop       = head_drop;
+  assign part_fp         = head_fp;
+  assign part_bf16       = head_bf16;
+  assign part_op         = head_op;
+  assign part_index      = head_index;
 
 endmodule
