@@ -1,0 +1,14 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools.
+# Every other file names only the step.
+
+THREADS ?= 4
+
+SYNTH_EFFORT ?= medium
+export SYNTH_EFFORT
+SYNTHESIZE = gatesyn tools/synth.tcl
+REFERENCE = gatesyn ref
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE = eqcheck --config
+SIMULATE = poppy sim
+SIMULATE_BENCH = $(abspath tools/simulate.sh)
+EQUIVALENCE_RUN = tools/equivalence.sh
