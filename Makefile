@@ -1,0 +1,163 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+
+include tools/tools.mk
+include scripts/checks.mk
+
+# LIBRARIES
+# The first threshold voltage gives the flops, taps, ties and clock buffers.
+VTS := LVT RVT SLVT
+lib_files = $(foreach vt,$(VTS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SS_LIBS := $(call lib_files,SS)
+TT_LIBS := $(call lib_files,TT)
+FF_LIBS := $(call lib_files,FF)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# Flops come from the first flavour only, and DFFHQx4 has no scan twin.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# Layout may size the scan flops that it puts in, but keeps them in the first flavour.
+export PNR_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+# DESIGN
+RTL := rtl/ncc_pkg.sv $(sort $(filter-out rtl/ncc_pkg.sv,$(wildcard rtl/*.sv)))
+
+# STAGES
+# A stage runs again only when the hash of its inputs differs from the one that its
+# last good run recorded, so a touched file with the same content costs nothing.
+# $(call stage,STAMP,INPUT FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$( (cat $(2); echo "$(3)") | sha256sum | cut -d' ' -f1); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  echo "$(notdir $(basename $(1))) of $(notdir $(patsubst %/,%,$(dir $(1)))): inputs unchanged"; \
+	else \
+	  rm -f $(1); echo "$(notdir $(basename $(1))) of $(notdir $(patsubst %/,%,$(dir $(1)))): running"; \
+	  $(4) && echo $$sum > $(1); \
+	fi
+endef
+
+.DEFAULT_GOAL := place
+.PHONY: synth place
+synth: synth-ncc_lane synth-saimaa_ncc
+place: place-ncc_lane place-saimaa_ncc
+
+# PARTITION
+LANE := $(BUILD)/ncc_lane
+LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+LANE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LANE_SDC := constraints/ncc_lane.func.sdc
+
+.PHONY: synth-ncc_lane floorplan-ncc_lane place-ncc_lane
+synth-ncc_lane:
+	$(call stage,$(LANE)/synth.hash,$(RTL) $(LANE_SDC) constraints/common.sdc tools/synth.tcl,$(SYNTH_EFFORT) $(DONT_USE_CELLS),\
+	  SYNTH_TOP=ncc_lane SYNTH_OUT=$(LANE) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_BLACKBOX= \
+	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(LANE)/synth.log 2>&1 || { tail -30 $(LANE)/synth.log; false; })
+
+LANE_FLOW := flow/common/physical.tcl flow/common/libraries.tcl flow/common/parasitics.tcl \
+  flow/common/checks.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/reports.tcl \
+  flow/ncc_lane/setup.tcl
+LANE_ENV := BUILD_DIR=$(LANE) NETLIST=$(LANE)/synth.v SDC=$(LANE_SDC) \
+  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
+
+floorplan-ncc_lane: synth-ncc_lane
+	$(call stage,$(LANE)/floorplan.hash,$(LANE)/synth.hash $(LANE_FLOW) flow/ncc_lane/floorplan.tcl flow/ncc_lane/pdn.tcl,,\
+	  $(LANE_ENV) $(PNR) -log $(LANE)/floorplan.log flow/ncc_lane/floorplan.tcl > /dev/null \
+	  || { tail -30 $(LANE)/floorplan.log; false; })
+
+place-ncc_lane: floorplan-ncc_lane
+	$(call stage,$(LANE)/place.hash,$(LANE)/floorplan.hash $(LANE_FLOW) flow/ncc_lane/place.tcl flow/common/place.tcl,,\
+	  $(LANE_ENV) $(PNR) -log $(LANE)/place.log flow/ncc_lane/place.tcl > /dev/null \
+	  || { tail -30 $(LANE)/place.log; false; })
+
+.PHONY: equivalence-ncc_lane
+equivalence-ncc_lane: place-ncc_lane
+	$(call stage,$(LANE)/equivalence.hash,$(LANE)/place.hash tools/equivalence.sh,,\
+	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) ncc_lane $(LANE)/place.eq.v $(LANE)/stages $(LANE)/equivalence core_clk $(RTL) \
+	  > $(LANE)/equivalence.log 2>&1 || { tail -30 $(LANE)/equivalence.log; false; })
+
+.PHONY: views-ncc_lane
+# One session a corner, each writing that corner's timing view.
+# $(call view,CORNER,LIBRARIES)
+view = $(LANE_ENV) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" $(PNR) -log $(LANE)/views_$(1).log \
+  flow/ncc_lane/views.tcl > /dev/null || { tail -30 $(LANE)/views_$(1).log; false; }
+
+views-ncc_lane: place-ncc_lane
+	$(call stage,$(LANE)/views.hash,$(LANE)/place.hash $(LANE_FLOW) flow/ncc_lane/views.tcl,,\
+	  { $(call view,ss,$(SS_LIBS)); } && { $(call view,tt,$(TT_LIBS)); } && { $(call view,ff,$(FF_LIBS)); })
+
+# TOP
+TOP := $(BUILD)/saimaa_ncc
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(LANE)/ncc_lane_ss.lib
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(LANE)/ncc_lane.lef
+TOP_SDC := constraints/saimaa_ncc.func.sdc
+TOP_FLOW := $(subst ncc_lane/setup,saimaa_ncc/setup,$(LANE_FLOW))
+TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) \
+  MACRO_SS_LIBS="$(TOP_MACRO_LIBS)" MACRO_LEFS="$(TOP_MACRO_LEFS)"
+
+.PHONY: synth-saimaa_ncc floorplan-saimaa_ncc place-saimaa_ncc
+synth-saimaa_ncc: views-ncc_lane
+	$(call stage,$(TOP)/synth.hash,$(RTL) $(TOP_SDC) constraints/common.sdc tools/synth.tcl $(LANE)/views.hash,$(SYNTH_EFFORT) $(DONT_USE_CELLS),\
+	  SYNTH_TOP=saimaa_ncc SYNTH_OUT=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOX=ncc_lane \
+	  MACRO_SS_LIBS="$(TOP_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; false; })
+
+floorplan-saimaa_ncc: synth-saimaa_ncc
+	$(call stage,$(TOP)/floorplan.hash,$(TOP)/synth.hash $(TOP_FLOW) flow/saimaa_ncc/floorplan.tcl flow/saimaa_ncc/pdn.tcl,,\
+	  $(TOP_ENV) $(PNR) -log $(TOP)/floorplan.log flow/saimaa_ncc/floorplan.tcl > /dev/null \
+	  || { tail -30 $(TOP)/floorplan.log; false; })
+
+place-saimaa_ncc: floorplan-saimaa_ncc
+	$(call stage,$(TOP)/place.hash,$(TOP)/floorplan.hash $(TOP_FLOW) flow/saimaa_ncc/place.tcl flow/common/place.tcl,,\
+	  $(TOP_ENV) $(PNR) -log $(TOP)/place.log flow/saimaa_ncc/place.tcl > /dev/null \
+	  || { tail -30 $(TOP)/place.log; false; })
+
+# FLOORPLAN AND SCAN CHECK
+.PHONY: check-floorplan-ncc_lane check-floorplan-saimaa_ncc
+check-floorplan-ncc_lane: place-ncc_lane
+	@BLOCK=ncc_lane DATABASE=$(LANE)/place.odb $(PNR) -log $(LANE)/check_floorplan.log \
+	  scripts/check_floorplan.tcl > /dev/null || { grep -E "^FAIL|Error" $(LANE)/check_floorplan.log; false; }
+	@grep -E "^(ok|FAIL)" $(LANE)/check_floorplan.log
+
+check-floorplan-saimaa_ncc: place-saimaa_ncc
+	@BLOCK=saimaa_ncc DATABASE=$(TOP)/place.odb $(PNR) -log $(TOP)/check_floorplan.log \
+	  scripts/check_floorplan.tcl > /dev/null || { grep -E "^FAIL|Error" $(TOP)/check_floorplan.log; false; }
+	@grep -E "^(ok|FAIL)" $(TOP)/check_floorplan.log
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level against its limits: the partition on the DEF
+# that it placed, the top on its netlist, which CI does not place.
+.PHONY: early-ncc_lane early-saimaa_ncc
+early-ncc_lane: place-ncc_lane
+	signoff run signoff/ncc_lane.toml --early $(LANE)/place.def
+
+early-saimaa_ncc: synth-saimaa_ncc
+	signoff run signoff/saimaa_ncc.toml --early $(TOP)/synth.v
+
+# CI
+# The partition through placement, which stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply pin; its
+# netlist proved equal to the RTL; early sign-off of both levels; the floorplan and
+# scan check of the partition.
+.PHONY: ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-bench ci-flow ci-equivalence ci-floorplan ci-early
+ci-bench:
+	signoff run signoff/ncc_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ncc_lane.bench
+	signoff run signoff/saimaa_ncc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/saimaa_ncc.bench
+ci-flow: place-ncc_lane
+ci-equivalence: equivalence-ncc_lane
+ci-floorplan: check-floorplan-ncc_lane
+ci-early: early-ncc_lane early-saimaa_ncc

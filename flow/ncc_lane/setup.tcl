@@ -1,0 +1,65 @@
+# FLOORPLAN
+# 130 x 88 um, which the top's floorplan fixes. The first synthesis needs about
+# 9,500 um2 at 54% utilization with 30% growth for scan, the clock tree, repair and
+# hold buffers, so the outline holds it with room.
+set die_area {0 0 130 88}
+set core_area {1.08 1.08 128.92 86.92}
+set operand_buffers {*operand*}
+set result_buffers {*result*}
+
+# Macro corners are kept on a 2.16 um grid in y, where rows and M4 tracks meet,
+# and on 0.432 um in x, where sites and M5 tracks meet.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set macro_gap 1.08
+set macro_halo 1.08
+
+# Hold buffers for the macro inputs go in a band at each pin edge, held half empty.
+set pin_band_width 5.0
+set pin_band_density 50
+
+# PINS
+# West to east: staging feeds both buffers from the west half, compute control sits
+# in the middle with the clock, and partials and drained lines leave at the east,
+# next to the result buffers.
+set pin_layer M5
+set pin_pitch 0.288
+set pin_group_gap 1.152
+set pin_groups {
+  {stage_valid stage_target stage_index[*] stage_data[*]}
+  {issue_valid issue_reduce issue_first issue_last issue_parity issue_type[*] issue_op[*]
+   issue_index[*] issue_scalar_en issue_scalar[*]}
+  {lane_rst_n test_mode scan_en scan_in[*] core_clk scan_out[*]}
+  {part_valid part_data[*]}
+  {drain_valid drain_index[*] drain_data[*]}
+}
+
+# POWER
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 4.32
+set tap_distance 25
+
+# SCAN
+set scan_enable scan_en
+set scan_chains {
+  {scan_in[0] scan_out[0]}
+  {scan_in[1] scan_out[1]}
+  {scan_in[2] scan_out[2]}
+  {scan_in[3] scan_out[3]}
+}
+set scan_band 4.32
+set unscanned {}
+set synchronizer_first_stages {*stage1*}
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 40
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# TARGETS
+# Placed cells, taps and macros may fill at most this share of the core, and SLVT
+# at most this share of the cells.
+set utilization_limit 54
+set slvt_limit 25

@@ -1,0 +1,62 @@
+# FLOORPLAN
+# An L of 280 x 375 um whose northeast notch, from (140, 127) to (280, 375), holds
+# the slice's tag pipeline. The core follows the L at 2.16 um inside the die.
+set die_outline {0 0 280 0 280 127 140 127 140 375 0 375}
+set core_outline {2.16 2.16 277.84 2.16 277.84 124.84 137.84 124.84 137.84 372.84 2.16 372.84}
+
+# Partition corners stand on a 0.192 um grid, where the M5 and M7 tracks of both
+# levels meet, so that the partition pins sit on the top's tracks. Each is within
+# 0.2 um of the plan's corner, and chosen so that no channel grows over 12 um.
+set partitions {
+  u_lane1 145.920 33.024
+  u_lane0 4.032 83.136
+  u_lane2 4.032 182.976
+  u_lane3 4.032 282.816
+}
+set planned_partitions {
+  u_lane1 146 33
+  u_lane0 4 83
+  u_lane2 4 183
+  u_lane3 4 283
+}
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set macro_halo 1.08
+set pin_band_width 5.0
+set pin_band_density 50
+
+# PINS
+set south_layers {M5 M7}
+set west_layers {M4 M6}
+set south_pitch 0.144
+set east_pitch 0.464
+set west_pitch 0.192
+
+# POWER
+set tap_distance 25
+set row_min_size 5
+
+# SCAN
+set scan_enable scan_en
+set unscanned {*reset*stage*}
+set synchronizer_first_stages {*stage1*}
+set scan_band 4.32
+set core_chain {scan_in[16] scan_out[16]}
+set mesh_chain {scan_in[17] scan_out[17]}
+
+# PLACEMENT
+set place_density 0.6
+set setup_margin 40
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# TARGETS
+# The hub's cells and macros may fill at most this share of the core outside the
+# partitions, and SLVT at most this share of the cells. Channels between partitions
+# are at most 12 um.
+set utilization_limit 58
+set slvt_limit 25
+set channel_limit 12
+set notch {140 127 280 375}
+set south_ports {da_* llc_* core_clk core_rst_n}
+set west_ports {cmd_* rsp_* mesh_clk mesh_rst_n scan_* test_mode}

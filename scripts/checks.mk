@@ -1,0 +1,113 @@
+# OWN CHECKS
+CHECKS := $(BUILD)/checks
+PYTHON := python3 -B
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_32x46.sv models/fakeram7_64x256.sv
+MACRO_TIMING := $(NLDM)/fakeregfile_128x64.lib $(NLDM)/fakeregfile_32x46.lib $(NLDM)/fakeram7_64x256.lib
+CHECK_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(LANE)/ncc_lane.lef
+
+# The latest layout of each level: final once it exists, else placed.
+LANE_NETLIST ?= $(firstword $(wildcard $(LANE)/final.v) $(LANE)/place.v)
+TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/final.v) $(TOP)/place.v)
+LANE_DEF ?= $(firstword $(wildcard $(LANE)/final.def) $(LANE)/place.def)
+TOP_DEF ?= $(firstword $(wildcard $(TOP)/final.def) $(TOP)/place.def)
+LANE_SPEF_SS ?= $(wildcard $(LANE)/final.ss.spef)
+LANE_SPEF_FF ?= $(wildcard $(LANE)/final.ff.spef)
+TOP_SPEF_SS ?= $(wildcard $(TOP)/final.ss.spef)
+TOP_SPEF_FF ?= $(wildcard $(TOP)/final.ff.spef)
+
+.PHONY: checks check-cases
+checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
+  check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
+check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing
+
+# SCAN SHIFT
+SCAN_PORTS := --clock core_clk --clock mesh_clk --high core_rst_n --high mesh_rst_n \
+  --high lane_rst_n --high scan_en --high test_mode
+
+.PHONY: check-scan-ncc_lane check-scan-saimaa_ncc
+check-scan-ncc_lane:
+	$(PYTHON) scripts/scan_shift.py --netlist $(LANE_NETLIST) --top ncc_lane \
+	  --stitching ncc_lane=$(LANE)/place.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
+	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/scan-ncc_lane
+
+check-scan-saimaa_ncc:
+	$(PYTHON) scripts/scan_shift.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) --top saimaa_ncc \
+	  --stitching ncc_lane=$(LANE)/place.log --stitching saimaa_ncc=$(TOP)/place.log \
+	  $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
+	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/scan-saimaa_ncc
+
+# X AFTER RESET
+.PHONY: check-reset-x
+check-reset-x:
+	$(PYTHON) scripts/reset_x.py $(addprefix --models ,$(MACRO_MODELS)) \
+	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/reset-x
+
+# UTILIZATION, CHANNELS AND SLVT
+.PHONY: check-utilization-ncc_lane check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc
+check-utilization-ncc_lane:
+	$(PYTHON) scripts/floorplan_figures.py utilization --name ncc_lane --def $(LANE_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --limit 54
+
+check-channels-saimaa_ncc:
+	$(PYTHON) scripts/floorplan_figures.py channels --name saimaa_ncc --def $(TOP_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --limit 12
+
+check-slvt-ncc_lane check-slvt-saimaa_ncc: check-slvt-%:
+	$(PYTHON) scripts/floorplan_figures.py slvt --name $* \
+	  --netlist $(if $(filter ncc_lane,$*),$(LANE_NETLIST),$(TOP_NETLIST)) $(addprefix --lef ,$(CHECK_LEFS)) --limit 25
+
+# FLAT TIMING
+# Both levels linked flat, each partition copy with its own SPEF. Before routing there is
+# no SPEF, and the placed netlists are timed with ideal wires and clocks.
+LANE_COPIES := u_lane0 u_lane1 u_lane2 u_lane3
+flat_parasitics = $(if $(and $(TOP_SPEF_$(1)),$(LANE_SPEF_$(1))),\
+  --spef-top $(TOP_SPEF_$(1)) --spef-partition $(LANE_SPEF_$(1)) $(addprefix --instance ,$(LANE_COPIES)),\
+  --no-parasitics)
+
+.PHONY: check-flat-ss check-flat-ff
+check-flat-ss check-flat-ff: check-flat-%:
+	$(PYTHON) scripts/flat_timing.py --corner $* --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) \
+	  $(addprefix --lib ,$(if $(filter ss,$*),$(SS_LIBS),$(FF_LIBS)) $(MACRO_TIMING)) \
+	  --sdc $(TOP_SDC) $(call flat_parasitics,$(if $(filter ss,$*),SS,FF)) --work $(CHECKS)/flat
+
+# BAD INPUTS
+# Each case feeds a check one broken input and passes only when the check fails on it.
+.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing
+case-scan:
+	@mkdir -p $(CHECKS)/case-scan
+	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
+	scripts/expect_failure.sh scan '^shift .*FAIL$$' \
+	  $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/case-scan/broken.v --top ncc_lane \
+	  --stitching ncc_lane=$(LANE)/place.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
+	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/case-scan
+
+case-reset-x:
+	@rm -rf $(CHECKS)/case-reset-x && mkdir -p $(CHECKS)/case-reset-x/tree
+	cp -r rtl $(CHECKS)/case-reset-x/tree/
+	patch -s -p1 -d $(CHECKS)/case-reset-x/tree < tests/cases/reset_x_pointer_clear.patch
+	scripts/expect_failure.sh reset-x '^x after reset rsp_valid: [1-9].*FAIL$$' \
+	  $(PYTHON) scripts/reset_x.py --root $(CHECKS)/case-reset-x/tree $(addprefix --models ,$(MACRO_MODELS)) \
+	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/case-reset-x
+
+case-utilization:
+	scripts/expect_failure.sh utilization '^utilization utilization_case: .*FAIL$$' \
+	  $(PYTHON) scripts/floorplan_figures.py utilization --name utilization_case \
+	  --def tests/cases/utilization_over.def $(addprefix --lef ,$(CHECK_LEFS)) --limit 54
+
+case-channels:
+	scripts/expect_failure.sh channels '^channel u_lane0 north to u_lane2: 14.840 um.*FAIL$$' \
+	  $(PYTHON) scripts/floorplan_figures.py channels --name channels_case \
+	  --def tests/cases/channels_wide.def $(addprefix --lef ,$(CHECK_LEFS)) --limit 12
+
+case-slvt:
+	scripts/expect_failure.sh slvt '^slvt slvt_case: 50.0%.*FAIL$$' \
+	  $(PYTHON) scripts/floorplan_figures.py slvt --name slvt_case \
+	  --netlist tests/cases/slvt_over.v $(addprefix --lef ,$(CHECK_LEFS)) --limit 25
+
+case-flat-timing:
+	scripts/expect_failure.sh flat-timing '^flat hold ff: WNS -[0-9.]+ ps .*FAIL$$' \
+	  $(PYTHON) scripts/flat_timing.py --corner ff --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) \
+	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc tests/cases/flat_timing_tight.sdc \
+	  $(call flat_parasitics,FF) --work $(CHECKS)/case-flat
