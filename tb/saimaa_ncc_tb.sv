@@ -1,0 +1,1051 @@
+module saimaa_ncc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ncc_pkg::*;
+  import ncc_model_pkg::*;
+  import ncc_bench_pkg::*;
+
+  // CLOCKS
+  real     core_period = 0.925;
+  real     mesh_period = 1.000;
+  realtime last_core_edge = 0.0;
+  realtime last_mesh_edge = 0.0;
+  logic    core_clk = 1'b0;
+  logic    mesh_clk = 1'b0;
+
+  initial begin
+    real high_time;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high_time = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high_time) core_clk = 1'b0;
+      #(core_period - high_time) core_clk = 1'b1;
+      last_core_edge = $realtime;
+    end
+  end
+
+  // The mesh clock starts 0.3 ns late so the two clocks do not share their first edge.
+  initial begin
+    #0.3;
+    forever begin
+      mesh_clk = 1'b1;
+      last_mesh_edge = $realtime;
+      #(mesh_period / 2.0) mesh_clk = 1'b0;
+      #(mesh_period / 2.0);
+    end
+  end
+
+  // DUT
+  logic         core_rst_n = 1'b0;
+  logic         mesh_rst_n = 1'b0;
+  logic         checks_on  = 1'b0;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [127:0] cmd_flit;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [63:0]  rsp_data;
+  logic         rsp_fault;
+  logic         da_req_valid;
+  logic         da_req_ready;
+  logic         da_req_write;
+  logic [39:0]  da_req_addr;
+  logic [511:0] da_req_wdata;
+  logic [63:0]  da_req_wbe;
+  logic         da_rsp_valid;
+  logic         da_rsp_ready;
+  logic [511:0] da_rsp_rdata;
+  logic         llc_req;
+  logic         llc_fill;
+  logic         llc_gnt;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [17:0]  scan_in   = '0;
+  logic [17:0]  scan_out;
+  logic [3:0]   arb_share_bound;
+
+  saimaa_ncc dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .mesh_clk     (mesh_clk),
+    .mesh_rst_n   (mesh_rst_n),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_flit     (cmd_flit),
+    .rsp_valid    (rsp_valid),
+    .rsp_ready    (rsp_ready),
+    .rsp_data     (rsp_data),
+    .rsp_fault    (rsp_fault),
+    .da_req_valid (da_req_valid),
+    .da_req_ready (da_req_ready),
+    .da_req_write (da_req_write),
+    .da_req_addr  (da_req_addr),
+    .da_req_wdata (da_req_wdata),
+    .da_req_wbe   (da_req_wbe),
+    .da_rsp_valid (da_rsp_valid),
+    .da_rsp_ready (da_rsp_ready),
+    .da_rsp_rdata (da_rsp_rdata),
+    .llc_req      (llc_req),
+    .llc_fill     (llc_fill),
+    .llc_gnt      (llc_gnt),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // BENCH PARTS
+  ncc_tb_mesh_agent u_mesh (
+    .mesh_clk   (mesh_clk),
+    .mesh_rst_n (mesh_rst_n),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .cmd_flit   (cmd_flit),
+    .rsp_valid  (rsp_valid),
+    .rsp_ready  (rsp_ready)
+  );
+
+  ncc_tb_array u_array (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .da_req_valid (da_req_valid),
+    .da_req_ready (da_req_ready),
+    .da_req_write (da_req_write),
+    .da_req_addr  (da_req_addr),
+    .da_req_wdata (da_req_wdata),
+    .da_req_wbe   (da_req_wbe),
+    .da_rsp_valid (da_rsp_valid),
+    .da_rsp_ready (da_rsp_ready),
+    .da_rsp_rdata (da_rsp_rdata),
+    .llc_gnt      (llc_gnt)
+  );
+
+  ncc_tb_llc u_llc (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .checks_on       (checks_on),
+    .arb_share_bound (arb_share_bound),
+    .llc_req         (llc_req),
+    .llc_fill        (llc_fill),
+    .llc_gnt         (llc_gnt)
+  );
+
+  ncc_tb_scoreboard u_score (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .mesh_clk        (mesh_clk),
+    .mesh_rst_n      (mesh_rst_n),
+    .checks_on       (checks_on),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_flit        (cmd_flit),
+    .rsp_valid       (rsp_valid),
+    .rsp_ready       (rsp_ready),
+    .rsp_data        (rsp_data),
+    .rsp_fault       (rsp_fault),
+    .da_req_valid    (da_req_valid),
+    .da_req_ready    (da_req_ready),
+    .da_req_write    (da_req_write),
+    .da_req_addr     (da_req_addr),
+    .da_req_wdata    (da_req_wdata),
+    .da_req_wbe      (da_req_wbe),
+    .da_rsp_valid    (da_rsp_valid),
+    .da_rsp_ready    (da_rsp_ready),
+    .da_rsp_rdata    (da_rsp_rdata),
+    .llc_gnt         (llc_gnt),
+    .arb_share_bound (arb_share_bound)
+  );
+
+  // ADDRESS MAP
+  // Region r holds up to 64 pages, page p in TLB set p and way r % 4. Region 2 is read-only and
+  // region 3 is never installed.
+  localparam logic [27:0] TAG_BASE = 28'h5A1_7300;
+  localparam int REGION_RW       = 0;
+  localparam int REGION_SCRAMBLE = 1;
+  localparam int REGION_RO       = 2;
+  localparam int REGION_MISSING  = 3;
+
+  logic [63:0] bench_tlb [64][4];
+  int unsigned region_pages = 8;
+
+  function automatic logic [33:0] region_vpn(input int region, input int page);
+    return {TAG_BASE + 28'(region), 6'(page)};
+  endfunction
+
+  function automatic logic [39:0] region_va(input int region, input int line);
+    return {region_vpn(region, line / 64), 6'(line % 64)};
+  endfunction
+
+  function automatic bit physical(input logic [39:0] va, output logic [39:0] pa);
+    pa = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (bench_tlb[va[11:6]][w][63] && bench_tlb[va[11:6]][w][61:34] == va[39:12]) begin
+        pa = {bench_tlb[va[11:6]][w][33:0], va[5:0]};
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic send(input command_t command);
+    u_mesh.send(command);
+  endtask
+
+  task automatic install_entry(input int set, input int way, input logic [63:0] entry);
+    bench_tlb[set][way] = entry;
+    send(make_tlb_write(set, way, entry));
+  endtask
+
+  task automatic install_page(input int region, input int page, input bit writable,
+                              input logic [33:0] ppn);
+    install_entry(page, region % 4, tlb_entry(1'b1, writable, region_vpn(region, page), ppn));
+  endtask
+
+  task automatic install_regions(input int pages);
+    region_pages = pages;
+    for (int p = 0; p < pages; p++) begin
+      install_page(REGION_RW, p, 1'b1, region_vpn(REGION_RW, p));
+      install_page(REGION_SCRAMBLE, p, 1'b1, scramble_page(region_vpn(REGION_SCRAMBLE, p)));
+      install_page(REGION_RO, p, 1'b0, region_vpn(REGION_RO, p));
+    end
+  endtask
+
+  // After a core reset the TLB is empty: send every entry of the bench copy again.
+  task automatic reinstall();
+    for (int s = 0; s < 64; s++)
+      for (int w = 0; w < 4; w++)
+        if (bench_tlb[s][w][63]) send(make_tlb_write(s, w, bench_tlb[s][w]));
+  endtask
+
+  task automatic clear_bench_tlb();
+    for (int s = 0; s < 64; s++)
+      for (int w = 0; w < 4; w++) bench_tlb[s][w] = '0;
+  endtask
+
+  task automatic preload(input logic [39:0] va, input int unsigned lines,
+                         input logic [2:0] elem_type);
+    logic [39:0] pa;
+    for (int k = 0; k < lines; k++) begin
+      if (physical(va + 40'(k), pa)) u_array.poke(pa, typed_line(elem_type));
+    end
+  endtask
+
+  task automatic preload_line(input logic [39:0] va, input logic [511:0] line);
+    logic [39:0] pa;
+    if (physical(va, pa)) u_array.poke(pa, line);
+    else fail($sformatf("bench: no page for %h", va));
+  endtask
+
+  // WAITING
+  task automatic mesh_cycles(input int unsigned count);
+    repeat (count) @(posedge mesh_clk);
+  endtask
+
+  task automatic core_cycles(input int unsigned count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit settled();
+    return u_mesh.idle() && u_score.outstanding() == 0 && u_score.unfinished() == 0
+        && u_array.answers.size() == 0 && !da_req_valid;
+  endfunction
+
+  // Wait for every command to finish. The run fails when nothing moves at either port for
+  // stall_limit mesh cycles.
+  task automatic drain(input string label, input int unsigned stall_limit = 3000);
+    int unsigned     still;
+    longint unsigned progress;
+    longint unsigned last_progress;
+    still = 0;
+    last_progress = 0;
+    while (!settled() && still < stall_limit) begin
+      @(posedge mesh_clk);
+      progress = u_score.responses_seen + u_score.reads_seen + u_score.writes_seen
+               + u_mesh.flits_sent;
+      if (progress == last_progress) still++;
+      else still = 0;
+      last_progress = progress;
+    end
+    if (!settled()) begin
+      fail($sformatf("%s: no progress for %0d mesh cycles (agent idle %0d, responses owed %0d, unfinished %0d)",
+                     label, stall_limit, u_mesh.idle(), u_score.outstanding(), u_score.unfinished()));
+      finish_run();
+    end
+    mesh_cycles(4);
+  endtask
+
+  // Move off any clock edge by at least 30 ps, so that the reset edge has a definite order
+  // against both clocks and the bench counts the same edges as the design.
+  task automatic off_edges();
+    for (int i = 0; i < 40; i++) begin
+      realtime now;
+      realtime core_phase;
+      realtime mesh_phase;
+      now = $realtime;
+      core_phase = now - last_core_edge;
+      mesh_phase = now - last_mesh_edge;
+      if (core_phase > 0.03 && core_phase < core_period - 0.03
+          && mesh_phase > 0.03 && mesh_phase < mesh_period - 0.03) return;
+      #0.02;
+    end
+  endtask
+
+  // RESETS
+  // A command queued before the release is offered from the last cycle of the reset on, so the
+  // design sees it in the first cycle after the reset ends.
+  task automatic reset_pulse(input bit core, input bit mesh, input realtime length,
+                             input command_t follow[$]);
+    off_edges();
+    if (core) core_rst_n = 1'b0;
+    if (mesh) mesh_rst_n = 1'b0;
+    #(length - 2.0);
+    foreach (follow[i]) send(follow[i]);
+    #2.0;
+    off_edges();
+    if (core) core_rst_n = 1'b1;
+    if (mesh) mesh_rst_n = 1'b1;
+  endtask
+
+  localparam realtime MIN_RESET = 16.05;
+
+  // NAMED CHECKS
+  int unsigned check_errors;
+  string       check_name;
+
+  task automatic check_begin(input string name);
+    check_name   = name;
+    check_errors = error_count;
+    $display("[%0t] CHECK %s start", $time, name);
+  endtask
+
+  task automatic check_end();
+    if (error_count == check_errors) $display("[%0t] CHECK %s pass", $time, check_name);
+    else $display("[%0t] CHECK %s FAIL (%0d errors)", $time, check_name, error_count - check_errors);
+  endtask
+
+  // KNOB SETS
+  task automatic quiet_port(input int unsigned delay = 2);
+    u_array.ready_percent = 100;
+    u_array.delay_min     = delay;
+    u_array.delay_max     = delay;
+    u_mesh.gap_percent    = 0;
+    u_mesh.ready_percent  = 100;
+    u_llc.mode            = LLC_OFF;
+  endtask
+
+  task automatic busy_port();
+    u_array.ready_percent = rand_range(40, 90);
+    u_array.delay_min     = 0;
+    u_array.delay_max     = rand_range(0, 40);
+    u_mesh.gap_percent    = rand_range(0, 50);
+    u_mesh.ready_percent  = rand_range(30, 100);
+  endtask
+
+  // RANDOM COMMANDS
+  function automatic logic [3:0] legal_op(input bit map, input logic [2:0] elem_type);
+    if (is_fp(elem_type)) return chance(50) ? OP_ADD : OP_MAX;
+    if (map) return 4'(rand_range(0, 8));
+    begin
+      logic [3:0] op;
+      op = 4'(rand_range(0, 6));
+      return (op == OP_SUB) ? OP_ADD : op;
+    end
+  endfunction
+
+  function automatic int unsigned random_lines();
+    case (rand_range(0, 19))
+      0:          return rand_range(161, 300);
+      1, 2, 3, 4: return rand_range(33, 160);
+      default:    return rand_range(1, 32);
+    endcase
+  endfunction
+
+  // a stream start in region whose pages cover all lines
+  function automatic logic [39:0] random_stream(input int region, input int unsigned lines);
+    int unsigned span;
+    span = region_pages * 64;
+    if (lines >= span) return region_va(region, 0);
+    return region_va(region, rand_range(0, span - lines));
+  endfunction
+
+  // a stream that runs off the end of its region, into a page that is not installed
+  function automatic logic [39:0] faulting_stream(input int region, input int unsigned lines);
+    return region_va(region, region_pages * 64 - rand_range(0, lines - 1));
+  endfunction
+
+  task automatic random_command(input int unsigned fault_percent, input int unsigned config_percent);
+    int unsigned kind;
+    logic [2:0]  elem_type;
+    int unsigned lines;
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] dst;
+    logic [63:0] mask;
+    bit          faulty;
+
+    kind      = rand_range(0, 99);
+    elem_type = 3'(rand_range(0, 4));
+    lines     = random_lines();
+    faulty    = chance(fault_percent);
+
+    if (kind < config_percent) begin
+      case (rand_range(0, 3))
+        0: send(make_register_write(REG_ARB_SHARE, {60'd0, 4'(rand_range(0, 15))}));
+        default: begin
+          int page;
+          int region;
+          page   = rand_range(0, region_pages - 1);
+          region = chance(50) ? REGION_SCRAMBLE : REGION_RW;
+          install_page(region, page, 1'b1, scramble_page(region_vpn(region, page) ^ 34'(rand32())));
+        end
+      endcase
+      return;
+    end
+
+    if (kind < config_percent + 4) begin
+      logic [127:0] flit;
+      flit = {rand64(), rand64()};
+      case (rand_range(0, 3))
+        0: flit[3:0] = chance(20) ? 4'd0 : 4'(rand_range(4, 15));
+        1: begin
+          flit[3:0] = OPC_REDUCE;
+          flit[6:4] = chance(50) ? 3'(rand_range(5, 7)) : 3'(rand_range(0, 4));
+          flit[10:7] = chance(50) ? OP_SUB : 4'(rand_range(7, 15));
+        end
+        2: begin
+          flit[3:0] = OPC_MAP;
+          flit[6:4] = chance(50) ? 3'(rand_range(5, 7)) : TYPE_FP32;
+          flit[10:7] = chance(50) ? OP_SUB : 4'(rand_range(9, 15));
+        end
+        default: begin
+          flit[3:0] = OPC_CONFIG;
+          flit[7:4] = chance(50) ? 4'(rand_range(3, 15)) : CFG_REG_WRITE;
+          if (flit[7:4] == CFG_REG_WRITE && flit[23:16] == 0) flit[23:16] = 8'd1;
+        end
+      endcase
+      send(make_raw(flit, {rand64(), rand64()}));
+      return;
+    end
+
+    if (kind < 55) begin
+      bit scalar;
+      scalar = chance(20);
+      a    = random_stream(chance(30) ? REGION_RO : REGION_RW, lines);
+      b    = random_stream(chance(50) ? REGION_SCRAMBLE : REGION_RO, lines);
+      dst  = random_stream(chance(50) ? REGION_SCRAMBLE : REGION_RW, lines);
+      case (rand_range(0, 9))
+        0: dst = a;
+        1: dst = b;
+        default: ;
+      endcase
+      if (faulty) begin
+        case (rand_range(0, 3))
+          0: a   = faulting_stream(REGION_RW, lines);
+          1: b   = faulting_stream(REGION_SCRAMBLE, lines);
+          2: dst = random_stream(REGION_RO, lines);
+          default: dst = faulting_stream(REGION_RW, lines);
+        endcase
+      end
+      mask = chance(50) ? '1 : rand64();
+      if (mask == 0) mask = 64'h1;
+      if (is_fp(elem_type)) begin
+        preload(a, lines, elem_type);
+        if (!scalar) preload(b, lines, elem_type);
+      end
+      if (scalar)
+        send(make_map_scalar(elem_type, legal_op(1'b1, elem_type), lines, a,
+                             (elem_type == TYPE_FP32) ? {32'd0, rand_fp32()}
+                             : (elem_type == TYPE_BF16) ? {48'd0, rand_fp32() >> 16} : rand64(),
+                             dst, mask));
+      else
+        send(make_map(elem_type, legal_op(1'b1, elem_type), lines, a, b, dst, mask));
+      return;
+    end
+
+    a = random_stream(rand_range(0, 2), lines);
+    if (faulty) a = chance(80) ? faulting_stream(REGION_SCRAMBLE, lines) : region_va(REGION_MISSING, 5);
+    if (is_fp(elem_type)) preload(a, lines, elem_type);
+    send(make_reduce(elem_type, legal_op(1'b0, elem_type), lines, a));
+  endtask
+
+  // TESTS
+  string test_name = "workload";
+
+  task automatic test_workload();
+    int unsigned int_rate;
+    int unsigned fp_rate;
+
+    quiet_port(4);
+    install_regions(16);
+    drain("workload setup");
+
+    u_array.clear_counts();
+    for (int t = 0; t < 3; t++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [3:0] op;
+        op = 4'(i % 7);
+        if (op == OP_SUB) op = OP_MIN;
+        send(make_reduce(3'(t), op, 128, region_va(REGION_RW, (i * 128 + t * 64) % 896)));
+      end
+    end
+    drain("workload integer");
+    int_rate = 64'(u_array.reads_accepted) * 1000
+             / (u_array.last_read_cycle - u_array.first_read_cycle + 1);
+    $display("[%0t] workload: %0d integer lines in %0d core cycles", $time, u_array.reads_accepted,
+             u_array.last_read_cycle - u_array.first_read_cycle + 1);
+
+    for (int p = 0; p < 16 * 64; p++) preload_line(region_va(REGION_RW, p), typed_line(TYPE_FP32));
+    u_array.clear_counts();
+    for (int i = 0; i < 8; i++) begin
+      send(make_reduce(TYPE_BF16, (i % 2) ? OP_MAX : OP_ADD, 128, region_va(REGION_RW, i * 128)));
+      send(make_reduce(TYPE_FP32, (i % 2) ? OP_ADD : OP_MAX, 128, region_va(REGION_RW, (i * 128 + 512) % 1024)));
+    end
+    drain("workload floating point");
+    fp_rate = 64'(u_array.reads_accepted) * 1000
+            / (u_array.last_read_cycle - u_array.first_read_cycle + 1);
+    $display("[%0t] workload: %0d floating-point lines in %0d core cycles", $time,
+             u_array.reads_accepted, u_array.last_read_cycle - u_array.first_read_cycle + 1);
+
+    $display("FIGURE int_lines_per_kcycle %0d", int_rate);
+    $display("FIGURE fp_lines_per_kcycle %0d", fp_rate);
+    $display("FIGURE fp_cycles_per_line %0d", FP_CYCLES_PER_LINE);
+  endtask
+
+  task automatic test_random();
+    install_regions(6);
+    drain("random setup");
+
+    check_begin("DR-1 random ready every cycle");
+    u_array.ready_percent = 50;
+    u_array.delay_min     = 0;
+    u_array.delay_max     = 6;
+    u_mesh.ready_percent  = 50;
+    u_mesh.gap_percent    = 20;
+    u_llc.mode            = LLC_OFF;
+    for (int i = 0; i < 40; i++) random_command(0, 0);
+    drain("DR-1");
+    check_end();
+
+    for (int phase = 0; phase < 6; phase++) begin
+      busy_port();
+      u_llc.mode = (phase % 3 == 0) ? LLC_HEAVY
+                 : (phase % 3 == 1) ? LLC_FILL_BURSTS : LLC_LIGHT;
+      $display("[%0t] random phase %0d: ready %0d%%, delay up to %0d, llc mode %0d", $time, phase,
+               u_array.ready_percent, u_array.delay_max, u_llc.mode);
+      for (int i = 0; i < 30; i++) begin
+        random_command(8, 6);
+        if (rand_range(0, 3) == 0) mesh_cycles(rand_range(1, 40));
+      end
+      drain($sformatf("random phase %0d", phase));
+    end
+  endtask
+
+  task automatic test_tlb();
+    logic [39:0] page_va;
+    logic [33:0] vpn;
+
+    install_regions(4);
+    drain("tlb setup");
+    busy_port();
+    u_llc.mode = LLC_LIGHT;
+
+    check_begin("TLB miss in each stream and permission fault");
+    send(make_reduce(TYPE_INT32, OP_ADD, 40, region_va(REGION_RW, 4 * 64 - 13)));
+    send(make_map(TYPE_INT16, OP_ADD, 30, region_va(REGION_RW, 4 * 64 - 7), region_va(REGION_SCRAMBLE, 3),
+                  region_va(REGION_RW, 10), '1));
+    send(make_map(TYPE_INT16, OP_SUB, 30, region_va(REGION_RW, 20), region_va(REGION_SCRAMBLE, 4 * 64 - 9),
+                  region_va(REGION_SCRAMBLE, 100), '1));
+    send(make_map(TYPE_INT8, OP_XOR, 30, region_va(REGION_RW, 40), region_va(REGION_RO, 7),
+                  region_va(REGION_RW, 4 * 64 - 11), 64'h00FF_FF00_0F0F_F0F0));
+    send(make_map(TYPE_INT8, OP_OR, 50, region_va(REGION_RW, 40), region_va(REGION_RW, 7),
+                  region_va(REGION_RO, 3), '1));
+    send(make_map(TYPE_INT32, OP_AND, 80, region_va(REGION_RW, 0), region_va(REGION_RW, 80),
+                  region_va(REGION_SCRAMBLE, 30), '1));
+    install_page(REGION_RO, 1, 1'b0, region_vpn(REGION_RO, 1));
+    send(make_map(TYPE_INT32, OP_ADD, 70, region_va(REGION_RW, 0), region_va(REGION_RW, 80),
+                  region_va(REGION_RO, 0), '1));
+    send(make_reduce(TYPE_INT8, OP_ADD, 1, region_va(REGION_MISSING, 0)));
+    drain("tlb faults");
+    check_end();
+
+    // SR-1: remap the page each stream used last, then use it again.
+    check_begin("SR-1 remap of the page used last");
+    send(make_reduce(TYPE_INT32, OP_XOR, 20, region_va(REGION_SCRAMBLE, 64 + 10)));
+    vpn = region_vpn(REGION_SCRAMBLE, 1);
+    install_page(REGION_SCRAMBLE, 1, 1'b1, scramble_page(vpn ^ 34'h2_0000));
+    for (int k = 0; k < 64; k++) preload_line(region_va(REGION_SCRAMBLE, 64 + k), rand_line());
+    send(make_reduce(TYPE_INT32, OP_XOR, 20, region_va(REGION_SCRAMBLE, 64 + 10)));
+    send(make_map(TYPE_INT16, OP_ADD, 16, region_va(REGION_RW, 0), region_va(REGION_SCRAMBLE, 64 + 30),
+                  region_va(REGION_SCRAMBLE, 64 + 2), '1));
+    install_page(REGION_SCRAMBLE, 1, 1'b1, scramble_page(vpn ^ 34'h3_0000));
+    send(make_map(TYPE_INT16, OP_ADD, 16, region_va(REGION_RW, 0), region_va(REGION_SCRAMBLE, 64 + 30),
+                  region_va(REGION_SCRAMBLE, 64 + 2), '1));
+    install_page(REGION_SCRAMBLE, 1, 1'b0, scramble_page(vpn ^ 34'h4_0000));
+    send(make_map(TYPE_INT16, OP_ADD, 16, region_va(REGION_RW, 0), region_va(REGION_SCRAMBLE, 64 + 30),
+                  region_va(REGION_SCRAMBLE, 64 + 2), '1));
+    install_page(REGION_SCRAMBLE, 1, 1'b1, scramble_page(vpn ^ 34'h5_0000));
+    drain("SR-1");
+    check_end();
+
+    check_begin("TLB lowest matching way and flush");
+    vpn = {TAG_BASE + 28'h40, 6'd9};
+    page_va = {vpn, 6'd0};
+    install_entry(9, 3, tlb_entry(1'b1, 1'b1, vpn, 34'h1_1111));
+    install_entry(9, 1, tlb_entry(1'b1, 1'b1, vpn, 34'h2_2222));
+    install_entry(9, 2, tlb_entry(1'b1, 1'b1, vpn, 34'h3_3333));
+    send(make_reduce(TYPE_INT8, OP_ADD, 64, page_va));
+    send(make_map(TYPE_INT8, OP_SUB, 64, page_va, region_va(REGION_RW, 0), page_va, '1));
+    send(make_tlb_flush());
+    clear_bench_tlb();
+    send(make_reduce(TYPE_INT8, OP_ADD, 3, region_va(REGION_RW, 0)));
+    send(make_map(TYPE_INT8, OP_ADD, 3, page_va, page_va, page_va, '1));
+    install_regions(4);
+    send(make_reduce(TYPE_INT8, OP_ADD, 3, region_va(REGION_RW, 0)));
+    drain("TLB ways");
+    check_end();
+
+    check_begin("illegal commands and CONFIG during traffic");
+    send(make_register_write(8'd1, 64'd3));
+    send(make_raw({124'd0, 4'd0}, '0));
+    send(make_raw({124'd0, 4'd15}, '0));
+    send(make_reduce(TYPE_INT32, OP_SUB, 4, region_va(REGION_RW, 0)));
+    send(make_reduce(3'd5, OP_ADD, 4, region_va(REGION_RW, 0)));
+    send(make_map(TYPE_BF16, OP_AND, 4, region_va(REGION_RW, 0), region_va(REGION_RW, 8),
+                  region_va(REGION_RW, 16), '1));
+    send(make_raw({120'd0, 4'd7, OPC_CONFIG}, '0));
+    send(make_register_write(REG_ARB_SHARE, 64'd4));
+    for (int i = 0; i < 60; i++) random_command(25, 15);
+    drain("tlb random");
+    check_end();
+  endtask
+
+  task automatic test_directed();
+    install_regions(8);
+    drain("directed setup");
+
+    // DR-4: 2^24 + 1 rounds away on the even lines, 1 - 2^24 is exact on the odd ones.
+    check_begin("DR-4 FP32 2^24, 1, 1, -2^24");
+    quiet_port(3);
+    preload_line(region_va(REGION_RW, 0), fill_fp32(32'h4B80_0000));
+    preload_line(region_va(REGION_RW, 1), fill_fp32(32'h3F80_0000));
+    preload_line(region_va(REGION_RW, 2), fill_fp32(32'h3F80_0000));
+    preload_line(region_va(REGION_RW, 3), fill_fp32(32'hCB80_0000));
+    send(make_reduce(TYPE_FP32, OP_ADD, 4, region_va(REGION_RW, 0)));
+    drain("DR-4 known answer");
+    if (u_score.last_fault || u_score.last_response !== 64'h0000_0000_4180_0000)
+      fail($sformatf("DR-4: REDUCE ADD gave %h, expected 16.0 (41800000)", u_score.last_response));
+    send(make_reduce(TYPE_FP32, OP_MAX, 4, region_va(REGION_RW, 0)));
+    send(make_map(TYPE_FP32, OP_ADD, 4, region_va(REGION_RW, 0), region_va(REGION_RW, 1),
+                  region_va(REGION_RW, 64), '1));
+    u_array.delay_min = 0;
+    u_array.delay_max = 40;
+    u_array.ready_percent = 70;
+    u_llc.mode = LLC_FILL_BURSTS;
+    for (int i = 0; i < 24; i++) begin
+      logic [2:0]  elem_type;
+      int unsigned lines;
+      logic [39:0] a;
+      elem_type = chance(50) ? TYPE_FP32 : TYPE_BF16;
+      lines = rand_range(1, 70);
+      a = region_va(REGION_SCRAMBLE, rand_range(0, 300));
+      preload(a, lines, elem_type);
+      preload(region_va(REGION_RW, 128), lines, elem_type);
+      if (i % 2) send(make_reduce(elem_type, chance(70) ? OP_ADD : OP_MAX, lines, a));
+      else send(make_map(elem_type, chance(70) ? OP_ADD : OP_MAX, lines, a,
+                         region_va(REGION_RW, 128), region_va(REGION_RW, 256), '1));
+    end
+    drain("DR-4 random");
+    check_end();
+
+    // DR-5: every type and a full set of ops, no contention.
+    check_begin("DR-5 REDUCE of 1, 5 and 128 lines");
+    quiet_port(2);
+    for (int t = 0; t < 5; t++) begin
+      for (int n = 0; n < 3; n++) begin
+        int unsigned lines;
+        lines = (n == 0) ? 1 : (n == 1) ? 5 : 128;
+        preload(region_va(REGION_RW, 64), lines, 3'(t));
+        if (is_fp(3'(t))) begin
+          send(make_reduce(3'(t), OP_ADD, lines, region_va(REGION_RW, 64)));
+          send(make_reduce(3'(t), OP_MAX, lines, region_va(REGION_RW, 64)));
+        end else begin
+          for (int op = 0; op <= 6; op++)
+            if (op != OP_SUB) send(make_reduce(3'(t), 4'(op), lines, region_va(REGION_RW, 64)));
+        end
+        drain("DR-5");
+      end
+    end
+    // The fill starts a few reads before the end, so that it holds back the last line.
+    for (int t = 0; t < 5; t++) begin
+      for (int lead = 4; lead <= 6; lead++) begin
+        int unsigned   target;
+        longint unsigned fill_cycle;
+        preload(region_va(REGION_RW, 192), 20, 3'(t));
+        target = u_array.reads_accepted + 20 - lead;
+        send(make_reduce(3'(t), OP_ADD, 20, region_va(REGION_RW, 192)));
+        while (u_array.reads_accepted < target) @(posedge core_clk);
+        u_llc.burst_left = 30;
+        fill_cycle = u_array.cycle;
+        drain("DR-5 fill");
+        $display("[%0t] DR-5 %s: last line accepted %0d cycles after the fill started", $time,
+                 type_name(3'(t)), u_array.last_read_cycle - fill_cycle);
+      end
+    end
+    check_end();
+
+    // DR-6: binary MAP over every answer delay, then MAP followed by REDUCE of its output.
+    check_begin("DR-6 MAP at delays 0 to 40");
+    for (int delay = 0; delay <= 40; delay++) begin
+      quiet_port(delay);
+      send(make_map(3'(delay % 3), 4'(delay % 9), 3, region_va(REGION_RW, delay),
+                    region_va(REGION_SCRAMBLE, 2 * delay), region_va(REGION_SCRAMBLE, 200 + delay),
+                    (delay % 4 == 0) ? rand64() : '1));
+      drain("DR-6 delay");
+    end
+    for (int n = 1; n <= 6; n++) begin
+      for (int t = 0; t < 5; t++) begin
+        quiet_port(n * 5);
+        preload(region_va(REGION_RW, 300), n, 3'(t));
+        preload(region_va(REGION_SCRAMBLE, 300), n, 3'(t));
+        send(make_map(3'(t), OP_ADD, n, region_va(REGION_RW, 300), region_va(REGION_SCRAMBLE, 300),
+                      region_va(REGION_RW, 400), '1));
+        send(make_reduce(3'(t), OP_ADD, n, region_va(REGION_RW, 400)));
+      end
+      drain("DR-6 chain");
+    end
+    check_end();
+
+    // DR-7: short commands behind a long one with a slow data array.
+    check_begin("DR-7 short commands behind long ones");
+    u_array.delay_min = 30;
+    u_array.delay_max = 40;
+    send(make_reduce(TYPE_INT32, OP_ADD, 128, region_va(REGION_RW, 0)));
+    send(make_map(TYPE_INT16, OP_MAX, 100, region_va(REGION_RW, 0), region_va(REGION_RW, 200),
+                  region_va(REGION_SCRAMBLE, 0), '1));
+    for (int i = 0; i < 6; i++) begin
+      send(make_reduce(TYPE_INT8, OP_XOR, 1, region_va(REGION_RW, 300 + i)));
+      send(make_map_scalar(TYPE_INT32, OP_ADD, 1, region_va(REGION_RW, 300 + i), 64'd7,
+                           region_va(REGION_RW, 310 + i), '1));
+      send(make_register_write(REG_ARB_SHARE, 64'(i)));
+      send(make_raw({124'd0, 4'd9}, '0));
+    end
+    drain("DR-7");
+    check_end();
+
+    // SR-3: the response waits for the last write, held back at the port.
+    check_begin("SR-3 response after the last write");
+    begin
+      logic [39:0] pa;
+      quiet_port(2);
+      for (int i = 0; i < 3; i++) begin
+        void'(physical(region_va(REGION_SCRAMBLE, 100 + 9 + 10 * i), pa));
+        u_array.stall_write(pa, 60 + 20 * i);
+        send(make_map(TYPE_INT8, OP_ADD, 10, region_va(REGION_RW, 10 * i), region_va(REGION_RW, 50),
+                      region_va(REGION_SCRAMBLE, 100 + 10 * i), '1));
+        drain("SR-3");
+      end
+      u_array.stall_enable = 1'b0;
+    end
+    check_end();
+
+    // SR-6: overlapped source and destination.
+    check_begin("SR-6 MAP dst = A + 64, 192 lines");
+    u_array.delay_min = 0;
+    u_array.delay_max = 12;
+    u_array.ready_percent = 80;
+    send(make_map_scalar(TYPE_INT32, OP_ADD, 192, region_va(REGION_RW, 64), 64'd1,
+                         region_va(REGION_RW, 128), '1));
+    send(make_map_scalar(TYPE_INT8, OP_ADD, 192, region_va(REGION_SCRAMBLE, 128), 64'd1,
+                         region_va(REGION_SCRAMBLE, 64), '1));
+    send(make_map(TYPE_INT16, OP_SUB, 150, region_va(REGION_RW, 0), region_va(REGION_RW, 0),
+                  region_va(REGION_RW, 0), '1));
+    drain("SR-6");
+    check_end();
+  endtask
+
+  // Core reset with reads outstanding, and between the two flits of a MAP.
+  task automatic test_core_reset();
+    command_t follow[$];
+
+    install_regions(4);
+    drain("core reset setup");
+
+    check_begin("DR-11 core reset with reads outstanding");
+    for (int round = 0; round < 6; round++) begin
+      int unsigned outstanding_target;
+      busy_port();
+      u_array.delay_min = 20;
+      u_array.delay_max = 40;
+      u_llc.mode = (round % 2) ? LLC_HEAVY : LLC_OFF;
+      for (int i = 0; i < 12; i++) random_command(0, 0);
+      outstanding_target = rand_range(1, 12);
+      for (int wait_cycles = 0; wait_cycles < 3000 && u_array.answers.size() < outstanding_target;
+           wait_cycles++)
+        @(posedge core_clk);
+      $display("[%0t] core reset with %0d reads outstanding", $time, u_array.answers.size());
+      core_cycles(rand_range(0, 5));
+      #(real'(rand_range(0, 900)) / 1000.0);
+      follow.delete();
+      follow.push_back(make_tlb_write(0, 0, bench_tlb[0][0]));
+      reset_pulse(1'b1, 1'b0, MIN_RESET + real'(rand_range(0, 20)), follow);
+      reinstall();
+      for (int i = 0; i < 8; i++) random_command(0, 0);
+      drain("DR-11");
+    end
+    check_end();
+
+    // A core reset also empties the TLB and every kept translation, so page 1, used just
+    // before the reset, must miss right after it.
+    check_begin("SR-2 core reset between flit 0 and flit 1, TLB empty after it");
+    quiet_port(3);
+    for (int round = 0; round < 4; round++) begin
+      int unsigned start_count;
+      command_t    map;
+      send(make_reduce(TYPE_INT8, OP_ADD, 2, region_va(REGION_RW, 64 + 3)));
+      drain("SR-2 core setup");
+      // Flit 1 reads as a one-line REDUCE if it were taken as a flit 0.
+      map = make_map(TYPE_INT8, OP_ADD, 2, region_va(REGION_RW, 0), region_va(REGION_RW, 300),
+                     region_va(REGION_RW, 100), 64'hFFFF_FFFF_FF00_0022);
+      map.flit1[103:64] = region_va(REGION_RW, 20);
+      u_mesh.hold_flit1 = 1'b1;
+      start_count = u_mesh.flits_sent;
+      send(map);
+      while (u_mesh.flits_sent == start_count) @(posedge mesh_clk);
+      mesh_cycles(round);
+      follow.delete();
+      follow.push_back(make_tlb_write(0, 0, bench_tlb[0][0]));
+      fork
+        reset_pulse(1'b1, 1'b0, MIN_RESET, follow);
+        begin
+          #(real'(round) * 4.0 + 1.0);
+          u_mesh.hold_flit1 = 1'b0;
+        end
+      join
+      send(make_reduce(TYPE_INT8, OP_ADD, 2, region_va(REGION_RW, 64 + 3)));
+      reinstall();
+      send(make_reduce(TYPE_INT16, OP_ADD, 3, region_va(REGION_RW, 5)));
+      drain("SR-2 core");
+    end
+    check_end();
+
+    check_begin("core reset in mid-traffic");
+    for (int round = 0; round < 6; round++) begin
+      busy_port();
+      u_llc.mode = LLC_FILL_BURSTS;
+      for (int i = 0; i < 15; i++) random_command(5, 0);
+      mesh_cycles(rand_range(5, 150));
+      follow.delete();
+      follow.push_back(make_tlb_write(1, 0, bench_tlb[1][0]));
+      reset_pulse(1'b1, 1'b0, MIN_RESET + real'(rand_range(0, 30)), follow);
+      reinstall();
+      for (int i = 0; i < 10; i++) random_command(5, 0);
+      drain("core reset traffic");
+    end
+    check_end();
+  endtask
+
+  task automatic test_mesh_reset();
+    command_t follow[$];
+
+    install_regions(4);
+    drain("mesh reset setup");
+
+    // DR-2: a long MAP under steady demand fills, cut by a mesh reset.
+    check_begin("DR-2 mesh reset during a 128-line MAP");
+    for (int round = 0; round < 3; round++) begin
+      int unsigned target;
+      quiet_port(4);
+      u_llc.mode = LLC_STEADY_FILL;
+      target = u_array.writes_accepted + 20 + 40 * round;
+      send(make_map(TYPE_INT32, OP_ADD, 128, region_va(REGION_RW, 0), region_va(REGION_SCRAMBLE, 0),
+                    region_va(REGION_SCRAMBLE, 128), '1));
+      send(make_reduce(TYPE_INT8, OP_ADD, 2, region_va(REGION_RO, 0)));
+      while (u_array.writes_accepted < target) @(posedge core_clk);
+      follow.delete();
+      follow.push_back(make_reduce(TYPE_INT16, OP_MAX, 1, region_va(REGION_RO, 10 + round)));
+      reset_pulse(1'b0, 1'b1, MIN_RESET, follow);
+      drain("DR-2");
+    end
+    check_end();
+
+    check_begin("SR-2 mesh reset between flit 0 and flit 1");
+    quiet_port(3);
+    for (int round = 0; round < 4; round++) begin
+      int unsigned start_count;
+      command_t    map;
+      map = make_map(TYPE_INT8, OP_ADD, 2, region_va(REGION_RW, 0), region_va(REGION_RW, 300),
+                     region_va(REGION_RW, 100), 64'hFFFF_FFFF_FF00_0022);
+      map.flit1[103:64] = region_va(REGION_RW, 20);
+      u_mesh.hold_flit1 = 1'b1;
+      start_count = u_mesh.flits_sent;
+      send(map);
+      while (u_mesh.flits_sent == start_count) @(posedge mesh_clk);
+      mesh_cycles(round);
+      follow.delete();
+      follow.push_back(make_reduce(TYPE_INT32, OP_ADD, 2, region_va(REGION_RW, 30 + round)));
+      reset_pulse(1'b0, 1'b1, MIN_RESET, follow);
+      u_mesh.hold_flit1 = 1'b0;
+      drain("SR-2 mesh");
+    end
+    check_end();
+
+    check_begin("mesh reset in mid-traffic");
+    for (int round = 0; round < 8; round++) begin
+      busy_port();
+      u_llc.mode = (round % 2) ? LLC_HEAVY : LLC_FILL_BURSTS;
+      for (int i = 0; i < 15; i++) random_command(5, 0);
+      mesh_cycles(rand_range(5, 150));
+      follow.delete();
+      follow.push_back(make_reduce(TYPE_INT32, OP_XOR, 3, region_va(REGION_RO, 40 + round)));
+      reset_pulse(1'b0, 1'b1, MIN_RESET + real'(rand_range(0, 30)), follow);
+      for (int i = 0; i < 10; i++) random_command(5, 0);
+      drain("mesh reset traffic");
+    end
+    check_end();
+  endtask
+
+  // DR-3: minimum-length resets started in every cycle of a transfer between the clocks.
+  task automatic sweep_point(input bit core, input bit mesh, input bit on_response,
+                             input int unsigned step, input int round);
+    command_t    follow[$];
+    int unsigned start_count;
+    realtime     start_delay;
+
+    quiet_port(1);
+    if (on_response) begin
+      start_count = u_array.reads_accepted;
+      send(make_reduce(TYPE_INT32, OP_ADD, 1, region_va(REGION_RW, step % 64)));
+      while (u_array.reads_accepted == start_count) @(posedge core_clk);
+      core_cycles(step);
+      start_delay = real'(round) * 0.31 + 0.1;
+    end else begin
+      start_count = u_mesh.flits_sent;
+      if (round % 2)
+        send(make_map(TYPE_INT16, OP_ADD, 1, region_va(REGION_RW, step), region_va(REGION_RW, 64 + step),
+                      region_va(REGION_RW, 128 + step), '1));
+      else
+        send(make_reduce(TYPE_INT32, OP_ADD, 1, region_va(REGION_RW, step % 64)));
+      while (u_mesh.flits_sent == start_count) @(posedge mesh_clk);
+      mesh_cycles(step);
+      start_delay = real'(round) * 0.5 + 0.2;
+    end
+    #(start_delay);
+
+    follow.delete();
+    if (core) follow.push_back(make_tlb_write(0, 0, bench_tlb[0][0]));
+    else follow.push_back(make_reduce(TYPE_INT8, OP_MIN, 1, region_va(REGION_RW, 40 + step % 8)));
+    reset_pulse(core, mesh, MIN_RESET, follow);
+    if (core) reinstall();
+    send(make_reduce(TYPE_INT16, OP_ADD, 1, region_va(REGION_RW, 50)));
+    drain("reset sweep");
+  endtask
+
+  // Latency of a one-line REDUCE: flit taken to first read in mesh cycles, and read to response
+  // in core cycles. The sweeps cover these spans, at least 8 and 24 cycles, with two to spare.
+  task automatic measure_latency(output int unsigned command_cycles,
+                                 output int unsigned response_cycles);
+    int unsigned start_count;
+    realtime     taken;
+    realtime     read;
+    quiet_port(1);
+    start_count = u_mesh.flits_sent;
+    send(make_reduce(TYPE_INT32, OP_ADD, 1, region_va(REGION_RW, 7)));
+    while (u_mesh.flits_sent == start_count) @(posedge mesh_clk);
+    taken = $realtime;
+    start_count = u_array.reads_accepted;
+    while (u_array.reads_accepted == start_count) @(posedge core_clk);
+    read = $realtime;
+    while (!rsp_valid) @(posedge mesh_clk);
+    command_cycles  = int'((read - taken) / mesh_period) + 1;
+    response_cycles = int'(($realtime - read) / core_period) + 1;
+    if (command_cycles < 8) command_cycles = 8;
+    if (response_cycles < 24) response_cycles = 24;
+    drain("latency");
+    $display("[%0t] one-line REDUCE: first read %0d mesh cycles after the flit, response %0d core cycles after the read",
+             $time, command_cycles, response_cycles);
+  endtask
+
+  task automatic test_reset_sweep();
+    int unsigned command_cycles;
+    int unsigned response_cycles;
+
+    install_regions(3);
+    drain("sweep setup");
+    measure_latency(command_cycles, response_cycles);
+    for (int kind = 0; kind < 3; kind++) begin
+      bit    core;
+      bit    mesh;
+      string label;
+      core  = (kind != 1);
+      mesh  = (kind != 0);
+      label = core ? (mesh ? "core and mesh" : "core") : "mesh";
+      check_begin($sformatf("DR-3 %s reset over a command transfer", label));
+      for (int step = 0; step < command_cycles + 2; step++)
+        for (int round = 0; round < 2; round++) sweep_point(core, mesh, 1'b0, step, round);
+      check_end();
+      check_begin($sformatf("DR-3 %s reset over a response transfer", label));
+      for (int step = 0; step < response_cycles + 2; step++) sweep_point(core, mesh, 1'b1, step, step % 3);
+      check_end();
+    end
+  endtask
+
+  // SEQUENCER
+  int unsigned seed = 1;
+
+  task automatic finish_run();
+    u_score.check_idle();
+    $display("SUMMARY test=%s seed=%0d commands=%0d responses=%0d faults=%0d discarded=%0d cut_flits=%0d",
+             test_name, seed, u_score.commands_seen, u_score.responses_seen, u_score.faults_seen,
+             u_score.discarded_count, u_score.cut_flits);
+    $display("SUMMARY reads=%0d writes=%0d writes_checked=%0d reduces_checked=%0d core_resets=%0d mesh_resets=%0d",
+             u_score.reads_seen, u_score.writes_seen, u_score.writes_checked,
+             u_score.reduces_checked, u_score.core_resets, u_score.mesh_resets);
+    $display("SUMMARY llc_grants=%0d llc_fill_cycles=%0d errors=%0d", u_llc.grants,
+             u_llc.fill_cycles, error_count);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    realtime limit;
+
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(seed);
+    clear_bench_tlb();
+    $display("[%0t] test %s, seed %0d, core period %0.3f ns", $time, test_name, seed, core_period);
+
+    // Both resets from time 0; the checks start once the design has been reset.
+    #10.0;
+    checks_on = 1'b1;
+    #10.3;
+    core_rst_n = 1'b1;
+    #0.4;
+    mesh_rst_n = 1'b1;
+    mesh_cycles(10);
+
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "tlb":         test_tlb();
+      "directed":    test_directed();
+      "core_reset":  test_core_reset();
+      "mesh_reset":  test_mesh_reset();
+      "reset_sweep": test_reset_sweep();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain("end of test");
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #200000.0;
+    fail("watchdog: run did not finish in 200 us");
+    finish_run();
+  end
+
+endmodule
