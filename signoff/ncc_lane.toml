@@ -32,3 +32,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PARTITION PORT BUDGETS
+# The project's own, derived in the specification (Partition port budgets): inputs
+# arrive by 55% of the period and outputs leave within 35%.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5088]
+output_ns = [0.0, 0.6012]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
