@@ -69,3 +69,12 @@ scheme = "qualified"
 from = ["u_front_end.u_rsp_write.g_entry*"]
 modes = ["func"]
 reason = "response queue entries, read only behind the synchronized write pointer"
+
+# TEST PORTS IN FUNCTIONAL MODE
+# scan_en and test_mode are held at 0 by case analysis in func, so the scan ports
+# carry no functional data; the SDC gives them 10% of the core period outside.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0925]
+output_ns = [0.0, 0.0925]
