@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started. Each fault below was
-shown with a concrete failing case, and the plan was fixed. The cover column names the testbench run by its plusargs, or the
-sign-off check or run record that shows the fix. A run marked planned does not exist yet.
+shown with a concrete failing case, and the plan was fixed. The cover column names the testbench
+run by its plusargs, or the sign-off check or run record that shows the fix. Every testbench run
+named here passes, both in sign-off's bench check (Verilator) and in the simulator. A cover
+marked planned does not exist yet, and one marked not run exists but has no result yet.
 
 First review
 ------------
@@ -25,9 +27,9 @@ First review
      - ``da_req_ready`` and ``rsp_ready`` select hold or advance of a two-entry output buffer.
        ``cmd_ready`` and ``da_rsp_ready`` stay registered, and their receivers keep two spare
        entries.
-     - ``+test=random +seed=1`` and ``+test=random +seed=2`` with both readies random every cycle,
-       checking that no line or response is lost or repeated (planned). The ready-to-select path in
-       every sign-off timing run.
+     - ``+test=random +seed=1`` and ``+test=random +seed=2``, with both readies random in every
+       cycle. The scoreboard fails on a line or response that is lost or repeated. The
+       ready-to-select path is left to sign-off timing at the top, which has not run yet.
    * - DR-2
      - A mesh reset of 6 to 8 cycles at line 10 of a 128-line command. The command finishes into a
        live queue after both sides have left reset, and its response goes to the first new command.
@@ -35,8 +37,11 @@ First review
      - high
      - Every command taken before the synchronized mesh reset is marked in its response slot, and
        its response is dropped when it completes.
-     - ``+test=reset_mesh`` during a 128-line ``MAP`` under steady ``llc_fill``. The first
-       response after the reset must belong to the first command after it (planned).
+     - ``+test=mesh_reset +seed=6``, with three minimum-length mesh resets during a 128-line ``MAP``
+       under steady ``llc_fill``. The first response after each reset must belong to the command sent
+       after it. Partly covered: a command taken before the reset that had not started when the next
+       one did is counted as dropped, and the bench cannot tell whether the core side took it whole
+       and then lost it (Saimaa-NCC testbench, section Limits).
    * - DR-3
      - ``core_rst_n`` falls while ``cmd_ready`` is a register that learns of it through a two-flop
        synchronizer. One to three flits are accepted and then flushed with no response. After a
@@ -45,8 +50,9 @@ First review
      - ``cmd_ready`` and ``rsp_valid`` fall before the other domain enters reset and rise only after
        a round-trip acknowledgement that both sides of the queue have left reset (the mechanism was
        later changed, see DR-16). The minimum reset lengths cover the round trip.
-     - ``+test=reset_min``, with a core reset in each mesh cycle of a command transfer and a mesh
-       reset in each core cycle of a response transfer, at the minimum length (planned).
+     - ``+test=reset_sweep +seed=7``, with core, mesh and joint resets of the minimum length started
+       in each cycle of a command transfer and of a response transfer, two cycles beyond the measured
+       latency of each.
    * - DR-4
      - FP32 elements 2^24, 1, 1 and -2^24 over four lines. With partials chosen by cycle slot, no
        stall gives 1.0, a one-cycle delay of line 2 gives 2.0 and two FP lanes give 0.0, so the
@@ -54,9 +60,11 @@ First review
      - high
      - Two partials per element, chosen by the parity of the line index, folded in the fixed tree
        of the interface specification, section Floating point, for every lane count.
-     - ``+test=directed`` with that case, and FP commands in ``+test=random`` under random
-       data-array delays and ``llc_fill`` stalls, against the model. Both at ``FP_LANES`` = 4 and,
-       with the package constant changed, at 2 (planned).
+     - ``+test=directed +seed=4`` with that case, then 24 FP ``MAP`` and ``REDUCE`` commands at
+       data-array delays of 0 to 40 cycles with ``llc_fill`` bursts, and the FP commands of both
+       ``+test=random`` runs, all against the model. The bench runs at ``FP_LANES`` = 2 only. The
+       lane's own tests at 4 and 2 were run outside the repository, so no committed test covers
+       ``FP_LANES`` = 4.
    * - DR-5
      - With two FP lanes a 128-line FP32 ``REDUCE`` staged at one line a cycle reads its last line
        128 cycles after staging it, so the result comes about 150 cycles after the last staging
@@ -64,9 +72,11 @@ First review
      - high
      - ``MAP`` and ``REDUCE`` stream their own operands, reads are issued at the compute rate of the
        type, and the bound counts from the staging write of the command's own last line.
-     - The ``REDUCE_BOUND`` assertion in every run. ``+test=directed`` with ``REDUCE`` of 1, 5 and
-       128 lines of every type with no contention, and one whose last line comes after a
-       demand-fill delay (planned).
+     - The ``REDUCE_BOUND`` assertion in the hub, held in every run. The worst latency measured is 25
+       cycles. ``+test=directed +seed=4`` with ``REDUCE`` of 1, 5 and 128 lines of every type with no
+       contention, and a 20-line ``REDUCE`` of every type whose last lines are held back by a demand
+       fill. With two FP lanes the assertion leaves out a last line staged while more than one line
+       waits for issue.
    * - DR-6
      - The result buffer has one write port. A staging write of B and the result write of an
        earlier line fall in the same cycle at data-array delays above about 5 cycles, and one is
@@ -75,32 +85,33 @@ First review
      - The buffers are internal to the engine. The hub reserves the fixed-latency result write cycle
        at issue, so staging never meets it. A command's first read waits until every earlier write
        has been accepted.
-     - ``+test=directed`` with a binary ``MAP`` at data-array delays of 0 to 40 cycles, and a
-       ``MAP`` followed by a ``REDUCE`` of its output for n from 1 to 6 (planned). The partition's
-       assertion on the write-port rule in every run.
+     - ``+test=directed +seed=4`` with a binary ``MAP`` at each data-array delay from 0 to 40 cycles,
+       and a ``MAP`` followed by a ``REDUCE`` of its output for n from 1 to 6 in every type. The
+       partition's assertion on the write-port rule in every run.
    * - DR-7
      - A 1-line ``REDUCE`` behind a long ``MAP`` with a 40-cycle data array finishes first, and its
        response would leave ahead of the ``MAP``'s.
      - medium
      - A response slot per command, taken in command order at issue and drained in order. A
        ``REDUCE`` issues only with a free slot.
-     - ``+test=directed`` with short commands behind long ones and a slow data array, and
-       ``+test=random``, responses checked in order against the model (planned).
+     - ``+test=directed +seed=4`` with 1-line commands behind a 128-line ``REDUCE`` and a 100-line
+       ``MAP`` at data-array delays of 30 to 40 cycles, and both ``+test=random`` runs. Responses are
+       checked in order against the model.
    * - DR-8
      - The hub's west part at 130 x 51 um held the top's cells and macros at about 70% of its area,
        against 53% in a partition, before any hold buffers on the TLB and port inputs.
      - medium
      - The west part is sized from its contents, 130 x 67 um at about 58%. The die grew to 280 x
        375 um with a 33% notch.
-     - Utilization by region and the congestion map of the first placed top, in its run record
-       (planned).
+     - Utilization by region and the congestion map of the placed top (planned). The record Top:
+       first placement gives its timing and cell count only.
    * - DR-9
      - Scan adds 11 to 13% of area on ASAP7 and routing a further 8 to 24%, so a 15% allowance put a
        130 x 80 um partition at 55 to 62% against the 54% target.
      - medium
      - A 30% allowance, giving 130 x 88 um. Macro hold is 63 ps, not 50 ps.
-     - The routed partition's utilization in its run record, and the floorplan check in CI
-       (planned).
+     - The outline was derived again after the first placement, as 130 x 79.92 um, and the routed
+       partition reaches 51.7% utilization (Runs). The floorplan check runs on the partition in CI.
    * - DR-10
      - With our own trunk, branches behind a clock gate are not balanced against free ones (84 ps
        on a 72-gate ASAP7 block). Gated and free port registers then sit about 42 ps either side of
@@ -108,27 +119,30 @@ First review
      - medium
      - Port registers use load-enable muxes and no clock gate. An own trunk lists every gated net for
        the tree builder.
-     - Sign-off's clocks check at both levels, at SS and FF, with the port skew recorded (planned).
+     - Sign-off's clocks check at both levels, at SS and FF, with the port skew recorded (not run).
+       It has not run at the top, and the partition's sign-off run has not finished.
    * - DR-11
      - If the data array were not reset with ``core_rst_n``, the answer to a read made before the
        reset would be staged into the first new command.
      - low
      - The interface specification makes it an integration requirement. The bench's data-array
        model follows it, and an assertion checks that no response arrives with no read outstanding.
-     - ``+test=reset_core`` with reads outstanding (planned), and that assertion in every run.
+     - ``+test=core_reset +seed=5``, with core resets while 1 to 12 reads are outstanding, and the
+       hub's assertion that no read data arrives without a read outstanding, in every run.
    * - DR-12
      - Three FP lanes take ceil(4/3) = 2 cycles a line, the same as two, for one more adder and an
        uneven fold.
      - low
      - ``FP_LANES`` is 4 or 2, chosen at the first synthesis as the value that brings the partition
        nearest its planned size.
-     - The cell count for both values in the first synthesis record (planned).
+     - The first synthesis gave 32,636 cells at ``FP_LANES`` = 4 and 24,441 at 2, and ``FP_LANES``
+       is 2 (Partition: first synthesis and placement, section Cell count and ``FP_LANES``).
 
 Second review
 -------------
 
 The revised plan was reviewed again in the same way. Its six cases are numbered on from the first
-review.
+review. The testbench's checks call them SR-1 to SR-6, in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +161,8 @@ review.
      - A ``CONFIG`` waits until every earlier command has issued all its data-array requests, then
        drops the kept translation of every stream (the interface specification, section
        Translation).
-     - ``+test=tlb``, which remaps the page used last (planned).
+     - ``+test=tlb +seed=3``, which remaps the page last used by a ``REDUCE`` and by the B and
+       destination streams of a ``MAP``, and sends ``CONFIG`` during random traffic.
    * - DR-14
      - A reset of one domain between flit 0 and flit 1 of a ``MAP``. The side that was not reset
        hands the remaining flit to the cleared side, which decodes it as flit 0 of a new command.
@@ -156,8 +171,9 @@ review.
        command. On a mesh reset the core side discards its partial command and drops the response
        of every command already handed on (the interface specification, sections Core reset alone
        and Mesh reset alone).
-     - ``+test=reset_core`` and ``+test=reset_mesh`` with a reset between flit 0 and flit 1
-       (planned).
+     - ``+test=core_reset +seed=5`` and ``+test=mesh_reset +seed=6``, each with resets 0 to 3 mesh
+       cycles after flit 0 while flit 1 is held back. Flit 1 is built to read as a 1-line ``REDUCE``
+       if it were decoded as flit 0. The mesh reset is partly covered, with the blind spot of DR-2.
    * - DR-15
      - A request granted by the arbiter waits in the output buffer while the LLC gets the next grant
        for the same line. The order at the array is then not the grant order, and the plan's
@@ -166,7 +182,11 @@ review.
      - The order is that of acceptance at the array. The slice holds ``da_req_ready`` low in every
        cycle in which ``llc_gnt`` is high, and a ``MAP`` responds only after the handshake of its
        last write (the interface specification, sections Ordering and Data-array port).
-     - ``+test=directed`` with ``da_req_ready`` held low on the last write of a ``MAP`` (planned).
+     - ``+test=directed +seed=4`` holds the last write of a ``MAP`` at the array for 60 to 100
+       cycles, and the scoreboard fails a ``MAP`` response offered before its last write is accepted.
+       The bench's array holds ``da_req_ready`` low while ``llc_gnt`` is high in every run.
+       Arbitration is only partly checked: the share is taken as a bound on the LLC's wait, with the
+       largest ``arb_share`` written since the last core reset.
    * - DR-16
      - The plan forced ``cmd_ready`` and ``rsp_valid`` low asynchronously from a copy of the core
        reset. That edge can fall inside the mesh stop's setup window, so the mesh stop may see a
@@ -174,16 +194,18 @@ review.
      - high
      - Both fall from ``mesh_clk`` registers after a synchronizer. The core domain enters its reset
        only after that acknowledgement, and the minimum reset length covers the delay.
-     - ``+test=reset_min``, which sweeps the start of the reset over the cycles of a transfer
-       (planned).
+     - ``+test=reset_sweep +seed=7`` starts the reset in each cycle of a transfer, at more than one
+       phase of the cycle. The scoreboard checks that no transfer completes from the fourth
+       ``mesh_clk`` edge of a core reset. Simulation has no setup window, and the sweep shows the
+       handshake rules at every start but not a metastable capture.
    * - DR-17
      - The 27-cycle bound was checked at the response slot. The slot then drains into the response
        queue, which the cache's completion timer counts to, so a design could pass the assertion and
        still be late.
      - medium
      - The bound and its assertion end at the write into the response queue (``REDUCE_BOUND``).
-     - The assertion in every run. ``+test=workload`` and the ``REDUCE`` cases of
-       ``+test=directed`` (planned).
+     - The assertion of DR-5, which ends at the write into the response queue, in every run.
+       ``+test=workload`` and the ``REDUCE`` cases of ``+test=directed +seed=4``.
    * - DR-18
      - A ``MAP`` whose destination overlaps a source at an offset. The plan's rule (each overlapped
        line ends with its old or new value) accepts a lost write and rejects a correct result
@@ -192,8 +214,9 @@ review.
      - Each source read may return the line from before or after this command's write to it, and
        every enabled destination byte is written with the result computed from the values read (the
        interface specification, section Ordering).
-     - ``+test=directed`` with a ``MAP`` of n = 192 and dst = A + 64, each write checked against the
-       values that were read (planned).
+     - ``+test=directed +seed=4`` with a 192-line ``MAP`` at dst = A + 64, one at dst = A - 64 and a
+       150-line ``MAP`` in place. The scoreboard checks every write against the values the array
+       returned.
 
 Found sound
 -----------
