@@ -87,6 +87,8 @@ module ncc_tlb
 
   // MACRO PORT
   // A way write merges the new entry into the set read in the cycle before, since the macro has no write mask.
+  // Each way is chosen by a compare on a fixed slice. Yosys wrote a variable part-select here out as a select
+  // at a negative offset, which Verilator takes as offset zero, so entries for ways 1 to 3 were lost.
   always_comb begin
     ram_enable     = 1'b0;
     ram_write      = 1'b0;
@@ -109,8 +111,9 @@ module ncc_tlb
         ram_enable     = 1'b1;
         ram_write      = 1'b1;
         ram_address    = config_set;
-        ram_write_data = ram_read_data;
-        ram_write_data[64*config_way +: 64] = config_entry;
+        for (int w = 0; w < TLB_WAYS; w++) begin
+          ram_write_data[64*w +: 64] = (config_way == 2'(w)) ? config_entry : ram_read_data[64*w +: 64];
+        end
       end
     endcase
   end

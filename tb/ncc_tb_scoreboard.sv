@@ -288,8 +288,10 @@ module ncc_tb_scoreboard
       end
       return 1'b0;
     end
+    // The B read of a line follows its A read. Without that order a MAP that faults before its
+    // first read would take the next command's A read when its B address is the same line.
     a_fit = record.a_issued < record.a_limit && address == record.pa_a[record.a_issued];
-    b_fit = record.uses_b() && record.b_issued < record.b_limit
+    b_fit = record.uses_b() && record.b_issued < record.b_limit && record.b_issued < record.a_issued
             && address == record.pa_b[record.b_issued];
     if (a_fit && (!b_fit || record.a_issued <= record.b_issued)) begin
       stream = STREAM_A;
