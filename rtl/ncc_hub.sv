@@ -60,6 +60,9 @@ module ncc_hub
   assign rst_n = core_reset_n;
 
   // DECODER AND SLOTS
+  logic [2:0]   part_slot;
+  logic [12:0]  part_index;
+  logic         drop_write;
   logic         slot_free;
   logic [2:0]   slot_next;
   logic         slot_take;
@@ -448,10 +451,7 @@ module ncc_hub
   logic [LANES-1:0] part_valid_q;
   logic [LANES-1:0][63:0] part_data_q;
   logic         part_slot_valid;
-  logic [2:0]   part_slot;
   logic         part_drop;
-  logic [12:0]  part_index;
-  logic         drop_write;
   logic         part_fp;
   logic         part_bf16;
   logic [3:0]   part_op;

@@ -171,6 +171,8 @@ module ncc_seq_issue
   // A REDUCE counts from its first read to its partial. Holding the third one back at its first read,
   // and not at its first issue, keeps the lanes at two open commands without letting staging run ahead
   // of issue, which would stretch the time from the last staging write to the result.
+  logic [1:0]  reduces_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reduces_open <= '0;
@@ -229,7 +231,6 @@ module ncc_seq_issue
   logic        last;
   logic        fp_wait;
   logic        binary_ok;
-  logic [1:0]  reduces_open;
 
   assign more_known = (issued + 13'd1 < record_lines[head[1:0]]) || record_closed[head[1:0]];
   assign last       = record_closed[head[1:0]] && (issued + 13'd1 == record_lines[head[1:0]]);

@@ -1018,7 +1018,9 @@ module saimaa_ncc_tb;
     clear_bench_tlb();
     $display("[%0t] test %s, seed %0d, core period %0.3f ns", $time, test_name, seed, core_period);
 
-    // Both resets from time 0; the checks start once the design has been reset.
+    // Both resets from time 0; the checks start once the design has been reset. The design's
+    // own assertions are off until then too, because a netlist run starts from random state.
+    $assertoff;
     #10.0;
     checks_on = 1'b1;
     #10.3;
@@ -1026,6 +1028,7 @@ module saimaa_ncc_tb;
     #0.4;
     mesh_rst_n = 1'b1;
     mesh_cycles(10);
+    $asserton;
 
     case (test_name)
       "workload":    test_workload();
