@@ -12,3 +12,4 @@ EQUIVALENCE = eqcheck --config
 SIMULATE = poppy sim
 SIMULATE_BENCH = $(abspath tools/simulate.sh)
 EQUIVALENCE_RUN = tools/equivalence.sh
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)

@@ -1,0 +1,21 @@
+# Layout steps that take the layout program's own commands or options. The flow
+# scripts call these procs by name, so another program needs only this file anew.
+
+# CLOCK TREE
+# A bound on skew, which the tree would otherwise spend on timing, and on the slew
+# at the register clock pins. Buffers alone, so that every net below a clock net
+# carries its polarity.
+proc build_clock_tree {root_buffer buffers max_skew max_sink_slew} {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -no_inverters \
+    -max_skew $max_skew -max_sink_slew $max_sink_slew
+}
+
+# DETAILED ROUTE
+# Mends the markers that the route leaves, repairs setup and hold once more on
+# extracted wires, with routing after each round, and writes the markers left.
+proc finish_detailed_route {report setup_margin hold_margin} {
+  finish_route
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  detailed_route -check_only -output_drc $report
+}
