@@ -16,9 +16,11 @@ lib_files = $(foreach vt,$(VTS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SS_LIBS := $(call lib_files,SS)
 TT_LIBS := $(call lib_files,TT)
-FF_LIBS := $(call lib_files,FF)
+export FF_LIBS := $(call lib_files,FF)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_MERGE = klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Flops come from the first flavour only, and DFFHQx4 has no scan twin.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
@@ -47,9 +49,11 @@ define stage
 endef
 
 .DEFAULT_GOAL := place
-.PHONY: synth place
+.PHONY: synth place route final
 synth: synth-ncc_lane synth-saimaa_ncc
 place: place-ncc_lane place-saimaa_ncc
+route: route-ncc_lane route-saimaa_ncc
+final: final-ncc_lane final-saimaa_ncc
 
 # PARTITION
 LANE := $(BUILD)/ncc_lane
@@ -68,7 +72,7 @@ LANE_FLOW := flow/common/physical.tcl flow/common/libraries.tcl flow/common/para
   flow/common/checks.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/reports.tcl \
   flow/ncc_lane/setup.tcl
 LANE_ENV := BUILD_DIR=$(LANE) NETLIST=$(LANE)/synth.v SDC=$(LANE_SDC) \
-  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
+  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_FF_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
 
 floorplan-ncc_lane: synth-ncc_lane
 	$(call stage,$(LANE)/floorplan.hash,$(LANE)/synth.hash $(LANE_FLOW) flow/ncc_lane/floorplan.tcl flow/ncc_lane/pdn.tcl,,\
@@ -80,6 +84,30 @@ place-ncc_lane: floorplan-ncc_lane
 	  $(LANE_ENV) $(PNR) -log $(LANE)/place.log flow/ncc_lane/place.tcl > /dev/null \
 	  || { tail -30 $(LANE)/place.log; false; })
 
+.PHONY: cts-ncc_lane route-ncc_lane final-ncc_lane
+cts-ncc_lane: place-ncc_lane
+	$(call stage,$(LANE)/cts.hash,$(LANE)/place.hash $(LANE_FLOW) $(LAYOUT_HOOKS) flow/common/corners.tcl \
+	  flow/common/clocks.tcl flow/common/cts.tcl flow/ncc_lane/cts.tcl,,\
+	  $(LANE_ENV) $(PNR) -log $(LANE)/cts.log flow/ncc_lane/cts.tcl > /dev/null \
+	  || { tail -30 $(LANE)/cts.log; false; })
+
+route-ncc_lane: cts-ncc_lane
+	$(call stage,$(LANE)/route.hash,$(LANE)/cts.hash $(LANE_FLOW) $(LAYOUT_HOOKS) flow/common/corners.tcl \
+	  flow/common/route.tcl flow/ncc_lane/route.tcl,,\
+	  $(LANE_ENV) $(PNR) -log $(LANE)/route.log flow/ncc_lane/route.tcl > /dev/null \
+	  || { tail -30 $(LANE)/route.log; false; })
+
+# The database, netlist and parasitics of the routed partition, and its GDS. The
+# kit has no layout for the buffer macros, which stay empty.
+final-ncc_lane: route-ncc_lane
+	$(call stage,$(LANE)/final.hash,$(LANE)/route.hash $(LANE_FLOW) flow/common/corners.tcl flow/common/final.tcl \
+	  flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
+	  $(LANE_ENV) $(PNR) -log $(LANE)/final.log flow/ncc_lane/final.tcl > /dev/null \
+	  || { tail -30 $(LANE)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(LANE)/final.def -rd out=$(LANE)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fakeregfile_.*' > $(LANE)/gds.log 2>&1 || { tail -30 $(LANE)/gds.log; false; })
+
 .PHONY: equivalence-ncc_lane
 equivalence-ncc_lane: place-ncc_lane
 	$(call stage,$(LANE)/equivalence.hash,$(LANE)/place.hash tools/equivalence.sh,,\
@@ -88,13 +116,15 @@ equivalence-ncc_lane: place-ncc_lane
 	  > $(LANE)/equivalence.log 2>&1 || { tail -30 $(LANE)/equivalence.log; false; })
 
 .PHONY: views-ncc_lane
-# One session a corner, each writing that corner's timing view.
+# One session a corner, each writing that corner's timing view. The views come from
+# the routed partition, and in CI, which routes nothing, from its placement.
+LANE_VIEW_STAGE ?= $(if $(filter ci%,$(MAKECMDGOALS)),place,final)
 # $(call view,CORNER,LIBRARIES)
-view = $(LANE_ENV) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" $(PNR) -log $(LANE)/views_$(1).log \
-  flow/ncc_lane/views.tcl > /dev/null || { tail -30 $(LANE)/views_$(1).log; false; }
+view = $(LANE_ENV) VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" $(PNR) \
+  -log $(LANE)/views_$(1).log flow/ncc_lane/views.tcl > /dev/null || { tail -30 $(LANE)/views_$(1).log; false; }
 
-views-ncc_lane: place-ncc_lane
-	$(call stage,$(LANE)/views.hash,$(LANE)/place.hash $(LANE_FLOW) flow/ncc_lane/views.tcl,,\
+views-ncc_lane: $(LANE_VIEW_STAGE)-ncc_lane
+	$(call stage,$(LANE)/views.hash,$(LANE)/$(LANE_VIEW_STAGE).hash $(LANE_FLOW) flow/ncc_lane/views.tcl,$(LANE_VIEW_STAGE),\
 	  { $(call view,ss,$(SS_LIBS)); } && { $(call view,tt,$(TT_LIBS)); } && { $(call view,ff,$(FF_LIBS)); })
 
 # TOP
@@ -105,8 +135,9 @@ TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/
   $(LANE)/ncc_lane.lef
 TOP_SDC := constraints/saimaa_ncc.func.sdc
 TOP_FLOW := $(subst ncc_lane/setup,saimaa_ncc/setup,$(LANE_FLOW))
+TOP_MACRO_FF_LIBS := $(filter-out $(LANE)/ncc_lane_ss.lib,$(TOP_MACRO_LIBS)) $(LANE)/ncc_lane_ff.lib
 TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) \
-  MACRO_SS_LIBS="$(TOP_MACRO_LIBS)" MACRO_LEFS="$(TOP_MACRO_LEFS)"
+  MACRO_SS_LIBS="$(TOP_MACRO_LIBS)" MACRO_FF_LIBS="$(TOP_MACRO_FF_LIBS)" MACRO_LEFS="$(TOP_MACRO_LEFS)"
 
 .PHONY: synth-saimaa_ncc floorplan-saimaa_ncc place-saimaa_ncc
 synth-saimaa_ncc: views-ncc_lane
@@ -124,6 +155,93 @@ place-saimaa_ncc: floorplan-saimaa_ncc
 	$(call stage,$(TOP)/place.hash,$(TOP)/floorplan.hash $(TOP_FLOW) flow/saimaa_ncc/place.tcl flow/common/place.tcl,,\
 	  $(TOP_ENV) $(PNR) -log $(TOP)/place.log flow/saimaa_ncc/place.tcl > /dev/null \
 	  || { tail -30 $(TOP)/place.log; false; })
+
+.PHONY: cts-saimaa_ncc route-saimaa_ncc final-saimaa_ncc
+cts-saimaa_ncc: place-saimaa_ncc
+	$(call stage,$(TOP)/cts.hash,$(TOP)/place.hash $(TOP_FLOW) $(LAYOUT_HOOKS) flow/common/corners.tcl \
+	  flow/common/clocks.tcl flow/common/cts.tcl flow/saimaa_ncc/cts.tcl,,\
+	  $(TOP_ENV) $(PNR) -log $(TOP)/cts.log flow/saimaa_ncc/cts.tcl > /dev/null \
+	  || { tail -30 $(TOP)/cts.log; false; })
+
+route-saimaa_ncc: cts-saimaa_ncc
+	$(call stage,$(TOP)/route.hash,$(TOP)/cts.hash $(TOP_FLOW) $(LAYOUT_HOOKS) flow/common/corners.tcl \
+	  flow/common/route.tcl flow/saimaa_ncc/route.tcl,,\
+	  $(TOP_ENV) $(PNR) -log $(TOP)/route.log flow/saimaa_ncc/route.tcl > /dev/null \
+	  || { tail -30 $(TOP)/route.log; false; })
+
+# The top's GDS takes in the partition's, and the kit has no layout for the queue and
+# TLB macros, which stay empty.
+final-saimaa_ncc: route-saimaa_ncc final-ncc_lane
+	$(call stage,$(TOP)/final.hash,$(TOP)/route.hash $(LANE)/final.hash $(TOP_FLOW) flow/common/corners.tcl \
+	  flow/common/final.tcl flow/saimaa_ncc/final.tcl scripts/gds_merge.py,,\
+	  $(TOP_ENV) $(PNR) -log $(TOP)/final.log flow/saimaa_ncc/final.tcl > /dev/null \
+	  || { tail -30 $(TOP)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(TOP)/final.def -rd out=$(TOP)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" -rd gds="$(CELL_GDS) $(LANE)/final.gds" \
+	  -rd allow_empty='fake(regfile|ram7)_.*' > $(TOP)/gds.log 2>&1 || { tail -30 $(TOP)/gds.log; false; })
+
+.PHONY: views-saimaa_ncc
+top_view = $(TOP_ENV) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" MACRO_VIEW_LIBS="$(3)" $(PNR) \
+  -log $(TOP)/views_$(1).log flow/saimaa_ncc/views.tcl > /dev/null || { tail -30 $(TOP)/views_$(1).log; false; }
+TOP_MACRO_TT_LIBS := $(filter-out $(LANE)/ncc_lane_ss.lib,$(TOP_MACRO_LIBS)) $(LANE)/ncc_lane_tt.lib
+
+views-saimaa_ncc: final-saimaa_ncc
+	$(call stage,$(TOP)/views.hash,$(TOP)/final.hash $(TOP_FLOW) flow/saimaa_ncc/views.tcl,,\
+	  { $(call top_view,ss,$(SS_LIBS),$(TOP_MACRO_LIBS)); } && \
+	  { $(call top_view,tt,$(TT_LIBS),$(TOP_MACRO_TT_LIBS)); } && \
+	  { $(call top_view,ff,$(FF_LIBS),$(TOP_MACRO_FF_LIBS)); })
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlist, SPEF at each corner and SDC by mode for each level.
+# The SDC is written from the routed layout, with the port budgets resolved.
+HANDOFF := $(BUILD)/handoff
+MODES := func shift
+
+# $(call handoff_level,BLOCK,ENV)
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	for corner in ss tt ff; do \
+	  cp $(BUILD)/$(1)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib && \
+	  cp $(BUILD)/$(1)/final.$$corner.spef $(HANDOFF)/$(1)/$(1).$$corner.spef || exit 1; \
+	done
+	for mode in $(MODES); do \
+	  $(2) MODE_SDC=constraints/$(1).$$mode.sdc HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
+	  $(PNR) -log $(BUILD)/$(1)/handoff_$$mode.log flow/common/handoff_sdc.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/handoff_$$mode.log; exit 1; }; \
+	done
+endef
+
+.PHONY: handoff
+handoff: views-ncc_lane views-saimaa_ncc
+	$(call handoff_level,ncc_lane,$(LANE_ENV))
+	$(call handoff_level,saimaa_ncc,$(TOP_ENV))
+	@ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Every level from its RTL to GDS, sign-off of the partition and then the top, then
+# the project's own checks. Stages whose inputs are unchanged are not run again.
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/ncc_lane.toml -j 4
+	signoff run signoff/saimaa_ncc.toml -j 4
+	$(MAKE) checks
+
+# PICTURES
+# A small picture of each routed level for the README.
+IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=480 openroad -no_splash -exit -threads 1 scripts/layout_image.tcl
+
+.PHONY: images
+images: doc/images/ncc_lane.png doc/images/saimaa_ncc.png
+doc/images/ncc_lane.png: $(LANE)/final.def
+	@mkdir -p $(dir $@)
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) > $(LANE)/image.log 2>&1
+
+doc/images/saimaa_ncc.png: $(TOP)/final.def
+	@mkdir -p $(dir $@)
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) > $(TOP)/image.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
 .PHONY: check-floorplan-ncc_lane check-floorplan-saimaa_ncc
@@ -152,11 +270,13 @@ early-saimaa_ncc: synth-saimaa_ncc
 # constraint that matches nothing, an illegal macro or an open supply pin; its
 # netlist proved equal to the RTL; early sign-off of both levels; the floorplan and
 # scan check of the partition.
-.PHONY: ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan
-ci: ci-bench ci-flow ci-equivalence ci-floorplan ci-early
-ci-bench:
-	signoff run signoff/ncc_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ncc_lane.bench
-	signoff run signoff/saimaa_ncc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/saimaa_ncc.bench
+# The two bench runs and the flow are independent: .ci/run gives make -j3.
+.PHONY: ci ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-floorplan ci-early
+ci-bench-ncc_lane:
+	signoff run signoff/ncc_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ncc_lane.bench
+ci-bench-saimaa_ncc:
+	signoff run signoff/saimaa_ncc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/saimaa_ncc.bench
 ci-flow: place-ncc_lane
 ci-equivalence: equivalence-ncc_lane
 ci-floorplan: check-floorplan-ncc_lane

@@ -66,9 +66,9 @@ longer wire than the abutment gives, has to be buffered on the slice's side.
 Floorplan and pins
 ------------------
 
-The bounding box is 280 x 375 um. The notch runs from (140, 127) to (280, 375), 140 x 248 um, which
-is 33% of the box. The outline's corners are (0, 0), (280, 0), (280, 127), (140, 127), (140, 375) and
-(0, 375), with 70,280 um2 inside it. The NCC routes on M1 to M7 and leaves M8 and above to the chip.
+The bounding box is 280 x 351 um. The notch runs from (140, 119) to (280, 351), 140 x 232 um, which
+is 33% of the box. The outline's corners are (0, 0), (280, 0), (280, 119), (140, 119), (140, 351) and
+(0, 351), with 65,800 um2 inside it. The NCC routes on M1 to M7 and leaves M8 and above to the chip.
 The notch belongs to the tag and state pipeline, and no NCC pin faces it.
 
 ============  =====================================================================================
@@ -114,8 +114,8 @@ only unscanned flops.
 Hand-off views
 --------------
 
-Make builds the views into ``build/handoff/`` (the folder and target name are to be confirmed), one
-set for each revision:
+``make handoff`` builds the views of the base revision into ``build/handoff/``, with a folder for
+each level (``ncc_lane`` and ``saimaa_ncc``). The ECO revision will get a set of its own.
 
 ============  ==============================================================================
 View          Contents
@@ -125,7 +125,8 @@ LEF           the L outline, the pins and the obstructions on M1 to M7
 Liberty       a timing view at each sign-off corner (SS 0.63 V 100 C, FF, and typical)
 netlist       the routed Verilog netlist of the top and the partition
 SPEF          parasitics of the top and the partition at each corner
-SDC           one file for each mode, ``func`` and ``shift``
+SDC           one file for each mode, ``func`` and ``shift``, as read on the routed layout, with
+              the port budgets taken from the built clock tree
 ============  ==============================================================================
 
 The partition budgets and the ECO scripts are handed over with them.
@@ -133,9 +134,8 @@ The partition budgets and the ECO scripts are handed over with them.
 Open items
 ----------
 
-The implementation is in progress, and nothing above has been measured on a layout yet.
+Both levels are routed in a first pass, and sign-off has not passed yet. In that layout ``core_clk``
+reaches the hub's registers about 400 ps after the pin, at SS.
 
-- The hand-off folder and the make target that fills it are to be confirmed.
 - The pitch of the chip grid, which sets the NCC's feed points, is to be agreed.
-- The clock latency at ``core_clk`` and the total power come with the first routed top.
-- The cell counts and the floorplan sizes are redone after the first synthesis.
+- The total power comes with the first sign-off run.

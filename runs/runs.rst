@@ -1,25 +1,37 @@
 Runs
 ====
 
-Every run is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops
-and clock gates in. Placement runs have ideal clocks, so hold is not timed yet, and
-no level has been routed, so there is no DRC count. Overflow is the placer's final
-density overflow. Area is the standard-cell area after placement, macros left out.
-Cells count standard cells without taps. WNS is the worst setup slack, positive
-where the level meets with room.
+Every run is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and clock gates
+in. Placement runs have ideal clocks, so hold is not timed there. Routed runs are timed after
+extraction, setup at SS and hold at SS and FF (given as SS / FF). Overflow is the placer's final
+density overflow for placement runs and the global router's overflow for routed ones. DRC counts
+the router's markers; the sign-off decks have not run. Area is the standard-cell area, taps
+included, macros left out. Cells count standard cells without taps and fill. WNS is the worst
+setup slack, positive where the level meets with room. Times are in ps.
 
-=================  ==========  =========  ======  ========  =========  ========  =====  =======  ============
-Run                Level       Stage      Cells   WNS (ps)  TNS (ps)   Hold      Ovfl   DRC      Area (um2)
-=================  ==========  =========  ======  ========  =========  ========  =====  =======  ============
-lane-fp4           ncc_lane    placement  34,661  met       0          not run   0.10   not run  4,583
-lane-fp4-vt        ncc_lane    placement  34,162  met       0          not run   0.10   not run  4,593
-lane-fp2-trial     ncc_lane    placement  26,534  met       0          not run   0.10   not run  3,717
-top-restricted     saimaa_ncc  placement  34,615  -78.8     -1,909.7   not run   0.10   not run  5,852
-top-port-fences    saimaa_ncc  placement  38,733  -213.3    -86,105.1  not run   0.10   not run  6,550
-top-area-price     saimaa_ncc  placement  35,042  -34.8     -457.0     not run   0.10   not run  5,939
-lane-base          ncc_lane    placement  26,083  +64.2     0          not run   0.10   not run  3,692
-top-base           saimaa_ncc  placement  35,791  +21.1     0          not run   0.10   not run  5,916
-=================  ==========  =========  ======  ========  =========  ========  =====  =======  ============
+===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
+Run              Level       Stage      Cells   WNS     TNS        Hold           Ovfl  DRC      Area (um2)
+===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
+lane-fp4         ncc_lane    placement  34,661  met     0          not run        0.10  not run  4,583
+lane-fp4-vt      ncc_lane    placement  34,162  met     0          not run        0.10  not run  4,593
+lane-fp2-trial   ncc_lane    placement  26,534  met     0          not run        0.10  not run  3,717
+top-restricted   saimaa_ncc  placement  34,615  -78.8   -1,909.7   not run        0.10  not run  5,852
+top-port-fences  saimaa_ncc  placement  38,733  -213.3  -86,105.1  not run        0.10  not run  6,550
+top-area-price   saimaa_ncc  placement  35,042  -34.8   -457.0     not run        0.10  not run  5,939
+lane-base        ncc_lane    placement  26,083  +64.2   0          not run        0.10  not run  3,692
+top-base         saimaa_ncc  placement  35,791  +21.1   0          not run        0.10  not run  5,916
+lane-54          ncc_lane    placement  26,150  +64.5   0          not run        0.10  not run  3,692
+top-54           saimaa_ncc  placement  38,112  +63.6   0          not run        0.10  not run  6,319
+lane-route-1     ncc_lane    fill       30,207  +36.9   0          not read       0     6        4,035
+lane-route-2     ncc_lane    routing    30,627  +35.7   0          not read       0     6        4,072
+lane-route-3     ncc_lane    routing    30,397  +34.2   0          -40.1 / -35.7  0     0        4,051
+lane-route-4     ncc_lane    routing    29,896  +42.0   0          +22.3 / +8.2   0     0        4,014
+top-route-1      saimaa_ncc  routing    56,342  -25.9   -30.3      +11.6 / +6.6   0     0        7,850
+lane-route-5     ncc_lane    routing    29,746  +43.4   0          +22.7 / +9.1   0     0        3,990
+top-route-2      saimaa_ncc  routing    51,278  +3.8    0          +19.2 / +8.1   0     0        7,386
+lane-route-6     ncc_lane    routing    30,133  +43.0   0          +27.2 / +10.5  0     0        4,021
+top-route-3      saimaa_ncc  routing    53,116  +26.9   0          +31.8 / +10.2  0     0        7,522
+===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 
 Records:
 
@@ -27,6 +39,10 @@ Records:
   lane-base, with the partition's port budgets.
 - ``top_first_placement.rst``: top-restricted, top-port-fences, top-area-price and
   top-base.
+- ``outline_54.rst``: lane-54 and top-54, the outlines sized again at 54%.
+- ``lane_route.rst``: lane-route-1 to lane-route-6, the partition's clock tree and routing.
+- ``top_route.rst``: top-route-1 to top-route-3, the top's clock tree and routing.
 - ``flow_stops.rst``: the four faults that stop the flow, each seen once.
 - ``floorplan_check.rst``: the floorplan and scan check on a good and a bad
   partition.
+

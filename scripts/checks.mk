@@ -4,7 +4,7 @@ PYTHON := python3 -B
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_32x46.sv models/fakeram7_64x256.sv
 MACRO_TIMING := $(NLDM)/fakeregfile_128x64.lib $(NLDM)/fakeregfile_32x46.lib $(NLDM)/fakeram7_64x256.lib
-CHECK_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+CHECK_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(LANE)/ncc_lane.lef
 
 # The latest layout of each level: final once it exists, else placed.

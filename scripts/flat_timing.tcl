@@ -22,10 +22,33 @@ if {$::env(SPEF_TOP) ne ""} {
   }
 }
 
+# With routed wires the clocks are propagated, and the port budgets count from the
+# mean arrival of the built tree.
+if {$::env(SPEF_TOP) ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+# A driver whose net has no load, such as an unused carry of an adder, gets no
+# wire and so no parasitics. Only drivers with loads count as unannotated.
 if {$::env(SPEF_TOP) ne ""} {
   set_propagated_clock [all_clocks]
-  report_parasitic_annotation
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set loaded 0
+  set unloaded 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                       || [llength [get_ports -quiet -of_objects $net]])} {
+      incr loaded
+    } else {
+      incr unloaded
+    }
+  }
+  puts "Found $loaded unannotated drivers."
+  puts "Left out $unloaded drivers without loads."
 }
 
 # RESULTS

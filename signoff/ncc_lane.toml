@@ -27,6 +27,11 @@ sdc = ["constraints/ncc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ncc_lane.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronous from the top, so it has no reset synchronizer or test mux of its own; the pin stays on the planned pin list for the test controls"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,6 +14,7 @@ proc report_stage {stage} {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
     if {[$master isBlock]} continue
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* [$master getName]]} continue
     incr cells
@@ -28,6 +29,9 @@ proc report_stage {stage} {
 
   set figures [format "cells %d rows_filled %.1f%% cell_area %.0f um2 slvt %.1f%% worst_slack %.1f ps tns %.1f ps" \
     $cells $utilization $cell_area $slvt $wns $tns]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    append figures [format " hold_slack %.1f ps hold_tns %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+  }
   puts "$stage: $figures"
   set out [open $dir/$stage.figures w]
   puts $out $figures
@@ -39,4 +43,8 @@ proc report_stage {stage} {
   close $out
   report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end >> $dir/$stage.rpt
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} >> $dir/$stage.rpt
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack >> $dir/$stage.rpt
+    report_clock_skew >> $dir/$stage.rpt
+  }
 }

@@ -28,6 +28,12 @@ set stack_y [snap [expr {($core_y1 + $core_y2 - 2 * $macro_h - $macro_gap) / 2}]
 set west_x [snap [expr {$core_x1 + $macro_halo}] $macro_grid_x]
 set east_x [snap [expr {$core_x2 - $macro_halo - $macro_w}] $macro_grid_x]
 
+# The result buffers' pins, on M4 at their west edge, would stand right under M5
+# tracks, where the router drops a via onto a pin and touches the macro's own M4
+# supply bar 24 nm away. Set 16 nm west, they fall between tracks, as the operand
+# buffers' pins do.
+set east_x [expr {$east_x - 0.016}]
+
 foreach {pattern x orientation} [list $operand_buffers $west_x MY $result_buffers $east_x R0] {
   set macros [lsort [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" $pattern] { get_full_name $cell }]]
   if {[llength $macros] != 2} {

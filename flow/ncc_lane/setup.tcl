@@ -1,9 +1,9 @@
 # FLOORPLAN
-# 130 x 88 um, which the top's floorplan fixes. The first synthesis needs about
-# 9,500 um2 at 54% utilization with 30% growth for scan, the clock tree, repair and
-# hold buffers, so the outline holds it with room.
-set die_area {0 0 130 88}
-set core_area {1.08 1.08 128.92 86.92}
+# 130 um wide, which the top's columns and channels fix. The height holds the placed
+# cells with 12% growth for the clock tree, hold and repair, and the macros, at 54%,
+# rounded up to the 2.16 um grid of the macros (288 rows).
+set die_area {0 0 130 79.92}
+set core_area {1.08 1.08 128.92 78.84}
 set operand_buffers {*operand*}
 set result_buffers {*result*}
 
@@ -57,6 +57,25 @@ set place_density 0.62
 set setup_margin 40
 set signal_layers M2-M5
 set clock_layers M4-M5
+
+# CLOCK TREE
+# The skew bound keeps the port registers near the mean arrival, and the sink slew
+# at SS keeps the clock pins under 60 ps at TT with room.
+set clocked_macros {fakeregfile_128x64}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set cts_setup_margin 30
+
+# ROUTING
+# Hold is repaired at SS and FF with 10 ps in hand, because a block's hold reads
+# some 5 ps worse in flat timing than alone.
+set hold_margin 10
+set route_setup_margin 20
+# Fill comes in every flavour, since a gap takes the implant of its neighbours.
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # TARGETS
 # Placed cells, taps and macros may fill at most this share of the core, and SLVT

@@ -1,8 +1,8 @@
 # FLOORPLAN
-# An L of 280 x 375 um whose northeast notch, from (140, 127) to (280, 375), holds
+# An L of 280 x 351 um whose northeast notch, from (140, 119) to (280, 351), holds
 # the slice's tag pipeline. The core follows the L at 2.16 um inside the die.
-set die_outline {0 0 280 0 280 127 140 127 140 375 0 375}
-set core_outline {2.16 2.16 277.84 2.16 277.84 124.84 137.84 124.84 137.84 372.84 2.16 372.84}
+set die_outline {0 0 280 0 280 119 140 119 140 351 0 351}
+set core_outline {2.16 2.16 277.84 2.16 277.84 116.84 137.84 116.84 137.84 348.84 2.16 348.84}
 
 # Partition corners stand on a 0.192 um grid, where the M5 and M7 tracks of both
 # levels meet, so that the partition pins sit on the top's tracks. Each is within
@@ -10,14 +10,14 @@ set core_outline {2.16 2.16 277.84 2.16 277.84 124.84 137.84 124.84 137.84 372.8
 set partitions {
   u_lane1 145.920 33.024
   u_lane0 4.032 83.136
-  u_lane2 4.032 182.976
-  u_lane3 4.032 282.816
+  u_lane2 4.032 174.912
+  u_lane3 4.032 266.688
 }
 set planned_partitions {
   u_lane1 146 33
   u_lane0 4 83
-  u_lane2 4 183
-  u_lane3 4 283
+  u_lane2 4 174.92
+  u_lane3 4 266.84
 }
 set macro_grid_x 0.432
 set macro_grid_y 2.16
@@ -50,6 +50,22 @@ set setup_margin 40
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# CLOCK TREE
+# The partitions stay on the tree, which balances them by the insertion delay of
+# their timing view. The hub's macros are hung on the register tree after it.
+set clocked_macros {fakeregfile_32x46 fakeram7_64x256}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set cts_setup_margin 30
+
+# ROUTING
+set hold_margin 10
+set route_setup_margin 20
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
 # TARGETS
 # The hub's cells and macros may fill at most this share of the core outside the
 # partitions, and SLVT at most this share of the cells. Channels between partitions
@@ -57,6 +73,6 @@ set clock_layers M4-M7
 set utilization_limit 58
 set slvt_limit 25
 set channel_limit 12
-set notch {140 127 280 375}
+set notch {140 119 280 351}
 set south_ports {da_* llc_* core_clk core_rst_n}
 set west_ports {cmd_* rsp_* mesh_clk mesh_rst_n scan_* test_mode}
