@@ -33,7 +33,7 @@ names = ["test_mode"]
 reason = "the partition's reset comes synchronous from the top, so it has no reset synchronizer or test mux of its own; the pin stays on the planned pin list for the test controls"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -33,7 +33,7 @@ name = "shift"
 sdc = ["constraints/saimaa_ncc.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"

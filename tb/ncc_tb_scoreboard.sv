@@ -7,6 +7,7 @@ module ncc_tb_scoreboard
   input  logic         core_rst_n,
   input  logic         mesh_clk,
   input  logic         mesh_rst_n,
+  input  logic         test_mode,
   input  logic         checks_on,
 
   input  logic         cmd_valid,
@@ -489,13 +490,19 @@ module ncc_tb_scoreboard
   logic [616:0] req_held_data = '0;
 
   always @(posedge core_clk) begin
+    int unsigned release_edges;
+
     if (!core_rst_n) core_rise_edges = 0;
     else if (core_rise_edges < 1000) core_rise_edges++;
     if (!core_rst_n && core_fall_edges >= 3) core_held_edges++;
     else if (core_rst_n && core_rise_edges > 2) core_held_edges = 0;
 
+    // The core synchronizer is bypassed in test mode, so the core domain leaves its reset two
+    // edges sooner and the window ends after the first edge.
+    release_edges = test_mode ? 1 : 2;
+
     if (checks_on) begin
-      if (core_held_edges >= 5 && core_rise_edges <= 2) begin
+      if (core_held_edges >= 5 && core_rise_edges <= release_edges) begin
         if (da_req_valid || da_rsp_ready || llc_gnt)
           fail($sformatf("da_req_valid %0d da_rsp_ready %0d llc_gnt %0d while the core domain is in reset",
                          da_req_valid, da_rsp_ready, llc_gnt));

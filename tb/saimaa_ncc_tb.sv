@@ -136,6 +136,7 @@ module saimaa_ncc_tb;
     .core_rst_n      (core_rst_n),
     .mesh_clk        (mesh_clk),
     .mesh_rst_n      (mesh_rst_n),
+    .test_mode       (test_mode),
     .checks_on       (checks_on),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
@@ -902,6 +903,58 @@ module saimaa_ncc_tb;
       for (int i = 0; i < 10; i++) random_command(5, 0);
       drain("mesh reset traffic");
     end
+    check_end();
+
+    test_mode_resets();
+  endtask
+
+  // TEST MODE
+  // With test_mode 1 and scan_en 0 the design runs as in functional mode, except that both reset
+  // synchronizers are bypassed. The scoreboard applies its usual reset windows to each pulse.
+  task automatic test_mode_resets();
+    command_t follow[$];
+
+    check_begin("resets with test_mode 1");
+    quiet_port(2);
+    drain("test mode setup");
+    off_edges();
+    test_mode = 1'b1;
+
+    // raise test_mode with both pins high
+    mesh_cycles(4);
+    for (int i = 0; i < 8; i++) begin
+      @(posedge mesh_clk);
+      if (!cmd_ready) fail("cmd_ready fell when test_mode rose with both resets high");
+    end
+    send(make_reduce(TYPE_INT32, OP_ADD, 4, region_va(REGION_RW, 8)));
+    drain("test mode before reset");
+
+    // mesh, core, then joint pulses with traffic in flight
+    for (int kind = 0; kind < 3; kind++) begin
+      bit core;
+      bit mesh;
+      core = (kind != 0);
+      mesh = (kind != 1);
+      busy_port();
+      u_llc.mode = LLC_FILL_BURSTS;
+      for (int i = 0; i < 6; i++) random_command(0, 0);
+      mesh_cycles(rand_range(20, 80));
+      follow.delete();
+      if (core) follow.push_back(make_tlb_write(0, 0, bench_tlb[0][0]));
+      else follow.push_back(make_reduce(TYPE_INT16, OP_MAX, 2, region_va(REGION_RO, 20 + kind)));
+      reset_pulse(core, mesh, MIN_RESET, follow);
+      if (core) reinstall();
+      for (int i = 0; i < 4; i++) random_command(0, 0);
+      drain("test mode reset");
+    end
+
+    // back to functional mode
+    quiet_port(2);
+    off_edges();
+    test_mode = 1'b0;
+    send(make_map(TYPE_INT8, OP_XOR, 3, region_va(REGION_RW, 30), region_va(REGION_SCRAMBLE, 30),
+                  region_va(REGION_RW, 200), '1));
+    drain("test mode off");
     check_end();
   endtask
 
