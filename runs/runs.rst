@@ -5,9 +5,10 @@ Every run is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flo
 in. Placement runs have ideal clocks, so hold is not timed there. Routed runs are timed after
 extraction, setup at SS and hold at SS and FF (given as SS / FF). Overflow is the placer's final
 density overflow for placement runs and the global router's overflow for routed ones. DRC counts
-the router's markers; the sign-off decks have not run. Area is the standard-cell area, taps
-included, macros left out. Cells count standard cells without taps and fill. WNS is the worst
-setup slack, positive where the level meets with room. Times are in ps.
+the router's markers. The sign-off decks ran on lane-route-4, lane-route-6 and top-route-3 and
+passed, and their records give the sign-off figures. Area is the standard-cell area, taps included, macros
+left out. Cells count standard cells without taps and fill. WNS is the worst setup slack,
+positive where the level meets with room. Times are in ps.
 
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 Run              Level       Stage      Cells   WNS     TNS        Hold           Ovfl  DRC      Area (um2)

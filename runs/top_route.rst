@@ -57,7 +57,9 @@ a tree of 3.5 ps skew at 127 to 131 ps.
 Sign-off groups
 ---------------
 
-The sign-off command's layout and timing groups ran on top-route-3, and every check passed:
+The sign-off command's layout, timing and decks groups ran on top-route-3, and every check passed.
+DRC on the merged GDS, the partitions included, found no marker beyond the classes that stock
+blocks show, and LVS traced the top's metal to every pin, the partitions' pins among them.
 
 ==============================  ============
 Figure                          top-route-3
