@@ -224,10 +224,14 @@ handoff: views-ncc_lane views-saimaa_ncc
 # Every level from its RTL to GDS, sign-off of the partition and then the top, then
 # the project's own checks. Stages whose inputs are unchanged are not run again.
 .PHONY: signoff
+# Every level is judged and every own check runs even when an earlier one fails, so that one
+# run shows all that is open; the target fails if any of them did.
 signoff: handoff
-	signoff run signoff/ncc_lane.toml -j 4
-	signoff run signoff/saimaa_ncc.toml -j 4
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/ncc_lane.toml -j 4 || status=1; \
+	signoff run signoff/saimaa_ncc.toml -j 4 || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # PICTURES
 # A small picture of each routed level for the README.

@@ -102,16 +102,19 @@ First review
        against 53% in a partition, before any hold buffers on the TLB and port inputs.
      - medium
      - The west part is sized from its contents, 130 x 67 um at about 58%. The die grew to 280 x
-       375 um with a 33% notch.
-     - Utilization by region and the congestion map of the placed top (planned). The record Top:
-       first placement gives its timing and cell count only.
+       375 um with a 33% notch, and to 280 x 351 um once the partition outline was derived again
+       from its placed area.
+     - The routed top (top-route-3) has no global-route overflow and no router marker, and meets
+       setup and hold (Runs, Top: clock tree and routing). Utilization by region and a congestion
+       map were not recorded.
    * - DR-9
      - Scan adds 11 to 13% of area on ASAP7 and routing a further 8 to 24%, so a 15% allowance put a
        130 x 80 um partition at 55 to 62% against the 54% target.
      - medium
      - A 30% allowance, giving 130 x 88 um. Macro hold is 63 ps, not 50 ps.
      - The outline was derived again after the first placement, as 130 x 79.92 um, and the routed
-       partition reaches 51.7% utilization (Runs). The floorplan check runs on the partition in CI.
+       partition reaches 51.8% utilization (Runs, Outline at 54%). The floorplan check runs on the
+       partition in CI.
    * - DR-10
      - With our own trunk, branches behind a clock gate are not balanced against free ones (84 ps
        on a 72-gate ASAP7 block). Gated and free port registers then sit about 42 ps either side of

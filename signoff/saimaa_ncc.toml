@@ -26,7 +26,7 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/saimaa_ncc.func.sdc"]
+sdc = ["constraints/saimaa_ncc.func.sdc", "constraints/saimaa_ncc.func_case.sdc"]
 
 [[mode]]
 name = "shift"
@@ -40,17 +40,17 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # CROSSINGS
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "mesh_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets of the two domains, each released through its own reset synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
 to = ["u_front_end.u_reset_ctrl.u_core_pin_sync.*"]
 modes = ["func"]
 reason = "the mesh side sees the core reset pin as a level, so that cmd_ready and rsp_valid fall from mesh registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mesh_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the two domains, each released through its own reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
