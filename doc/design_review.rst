@@ -122,8 +122,8 @@ First review
      - medium
      - Port registers use load-enable muxes and no clock gate. An own trunk lists every gated net for
        the tree builder.
-     - Sign-off's clocks check at both levels, at SS and FF, with the port skew recorded (not run).
-       It has not run at the top, and the partition's sign-off run has not finished.
+     - Sign-off's clocks check passed at both levels, at every corner: port skew 15 ps in the
+       partition and 18 ps at the top (Runs, Whole sign-off of both levels).
    * - DR-11
      - If the data array were not reset with ``core_rst_n``, the answer to a read made before the
        reset would be staged into the first new command.

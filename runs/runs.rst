@@ -47,3 +47,5 @@ Records:
 - ``floorplan_check.rst``: the floorplan and scan check on a good and a bad
   partition.
 
+- ``signoff.rst``: the whole sign-off runs of both levels, and ``signoff.csv``, the figures
+  they recorded.

@@ -1,0 +1,70 @@
+Whole sign-off of both levels
+=============================
+
+Both levels were rebuilt from a clean checkout with ``make handoff`` (8 threads) and then judged by
+whole sign-off runs, the partition first, each at ``-j 4`` and with ``--record``, which wrote
+``runs/signoff.csv``. The layouts are lane-route-6 and top-route-3 rebuilt from the frozen RTL;
+the partition run was at commit 53d697f and the top run at commit 854052e, which changes only the
+top's sign-off configuration and constraints.
+
+Partition
+---------
+
+The partition passed every check::
+
+    PASS  slack        36 of 36 items passed, 252 s
+    PASS  clocks       10 of 10 items passed, 646 s
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed, 1042 s
+    SIGNOFF PASS ncc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+An earlier whole run on lane-route-4 had failed on four checks outside the layout. ``structure``
+found ``test_mode`` unread: the partition takes its reset synchronous from the top and has no test
+mux, so the pin is now listed with that reason. ``gatesim`` hit the hub's partial assertion in the
+first nanoseconds of a run from a random state, before the core reset had reached the hub, and
+``coverage`` stopped on a scoreboard fault; the bench now holds the design's assertions until both
+resets have acted, and the scoreboard matches B reads only after the A read of their line.
+``record`` had no row yet.
+
+Top
+---
+
+The first whole run of the top failed on ``crossings``: with ``scan_en`` and ``test_mode`` free
+in the functional SDC, the raw resets reached registers through the reset synchronizers'
+test-mode bypass::
+
+    fail reset/core_rst_n: core_rst_n to u_front_end.u_reset_ctrl.core_clear: stage 1 of 2
+    (u_front_end.u_reset_ctrl.core_clear) must feed one flip-flop of its own clock and nothing else
+
+Sign-off's functional mode now adds ``constraints/saimaa_ncc.func_case.sdc``, which holds both
+pins at 0, and the core reset pin's synchronizer entry comes ahead of the reset entry. The run
+was stopped once every other check but DRC had passed, and the second whole run passed::
+
+    PASS  crossings    7 of 7 items passed, 160 s
+    PASS  slack        42 of 42 items passed, 434 s
+    PASS  clocks       16 of 16 items passed, 1108 s
+    PASS  ir           2 of 2 items passed, 1327 s
+    PASS  drc          3 of 3 items passed, 2472 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS saimaa_ncc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ============  ============
+Figure                      ncc_lane      saimaa_ncc
+==========================  ============  ============
+Setup slack, SS             +51.8 ps      +32.8 ps
+Hold slack, FF              +6.6 ps       +8.5 ps
+Clock latency               202 ps        368 ps
+Clock skew                  23 ps         27 ps
+Port skew                   15 ps         18 ps
+Static IR drop              0.28%         1.74%
+Power                       42.4 mW       210.5 mW
+Synthesized cells           23,781        27,071
+==========================  ============  ============
+
+``make checks`` on the same build passed every own check: all 18 chains shift with their traced
+length, no control output is unknown after reset, and flat timing gives +27.0 ps setup at SS and
++8.0 ps hold at FF.
+
+Not checked: the DRC deck ran on a sample of windows (36 of 104 in the partition, 202 of 1,008 at
+the top), as the command draws them, and markers in the classes that stock blocks also break are
+not judged. The SRAMs have typical views only.
