@@ -57,8 +57,10 @@ def main():
     if empty:
         sys.exit(f"gds_merge: no layout for {' '.join(sorted(empty))}")
 
+    # No time stamps, so that the same layout always gives the same file.
     save = pya.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(out, save)  # noqa: F821
     print(f"gds_merge: wrote {out} with top cell {top.name}")  # noqa: F821
