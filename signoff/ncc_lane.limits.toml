@@ -23,3 +23,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
+
+# The outline that 54% utilization gives: routed standard cells (4,021 um2)
+# and the four 128x64 macros (1,124 um2) over 0.54, plus the ring between
+# core and die.
+[[goal]]
+figure = "die_area_um2"
+max = 10000

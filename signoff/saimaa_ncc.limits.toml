@@ -61,3 +61,10 @@ min = 990
 figure = "fp_line_rate_per_kcycle"
 value = "bench_fp_lines_per_kcycle * bench_fp_cycles_per_line"
 min = 990
+
+# The outline that the partitions' 54% gives: three partitions of at most
+# 10,000 um2 on the 130 um column, 12 um channels, the hub strip and the
+# margins, in the bounding box of the L.
+[[goal]]
+figure = "die_area_um2"
+max = 96000
