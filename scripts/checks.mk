@@ -20,7 +20,7 @@ TOP_SPEF_FF ?= $(wildcard $(TOP)/final.ff.spef)
 .PHONY: checks check-cases
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
-check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing
+check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells
 
 # SCAN SHIFT
 SCAN_PORTS := --clock core_clk --clock mesh_clk --high core_rst_n --high mesh_rst_n \
@@ -48,7 +48,7 @@ check-reset-x:
 .PHONY: check-utilization-ncc_lane check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc
 check-utilization-ncc_lane:
 	$(PYTHON) scripts/floorplan_figures.py utilization --name ncc_lane --def $(LANE_DEF) \
-	  $(addprefix --lef ,$(CHECK_LEFS)) --limit 54
+	  $(addprefix --lef ,$(CHECK_LEFS)) --limit 54 --band 1
 
 check-channels-saimaa_ncc:
 	$(PYTHON) scripts/floorplan_figures.py channels --name saimaa_ncc --def $(TOP_DEF) \
@@ -57,6 +57,21 @@ check-channels-saimaa_ncc:
 check-slvt-ncc_lane check-slvt-saimaa_ncc: check-slvt-%:
 	$(PYTHON) scripts/floorplan_figures.py slvt --name $* \
 	  --netlist $(if $(filter ncc_lane,$*),$(LANE_NETLIST),$(TOP_NETLIST)) $(addprefix --lef ,$(CHECK_LEFS)) --limit 25
+
+# HOLD CELLS BY ENDPOINT CLASS
+# A report, not a check with a limit. It fails only on a netlist or DEF that it cannot read.
+HOLD_REPORTS := $(BUILD)/hold-report
+
+.PHONY: hold-report hold-report-ncc_lane hold-report-saimaa_ncc
+hold-report: hold-report-ncc_lane hold-report-saimaa_ncc
+
+hold-report-ncc_lane hold-report-saimaa_ncc: hold-report-%:
+	@mkdir -p $(HOLD_REPORTS)
+	$(PYTHON) scripts/hold_cells.py --name $* \
+	  $(if $(filter ncc_lane,$*),--netlist $(LANE_NETLIST) --def $(LANE_DEF),\
+	  --netlist $(TOP_NETLIST) --def $(TOP_DEF)) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) > $(HOLD_REPORTS)/$*.txt; \
+	  status=$$?; cat $(HOLD_REPORTS)/$*.txt; exit $$status
 
 # FLAT TIMING
 # Both levels linked flat, each partition copy with its own SPEF. Before routing there is
@@ -74,7 +89,7 @@ check-flat-ss check-flat-ff: check-flat-%:
 
 # BAD INPUTS
 # Each case feeds a check one broken input and passes only when the check fails on it.
-.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing
+.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells
 case-scan:
 	@mkdir -p $(CHECKS)/case-scan
 	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
@@ -94,7 +109,10 @@ case-reset-x:
 case-utilization:
 	scripts/expect_failure.sh utilization '^utilization utilization_case: .*FAIL$$' \
 	  $(PYTHON) scripts/floorplan_figures.py utilization --name utilization_case \
-	  --def tests/cases/utilization_over.def $(addprefix --lef ,$(CHECK_LEFS)) --limit 54
+	  --def tests/cases/utilization_over.def $(addprefix --lef ,$(CHECK_LEFS)) --limit 54 --band 1
+	scripts/expect_failure.sh utilization '^utilization utilization_sparse_case: .*FAIL$$' \
+	  $(PYTHON) scripts/floorplan_figures.py utilization --name utilization_sparse_case \
+	  --def tests/cases/utilization_sparse.def $(addprefix --lef ,$(CHECK_LEFS)) --limit 54 --band 1
 
 case-channels:
 	scripts/expect_failure.sh channels '^channel u_lane0 north to u_lane2: 14.840 um.*FAIL$$' \
@@ -111,3 +129,8 @@ case-flat-timing:
 	  $(PYTHON) scripts/flat_timing.py --corner ff --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) \
 	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc tests/cases/flat_timing_tight.sdc \
 	  $(call flat_parasitics,FF) --work $(CHECKS)/case-flat
+
+case-hold-cells:
+	scripts/expect_failure.sh hold-cells '^hold cells: .*hold_truncated.v: the text ends early FAIL$$' \
+	  $(PYTHON) scripts/hold_cells.py --name hold_case --netlist tests/cases/hold_truncated.v \
+	  $(addprefix --lef ,$(CHECK_LEFS))

@@ -105,9 +105,14 @@ def utilization(options, sizes, classes):
         raise FigureError(f"{unplaced} components are not placed")
     share = 100.0 * (cells + macros) / core
     free = 100.0 * cells / (core - macros)
-    passed = share <= options.limit
+    if options.band is None:
+        passed = share <= options.limit
+        bound = f"limit {options.limit:g}%"
+    else:
+        passed = abs(share - options.limit) <= options.band
+        bound = f"target {options.limit:g}% within {options.band:g} point"
     print(f"utilization {options.name}: {share:.1f}% = (cells {cells:.0f} + macros {macros:.0f} um2) / core "
-          f"{core:.0f} um2, cells fill {free:.1f}% of the core less macros, limit {options.limit:g}% "
+          f"{core:.0f} um2, cells fill {free:.1f}% of the core less macros, {bound} "
           f"{'PASS' if passed else 'FAIL'}")
     return passed
 
@@ -207,6 +212,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--partition", default="ncc_lane")
     parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--band", type=float, help="utilization: pass only within this many points of the limit")
     options = parser.parse_args()
     sizes, classes = lef_sizes(options.lef)
     check = {"utilization": utilization, "channels": channels, "slvt": slvt}[options.figure]
