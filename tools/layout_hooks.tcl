@@ -19,3 +19,12 @@ proc finish_detailed_route {report setup_margin hold_margin} {
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
   detailed_route -check_only -output_drc $report
 }
+
+# TRUNK
+# A tree on the given nets alone, each taken as the root of its own tree, and the
+# routing layers that those nets and the nets behind their new buffers keep to.
+proc build_clock_trunk {nets root_buffer buffers max_skew layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+  clock_tree_synthesis -clk_nets $nets -root_buf $root_buffer -buf_list $buffers -no_inverters \
+    -max_skew $max_skew
+}
