@@ -121,3 +121,17 @@ proc buffered_leaf_nets {root} {
   }
   return $leaves
 }
+
+# Gives every clock gate of the synthesized size the given cell, which has the same
+# pins and function.
+proc resize_clock_gates {from to} {
+  set master [[ord::get_db] findMaster $to]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $from} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "clock gates: $count of $from made $to"
+}

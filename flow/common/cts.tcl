@@ -5,6 +5,7 @@
 set macro_clocks [detach_macro_clocks $clocked_macros]
 
 # CLOCK TREE
+resize_clock_gates $synthesized_clock_gate $clock_gate
 set_routing_layers -signal $signal_layers -clock $clock_layers
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_sink_slew
 attach_macro_clocks $macro_clocks $macro_clock_buffer
@@ -19,9 +20,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+unset_dont_use $hold_cells
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $early_hold_margin
 detailed_placement
 global_connect
 

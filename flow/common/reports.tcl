@@ -9,6 +9,7 @@ proc report_stage {stage} {
   }
   set cell_area 0.0
   set cells 0
+  set hold_cells 0
   set flavours {L 0 R 0 SL 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -18,6 +19,9 @@ proc report_stage {stage} {
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* [$master getName]]} continue
     incr cells
+    if {[string match hold* [$inst getName]]} {
+      incr hold_cells
+    }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
       dict incr flavours $flavour
     }
@@ -30,7 +34,7 @@ proc report_stage {stage} {
   set figures [format "cells %d rows_filled %.1f%% cell_area %.0f um2 slvt %.1f%% worst_slack %.1f ps tns %.1f ps" \
     $cells $utilization $cell_area $slvt $wns $tns]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    append figures [format " hold_slack %.1f ps hold_tns %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+    append figures [format " hold_slack %.1f ps hold_tns %.1f ps hold_cells %d" [worst_slack -min] [total_negative_slack -min] $hold_cells]
   }
   puts "$stage: $figures"
   set out [open $dir/$stage.figures w]
@@ -46,5 +50,6 @@ proc report_stage {stage} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     report_checks -path_delay min -group_path_count 5 -sort_by_slack >> $dir/$stage.rpt
     report_clock_skew >> $dir/$stage.rpt
+    report_clock_latency >> $dir/$stage.rpt
   }
 }

@@ -4,11 +4,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $::env(BUILD_DIR)/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+unset_dont_use $hold_cells
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $early_hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -1,9 +1,8 @@
 # FLOORPLAN
-# 130 um wide, which the top's columns and channels fix. The height holds the placed
-# cells with 12% growth for the clock tree, hold and repair, and the macros, at 54%,
-# rounded up to the 2.16 um grid of the macros (288 rows).
-set die_area {0 0 130 79.92}
-set core_area {1.08 1.08 128.92 78.84}
+# 130 um wide, which the top's columns and channels fix. The height puts the routed
+# cells, taps and the four macros at 54% of the core (268 rows).
+set die_area {0 0 130 74.52}
+set core_area {1.08 1.08 128.92 73.44}
 set operand_buffers {*operand*}
 set result_buffers {*result*}
 
@@ -11,7 +10,9 @@ set result_buffers {*result*}
 # and on 0.432 um in x, where sites and M5 tracks meet.
 set macro_grid_x 0.432
 set macro_grid_y 2.16
-set macro_gap 1.08
+# The two macros of a stack stand 0.96 um apart, inside each other's halo, so that
+# rows remain above the stacks and the M5 straps over the macros reach the rails.
+set macro_gap 0.96
 set macro_halo 1.08
 
 # Hold buffers for the macro inputs go in a band at each pin edge, held half empty.
@@ -60,19 +61,31 @@ set clock_layers M4-M5
 
 # CLOCK TREE
 # The skew bound keeps the port registers near the mean arrival, and the sink slew
-# at SS keeps the clock pins under 60 ps at TT with room.
+# at SS keeps the clock pins under 60 ps at TT with room. Clock buffers are SLVT,
+# which took the insertion delay from 214-226 ps to 178-187 ps, for about 230 cells.
 set clocked_macros {fakeregfile_128x64}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+# The clock gates come from synthesis as ICGx1 in RVT, whose weak edge cost a
+# buffer level below every gate. They are made SLVT ICGx4 before the tree is built.
+set synthesized_clock_gate ICGx1_ASAP7_75t_R
+set clock_gate ICGx4_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_sink_slew 60
 set cts_setup_margin 30
 
 # ROUTING
-# Hold is repaired at SS and FF with 10 ps in hand, because a block's hold reads
-# some 5 ps worse in flat timing than alone.
+# Hold is repaired at SS and FF with 10 ps in hand on extracted wires, because a
+# block's hold reads some 5 ps worse in flat timing than alone. The rounds on
+# estimated wires keep only 5 ps, since every end that they padded to 10 ps and that
+# came out of routing a little under it was padded again.
 set hold_margin 10
+set early_hold_margin 5
+# Hold repair may also take the kit's delay cells, which the platform bars by name,
+# because one of them stands in for several buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set route_setup_margin 20
 # Fill comes in every flavour, since a gap takes the implant of its neighbours.
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -1,8 +1,8 @@
 # FLOORPLAN
-# An L of 280 x 351 um whose northeast notch, from (140, 119) to (280, 351), holds
-# the slice's tag pipeline. The core follows the L at 2.16 um inside the die.
-set die_outline {0 0 280 0 280 119 140 119 140 351 0 351}
-set core_outline {2.16 2.16 277.84 2.16 277.84 116.84 137.84 116.84 137.84 348.84 2.16 348.84}
+# An L of 280 x 334.8 um whose northeast notch, from (140, 113.4) to (280, 334.8),
+# holds the slice's tag pipeline. The core follows the L at 2.16 um inside the die.
+set die_outline {0 0 280 0 280 113.4 140 113.4 140 334.8 0 334.8}
+set core_outline {2.16 2.16 277.84 2.16 277.84 111.24 137.84 111.24 137.84 332.64 2.16 332.64}
 
 # Partition corners stand on a 0.192 um grid, where the M5 and M7 tracks of both
 # levels meet, so that the partition pins sit on the top's tracks. Each is within
@@ -10,14 +10,14 @@ set core_outline {2.16 2.16 277.84 2.16 277.84 116.84 137.84 116.84 137.84 348.8
 set partitions {
   u_lane1 145.920 33.024
   u_lane0 4.032 83.136
-  u_lane2 4.032 174.912
-  u_lane3 4.032 266.688
+  u_lane2 4.032 169.536
+  u_lane3 4.032 255.936
 }
 set planned_partitions {
   u_lane1 146 33
   u_lane0 4 83
-  u_lane2 4 174.92
-  u_lane3 4 266.84
+  u_lane2 4 169.56
+  u_lane3 4 255.96
 }
 set macro_grid_x 0.432
 set macro_grid_y 2.16
@@ -54,15 +54,29 @@ set clock_layers M4-M7
 # The partitions stay on the tree, which balances them by the insertion delay of
 # their timing view. The hub's macros are hung on the register tree after it.
 set clocked_macros {fakeregfile_32x46 fakeram7_64x256}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set trunk_root_buffer BUFx24_ASAP7_75t_SL
+set trunk_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_layers M6-M7
+# The clock gates come from synthesis as ICGx1 in RVT, whose weak edge cost a
+# buffer level below every gate. They are made SLVT ICGx4 before the tree is built.
+set synthesized_clock_gate ICGx1_ASAP7_75t_R
+set clock_gate ICGx4_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_sink_slew 60
 set cts_setup_margin 30
 
 # ROUTING
-set hold_margin 10
+# Hold is repaired at SS and FF with 7 ps in hand on extracted wires, which sign-off
+# read 2 ps tighter, and with 5 ps on estimated wires.
+set hold_margin 7
+set early_hold_margin 5
+# Hold repair may also take the kit's delay cells, which the platform bars by name,
+# because one of them stands in for several buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set route_setup_margin 20
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
@@ -73,6 +87,6 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 set utilization_limit 58
 set slvt_limit 25
 set channel_limit 12
-set notch {140 119 280 351}
+set notch {140 113.4 280 334.8}
 set south_ports {da_* llc_* core_clk core_rst_n}
 set west_ports {cmd_* rsp_* mesh_clk mesh_rst_n scan_* test_mode}
