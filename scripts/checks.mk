@@ -23,18 +23,20 @@ checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilizatio
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing
 
 # SCAN SHIFT
+# The chains are stitched again after the clock tree, so the clock tree's log holds
+# the lengths that the layout has.
 SCAN_PORTS := --clock core_clk --clock mesh_clk --high core_rst_n --high mesh_rst_n \
   --high lane_rst_n --high scan_en --high test_mode
 
 .PHONY: check-scan-ncc_lane check-scan-saimaa_ncc
 check-scan-ncc_lane:
 	$(PYTHON) scripts/scan_shift.py --netlist $(LANE_NETLIST) --top ncc_lane \
-	  --stitching ncc_lane=$(LANE)/place.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
+	  --stitching ncc_lane=$(LANE)/cts.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
 	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/scan-ncc_lane
 
 check-scan-saimaa_ncc:
 	$(PYTHON) scripts/scan_shift.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) --top saimaa_ncc \
-	  --stitching ncc_lane=$(LANE)/place.log --stitching saimaa_ncc=$(TOP)/place.log \
+	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log \
 	  $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
 	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/scan-saimaa_ncc
 
@@ -80,7 +82,7 @@ case-scan:
 	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
 	scripts/expect_failure.sh scan '^shift .*FAIL$$' \
 	  $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/case-scan/broken.v --top ncc_lane \
-	  --stitching ncc_lane=$(LANE)/place.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
+	  --stitching ncc_lane=$(LANE)/cts.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
 	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/case-scan
 
 case-reset-x:

@@ -10,6 +10,10 @@ build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_si
 attach_macro_clocks $macro_clocks $macro_clock_buffer
 detailed_placement
 
+# SCAN CHAINS
+source flow/common/scan.tcl
+restitch_scan_chains $scan_domains [ord::microns_to_dbu $scan_leaf_band] $synchronizer_first_stages
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the
 # tree has just set, so the constraints are read again.

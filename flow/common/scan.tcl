@@ -124,8 +124,9 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Hands an output port to a new driving net. The RTL ties scan outputs low, through
-# a buffer or straight from a tie cell, and that tie is cut here.
+# Hands an output port to a new driving net and returns the net that drove it. The
+# RTL ties scan outputs low, through a buffer or straight from a tie cell, and that
+# tie is cut here.
 proc drive_output {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -138,12 +139,15 @@ proc drive_output {name net} {
   }
   if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
     set input [$driver findITerm A]
+    set old [$input getNet]
     $input disconnect
     $input connect $net
   } else {
+    set old $port_net
     $bterm disconnect
     $bterm connect $net
   }
+  return $old
 }
 
 # The scan flops of the block, by the name of the clock port that they hang from.
@@ -178,4 +182,231 @@ proc clock_port {net} {
     set net [$input getNet]
   }
   return ""
+}
+
+# Orders every chain again once the clock tree is built. Chains stitched by place
+# alone hop from branch to branch of the tree, and each hop sees the whole OCV gap
+# between two leaves as hold. Here the flops are taken in the groups that share a
+# leaf buffer, so that nearly every link is clocked from one net. Buffers left
+# driving nothing by the old links are removed.
+proc restitch_scan_chains {domains band avoid_last} {
+  set by_clock [scan_flops_by_clock]
+  foreach clock [dict keys $by_clock] {
+    if {![dict exists $domains $clock]} {
+      error "scan flops hang from clock '$clock', which has no chain"
+    }
+  }
+
+  set freed {}
+  dict for {clock chains} $domains {
+    set flops {}
+    if {[dict exists $by_clock $clock]} {
+      set flops [dict get $by_clock $clock]
+    }
+    set pool [leaf_clusters $flops]
+    set leaves [llength $pool]
+    set orders {}
+
+    # CHAINS
+    lassign [port_location [lindex $chains 0 0]] x y
+    set order [stripe_order $pool [llength $chains] $band $x $y]
+    set count [llength $order]
+    set index 0
+    foreach chain $chains {
+      lassign $chain scan_in scan_out
+      set first [expr {$index * $count / [llength $chains]}]
+      incr index
+      set chain_order [lrange $order $first [expr {$index * $count / [llength $chains] - 1}]]
+      set chain_order [keep_off_end $chain_order $avoid_last]
+      lappend freed {*}[connect_chain [port_net $scan_in] $chain_order $scan_out]
+      lappend orders $chain_order
+      puts "scan: chain $scan_in to $scan_out, [llength $chain_order] flops"
+    }
+
+    # LINKS
+    set links 0
+    set changes 0
+    set length 0
+    foreach order $orders {
+      foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        incr links
+        if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+          incr changes
+        }
+        lassign [$from getLocation] from_x from_y
+        lassign [$to getLocation] to_x to_y
+        incr length [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+      }
+    }
+    puts [format "scan: %s, %d flops under %d leaf buffers, %d of %d links change leaf, %.0f um of links" \
+      $clock [llength $flops] $leaves $changes $links [ord::dbu_to_microns $length]]
+  }
+  puts "scan: [remove_dangling_buffers $freed] buffers left without load removed"
+}
+
+# The flops in groups by clock net, each group as {x y flops} about its centre.
+proc leaf_clusters {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set clusters {}
+  foreach members [dict values $groups] {
+    lappend clusters [flop_cluster $members]
+  }
+  return $clusters
+}
+
+proc flop_cluster {flops} {
+  set x 0.0
+  set y 0.0
+  foreach inst $flops {
+    lassign [$inst getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
+  }
+  set count [llength $flops]
+  list [expr {$x / $count}] [expr {$y / $count}] $flops
+}
+
+# Nearest neighbour first, from the given point.
+proc walk_cluster {flops x y} {
+  set left [lmap inst $flops { list $inst {*}[$inst getLocation] }]
+  set order {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach entry $left {
+      lassign $entry inst flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# The clusters in vertical stripes of equal flop count, one a chain, each climbing
+# the west half of its stripe and coming back down the east half, as the first
+# stitching does with single flops.
+proc stripe_order {clusters stripes band x y} {
+  set total 0
+  foreach cluster $clusters {
+    incr total [llength [lindex $cluster 2]]
+  }
+  set groups {}
+  set done 0
+  foreach entry [lsort -real -index 1 [lmap cluster $clusters { list $cluster {*}[lrange $cluster 0 1] }]] {
+    set size [llength [lindex $entry 0 2]]
+    dict lappend groups [expr {min($stripes - 1, int(($done + $size / 2.0) * $stripes / max($total, 1)))}] $entry
+    incr done $size
+  }
+
+  set sequence {}
+  foreach stripe [lsort -integer [dict keys $groups]] {
+    set entries [dict get $groups $stripe]
+    set count 0
+    foreach entry $entries {
+      incr count [llength [lindex $entry 0 2]]
+    }
+    set west {}
+    set east {}
+    set done 0
+    foreach entry $entries {
+      set size [llength [lindex $entry 0 2]]
+      if {$done + $size / 2.0 < $count / 2.0} {
+        lappend west $entry
+      } else {
+        lappend east $entry
+      }
+      incr done $size
+    }
+    lappend sequence {*}[serpentine $west $band increasing] {*}[serpentine $east $band decreasing]
+  }
+
+  set order {}
+  foreach cluster $sequence {
+    set walked [walk_cluster [lindex $cluster 2] $x $y]
+    lappend order {*}$walked
+    lassign [[lindex $walked end] getLocation] x y
+  }
+  return $order
+}
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A chain must not end on the first stage of a synchronizer, so the last flop that
+# is not one is moved to the end.
+proc keep_off_end {order patterns} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![matches_any [[lindex $order $index] getName] $patterns]} break
+  }
+  if {$index < 0 || $index == [llength $order] - 1} {
+    return $order
+  }
+  concat [lreplace $order $index $index] [list [lindex $order $index]]
+}
+
+# Joins the flops in order from the source net to a scan output port, and returns
+# the names of the nets that lost a scan input or the port.
+proc connect_chain {source order scan_out} {
+  set freed {}
+  set previous $source
+  foreach inst $order {
+    set iterm [$inst findITerm SI]
+    set net [$iterm getNet]
+    if {$net ne $previous} {
+      if {$net ne "NULL"} {
+        $iterm disconnect
+        lappend freed [$net getName]
+      }
+      $iterm connect $previous
+    }
+    set previous [output_net $inst QN]
+  }
+  set old [drive_output $scan_out $previous]
+  if {$old ne "NULL" && $old ne $previous} {
+    lappend freed [$old getName]
+  }
+  return $freed
+}
+
+# Buffers and inverters whose output drives nothing are removed, and then those
+# before them.
+proc remove_dangling_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
 }

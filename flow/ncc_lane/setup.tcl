@@ -51,6 +51,10 @@ set scan_chains {
 set scan_band 4.32
 set unscanned {}
 set synchronizer_first_stages {*stage1*}
+# After the clock tree the chains are stitched again, leaf buffer by leaf buffer, in
+# bands about one leaf's span high.
+set scan_domains [list core_clk $scan_chains]
+set scan_leaf_band 8.64
 
 # PLACEMENT
 set place_density 0.62

@@ -43,6 +43,8 @@ set synchronizer_first_stages {*stage1*}
 set scan_band 4.32
 set core_chain {scan_in[16] scan_out[16]}
 set mesh_chain {scan_in[17] scan_out[17]}
+set scan_domains [list core_clk [list $core_chain] mesh_clk [list $mesh_chain]]
+set scan_leaf_band 8.64
 
 # PLACEMENT
 set place_density 0.6
