@@ -12,7 +12,8 @@ detailed_placement
 
 # SCAN CHAINS
 source flow/common/scan.tcl
-restitch_scan_chains $scan_domains [ord::microns_to_dbu $scan_leaf_band] $synchronizer_first_stages
+restitch_scan_chains $scan_domains $partition_scan_chains $partition_scan_log \
+  [ord::microns_to_dbu $scan_leaf_band] $synchronizer_first_stages
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the

@@ -187,9 +187,11 @@ proc clock_port {net} {
 # Orders every chain again once the clock tree is built. Chains stitched by place
 # alone hop from branch to branch of the tree, and each hop sees the whole OCV gap
 # between two leaves as hold. Here the flops are taken in the groups that share a
-# leaf buffer, so that nearly every link is clocked from one net. Buffers left
-# driving nothing by the old links are removed.
-proc restitch_scan_chains {domains band avoid_last} {
+# leaf buffer, so that nearly every link is clocked from one net. A chain that
+# starts in a partition is given a segment of this level's flops after the
+# partition's own chain, which balances it against the level's own chains of that
+# clock. Buffers left driving nothing by the old links are removed.
+proc restitch_scan_chains {domains through_partitions partition_log band avoid_last} {
   set by_clock [scan_flops_by_clock]
   foreach clock [dict keys $by_clock] {
     if {![dict exists $domains $clock]} {
@@ -207,7 +209,22 @@ proc restitch_scan_chains {domains band avoid_last} {
     set leaves [llength $pool]
     set orders {}
 
-    # CHAINS
+    # SEGMENTS AFTER THE PARTITIONS
+    if {[dict exists $through_partitions $clock]} {
+      set segments [partition_segments [dict get $through_partitions $clock] $partition_log \
+        [llength $flops] [llength $chains]]
+      set pool [pick_segments segments $pool]
+      foreach segment $segments {
+        lassign $segment scan_in scan_out source inside partition order
+        set order [keep_off_end $order $avoid_last]
+        lappend freed {*}[connect_chain $source $order $scan_out]
+        lappend orders $order
+        puts "scan: chain $scan_in to $scan_out, [expr {$inside + [llength $order]}] flops,\
+          $inside of them in $partition"
+      }
+    }
+
+    # OWN CHAINS
     lassign [port_location [lindex $chains 0 0]] x y
     set order [stripe_order $pool [llength $chains] $band $x $y]
     set count [llength $order]
@@ -338,6 +355,136 @@ proc stripe_order {clusters stripes band x y} {
     lassign [[lindex $walked end] getLocation] x y
   }
   return $order
+}
+
+# One entry {scan_in scan_out source inside partition order need} for each chain
+# through a partition. The source is the net on the partition's scan output, inside
+# is the chain's length there, and need is the count of this level's flops that
+# brings it to the mean length of the clock's chains. The order is filled later.
+proc partition_segments {chains log own_flops own_chains} {
+  set lengths [partition_chain_lengths $log]
+  set total $own_flops
+  set segments {}
+  foreach chain $chains {
+    lassign $chain scan_in scan_out
+    set pin [partition_source $scan_out]
+    if {![regexp {\[(\d+)\]$} [[$pin getMTerm] getName] -> index] || ![dict exists $lengths $index]} {
+      error "$log gives no length for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    set inside [dict get $lengths $index]
+    incr total $inside
+    lappend segments [list $scan_in $scan_out [$pin getNet] $inside [[$pin getInst] getName] {}]
+  }
+  set target [expr {round(double($total) / ([llength $chains] + $own_chains))}]
+  return [lmap segment $segments { lappend segment [expr {max(0, $target - [lindex $segment 3])}] }]
+}
+
+# Fills the segments from the pool in turns of one cluster each, so that no chain
+# takes all the flops along the common way to the scan outputs. Each segment grows
+# from both of its ends in turn: from the partition pin towards the scan output
+# port, and from the port towards the pin, so that it starts near the one and ends
+# near the other. Each turn takes the cluster that is near the end that grows and
+# leads towards the other. A cluster larger than the need is split. Returns what
+# is left of the pool.
+proc pick_segments {segments_name pool} {
+  upvar 1 $segments_name segments
+  set ends {}
+  foreach segment $segments {
+    set pin [lrange [[partition_source [lindex $segment 1]] getAvgXY] 1 2]
+    set port [port_location [lindex $segment 1]]
+    lappend ends [list $pin $port {} $port $pin {}]
+  }
+  set needs [lmap segment $segments { lindex $segment 6 }]
+
+  set turn 0
+  set busy 1
+  while {$busy && [llength $pool]} {
+    set busy 0
+    for {set index 0} {$index < [llength $segments] && [llength $pool]} {incr index} {
+      set need [lindex $needs $index]
+      if {$need == 0} continue
+      set busy 1
+      set side [expr {3 * ($turn % 2)}]
+      lassign [lrange [lindex $ends $index] $side [expr {$side + 2}]] point goal order
+      lassign $point x y
+      lassign $goal goal_x goal_y
+      set best 0
+      set best_score 1e30
+      set position 0
+      foreach cluster $pool {
+        lassign $cluster cluster_x cluster_y
+        set score [expr {1.5 * (abs($cluster_x - $x) + abs($cluster_y - $y)) \
+          + abs($cluster_x - $goal_x) + abs($cluster_y - $goal_y)}]
+        if {$score < $best_score} {
+          set best $position
+          set best_score $score
+        }
+        incr position
+      }
+      set walked [walk_cluster [lindex $pool $best 2] $x $y]
+      set taken [lrange $walked 0 [expr {$need - 1}]]
+      set rest [lrange $walked $need end]
+      if {[llength $rest]} {
+        lset pool $best [flop_cluster $rest]
+      } else {
+        set pool [lreplace $pool $best $best]
+      }
+      lappend order {*}$taken
+      lset ends $index [lreplace [lindex $ends $index] $side [expr {$side + 2}] \
+        [[lindex $taken end] getLocation] $goal $order]
+      lset needs $index [expr {$need - [llength $taken]}]
+    }
+    incr turn
+  }
+
+  set index 0
+  foreach end $ends {
+    set order [concat [lindex $end 2] [lreverse [lindex $end 5]]]
+    lset segments $index [lreplace [lindex $segments $index] 5 6 $order]
+    incr index
+  }
+  return $pool
+}
+
+# Chain lengths that a partition's stitching printed, by scan input bit.
+proc partition_chain_lengths {log} {
+  if {![file readable $log]} {
+    error "no partition stitching log $log"
+  }
+  set lengths {}
+  set handle [open $log]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^scan: chain scan_in\[(\d+)\] to scan_out\[\d+\], (\d+) flops} $line -> index length]} {
+      dict set lengths $index $length
+    }
+  }
+  close $handle
+  if {![dict size $lengths]} {
+    error "$log reports no stitched chain"
+  }
+  return $lengths
+}
+
+# The partition pin that drives a scan output port, behind the port buffer and
+# any repair buffers.
+proc partition_source {scan_out} {
+  set net [[[ord::get_db_block] findBTerm $scan_out] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  error "$scan_out is not driven by a partition's scan output"
 }
 
 proc port_location {name} {

@@ -54,6 +54,8 @@ set synchronizer_first_stages {*stage1*}
 # After the clock tree the chains are stitched again, leaf buffer by leaf buffer, in
 # bands about one leaf's span high.
 set scan_domains [list core_clk $scan_chains]
+set partition_scan_chains {}
+set partition_scan_log {}
 set scan_leaf_band 8.64
 
 # PLACEMENT

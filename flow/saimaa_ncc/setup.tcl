@@ -46,6 +46,17 @@ set mesh_chain {scan_in[17] scan_out[17]}
 set scan_domains [list core_clk [list $core_chain] mesh_clk [list $mesh_chain]]
 set scan_leaf_band 8.64
 
+# Chains 0 to 15 start in the partitions, which the RTL joins to these ports. After
+# the clock tree each is given a segment of hub core_clk flops behind the partition,
+# which takes its length from the partition's stitching log, so that all 17 core_clk
+# chains come near one length.
+set partition_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend partition_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set partition_scan_chains [list core_clk $partition_chains]
+set partition_scan_log [file join [file dirname $::env(BUILD_DIR)] ncc_lane cts.log]
+
 # PLACEMENT
 set place_density 0.6
 set setup_margin 40
