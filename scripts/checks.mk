@@ -84,6 +84,11 @@ case-scan:
 	  $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/case-scan/broken.v --top ncc_lane \
 	  --stitching ncc_lane=$(LANE)/cts.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
 	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/case-scan
+	grep -v 'scan_in\[3\]' $(LANE)/cts.log > $(CHECKS)/case-scan/unreported.log
+	scripts/expect_failure.sh scan-log '^trace ncc_lane scan_in\[3\] .*no stitching.*FAIL$$' \
+	  $(PYTHON) scripts/scan_shift.py --netlist $(LANE_NETLIST) --top ncc_lane \
+	  --stitching ncc_lane=$(CHECKS)/case-scan/unreported.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
+	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/case-scan-log
 
 case-reset-x:
 	@rm -rf $(CHECKS)/case-reset-x && mkdir -p $(CHECKS)/case-reset-x/tree

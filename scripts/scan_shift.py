@@ -246,7 +246,9 @@ def main():
                 chains[index] = None
                 continue
             expected = stitched.get(name, {}).get(index)
-            if expected is not None and expected != length:
+            if name in stitched and expected is None:
+                report(item, f"{length} flops, the flow reported no stitching of it", False)
+            elif expected is not None and expected != length:
                 report(item, f"{length} flops, the flow stitched {expected}", False)
             else:
                 report(item, f"{length} flops, {inversions} inversions", True)
@@ -271,6 +273,7 @@ def main():
             expected[index] = (None, None)
     longest = max((length for length, _ in expected.values() if length), default=0)
     cycles = longest + MARGIN * 2
+    print(f"longest chain {options.top}: {longest} flops", flush=True)
 
     # SIMULATION
     width = len(top.bits("scan_in"))
