@@ -106,7 +106,8 @@ Test
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and both clocks run
 at 5.0 ns (200 MHz). ``scan_in[17:0]`` and ``scan_out[17:0]`` carry 18 chains: four for each lane
-partition, one for the top's ``core_clk`` flops and one for its ``mesh_clk`` flops. The chain
+partition, each continued through some of the top's ``core_clk`` flops, one for the rest of those
+flops and one for the top's ``mesh_clk`` flops. The chain
 assignment is in the interface specification, section Test and scan. A chain may invert, since the
 ASAP7 scan flops have only an inverting output. The four flops of the two reset synchronizers are the
 only unscanned flops.

@@ -310,6 +310,8 @@ Test and scan
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and both clocks
 run at 5.0 ns. ``scan_in[15:0]`` and ``scan_out[15:0]`` carry the four chains of each lane
-partition (chains 4k to 4k+3 for ``u_lanek``), ``scan_in[16]``/``scan_out[16]`` the top's
-``core_clk`` chain and ``scan_in[17]``/``scan_out[17]`` its ``mesh_clk`` chain. The scan flops of
+partition (chains 4k to 4k+3 for ``u_lanek``), each followed by a segment of the top's ``core_clk``
+flops. ``scan_in[16]``/``scan_out[16]`` carry the rest of the top's ``core_clk`` flops and
+``scan_in[17]``/``scan_out[17]`` its ``mesh_clk`` chain. The 17 ``core_clk`` chains are within 10%
+of their mean length. The scan flops of
 ASAP7 have only an inverting output, so a chain may invert.
