@@ -62,7 +62,7 @@ class Level:
                 self.kinds[name] = "macro"
             elif cell.startswith(FLOPS):
                 self.kinds[name] = "register"
-            elif re.fullmatch(r"BUFx\w+", cell):
+            elif re.fullmatch(r"(BUFx|HB\dxp)\w+", cell):
                 self.kinds[name] = "buffer"
             elif re.fullmatch(r"INVx\w+", cell):
                 self.kinds[name] = "inverter"
