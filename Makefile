@@ -226,10 +226,12 @@ handoff: views-ncc_lane views-saimaa_ncc
 .PHONY: signoff
 # Every level is judged and every own check runs even when an earlier one fails, so that one
 # run shows all that is open; the target fails if any of them did.
+# SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: handoff
 	@status=0; \
-	signoff run signoff/ncc_lane.toml -j 4 || status=1; \
-	signoff run signoff/saimaa_ncc.toml -j 4 || status=1; \
+	signoff run signoff/ncc_lane.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/saimaa_ncc.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -1,8 +1,9 @@
 # FLOORPLAN
 # 130 um wide, which the top's columns and channels fix. The height puts the routed
-# cells, taps and the four macros at 54% of the core (268 rows).
-set die_area {0 0 130 74.52}
-set core_area {1.08 1.08 128.92 73.44}
+# cells, taps and the four macros at 54% of the core (266 rows), and leaves five rows
+# above the macro stacks, where the M5 straps over the macros meet the rails.
+set die_area {0 0 130 73.98}
+set core_area {1.08 1.08 128.92 72.9}
 set operand_buffers {*operand*}
 set result_buffers {*result*}
 

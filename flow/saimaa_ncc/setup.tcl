@@ -1,8 +1,8 @@
 # FLOORPLAN
-# An L of 280 x 334.8 um whose northeast notch, from (140, 113.4) to (280, 334.8),
+# An L of 280 x 333.18 um whose northeast notch, from (140, 112.86) to (280, 333.18),
 # holds the slice's tag pipeline. The core follows the L at 2.16 um inside the die.
-set die_outline {0 0 280 0 280 113.4 140 113.4 140 334.8 0 334.8}
-set core_outline {2.16 2.16 277.84 2.16 277.84 111.24 137.84 111.24 137.84 332.64 2.16 332.64}
+set die_outline {0 0 280 0 280 112.86 140 112.86 140 333.18 0 333.18}
+set core_outline {2.16 2.16 277.84 2.16 277.84 110.7 137.84 110.7 137.84 331.02 2.16 331.02}
 
 # Partition corners stand on a 0.192 um grid, where the M5 and M7 tracks of both
 # levels meet, so that the partition pins sit on the top's tracks. Each is within
@@ -10,14 +10,14 @@ set core_outline {2.16 2.16 277.84 2.16 277.84 111.24 137.84 111.24 137.84 332.6
 set partitions {
   u_lane1 145.920 33.024
   u_lane0 4.032 83.136
-  u_lane2 4.032 169.536
-  u_lane3 4.032 255.936
+  u_lane2 4.032 168.96
+  u_lane3 4.032 254.784
 }
 set planned_partitions {
   u_lane1 146 33
   u_lane0 4 83
-  u_lane2 4 169.56
-  u_lane3 4 255.96
+  u_lane2 4 168.96
+  u_lane3 4 254.78
 }
 set macro_grid_x 0.432
 set macro_grid_y 2.16
@@ -100,6 +100,6 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 set utilization_limit 58
 set slvt_limit 25
 set channel_limit 12
-set notch {140 113.4 280 334.8}
+set notch {140 112.86 280 333.18}
 set south_ports {da_* llc_* core_clk core_rst_n}
 set west_ports {cmd_* rsp_* mesh_clk mesh_rst_n scan_* test_mode}
