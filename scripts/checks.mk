@@ -75,6 +75,19 @@ hold-report-ncc_lane hold-report-saimaa_ncc: hold-report-%:
 	  $(addprefix --lef ,$(CHECK_LEFS)) > $(HOLD_REPORTS)/$*.txt; \
 	  status=$$?; cat $(HOLD_REPORTS)/$*.txt; exit $$status
 
+# HOLD BUFFER DENSITY
+# Two routed tops side by side on one colour scale. Each level's partition LEF is taken from
+# the ncc_lane folder beside the DEF, because the partition's height can change between them.
+HOLD_DEF_AFTER ?= $(TOP)/final.def
+HOLD_LEF_BEFORE ?= $(dir $(HOLD_DEF_BEFORE))../ncc_lane/ncc_lane.lef
+HOLD_LEF_AFTER ?= $(dir $(HOLD_DEF_AFTER))../ncc_lane/ncc_lane.lef
+
+.PHONY: hold-density
+hold-density:
+	$(if $(HOLD_DEF_BEFORE),,$(error hold-density needs HOLD_DEF_BEFORE=<routed DEF of the earlier top>))
+	$(PYTHON) scripts/hold_density.py --def before=$(HOLD_DEF_BEFORE) --lef $(HOLD_LEF_BEFORE) \
+	  --def after=$(HOLD_DEF_AFTER) --lef $(HOLD_LEF_AFTER) --png doc/images/saimaa_ncc_hold_density.png
+
 # FLAT TIMING
 # Both levels linked flat, each partition copy with its own SPEF. Before routing there is
 # no SPEF, and the placed netlists are timed with ideal wires and clocks.
