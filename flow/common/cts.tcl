@@ -25,10 +25,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-unset_dont_use $hold_cells
+# Only hold repair may take the delay cells. Left free, slew and setup repair took
+# some 2,800 of them at the top as repeaters.
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $early_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_connect
 

@@ -4,12 +4,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $::env(BUILD_DIR)/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-unset_dont_use $hold_cells
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $early_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -23,6 +24,7 @@ check_antennas
 # to 27 ps apart from its global routes.
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+unset_dont_use $hold_cells
 finish_detailed_route $::env(BUILD_DIR)/route_drc.rpt $route_setup_margin $hold_margin
 
 # FILL
