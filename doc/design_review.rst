@@ -221,6 +221,60 @@ review. The testbench's checks call them SR-1 to SR-6, in the same order.
        150-line ``MAP`` in place. The scoreboard checks every write against the values the array
        returned.
 
+Review of the physical design
+-----------------------------
+
+The base revision's records, constraints, flow and pictures were reviewed after its first
+sign-off. The layouts were then rebuilt on the 54% outline, and each finding is covered by the run
+record named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - PR-1
+     - The partition was laid out at 130 x 79.92 um and filled 51.8%, so its die (10,390 um2) broke
+       the 10,000 um2 that 54% gives, and the top's box (98,280 um2) broke its 96,000 um2.
+     - high
+     - The partition is 130 x 73.98 um (266 rows) and routes at 53.3%. The top's L is
+       280 x 333.18 um (93,290 um2), with the notch at 33% and 11.88 um channels. The own
+       utilization check passes only within one point of 54%.
+     - Runs, Closure on the 54% outline (lane-route-13, top-route-8). ``make checks`` and the
+       ``die_area_um2`` goals of both sign-off runs. ``make check-cases`` fails the check on an
+       outline too dense and on one too large.
+   * - PR-2
+     - The routed layouts held 24,494 hold buffers, one cell in seven, most of them at scan
+       inputs and port registers.
+     - medium
+     - Chains are stitched again after the clock tree, a leaf buffer at a time. Clock gates and
+       clock buffers are SLVT, which takes the partition's insertion delay from 214-226 ps to
+       146-157 ps. The top's partition pins hang on their own trunk on M6 and M7. Hold repair may
+       use the delay cells and keeps its full margin only on extracted wires. The chip now holds
+       7,857 hold cells (531 um2 against 2,014).
+     - ``make hold-report``, Runs, Hold repair and Closure on the 54% outline, with the counts by
+       class before and after. The trunk's 100 ps and the hub's 280 ps targets were missed (129 to
+       143 ps and 314 ps), as that record explains.
+   * - PR-3
+     - The top's core scan chain held 8,395 flops against 909 in each partition chain, so it set
+       the shift time.
+     - medium
+     - Each partition chain continues at the top through 440 hub flops to its own scan output,
+       and the hub chain keeps 1,355. The core chains are at most 0.4% over their mean, and a
+       pattern takes 1,355 shift cycles instead of 8,395. No chain crosses clock domains.
+     - ``make check-scan-saimaa_ncc`` traces and shifts all 18 chains at their new lengths.
+   * - PR-4
+     - The specification planned 16,000 cells for the top's own logic, and synthesis gives 27,071.
+     - low
+     - The specification's cell counts give the synthesized and routed figures of both levels and
+       the chip, and the top's cells by unit. Seven whole lines are held in registers, 41% of the
+       top's registers.
+     - Specification, Cell counts. No design change.
+
 Found sound
 -----------
 

@@ -66,9 +66,9 @@ longer wire than the abutment gives, has to be buffered on the slice's side.
 Floorplan and pins
 ------------------
 
-The bounding box is 280 x 351 um. The notch runs from (140, 119) to (280, 351), 140 x 232 um, which
-is 33% of the box. The outline's corners are (0, 0), (280, 0), (280, 119), (140, 119), (140, 351) and
-(0, 351), with 65,800 um2 inside it. The NCC routes on M1 to M7 and leaves M8 and above to the chip.
+The bounding box is 280 x 333.18 um (93,290 um2). The notch runs from (140, 112.86) to
+(280, 333.18), 140 x 220.32 um, which is 33% of the box. The outline's corners are (0, 0), (280, 0),
+(280, 112.86), (140, 112.86), (140, 333.18) and (0, 333.18), with 62,446 um2 inside it. The NCC routes on M1 to M7 and leaves M8 and above to the chip.
 The notch belongs to the tag and state pipeline, and no NCC pin faces it.
 
 ============  =====================================================================================

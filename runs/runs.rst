@@ -8,7 +8,9 @@ density overflow for placement runs and the global router's overflow for routed 
 the router's markers. The sign-off decks ran on lane-route-4, lane-route-6 and top-route-3 and
 passed, and their records give the sign-off figures. Area is the standard-cell area, taps included, macros
 left out. Cells count standard cells without taps and fill. WNS is the worst setup slack,
-positive where the level meets with room. Times are in ps.
+positive where the level meets with room. Where hold reads "not read" on a routed run, the run was
+judged at the end of routing, and its WNS is the router's figure after its last repair. Times are
+in ps.
 
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 Run              Level       Stage      Cells   WNS     TNS        Hold           Ovfl  DRC      Area (um2)
@@ -32,6 +34,18 @@ lane-route-5     ncc_lane    routing    29,746  +43.4   0          +22.7 / +9.1 
 top-route-2      saimaa_ncc  routing    51,278  +3.8    0          +19.2 / +8.1   0     0        7,386
 lane-route-6     ncc_lane    routing    30,133  +43.0   0          +27.2 / +10.5  0     0        4,021
 top-route-3      saimaa_ncc  routing    53,116  +26.9   0          +31.8 / +10.2  0     0        7,522
+lane-route-7     ncc_lane    routing    29,254  +42.2   0          not read       0     not read 3,885
+lane-route-8     ncc_lane    routing    28,827  +48.8   0          +28.0 / +11.9  0     0        3,859
+top-route-4      saimaa_ncc  routing    53,800  +21.1   0          not read       0     not read 7,258
+lane-route-9     ncc_lane    routing    28,441  +44.6   0          +35.6 / +12.8  0     0        3,827
+top-route-5      saimaa_ncc  routing    51,703  +32.0   0          not read       0     not read 7,186
+lane-route-10    ncc_lane    routing    28,187  +46.9   0          not read       0     not read 3,810
+lane-route-11    ncc_lane    routing    27,614  +52.2   0          +35.2 / +12.6  0     0        3,790
+top-route-6      saimaa_ncc  routing    45,981  +32.9   0          +32.2 / +10.6  0     0        6,813
+lane-route-12    ncc_lane    routing    27,636  +46.1   0          +31.3 / +10.2  0     0        3,780
+top-route-7      saimaa_ncc  routing    46,269  +36.1   0          +27.5 / +8.5   0     0        6,856
+lane-route-13    ncc_lane    routing    27,377  +46.7   0          +32.6 / +10.1  0     0        3,767
+top-route-8      saimaa_ncc  routing    45,520  +41.9   0          +23.9 / +7.1   0     0        6,847
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 
 Records:
@@ -46,6 +60,11 @@ Records:
 - ``flow_stops.rst``: the four faults that stop the flow, each seen once.
 - ``floorplan_check.rst``: the floorplan and scan check on a good and a bad
   partition.
+
+- ``hold_repair.rst``: the hold cells of the base layouts by endpoint class.
+- ``closure_54.rst``: lane-route-7 to lane-route-13 and top-route-4 to top-route-8, the 54%
+  outline, the shorter clock trees, the scan chains stitched after the tree and balanced at the
+  top, and the hold repair.
 
 - ``signoff.rst``: the whole sign-off runs of both levels, and ``signoff.csv``, the figures
   they recorded.
