@@ -19,7 +19,8 @@ done
 gatesyn ref --top "$top" $libs --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "$@"
 
-liberty=$(printf "'%s', " $SS_LIBS $MACRO_SS_LIBS | sed 's/, $//')
+# The job runs in the working folder, so the libraries go in by their real paths.
+liberty=$(for lib in $SS_LIBS $MACRO_SS_LIBS; do printf "'%s', " "$(realpath "$lib")"; done | sed 's/, $//')
 clock_list=$(printf "'%s', " $clocks | sed 's/, $//')
 control=""
 if [ $(echo $clocks | wc -w) -gt 1 ]; then

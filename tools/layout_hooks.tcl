@@ -19,3 +19,27 @@ proc finish_detailed_route {report setup_margin hold_margin} {
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
   detailed_route -check_only -output_drc $report
 }
+
+# ECO REPAIR
+# Setup repair by sizes, threshold swaps and buffers alone: no pin swap, no logic
+# rebuilt, no gate or register copied, no buffer taken out and no cell moved, so
+# that the netlist keeps to the frozen logic and only new and resized cells are
+# placed after.
+proc repair_eco_setup {setup_margin} {
+  set_opt_config -keep_logic 1 -copy_registers off
+  repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap buffer} \
+    -skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_cell_moves \
+    -copy_registers off
+}
+
+proc repair_eco_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
+    -skip_cell_moves -copy_registers off
+}
+
+# ECO ROUTE
+# Mends the markers that the incremental route leaves and writes those left.
+proc check_eco_route {report} {
+  finish_route
+  detailed_route -check_only -output_drc $report
+}
