@@ -1,8 +1,15 @@
-set period 925
+# REVISION
+# The 1.125 GHz revision sets these first and then sources this file.
+if {![info exists period]} {
+  set period 925
+  set setup_uncertainty 28
+  set input_budget [expr {0.55 * $period}]
+  set output_budget [expr {0.65 * $period}]
+}
 
 # CORE CLOCK
 create_clock -name core_clk -period $period [get_ports core_clk]
-set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 source constraints/common.sdc
@@ -20,7 +27,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.55 * $period}] $inputs
+set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {0.65 * $period}] [all_outputs]
+set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,10 +1,16 @@
-set core_period 925
+# REVISION
+# The 1.125 GHz revision sets these first and then sources this file.
+if {![info exists core_period]} {
+  set core_period 925
+  set core_setup_uncertainty 28
+  set array_budget 370
+}
 set mesh_period 1000
 
 # CLOCKS
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name mesh_clk -period $mesh_period [get_ports mesh_clk]
-set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks mesh_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk mesh_clk}]
 
@@ -22,9 +28,9 @@ set mesh_outside [at_mean_arrival mesh_clk]
 # DATA-ARRAY AND LLC PORTS
 set core_inputs [get_ports {da_* llc_*} -filter "direction == input"]
 set core_outputs [get_ports {da_* llc_*} -filter "direction == output"]
-set_input_delay {*}$core_outside -max 370 $core_inputs
+set_input_delay {*}$core_outside -max $array_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 370 $core_outputs
+set_output_delay {*}$core_outside -max $array_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # COMMAND AND RESPONSE PORTS
