@@ -191,6 +191,111 @@ views-saimaa_ncc: final-saimaa_ncc
 	  { $(call top_view,tt,$(TT_LIBS),$(TOP_MACRO_TT_LIBS)); } && \
 	  { $(call top_view,ff,$(FF_LIBS),$(TOP_MACRO_FF_LIBS)); })
 
+# ECO REVISION
+# The 1.125 GHz revision is an ECO round on the routed base of each level, by default
+# the base in this build and otherwise the one under ECO_BASE. Each level's base
+# database, DEF, SPEF and synthesized netlist are copied into its ECO folder, with the
+# commit that they were built from in base.commit. Give BASE_COMMIT where that is not this checkout.
+ECO_BASE ?= $(BUILD)
+BASE_COMMIT ?= $(shell git rev-parse HEAD)
+
+# $(call eco_base,BLOCK,ECO FOLDER)
+define eco_base
+	@mkdir -p $(2)
+	@for part in odb def ss.spef ff.spef; do \
+	  cmp -s $(ECO_BASE)/$(1)/final.$$part $(2)/base.$$part || cp $(ECO_BASE)/$(1)/final.$$part $(2)/base.$$part || exit 1; \
+	done
+	@cmp -s $(ECO_BASE)/$(1)/synth.v $(2)/synth.v || cp $(ECO_BASE)/$(1)/synth.v $(2)/synth.v
+	@echo $(BASE_COMMIT) > $(2)/base.commit
+endef
+
+LANE_ECO := $(BUILD)/ncc_lane_eco
+LANE_ECO_SDC := constraints/ncc_lane_eco.func.sdc
+LANE_ECO_ENV := BUILD_DIR=$(LANE_ECO) SDC=$(LANE_ECO_SDC) \
+  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_FF_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
+ECO_FLOW := flow/common/eco.tcl flow/common/corners.tcl flow/common/checks.tcl flow/common/parasitics.tcl $(LAYOUT_HOOKS)
+
+.PHONY: eco-ncc_lane final-ncc_lane_eco views-ncc_lane_eco equivalence-ncc_lane_eco
+eco-ncc_lane:
+	$(call eco_base,ncc_lane,$(LANE_ECO))
+	$(call stage,$(LANE_ECO)/eco.hash,$(addprefix $(LANE_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
+	  $(LANE_ECO_SDC) $(LANE_SDC) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/eco.tcl,,\
+	  $(LANE_ECO_ENV) $(PNR) -log $(LANE_ECO)/eco.log flow/ncc_lane/eco.tcl > /dev/null \
+	  || { tail -30 $(LANE_ECO)/eco.log; false; })
+
+# The ECO round writes route.odb in its own folder, so the base's final step and
+# views serve unchanged.
+final-ncc_lane_eco: eco-ncc_lane
+	$(call stage,$(LANE_ECO)/final.hash,$(LANE_ECO)/eco.hash flow/common/final.tcl flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
+	  $(LANE_ECO_ENV) $(PNR) -log $(LANE_ECO)/final.log flow/ncc_lane/final.tcl > /dev/null \
+	  || { tail -30 $(LANE_ECO)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(LANE_ECO)/final.def -rd out=$(LANE_ECO)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fakeregfile_.*' > $(LANE_ECO)/gds.log 2>&1 || { tail -30 $(LANE_ECO)/gds.log; false; })
+
+# $(call eco_view,CORNER,LIBRARIES)
+eco_view = $(LANE_ECO_ENV) VIEW_STAGE=final VIEW_CORNER=$(1) VIEW_LIBS="$(2)" $(PNR) \
+  -log $(LANE_ECO)/views_$(1).log flow/ncc_lane/views.tcl > /dev/null || { tail -30 $(LANE_ECO)/views_$(1).log; false; }
+
+views-ncc_lane_eco: final-ncc_lane_eco
+	$(call stage,$(LANE_ECO)/views.hash,$(LANE_ECO)/final.hash flow/ncc_lane/views.tcl,,\
+	  { $(call eco_view,ss,$(SS_LIBS)); } && { $(call eco_view,tt,$(TT_LIBS)); } && { $(call eco_view,ff,$(FF_LIBS)); })
+
+equivalence-ncc_lane_eco: eco-ncc_lane
+	$(call stage,$(LANE_ECO)/equivalence.hash,$(LANE_ECO)/eco.hash tools/equivalence.sh,,\
+	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) ncc_lane $(LANE_ECO)/eco.eq.v $(ECO_BASE)/ncc_lane/stages $(LANE_ECO)/equivalence core_clk $(RTL) \
+	  > $(LANE_ECO)/equivalence.log 2>&1 || { tail -30 $(LANE_ECO)/equivalence.log; false; })
+
+TOP_ECO := $(BUILD)/saimaa_ncc_eco
+TOP_ECO_SDC := constraints/saimaa_ncc_eco.func.sdc
+TOP_ECO_MACRO_LIBS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_LIBS))
+TOP_ECO_MACRO_FF_LIBS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_FF_LIBS))
+TOP_ECO_MACRO_TT_LIBS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_TT_LIBS))
+TOP_ECO_MACRO_LEFS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_LEFS))
+TOP_ECO_ENV := BUILD_DIR=$(TOP_ECO) SDC=$(TOP_ECO_SDC) \
+  MACRO_SS_LIBS="$(TOP_ECO_MACRO_LIBS)" MACRO_FF_LIBS="$(TOP_ECO_MACRO_FF_LIBS)" MACRO_LEFS="$(TOP_ECO_MACRO_LEFS)"
+
+.PHONY: eco-saimaa_ncc final-saimaa_ncc_eco views-saimaa_ncc_eco equivalence-saimaa_ncc_eco
+eco-saimaa_ncc: views-ncc_lane_eco
+	$(call eco_base,saimaa_ncc,$(TOP_ECO))
+	$(call stage,$(TOP_ECO)/eco.hash,$(addprefix $(TOP_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
+	  $(LANE_ECO)/views.hash $(TOP_ECO_SDC) $(TOP_SDC) constraints/common.sdc flow/saimaa_ncc/setup.tcl \
+	  flow/saimaa_ncc/eco.tcl,,\
+	  $(TOP_ECO_ENV) $(PNR) -log $(TOP_ECO)/eco.log flow/saimaa_ncc/eco.tcl > /dev/null \
+	  || { tail -30 $(TOP_ECO)/eco.log; false; })
+
+# The top's GDS takes in the ECO partition's.
+final-saimaa_ncc_eco: eco-saimaa_ncc
+	$(call stage,$(TOP_ECO)/final.hash,$(TOP_ECO)/eco.hash $(LANE_ECO)/final.hash flow/common/final.tcl \
+	  flow/saimaa_ncc/final.tcl scripts/gds_merge.py,,\
+	  $(TOP_ECO_ENV) $(PNR) -log $(TOP_ECO)/final.log flow/saimaa_ncc/final.tcl > /dev/null \
+	  || { tail -30 $(TOP_ECO)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(TOP_ECO)/final.def -rd out=$(TOP_ECO)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_ECO_MACRO_LEFS)" -rd gds="$(CELL_GDS) $(LANE_ECO)/final.gds" \
+	  -rd allow_empty='fake(regfile|ram7)_.*' > $(TOP_ECO)/gds.log 2>&1 || { tail -30 $(TOP_ECO)/gds.log; false; })
+
+top_eco_view = $(TOP_ECO_ENV) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" MACRO_VIEW_LIBS="$(3)" $(PNR) \
+  -log $(TOP_ECO)/views_$(1).log flow/saimaa_ncc/views.tcl > /dev/null || { tail -30 $(TOP_ECO)/views_$(1).log; false; }
+
+views-saimaa_ncc_eco: final-saimaa_ncc_eco
+	$(call stage,$(TOP_ECO)/views.hash,$(TOP_ECO)/final.hash flow/saimaa_ncc/views.tcl,,\
+	  { $(call top_eco_view,ss,$(SS_LIBS),$(TOP_ECO_MACRO_LIBS)); } && \
+	  { $(call top_eco_view,tt,$(TT_LIBS),$(TOP_ECO_MACRO_TT_LIBS)); } && \
+	  { $(call top_eco_view,ff,$(FF_LIBS),$(TOP_ECO_MACRO_FF_LIBS)); })
+
+# The partitions are black boxes here, compared at their pins, and each is proved
+# at its own level.
+equivalence-saimaa_ncc_eco: eco-saimaa_ncc
+	$(call stage,$(TOP_ECO)/equivalence.hash,$(TOP_ECO)/eco.hash tools/equivalence.sh,,\
+	  MACRO_SS_LIBS="$(TOP_ECO_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) saimaa_ncc $(TOP_ECO)/eco.eq.v $(ECO_BASE)/saimaa_ncc/stages $(TOP_ECO)/equivalence \
+	  "core_clk mesh_clk" --blackbox ncc_lane $(RTL) \
+	  > $(TOP_ECO)/equivalence.log 2>&1 || { tail -30 $(TOP_ECO)/equivalence.log; false; })
+
+.PHONY: eco
+eco: views-ncc_lane_eco views-saimaa_ncc_eco equivalence-ncc_lane_eco equivalence-saimaa_ncc_eco
+
 # HAND-OFF
 # GDS, LEF, Liberty, netlist, SPEF at each corner and SDC by mode for each level.
 # The SDC is written from the routed layout, with the port budgets resolved.
