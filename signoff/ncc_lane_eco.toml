@@ -1,0 +1,67 @@
+include = "signoff/ncc_lane_eco.limits.toml"
+design = "designs/ncc_lane_eco.json"
+
+[files]
+synth = "build/ncc_lane_eco/synth.v"
+def = "build/ncc_lane_eco/final.def"
+gds = "build/ncc_lane_eco/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Macros of the top level, which the top's bench also simulates
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# The shift mode is the base revision's.
+[[mode]]
+name = "func"
+sdc = ["constraints/ncc_lane_eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncc_lane.shift.sdc"]
+
+# ECO ROUND
+# The round starts from the routed base partition, which make copies to base.def
+# beside the ECO layout, and may only size, swap Vt and add buffers.
+[frozen]
+start = "build/ncc_lane_eco/base.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronous from the top, so it has no reset synchronizer or test mux of its own; the pin stays on the planned pin list for the test controls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PARTITION PORT BUDGETS
+# The project's own, derived at 0.888 ns from the routed top's wires in the
+# specification (Port budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
