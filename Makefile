@@ -213,7 +213,7 @@ LANE_ECO := $(BUILD)/ncc_lane_eco
 LANE_ECO_SDC := constraints/ncc_lane_eco.func.sdc
 LANE_ECO_ENV := BUILD_DIR=$(LANE_ECO) SDC=$(LANE_ECO_SDC) \
   MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_FF_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
-ECO_FLOW := flow/common/eco.tcl flow/common/corners.tcl flow/common/checks.tcl flow/common/parasitics.tcl $(LAYOUT_HOOKS)
+ECO_FLOW := flow/common/eco.tcl flow/common/eco_limits.tcl flow/common/corners.tcl flow/common/checks.tcl flow/common/parasitics.tcl $(LAYOUT_HOOKS)
 
 .PHONY: eco-ncc_lane final-ncc_lane_eco views-ncc_lane_eco equivalence-ncc_lane_eco
 eco-ncc_lane:

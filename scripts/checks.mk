@@ -20,7 +20,7 @@ TOP_SPEF_FF ?= $(wildcard $(TOP)/final.ff.spef)
 .PHONY: checks check-cases
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
-check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing
+check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-eco-limits
 
 # SCAN SHIFT
 SCAN_PORTS := --clock core_clk --clock mesh_clk --high core_rst_n --high mesh_rst_n \
@@ -74,7 +74,7 @@ check-flat-ss check-flat-ff: check-flat-%:
 
 # BAD INPUTS
 # Each case feeds a check one broken input and passes only when the check fails on it.
-.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing
+.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-eco-limits
 case-scan:
 	@mkdir -p $(CHECKS)/case-scan
 	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
@@ -111,3 +111,7 @@ case-flat-timing:
 	  $(PYTHON) scripts/flat_timing.py --corner ff --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) \
 	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc tests/cases/flat_timing_tight.sdc \
 	  $(call flat_parasitics,FF) --work $(CHECKS)/case-flat
+
+case-eco-limits:
+	scripts/expect_failure.sh eco-limits '^ECO limits broken: 3\.40% of the base cells moved, over 3%, SLVT is 26\.0%' \
+	  tclsh tests/cases/eco_limits_over.tcl

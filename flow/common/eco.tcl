@@ -27,22 +27,6 @@ proc write_eco_netlists {} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/eco.eq.v
 }
 
-# Stops the run where the round moved more base cells or left more SLVT cells than
-# the revision allows. The database and figures are written by then.
-proc check_eco_limits {} {
-  set faults {}
-  if {$::moved_share > $::eco_move_limit} {
-    lappend faults [format "%.2f%% of the base cells moved, over %s%%" $::moved_share $::eco_move_limit]
-  }
-  if {$::slvt_share > $::slvt_limit} {
-    lappend faults [format "SLVT is %.1f%% of the cells, over %s%%" $::slvt_share $::slvt_limit]
-  }
-  if {[llength $faults]} {
-    error "ECO limits broken: [join $faults {, }]"
-  }
-  puts "eco: within the limits of moved cells and SLVT"
-}
-
 # BEFORE
 set base_cells [standard_cells]
 set before [eco_timing before]

@@ -1,5 +1,6 @@
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/eco_limits.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/ncc_lane/setup.tcl
 
@@ -20,6 +21,8 @@ source flow/common/parasitics.tcl
 
 source flow/common/eco.tcl
 
+# The database and figures are written before the limits are checked, so that a
+# round that breaks them can still be read.
 write_db $::env(BUILD_DIR)/route.odb
 write_eco_netlists
-check_eco_limits
+check_eco_limits $moved_share $eco_move_limit $slvt_share $slvt_limit
