@@ -296,6 +296,78 @@ equivalence-saimaa_ncc_eco: eco-saimaa_ncc
 .PHONY: eco
 eco: views-ncc_lane_eco views-saimaa_ncc_eco equivalence-ncc_lane_eco equivalence-saimaa_ncc_eco
 
+# ECO ANALYSIS
+# The extracted base of each level and of both flat, timed with the 1.125 GHz
+# constraints: endpoints under the ECO margin by class, the worst paths, and the
+# project's flat timing check. The top is timed with the base partition's views and
+# in sign-off's functional mode.
+ANALYSIS := $(BUILD)/eco_analysis
+ANALYSIS_MARGIN ?= 15
+BASE_LANE := $(ECO_BASE)/ncc_lane
+BASE_TOP := $(ECO_BASE)/saimaa_ncc
+ANALYSIS_TOP_SDC := $(TOP_ECO_SDC) constraints/saimaa_ncc.func_case.sdc
+
+# $(call analysis,LEVEL,CORNER,TOP,LIBRARIES,NETLISTS,SPEF,PARTITION SPEF,INSTANCES,SDC)
+analysis = @mkdir -p $(ANALYSIS); LEVEL=$(1) CORNER=$(2) TOP=$(3) LIBS="$(4)" NETLISTS="$(5)" SPEF="$(strip $(6))" \
+  SPEF_PARTITION="$(strip $(7))" INSTANCES="$(8)" SDC="$(9)" MARGIN=$(ANALYSIS_MARGIN) ENDPOINTS=$(ANALYSIS)/$(1)_$(2).tsv \
+  sta -no_init -no_splash -exit scripts/eco_analysis.tcl > $(ANALYSIS)/$(1)_$(2).log 2>&1; \
+  grep -q "^ANALYSIS END" $(ANALYSIS)/$(1)_$(2).log && ! grep -q "^Error" $(ANALYSIS)/$(1)_$(2).log \
+  || { tail -20 $(ANALYSIS)/$(1)_$(2).log; false; }; grep "^ANALYSIS [a-z_]* " $(ANALYSIS)/$(1)_$(2).log
+corner_libs = $(if $(filter ss,$(1)),$(SS_LIBS),$(FF_LIBS))
+ANALYSIS_RUNS := $(foreach level,ncc_lane saimaa_ncc flat,analysis-$(level)-ss analysis-$(level)-ff)
+
+.PHONY: eco-analysis $(ANALYSIS_RUNS)
+analysis-ncc_lane-ss analysis-ncc_lane-ff: analysis-ncc_lane-%:
+	$(call analysis,ncc_lane,$*,ncc_lane,$(call corner_libs,$*) $(LANE_MACRO_LIBS),$(BASE_LANE)/final.v,\
+	  $(BASE_LANE)/final.$*.spef,,,$(LANE_ECO_SDC))
+
+analysis-saimaa_ncc-ss analysis-saimaa_ncc-ff: analysis-saimaa_ncc-%:
+	$(call analysis,saimaa_ncc,$*,saimaa_ncc,$(call corner_libs,$*) $(filter-out $(LANE)/%,$(TOP_MACRO_LIBS)) \
+	  $(BASE_LANE)/ncc_lane_$*.lib,$(BASE_TOP)/final.v,$(BASE_TOP)/final.$*.spef,,,$(ANALYSIS_TOP_SDC))
+
+analysis-flat-ss analysis-flat-ff: analysis-flat-%:
+	$(call analysis,flat,$*,saimaa_ncc,$(call corner_libs,$*) $(MACRO_TIMING),$(BASE_LANE)/final.v $(BASE_TOP)/final.v,\
+	  $(BASE_TOP)/final.$*.spef,$(BASE_LANE)/final.$*.spef,$(LANE_COPIES),$(ANALYSIS_TOP_SDC))
+
+# The flat check reads the functional SDC alone, as in the base's own checks. A miss
+# is a finding here, and only a run that gives no figures fails.
+eco-analysis: $(ANALYSIS_RUNS)
+	$(PYTHON) scripts/eco_classes.py --out $(ANALYSIS)/classes.txt \
+	  $(foreach level,ncc_lane saimaa_ncc flat,--run $(level):setup=$(ANALYSIS)/$(level)_ss.tsv \
+	  --run $(level):hold=$(ANALYSIS)/$(level)_ff.tsv)
+	@result=$$($(PYTHON) scripts/flat_timing.py --corner ss --netlist $(BASE_LANE)/final.v --netlist $(BASE_TOP)/final.v \
+	  $(addprefix --lib ,$(SS_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(BASE_TOP)/final.ss.spef \
+	  --spef-partition $(BASE_LANE)/final.ss.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-check); \
+	  echo "$$result"; echo "$$result" | grep -q " WNS "
+	@result=$$($(PYTHON) scripts/flat_timing.py --corner ff --netlist $(BASE_LANE)/final.v --netlist $(BASE_TOP)/final.v \
+	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(BASE_TOP)/final.ff.spef \
+	  --spef-partition $(BASE_LANE)/final.ff.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-check); \
+	  echo "$$result"; echo "$$result" | grep -q " WNS "
+
+# Flat timing of the ECO layouts of both levels at 0.888 ns, the same check as the
+# base's check-flat-ss and check-flat-ff.
+.PHONY: eco-flat
+eco-flat:
+	$(PYTHON) scripts/flat_timing.py --corner ss --netlist $(LANE_ECO)/final.v --netlist $(TOP_ECO)/final.v \
+	  $(addprefix --lib ,$(SS_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(TOP_ECO)/final.ss.spef \
+	  --spef-partition $(LANE_ECO)/final.ss.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-eco
+	$(PYTHON) scripts/flat_timing.py --corner ff --netlist $(LANE_ECO)/final.v --netlist $(TOP_ECO)/final.v \
+	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(TOP_ECO)/final.ff.spef \
+	  --spef-partition $(LANE_ECO)/final.ff.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-eco
+
+# PARTITION PORT BUDGETS
+# The longest paths between hub registers and partition pins on the routed base top
+# at SS, against the partition's own mean clock arrival from its analysis run.
+.PHONY: eco-budgets
+eco-budgets: analysis-ncc_lane-ss
+	@mean=$$(awk '/^ANALYSIS mean_clock_arrival/ {print $$NF}' $(ANALYSIS)/ncc_lane_ss.log); \
+	LIBS="$(SS_LIBS) $(filter-out $(LANE)/%,$(TOP_MACRO_LIBS)) $(BASE_LANE)/ncc_lane_ss.lib" \
+	NETLIST=$(BASE_TOP)/final.v SPEF=$(BASE_TOP)/final.ss.spef SDC="$(ANALYSIS_TOP_SDC)" PARTITION_MEAN=$$mean \
+	sta -no_init -no_splash -exit scripts/partition_budgets.tcl > $(ANALYSIS)/budgets.log 2>&1; \
+	grep -q "^BUDGETS END" $(ANALYSIS)/budgets.log && ! grep -q "^Error" $(ANALYSIS)/budgets.log \
+	|| { tail -20 $(ANALYSIS)/budgets.log; false; }
+	@grep "^BUDGET" $(ANALYSIS)/budgets.log
+
 # HAND-OFF
 # GDS, LEF, Liberty, netlist, SPEF at each corner and SDC by mode for each level.
 # The SDC is written from the routed layout, with the port budgets resolved.
