@@ -115,14 +115,17 @@ check_macros
 check_supplies
 
 # FIGURES
-set cells [dict size $eco_cells]
-set slvt 0
-dict for {name entry} $eco_cells {
-  if {[string match *_ASAP7_75t_SL [lindex $entry 0]]} {
-    incr slvt
+proc slvt_percent {cells} {
+  set slvt 0
+  dict for {name entry} $cells {
+    if {[string match *_ASAP7_75t_SL [lindex $entry 0]]} {
+      incr slvt
+    }
   }
+  expr {100.0 * $slvt / max([dict size $cells], 1)}
 }
-set slvt_share [expr {100.0 * $slvt / $cells}]
+set cells [dict size $eco_cells]
+set slvt_share [slvt_percent $eco_cells]
 set moved_share [expr {100.0 * $moved / [dict size $base_cells]}]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/eco.spef
@@ -130,8 +133,9 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
 }
 set after [eco_timing after]
-set changes [format "cells %d added %d removed %d resized %d moved %d (%.2f%%) slvt %.1f%% nets_rerouted %d" \
-  $cells $added $removed $resized $moved $moved_share $slvt_share [dict size $changed_nets]]
+set changes [format "cells %d (base %d) added %d removed %d resized %d moved %d (%.2f%%) slvt %.1f%% (base %.1f%%) nets_rerouted %d" \
+  $cells [dict size $base_cells] $added $removed $resized $moved $moved_share $slvt_share [slvt_percent $base_cells] \
+  [dict size $changed_nets]]
 puts "eco: $after"
 puts "eco: $changes"
 set out [open $::env(BUILD_DIR)/eco.figures w]
