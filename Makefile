@@ -195,7 +195,8 @@ views-saimaa_ncc: final-saimaa_ncc
 # The 1.125 GHz revision is an ECO round on the routed base of each level, by default
 # the base in this build and otherwise the one under ECO_BASE. Each level's base
 # database, DEF, SPEF and synthesized netlist are copied into its ECO folder, with the
-# commit that they were built from in base.commit. Give BASE_COMMIT where that is not this checkout.
+# commit that they were built from in base.commit. Give BASE_COMMIT where that is not
+# this checkout's.
 ECO_BASE ?= $(BUILD)
 BASE_COMMIT ?= $(shell git rev-parse HEAD)
 
@@ -213,7 +214,8 @@ LANE_ECO := $(BUILD)/ncc_lane_eco
 LANE_ECO_SDC := constraints/ncc_lane_eco.func.sdc
 LANE_ECO_ENV := BUILD_DIR=$(LANE_ECO) SDC=$(LANE_ECO_SDC) \
   MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_FF_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
-ECO_FLOW := flow/common/eco.tcl flow/common/eco_limits.tcl flow/common/corners.tcl flow/common/checks.tcl flow/common/parasitics.tcl $(LAYOUT_HOOKS)
+ECO_FLOW := flow/common/eco.tcl flow/common/eco_limits.tcl flow/common/corners.tcl flow/common/checks.tcl \
+  flow/common/parasitics.tcl $(LAYOUT_HOOKS)
 
 .PHONY: eco-ncc_lane final-ncc_lane_eco views-ncc_lane_eco equivalence-ncc_lane_eco
 eco-ncc_lane:

@@ -8,7 +8,8 @@ density overflow for placement runs and the global router's overflow for routed 
 the router's markers. The sign-off decks ran on lane-route-4, lane-route-6 and top-route-3 and
 passed, and their records give the sign-off figures. Area is the standard-cell area, taps included, macros
 left out. Cells count standard cells without taps and fill. WNS is the worst setup slack,
-positive where the level meets with room. Times are in ps.
+positive where the level meets with room. Times are in ps. The ECO runs are timed at the 1.125 GHz
+revision's 0.888 ns, and the others at 0.925 ns.
 
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 Run              Level       Stage      Cells   WNS     TNS        Hold           Ovfl  DRC      Area (um2)
@@ -32,6 +33,8 @@ lane-route-5     ncc_lane    routing    29,746  +43.4   0          +22.7 / +9.1 
 top-route-2      saimaa_ncc  routing    51,278  +3.8    0          +19.2 / +8.1   0     0        7,386
 lane-route-6     ncc_lane    routing    30,133  +43.0   0          +27.2 / +10.5  0     0        4,021
 top-route-3      saimaa_ncc  routing    53,116  +26.9   0          +31.8 / +10.2  0     0        7,522
+lane-eco-1       ncc_lane    ECO        30,504  +14.9   0          +31.8 / +10.6  0     0        4,051
+top-eco-1        saimaa_ncc  ECO        53,645  +13.0   0          +32.2 / +12.2  0     0        7,563
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 
 Records:
@@ -49,3 +52,5 @@ Records:
 
 - ``signoff.rst``: the whole sign-off runs of both levels, and ``signoff.csv``, the figures
   they recorded.
+- ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
+  top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.

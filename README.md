@@ -12,8 +12,9 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 **Status: the base revision at 1.08 GHz is signed off.** Whole sign-off runs gave `SIGNOFF PASS`
 for `ncc_lane` (commit 53d697f) and for `saimaa_ncc` (commit 854052e, which changes only the top's
-sign-off configuration and constraints), on layouts rebuilt from a clean checkout. The 1.125 GHz ECO
-revision has not been started.
+sign-off configuration and constraints), on layouts rebuilt from a clean checkout. A first ECO round
+of the 1.125 GHz revision met setup and hold at 0.888 ns on both levels of that base, with partial
+sign-off runs only (runs, ECO at 1.125 GHz: analysis and first round).
 
 ## Targets and results
 
@@ -56,8 +57,9 @@ Closed:
 
 Open:
 
-- The 1.125 GHz ECO revision (0.888 ns, 355 ps data-array budget): no ECO script or sign-off
-  configuration exists yet.
+- The 1.125 GHz ECO revision (0.888 ns, 355 ps data-array budget): its constraints, ECO rounds and
+  sign-off configurations exist, but no whole sign-off has run on it, and it must be run again on
+  the base that is being closed again.
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The top holds about 11,700 hold buffers because the hub is clocked about 370 ps after the pin;
   a shorter trunk to the partitions is the next step (runs, Top: clock tree and routing).
@@ -102,6 +104,11 @@ make final          # clock tree, routing, final database and GDS of both levels
 make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC by mode in build/handoff/
 make signoff        # every level from a clean checkout, both sign-offs, then the own checks
 make checks         # the own checks on what is built
+make eco-analysis   # the routed base timed at 0.888 ns, endpoints by class, flat timing
+make eco-budgets    # the partition's port budgets at 0.888 ns from the routed base top
+make eco            # ECO round, final step, views and equivalence of both levels at 0.888 ns,
+                    # on the base under ECO_BASE (this build unless given), BASE_COMMIT=...
+make eco-flat       # flat timing of both ECO layouts
 ```
 
 `build/` holds everything that is built and is not part of the repository.
