@@ -9,7 +9,18 @@ proc standard_cells {} {
   return $cells
 }
 
-# Writes one line of timing figures under a label, and returns it.
+# SLVT cells as a share of the cells given by standard_cells, in percent.
+proc slvt_percent {cells} {
+  set slvt 0
+  dict for {name entry} $cells {
+    if {[string match *_ASAP7_75t_SL [lindex $entry 0]]} {
+      incr slvt
+    }
+  }
+  expr {100.0 * $slvt / max([dict size $cells], 1)}
+}
+
+# One line of timing figures under a label.
 proc eco_timing {label} {
   format "%s setup_ss %.1f ps tns_ss %.1f ps hold_ss %.1f ps hold_ff %.1f ps" $label \
     [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
@@ -46,7 +57,7 @@ repair_eco_hold $hold_margin
 
 # INCREMENTAL PLACEMENT
 # Cells that kept their master are locked, so that only new and resized cells are
-# legalized; each cell gets its own status back after.
+# legalized. Each cell gets its own status back after.
 set statuses {}
 dict for {name entry} $base_cells {
   set inst [[ord::get_db_block] findInst $name]
@@ -115,15 +126,6 @@ check_macros
 check_supplies
 
 # FIGURES
-proc slvt_percent {cells} {
-  set slvt 0
-  dict for {name entry} $cells {
-    if {[string match *_ASAP7_75t_SL [lindex $entry 0]]} {
-      incr slvt
-    }
-  }
-  expr {100.0 * $slvt / max([dict size $cells], 1)}
-}
 set cells [dict size $eco_cells]
 set slvt_share [slvt_percent $eco_cells]
 set moved_share [expr {100.0 * $moved / [dict size $base_cells]}]
@@ -133,9 +135,10 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
 }
 set after [eco_timing after]
-set changes [format "cells %d (base %d) added %d removed %d resized %d moved %d (%.2f%%) slvt %.1f%% (base %.1f%%) nets_rerouted %d" \
-  $cells [dict size $base_cells] $added $removed $resized $moved $moved_share $slvt_share [slvt_percent $base_cells] \
-  [dict size $changed_nets]]
+set changes [format "cells %d (base %d) added %d removed %d resized %d moved %d (%.2f%%)" \
+  $cells [dict size $base_cells] $added $removed $resized $moved $moved_share]
+append changes [format " slvt %.1f%% (base %.1f%%) nets_rerouted %d" \
+  $slvt_share [slvt_percent $base_cells] [dict size $changed_nets]]
 puts "eco: $after"
 puts "eco: $changes"
 set out [open $::env(BUILD_DIR)/eco.figures w]
