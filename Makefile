@@ -191,6 +191,185 @@ views-saimaa_ncc: final-saimaa_ncc
 	  { $(call top_view,tt,$(TT_LIBS),$(TOP_MACRO_TT_LIBS)); } && \
 	  { $(call top_view,ff,$(FF_LIBS),$(TOP_MACRO_FF_LIBS)); })
 
+# ECO REVISION
+# The 1.125 GHz revision is an ECO round on the routed base of each level, by default
+# the base in this build and otherwise the one under ECO_BASE. Each level's base
+# database, DEF, SPEF and synthesized netlist are copied into its ECO folder, with the
+# commit that they were built from in base.commit. Give BASE_COMMIT where that is not
+# this checkout's.
+ECO_BASE ?= $(BUILD)
+BASE_COMMIT ?= $(shell git rev-parse HEAD)
+
+# $(call eco_base,BLOCK,ECO FOLDER)
+define eco_base
+	@mkdir -p $(2)
+	@for part in odb def ss.spef ff.spef; do \
+	  cmp -s $(ECO_BASE)/$(1)/final.$$part $(2)/base.$$part || cp $(ECO_BASE)/$(1)/final.$$part $(2)/base.$$part || exit 1; \
+	done
+	@cmp -s $(ECO_BASE)/$(1)/synth.v $(2)/synth.v || cp $(ECO_BASE)/$(1)/synth.v $(2)/synth.v
+	@echo $(BASE_COMMIT) > $(2)/base.commit
+endef
+
+LANE_ECO := $(BUILD)/ncc_lane_eco
+LANE_ECO_SDC := constraints/ncc_lane_eco.func.sdc
+LANE_ECO_ENV := BUILD_DIR=$(LANE_ECO) SDC=$(LANE_ECO_SDC) \
+  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_FF_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
+ECO_FLOW := flow/common/eco.tcl flow/common/eco_limits.tcl flow/common/corners.tcl flow/common/checks.tcl \
+  flow/common/parasitics.tcl $(LAYOUT_HOOKS)
+
+.PHONY: eco-ncc_lane final-ncc_lane_eco views-ncc_lane_eco equivalence-ncc_lane_eco
+eco-ncc_lane:
+	$(call eco_base,ncc_lane,$(LANE_ECO))
+	$(call stage,$(LANE_ECO)/eco.hash,$(addprefix $(LANE_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
+	  $(LANE_ECO_SDC) $(LANE_SDC) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/eco.tcl,,\
+	  $(LANE_ECO_ENV) $(PNR) -log $(LANE_ECO)/eco.log flow/ncc_lane/eco.tcl > /dev/null \
+	  || { tail -30 $(LANE_ECO)/eco.log; false; })
+
+# The ECO round writes route.odb in its own folder, so the base's final step and
+# views serve unchanged.
+final-ncc_lane_eco: eco-ncc_lane
+	$(call stage,$(LANE_ECO)/final.hash,$(LANE_ECO)/eco.hash flow/common/final.tcl flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
+	  $(LANE_ECO_ENV) $(PNR) -log $(LANE_ECO)/final.log flow/ncc_lane/final.tcl > /dev/null \
+	  || { tail -30 $(LANE_ECO)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(LANE_ECO)/final.def -rd out=$(LANE_ECO)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fakeregfile_.*' > $(LANE_ECO)/gds.log 2>&1 || { tail -30 $(LANE_ECO)/gds.log; false; })
+
+# $(call eco_view,CORNER,LIBRARIES)
+eco_view = $(LANE_ECO_ENV) VIEW_STAGE=final VIEW_CORNER=$(1) VIEW_LIBS="$(2)" $(PNR) \
+  -log $(LANE_ECO)/views_$(1).log flow/ncc_lane/views.tcl > /dev/null || { tail -30 $(LANE_ECO)/views_$(1).log; false; }
+
+views-ncc_lane_eco: final-ncc_lane_eco
+	$(call stage,$(LANE_ECO)/views.hash,$(LANE_ECO)/final.hash flow/ncc_lane/views.tcl,,\
+	  { $(call eco_view,ss,$(SS_LIBS)); } && { $(call eco_view,tt,$(TT_LIBS)); } && { $(call eco_view,ff,$(FF_LIBS)); })
+
+equivalence-ncc_lane_eco: eco-ncc_lane
+	$(call stage,$(LANE_ECO)/equivalence.hash,$(LANE_ECO)/eco.hash tools/equivalence.sh,,\
+	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) ncc_lane $(LANE_ECO)/eco.eq.v $(ECO_BASE)/ncc_lane/stages $(LANE_ECO)/equivalence core_clk $(RTL) \
+	  > $(LANE_ECO)/equivalence.log 2>&1 || { tail -30 $(LANE_ECO)/equivalence.log; false; })
+
+TOP_ECO := $(BUILD)/saimaa_ncc_eco
+TOP_ECO_SDC := constraints/saimaa_ncc_eco.func.sdc
+TOP_ECO_MACRO_LIBS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_LIBS))
+TOP_ECO_MACRO_FF_LIBS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_FF_LIBS))
+TOP_ECO_MACRO_TT_LIBS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_TT_LIBS))
+TOP_ECO_MACRO_LEFS := $(subst $(LANE)/,$(LANE_ECO)/,$(TOP_MACRO_LEFS))
+TOP_ECO_ENV := BUILD_DIR=$(TOP_ECO) SDC=$(TOP_ECO_SDC) \
+  MACRO_SS_LIBS="$(TOP_ECO_MACRO_LIBS)" MACRO_FF_LIBS="$(TOP_ECO_MACRO_FF_LIBS)" MACRO_LEFS="$(TOP_ECO_MACRO_LEFS)"
+
+.PHONY: eco-saimaa_ncc final-saimaa_ncc_eco views-saimaa_ncc_eco equivalence-saimaa_ncc_eco
+eco-saimaa_ncc: views-ncc_lane_eco
+	$(call eco_base,saimaa_ncc,$(TOP_ECO))
+	$(call stage,$(TOP_ECO)/eco.hash,$(addprefix $(TOP_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
+	  $(LANE_ECO)/views.hash $(TOP_ECO_SDC) $(TOP_SDC) constraints/common.sdc flow/saimaa_ncc/setup.tcl \
+	  flow/saimaa_ncc/eco.tcl,,\
+	  $(TOP_ECO_ENV) $(PNR) -log $(TOP_ECO)/eco.log flow/saimaa_ncc/eco.tcl > /dev/null \
+	  || { tail -30 $(TOP_ECO)/eco.log; false; })
+
+# The top's GDS takes in the ECO partition's.
+final-saimaa_ncc_eco: eco-saimaa_ncc
+	$(call stage,$(TOP_ECO)/final.hash,$(TOP_ECO)/eco.hash $(LANE_ECO)/final.hash flow/common/final.tcl \
+	  flow/saimaa_ncc/final.tcl scripts/gds_merge.py,,\
+	  $(TOP_ECO_ENV) $(PNR) -log $(TOP_ECO)/final.log flow/saimaa_ncc/final.tcl > /dev/null \
+	  || { tail -30 $(TOP_ECO)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(TOP_ECO)/final.def -rd out=$(TOP_ECO)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_ECO_MACRO_LEFS)" -rd gds="$(CELL_GDS) $(LANE_ECO)/final.gds" \
+	  -rd allow_empty='fake(regfile|ram7)_.*' > $(TOP_ECO)/gds.log 2>&1 || { tail -30 $(TOP_ECO)/gds.log; false; })
+
+top_eco_view = $(TOP_ECO_ENV) VIEW_CORNER=$(1) VIEW_LIBS="$(2)" MACRO_VIEW_LIBS="$(3)" $(PNR) \
+  -log $(TOP_ECO)/views_$(1).log flow/saimaa_ncc/views.tcl > /dev/null || { tail -30 $(TOP_ECO)/views_$(1).log; false; }
+
+views-saimaa_ncc_eco: final-saimaa_ncc_eco
+	$(call stage,$(TOP_ECO)/views.hash,$(TOP_ECO)/final.hash flow/saimaa_ncc/views.tcl,,\
+	  { $(call top_eco_view,ss,$(SS_LIBS),$(TOP_ECO_MACRO_LIBS)); } && \
+	  { $(call top_eco_view,tt,$(TT_LIBS),$(TOP_ECO_MACRO_TT_LIBS)); } && \
+	  { $(call top_eco_view,ff,$(FF_LIBS),$(TOP_ECO_MACRO_FF_LIBS)); })
+
+# The partitions are black boxes here, compared at their pins, and each is proved
+# at its own level.
+equivalence-saimaa_ncc_eco: eco-saimaa_ncc
+	$(call stage,$(TOP_ECO)/equivalence.hash,$(TOP_ECO)/eco.hash tools/equivalence.sh,,\
+	  MACRO_SS_LIBS="$(TOP_ECO_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) saimaa_ncc $(TOP_ECO)/eco.eq.v $(ECO_BASE)/saimaa_ncc/stages $(TOP_ECO)/equivalence \
+	  "core_clk mesh_clk" --blackbox ncc_lane $(RTL) \
+	  > $(TOP_ECO)/equivalence.log 2>&1 || { tail -30 $(TOP_ECO)/equivalence.log; false; })
+
+.PHONY: eco
+eco: views-ncc_lane_eco views-saimaa_ncc_eco equivalence-ncc_lane_eco equivalence-saimaa_ncc_eco
+
+# ECO ANALYSIS
+# The extracted base of each level and of both flat, timed with the 1.125 GHz
+# constraints: endpoints under the ECO margin by class, the worst paths, and the
+# project's flat timing check. The top is timed with the base partition's views and
+# in sign-off's functional mode.
+ANALYSIS := $(BUILD)/eco_analysis
+ANALYSIS_MARGIN ?= 15
+BASE_LANE := $(ECO_BASE)/ncc_lane
+BASE_TOP := $(ECO_BASE)/saimaa_ncc
+ANALYSIS_TOP_SDC := $(TOP_ECO_SDC) constraints/saimaa_ncc.func_case.sdc
+
+# $(call analysis,LEVEL,CORNER,TOP,LIBRARIES,NETLISTS,SPEF,PARTITION SPEF,INSTANCES,SDC)
+analysis = @mkdir -p $(ANALYSIS); LEVEL=$(1) CORNER=$(2) TOP=$(3) LIBS="$(4)" NETLISTS="$(5)" SPEF="$(strip $(6))" \
+  SPEF_PARTITION="$(strip $(7))" INSTANCES="$(8)" SDC="$(9)" MARGIN=$(ANALYSIS_MARGIN) ENDPOINTS=$(ANALYSIS)/$(1)_$(2).tsv \
+  sta -no_init -no_splash -exit scripts/eco_analysis.tcl > $(ANALYSIS)/$(1)_$(2).log 2>&1; \
+  grep -q "^ANALYSIS END" $(ANALYSIS)/$(1)_$(2).log && ! grep -q "^Error" $(ANALYSIS)/$(1)_$(2).log \
+  || { tail -20 $(ANALYSIS)/$(1)_$(2).log; false; }; grep "^ANALYSIS [a-z_]* " $(ANALYSIS)/$(1)_$(2).log
+corner_libs = $(if $(filter ss,$(1)),$(SS_LIBS),$(FF_LIBS))
+ANALYSIS_RUNS := $(foreach level,ncc_lane saimaa_ncc flat,analysis-$(level)-ss analysis-$(level)-ff)
+
+.PHONY: eco-analysis $(ANALYSIS_RUNS)
+analysis-ncc_lane-ss analysis-ncc_lane-ff: analysis-ncc_lane-%:
+	$(call analysis,ncc_lane,$*,ncc_lane,$(call corner_libs,$*) $(LANE_MACRO_LIBS),$(BASE_LANE)/final.v,\
+	  $(BASE_LANE)/final.$*.spef,,,$(LANE_ECO_SDC))
+
+analysis-saimaa_ncc-ss analysis-saimaa_ncc-ff: analysis-saimaa_ncc-%:
+	$(call analysis,saimaa_ncc,$*,saimaa_ncc,$(call corner_libs,$*) $(filter-out $(LANE)/%,$(TOP_MACRO_LIBS)) \
+	  $(BASE_LANE)/ncc_lane_$*.lib,$(BASE_TOP)/final.v,$(BASE_TOP)/final.$*.spef,,,$(ANALYSIS_TOP_SDC))
+
+analysis-flat-ss analysis-flat-ff: analysis-flat-%:
+	$(call analysis,flat,$*,saimaa_ncc,$(call corner_libs,$*) $(MACRO_TIMING),$(BASE_LANE)/final.v $(BASE_TOP)/final.v,\
+	  $(BASE_TOP)/final.$*.spef,$(BASE_LANE)/final.$*.spef,$(LANE_COPIES),$(ANALYSIS_TOP_SDC))
+
+# The flat check reads the functional SDC alone, as in the base's own checks. A miss
+# is a finding here, and only a run that gives no figures fails.
+eco-analysis: $(ANALYSIS_RUNS)
+	$(PYTHON) scripts/eco_classes.py --out $(ANALYSIS)/classes.txt \
+	  $(foreach level,ncc_lane saimaa_ncc flat,--run $(level):setup=$(ANALYSIS)/$(level)_ss.tsv \
+	  --run $(level):hold=$(ANALYSIS)/$(level)_ff.tsv)
+	@result=$$($(PYTHON) scripts/flat_timing.py --corner ss --netlist $(BASE_LANE)/final.v --netlist $(BASE_TOP)/final.v \
+	  $(addprefix --lib ,$(SS_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(BASE_TOP)/final.ss.spef \
+	  --spef-partition $(BASE_LANE)/final.ss.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-check); \
+	  echo "$$result"; echo "$$result" | grep -q " WNS "
+	@result=$$($(PYTHON) scripts/flat_timing.py --corner ff --netlist $(BASE_LANE)/final.v --netlist $(BASE_TOP)/final.v \
+	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(BASE_TOP)/final.ff.spef \
+	  --spef-partition $(BASE_LANE)/final.ff.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-check); \
+	  echo "$$result"; echo "$$result" | grep -q " WNS "
+
+# Flat timing of the ECO layouts of both levels at 0.888 ns, the same check as the
+# base's check-flat-ss and check-flat-ff.
+.PHONY: eco-flat
+eco-flat:
+	$(PYTHON) scripts/flat_timing.py --corner ss --netlist $(LANE_ECO)/final.v --netlist $(TOP_ECO)/final.v \
+	  $(addprefix --lib ,$(SS_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(TOP_ECO)/final.ss.spef \
+	  --spef-partition $(LANE_ECO)/final.ss.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-eco
+	$(PYTHON) scripts/flat_timing.py --corner ff --netlist $(LANE_ECO)/final.v --netlist $(TOP_ECO)/final.v \
+	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(TOP_ECO)/final.ff.spef \
+	  --spef-partition $(LANE_ECO)/final.ff.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-eco
+
+# PARTITION PORT BUDGETS
+# The longest paths between hub registers and partition pins on the routed base top
+# at SS, against the partition's own mean clock arrival from its analysis run.
+.PHONY: eco-budgets
+eco-budgets: analysis-ncc_lane-ss
+	@mean=$$(awk '/^ANALYSIS mean_clock_arrival/ {print $$NF}' $(ANALYSIS)/ncc_lane_ss.log); \
+	LIBS="$(SS_LIBS) $(filter-out $(LANE)/%,$(TOP_MACRO_LIBS)) $(BASE_LANE)/ncc_lane_ss.lib" \
+	NETLIST=$(BASE_TOP)/final.v SPEF=$(BASE_TOP)/final.ss.spef SDC="$(ANALYSIS_TOP_SDC)" PARTITION_MEAN=$$mean \
+	sta -no_init -no_splash -exit scripts/partition_budgets.tcl > $(ANALYSIS)/budgets.log 2>&1; \
+	grep -q "^BUDGETS END" $(ANALYSIS)/budgets.log && ! grep -q "^Error" $(ANALYSIS)/budgets.log \
+	|| { tail -20 $(ANALYSIS)/budgets.log; false; }
+	@grep "^BUDGET" $(ANALYSIS)/budgets.log
+
 # HAND-OFF
 # GDS, LEF, Liberty, netlist, SPEF at each corner and SDC by mode for each level.
 # The SDC is written from the routed layout, with the port budgets resolved.

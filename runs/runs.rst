@@ -9,8 +9,8 @@ the router's markers. The sign-off decks ran on lane-route-4, lane-route-6 and t
 passed, and their records give the sign-off figures. Area is the standard-cell area, taps included, macros
 left out. Cells count standard cells without taps and fill. WNS is the worst setup slack,
 positive where the level meets with room. Where hold reads "not read" on a routed run, the run was
-judged at the end of routing, and its WNS is the router's figure after its last repair. Times are
-in ps.
+judged at the end of routing, and its WNS is the router's figure after its last repair. The ECO
+runs are timed at the 1.125 GHz revision's 0.888 ns, and the others at 0.925 ns. Times are in ps.
 
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 Run              Level       Stage      Cells   WNS     TNS        Hold           Ovfl  DRC      Area (um2)
@@ -46,6 +46,8 @@ lane-route-12    ncc_lane    routing    27,636  +46.1   0          +31.3 / +10.2
 top-route-7      saimaa_ncc  routing    46,269  +36.1   0          +27.5 / +8.5   0     0        6,856
 lane-route-13    ncc_lane    routing    27,377  +46.7   0          +32.6 / +10.1  0     0        3,767
 top-route-8      saimaa_ncc  routing    45,520  +41.9   0          +23.9 / +7.1   0     0        6,847
+lane-eco-1       ncc_lane    ECO        30,504  +14.9   0          +31.8 / +10.6  0     0        4,051
+top-eco-1        saimaa_ncc  ECO        53,645  +13.0   0          +32.2 / +12.2  0     0        7,563
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
 
 Records:
@@ -68,3 +70,5 @@ Records:
 
 - ``signoff.rst``: the whole sign-off runs of both levels, and ``signoff.csv``, the figures
   they recorded.
+- ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
+  top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.

@@ -20,7 +20,8 @@ TOP_SPEF_FF ?= $(wildcard $(TOP)/final.ff.spef)
 .PHONY: checks check-cases
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
-check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells
+check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
+  case-eco-limits
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
@@ -104,7 +105,8 @@ check-flat-ss check-flat-ff: check-flat-%:
 
 # BAD INPUTS
 # Each case feeds a check one broken input and passes only when the check fails on it.
-.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells
+.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
+  case-eco-limits
 case-scan:
 	@mkdir -p $(CHECKS)/case-scan
 	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
@@ -154,3 +156,7 @@ case-hold-cells:
 	scripts/expect_failure.sh hold-cells '^hold cells: .*hold_truncated.v: the text ends early FAIL$$' \
 	  $(PYTHON) scripts/hold_cells.py --name hold_case --netlist tests/cases/hold_truncated.v \
 	  $(addprefix --lef ,$(CHECK_LEFS))
+
+case-eco-limits:
+	scripts/expect_failure.sh eco-limits '^ECO limits broken: 3\.40% of the base cells moved, over 3%, SLVT is 26\.0%' \
+	  tclsh tests/cases/eco_limits_over.tcl
