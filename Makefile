@@ -357,6 +357,14 @@ eco-flat:
 	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc $(TOP_ECO_SDC) --spef-top $(TOP_ECO)/final.ff.spef \
 	  --spef-partition $(LANE_ECO)/final.ff.spef $(addprefix --instance ,$(LANE_COPIES)) --work $(ANALYSIS)/flat-eco
 
+# OWN CHECKS OF THE ECO REVISION
+# The own checks on the ECO layouts. The ECO keeps the base's chains, whose stitching
+# the base's clock-tree logs hold.
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) checks LANE=$(LANE_ECO) TOP=$(TOP_ECO) TOP_SDC=$(TOP_ECO_SDC) CHECKS=$(BUILD)/checks-eco \
+	  LANE_STITCHING=$(ECO_BASE)/ncc_lane/cts.log TOP_STITCHING=$(ECO_BASE)/saimaa_ncc/cts.log
+
 # PARTITION PORT BUDGETS
 # The longest paths between hub registers and partition pins on the routed base top
 # at SS, against the partition's own mean clock arrival from its analysis run.
@@ -405,13 +413,17 @@ handoff: views-ncc_lane views-saimaa_ncc
 .PHONY: signoff
 # Every level is judged and every own check runs even when an earlier one fails, so that one
 # run shows all that is open; the target fails if any of them did.
-# SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv.
+# Both revisions: the base levels, then the ECO levels made on them. SIGNOFF_ARGS=--record
+# writes the figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: handoff
+signoff: handoff eco
 	@status=0; \
 	signoff run signoff/ncc_lane.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/saimaa_ncc.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ncc_lane_eco.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/saimaa_ncc_eco.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
 # PICTURES

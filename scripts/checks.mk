@@ -16,6 +16,8 @@ LANE_SPEF_SS ?= $(wildcard $(LANE)/final.ss.spef)
 LANE_SPEF_FF ?= $(wildcard $(LANE)/final.ff.spef)
 TOP_SPEF_SS ?= $(wildcard $(TOP)/final.ss.spef)
 TOP_SPEF_FF ?= $(wildcard $(TOP)/final.ff.spef)
+LANE_STITCHING ?= $(LANE)/cts.log
+TOP_STITCHING ?= $(TOP)/cts.log
 
 .PHONY: checks check-cases
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
@@ -32,12 +34,12 @@ SCAN_PORTS := --clock core_clk --clock mesh_clk --high core_rst_n --high mesh_rs
 .PHONY: check-scan-ncc_lane check-scan-saimaa_ncc
 check-scan-ncc_lane:
 	$(PYTHON) scripts/scan_shift.py --netlist $(LANE_NETLIST) --top ncc_lane \
-	  --stitching ncc_lane=$(LANE)/cts.log $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
+	  --stitching ncc_lane=$(LANE_STITCHING) $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
 	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/scan-ncc_lane
 
 check-scan-saimaa_ncc:
 	$(PYTHON) scripts/scan_shift.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) --top saimaa_ncc \
-	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log \
+	  --stitching ncc_lane=$(LANE_STITCHING) --stitching saimaa_ncc=$(TOP_STITCHING) \
 	  $(addprefix --models ,$(MACRO_MODELS)) $(SCAN_PORTS) \
 	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/scan-saimaa_ncc
 
