@@ -23,8 +23,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 
 # PARTITIONS
 # Each partition brings its supplies out as M5 straps, which the M6 mesh lands on.
+# Over the partitions the M6 straps stand at twice the mesh's density, because a
+# partition draws all of its current through these crossings: at the mesh's pitch
+# the 130 x 73.98 um partitions saw 2.09% of static drop, against 1.26% here.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ncc_lane
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.9
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 
 # HUB MACROS
 # The queue and TLB macros have M4 supply bars, which M5 straps over each macro join
