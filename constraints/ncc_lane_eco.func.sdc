@@ -4,7 +4,7 @@
 # not from the base's shares of the period.
 set period 888
 set setup_uncertainty 26.7
-set input_budget 465
-set output_budget 565
+set input_budget 440
+set output_budget 580
 
 source constraints/ncc_lane.func.sdc

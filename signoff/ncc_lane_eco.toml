@@ -52,8 +52,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
-output_ns = [0.0, 0.565]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = "*"
