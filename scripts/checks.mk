@@ -21,7 +21,7 @@ TOP_SPEF_FF ?= $(wildcard $(TOP)/final.ff.spef)
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
-  case-eco-limits
+  case-eco-limits case-scan-description
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
@@ -106,7 +106,7 @@ check-flat-ss check-flat-ff: check-flat-%:
 # BAD INPUTS
 # Each case feeds a check one broken input and passes only when the check fails on it.
 .PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
-  case-eco-limits
+  case-eco-limits case-scan-description
 case-scan:
 	@mkdir -p $(CHECKS)/case-scan
 	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
@@ -160,3 +160,10 @@ case-hold-cells:
 case-eco-limits:
 	scripts/expect_failure.sh eco-limits '^ECO limits broken: 3\.40% of the base cells moved, over 3%, SLVT is 26\.0%' \
 	  tclsh tests/cases/eco_limits_over.tcl
+
+# The stitching log gives the first chain one flop more than the netlist holds.
+case-scan-description:
+	scripts/expect_failure.sh scan-description \
+	  '^scan description scan_case scan_in\[0\] to scan_out\[0\]: 2 flops, the stitching log gives 3 FAIL$$' \
+	  $(PYTHON) scripts/scan_description.py --netlist tests/cases/scan_description_short.v --top scan_case \
+	  --stitching scan_case=tests/cases/scan_description_short.stitching --out $(CHECKS)/case-scan-description/scan_case.scan
