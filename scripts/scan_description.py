@@ -59,10 +59,12 @@ class Level:
             if bit not in self.drivers:
                 raise ChainError(f"the clock of {owner} stops at {bit}, which no buffer, gate or port drives")
             cell, name, pins = self.drivers[bit]
-            source = pins.get("CLK") or pins.get("A")
-            if not source:
-                raise ChainError(f"the clock of {owner} passes {name} ({cell}), which has no CLK or A pin")
-            bit = source[0]
+            if cell.startswith("ICG"):
+                bit = single(pins, "CLK", name)
+            elif BUFFER.match(cell) or INVERTER.match(cell) or cell == "assign":
+                bit = single(pins, "A", name)
+            else:
+                raise ChainError(f"the clock of {owner} passes {name} ({cell}), which is no buffer or clock gate")
         raise ChainError(f"the clock of {owner} is more than 64 cells deep")
 
     def trace(self, index, scan_in, scan_out):
