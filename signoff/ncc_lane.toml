@@ -57,3 +57,22 @@ output_ns = [0.0, 1.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+
+# COMMITTED VIEWS
+# views/ is copied from the hand-off by make views-commit. The hand-off also holds the
+# GDS, netlist and SPEF, which are not committed, so each kind of view is named alone.
+[[rebuilt]]
+committed = "views/ncc_lane/*.lef"
+built = "build/handoff/ncc_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/ncc_lane/*.lib"
+built = "build/handoff/ncc_lane/*.lib"
+
+[[rebuilt]]
+committed = "views/ncc_lane/*.sdc"
+built = "build/handoff/ncc_lane/*.sdc"
+
+[[rebuilt]]
+committed = "views/ncc_lane/*.scan"
+built = "build/handoff/ncc_lane/*.scan"

@@ -65,3 +65,22 @@ output_ns = [0.0, 1.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+
+# COMMITTED VIEWS
+# views/ is copied from the hand-off by make views-commit. The hand-off also holds the
+# GDS, netlist and SPEF, which are not committed, so each kind of view is named alone.
+[[rebuilt]]
+committed = "views/ncc_lane_eco/*.lef"
+built = "build/handoff/ncc_lane_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/ncc_lane_eco/*.lib"
+built = "build/handoff/ncc_lane_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/ncc_lane_eco/*.sdc"
+built = "build/handoff/ncc_lane_eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/ncc_lane_eco/*.scan"
+built = "build/handoff/ncc_lane_eco/*.scan"

@@ -78,3 +78,19 @@ name = ["scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.0925]
 output_ns = [0.0, 0.0925]
+
+# COMMITTED VIEWS
+# views/ is copied from the hand-off by make views-commit. The hand-off also holds the
+# GDS, netlist and SPEF, which are not committed, so each kind of view is named alone.
+# The top's Liberty views are not committed yet (about 3.6 MB each).
+[[rebuilt]]
+committed = "views/saimaa_ncc/*.lef"
+built = "build/handoff/saimaa_ncc/*.lef"
+
+[[rebuilt]]
+committed = "views/saimaa_ncc/*.sdc"
+built = "build/handoff/saimaa_ncc/*.sdc"
+
+[[rebuilt]]
+committed = "views/saimaa_ncc/*.scan"
+built = "build/handoff/saimaa_ncc/*.scan"

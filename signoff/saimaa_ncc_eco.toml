@@ -86,3 +86,19 @@ name = ["scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.0888]
 output_ns = [0.0, 0.0888]
+
+# COMMITTED VIEWS
+# views/ is copied from the hand-off by make views-commit. The hand-off also holds the
+# GDS, netlist and SPEF, which are not committed, so each kind of view is named alone.
+# The top's Liberty views are not committed yet (about 3.6 MB each).
+[[rebuilt]]
+committed = "views/saimaa_ncc_eco/*.lef"
+built = "build/handoff/saimaa_ncc_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/saimaa_ncc_eco/*.sdc"
+built = "build/handoff/saimaa_ncc_eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/saimaa_ncc_eco/*.scan"
+built = "build/handoff/saimaa_ncc_eco/*.scan"

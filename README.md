@@ -78,7 +78,7 @@ Open:
 | `models/` | behavioural models of the three SRAM macros, with the pins of their LEF views |
 | `model/` | the reference model that the testbench checks against |
 | `tb/` | the self-checking top-level testbench and its notes |
-| `doc/` | specification, interface specification, integration notes, review table |
+| `doc/` | specification, interface specification, integration notes, hand-off notes, review table |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the Tcl flow: shared steps in `flow/common/`, per-level setup, floorplan, grid, placement, clock tree, routing and final steps |
 | `tools/` | the command lines of the synthesis, layout, simulation and equivalence programs, their versions, and which step each runs (`tools/README.rst`) |
@@ -86,6 +86,7 @@ Open:
 | `signoff/` | sign-off configurations, the specification's limits, and the open items (`signoff/pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tests/cases/` | inputs that the own checks must fail on |
+| `views/` | generated: LEF, Liberty, SDC by mode and scan chains of each level of both revisions, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
 
 ## Tools
 
@@ -101,7 +102,9 @@ every level. Only `SIGNOFF PASS` from `signoff` counts as signed off.
                     # equivalence, floorplan check and early sign-off of both levels)
 make place          # synthesis, floorplan and placement of both levels
 make final          # clock tree, routing, final database and GDS of both levels
-make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC by mode in build/handoff/
+make handoff        # GDS, LEF, Liberty, netlists, SPEF, SDC by mode and scan chains of both
+                    # revisions in build/handoff/ (handoff-base, handoff-eco)
+make views-commit   # the small hand-off views into views/, to be committed
 make signoff        # every level from a clean checkout, both sign-offs, then the own checks
 make checks         # the own checks on what is built
 make eco-analysis   # the routed base timed at 0.888 ns, endpoints by class, flat timing
