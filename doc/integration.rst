@@ -115,8 +115,9 @@ only unscanned flops.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the base revision into ``build/handoff/``, with a folder for
-each level (``ncc_lane`` and ``saimaa_ncc``). The ECO revision will get a set of its own.
+``make handoff`` builds the views of both revisions into ``build/handoff/``, with a folder for
+each level (``ncc_lane`` and ``saimaa_ncc``, and ``ncc_lane_eco`` and ``saimaa_ncc_eco`` for the
+ECO revision). The figures of the built views are in the hand-off notes.
 
 ============  ==============================================================================
 View          Contents
@@ -128,6 +129,8 @@ netlist       the routed Verilog netlist of the top and the partition
 SPEF          parasitics of the top and the partition at each corner
 SDC           one file for each mode, ``func`` and ``shift``, as read on the routed layout, with
               the port budgets taken from the built clock tree
+scan          each chain's ports, clock, length, polarity and flop order, traced in the routed
+              netlist, with a partition's chain as one entry
 ============  ==============================================================================
 
 The partition budgets and the ECO scripts are handed over with them.

@@ -86,7 +86,7 @@ Open:
 | `signoff/` | sign-off configurations, the specification's limits, and the open items (`signoff/pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tests/cases/` | inputs that the own checks must fail on |
-| `views/` | generated: LEF, Liberty, SDC by mode and scan chains of each level of both revisions, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
+| `views/` | generated: LEF, SDC by mode, scan chains and (partitions only) Liberty of each level of both revisions, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
 
 ## Tools
 
