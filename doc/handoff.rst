@@ -107,24 +107,28 @@ partition            117.7, 158.0 ps     91.3, 120.4 ps      76.3, 100.2 ps
 ``core_clk``
 ===================  ==================  ==================  ==================
 
-Arrival and skew of the partition from its sign-off run at 46be4c7 (``report.json``, check
+Arrival and skew from the sign-off run of each level at 46be4c7 (``report.json``, check
 ``clocks``):
 
-===========================================  ==========================
-Figure                                       ``ncc_lane``
-===========================================  ==========================
-Mean arrival at port registers, SS/TT/FF     139.9, 106.1 and 88.2 ps
-Skew over all registers                      18.2 ps
-Port register skew at SS (limit 46.25 ps)    10.7 ps
-Clock slew at TT (limit 60 ps)               28.3 ps
-===========================================  ==========================
+============================================  =====================  =====================
+Figure                                        ``ncc_lane``           ``saimaa_ncc``
+============================================  =====================  =====================
+Mean ``core_clk`` arrival at port registers,  139.9, 106.1, 88.2 ps  276.8, 214.6, 182.2 ps
+SS, TT, FF
+Mean ``mesh_clk`` arrival at port registers,                         86.9, 64.4, 52.9 ps
+SS, TT, FF
+Skew over all registers                       18.2 ps                26.2 ps
+Port register skew, worst corner (limit       10.7 ps (SS)           13.8 ps (FF)
+46.25 ps)
+Clock slew at TT (limit 60 ps)                28.3 ps                25.0 ps
+============================================  =====================  =====================
 
-The top's run at 46be4c7 passed its ``clocks`` check, but its ``report.json`` was still being
-written when these notes were made. Its figures are to be added here from that report.
+The slice's data-array registers are to be clocked 276.8 ps after the NCC's ``core_clk`` pin at SS
+(214.6 ps at TT, 182.2 ps at FF), the mean arrival at the NCC's 1,155 ``core_clk`` port registers.
+The mesh stop's registers are to be clocked 86.9 ps after the ``mesh_clk`` pin at SS.
 
-The top's ``core_clk`` reaches its hub registers about 250 to 300 ps after the pin at SS (Liberty
-above), far later than a slice register next to the pin. A slice tree that does not allow for this
-sees the NCC's inputs as hold-critical.
+A slice tree that clocks its registers at the NCC's pin instead loses about that difference, as
+hold on the paths into the NCC and as setup on the paths out of it.
 
 Port timing
 -----------
@@ -190,11 +194,11 @@ IR sources in sign-off         no ``power.sources`` in ``signoff/saimaa_ncc.toml
                                all its pin shapes (partition: 30 M5 straps each, ideal supply)
 Static drop, partition         0.72% (VSS), 0.66% (VDD), limit 1%, sign-off ``ir``
 Static drop, top               2.09% (VDD) and 2.08% (VSS), limit 2%, which failed sign-off
-                               ``ir`` at 46be4c7 (the run's log), fed over the 26 M7 pin shapes
+                               ``ir`` at 46be4c7 (``report.json``), fed over the 26 M7 pin shapes
                                of each net
-Power on the workload          partition 42.09 mW at TT, 35.87 mW of it the macros (sign-off
-                               ``power``, run ``test=workload``); the top's figure is in its
-                               report at 46be4c7, not yet written
+Power on the workload          208.25 mW at TT for the whole NCC, each partition counted at
+                               the 42.09 mW of its own run (35.87 mW of that in its buffer
+                               macros), sign-off ``power`` on the run ``test=workload``
 =============================  =================================================================
 
 The top's grid has since been given M6 straps at twice the mesh's density over the partitions
@@ -243,15 +247,16 @@ Level               Commit       Verdict              Figures
 ==================  ===========  ===================  ==============================================
 ``ncc_lane``        46be4c7      SIGNOFF PASS         setup +53.1 ps, hold +9.7 ps, IR drop 0.72%,
                                                       power 42.09 mW
-``saimaa_ncc``      46be4c7      FAIL in ``ir``       IR drop 2.09%, the rest in the run's report
+``saimaa_ncc``      46be4c7      SIGNOFF FAIL (ir)    setup +51.0 ps, hold +5.4 ps, IR drop 2.09%,
+                                                      power 208.25 mW
 ``ncc_lane_eco``    not yet run  not yet run          to be filled in by the lead
 ``saimaa_ncc_eco``  not yet run  not yet run          to be filled in by the lead
 ==================  ===========  ===================  ==============================================
 
-Setup is at SS and hold at FF, both in ps, in the functional mode. The partition's figures are
-those of ``runs/signoff.csv`` as its run recorded them. The top's run failed ``ir`` and had not
-ended when these notes were made, so its figures are left to its report. The base is being closed
-again with the new grid, and this table is to be renewed with that run. The ECO revision has had
+Setup is at SS and hold at FF, both in the functional mode. The figures are those of
+``runs/signoff.csv`` as the runs recorded them (IR drop from ``report.json``). The top failed only
+``ir``, and every other check passed. The base is being closed again with the new grid, and this
+table is to be renewed with that run. The ECO revision has had
 partial runs only (runs, ECO at 1.125 GHz: analysis and first round), and no whole sign-off of
 either ECO level has run.
 
