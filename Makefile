@@ -435,12 +435,8 @@ handoff-eco: views-ncc_lane_eco views-saimaa_ncc_eco
 # COMMITTED VIEWS
 # The small views of every level, copied from the hand-off for integration and for
 # sign-off's comparison with the views just built. Commit views/ after this target.
-# The top's Liberty views are about 3.6 MB each and stay in the build until it is
-# agreed to commit them: add the levels to VIEW_LIBERTY then.
 VIEW_LEVELS := ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco
-VIEW_LIBERTY := ncc_lane ncc_lane_eco
-VIEW_FILES = $(1).lef $(1).func.sdc $(1).shift.sdc $(1).scan \
-  $(if $(filter $(1),$(VIEW_LIBERTY)),$(1)_ss.lib $(1)_tt.lib $(1)_ff.lib)
+VIEW_FILES = $(1).lef $(1).func.sdc $(1).shift.sdc $(1).scan $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib
 
 .PHONY: views-commit
 views-commit: handoff

@@ -94,3 +94,7 @@ built = "build/handoff/saimaa_ncc/*.sdc"
 [[rebuilt]]
 committed = "views/saimaa_ncc/*.scan"
 built = "build/handoff/saimaa_ncc/*.scan"
+
+[[rebuilt]]
+committed = "views/saimaa_ncc/*.lib"
+built = "build/handoff/saimaa_ncc/*.lib"

@@ -102,3 +102,7 @@ built = "build/handoff/saimaa_ncc_eco/*.sdc"
 [[rebuilt]]
 committed = "views/saimaa_ncc_eco/*.scan"
 built = "build/handoff/saimaa_ncc_eco/*.scan"
+
+[[rebuilt]]
+committed = "views/saimaa_ncc_eco/*.lib"
+built = "build/handoff/saimaa_ncc_eco/*.lib"
