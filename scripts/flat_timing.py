@@ -4,7 +4,7 @@ import re
 import subprocess
 import sys
 
-CHECKS = {"ss": "setup", "ff": "hold"}
+CHECKS = {"ss": ["setup", "hold"], "ff": ["hold"]}
 
 
 def main():
@@ -23,8 +23,8 @@ def main():
     options = parser.parse_args()
     options.work = os.path.abspath(options.work)
     os.makedirs(options.work, exist_ok=True)
-    check = CHECKS[options.corner]
-    item = f"flat {check} {options.corner}"
+    checks = CHECKS[options.corner]
+    item = f"flat {'/'.join(checks)} {options.corner}"
 
     # INPUTS
     # Parasitics are required unless they are declined, so that a missing SPEF never
@@ -58,8 +58,8 @@ def main():
     with open(log_path) as handle:
         text = handle.read()
     errors = re.findall(r"^(?:Error|\[ERROR).*$", text, re.M)
-    found = re.search(rf"^FLAT {options.corner} {check} (\S+) (\S+)$", text, re.M)
-    if result.returncode != 0 or errors or not found or "FLAT END" not in text:
+    found = {check: re.search(rf"^FLAT {options.corner} {check} (\S+) (\S+)$", text, re.M) for check in checks}
+    if result.returncode != 0 or errors or not all(found.values()) or "FLAT END" not in text:
         reason = errors[0] if errors else f"exit {result.returncode}, no figures"
         print(f"{item}: {reason}, see {log_path} FAIL")
         return 1
@@ -67,10 +67,13 @@ def main():
     if spefs and unannotated and int(unannotated.group(1)):
         print(f"parasitics {options.corner}: {unannotated.group(1)} drivers without parasitics, see {log_path} FAIL")
         return 1
-    worst, total = (float(value) for value in found.groups())
-    passed = worst >= 0
-    print(f"{item}: WNS {worst:.1f} ps TNS {total:.1f} ps {'PASS' if passed else 'FAIL'}")
-    return 0 if passed else 1
+    failed = 0
+    for check in checks:
+        worst, total = (float(value) for value in found[check].groups())
+        passed = worst >= 0
+        failed += not passed
+        print(f"flat {check} {options.corner}: WNS {worst:.1f} ps TNS {total:.1f} ps {'PASS' if passed else 'FAIL'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
