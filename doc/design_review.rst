@@ -244,7 +244,7 @@ record named.
      - The partition is 130 x 73.98 um (266 rows) and routes at 53.3%. The top's L is
        280 x 333.18 um (93,290 um2), with the notch at 33% and 11.88 um channels. The own
        utilization check passes only within one point of 54%.
-     - Runs, Closure on the 54% outline (lane-route-13, top-route-8). ``make checks`` and the
+     - Runs, Closure on the 54% outline (lane-route-13, top-route-9). ``make checks`` and the
        ``die_area_um2`` goals of both sign-off runs. ``make check-cases`` fails the check on an
        outline too dense and on one too large.
    * - PR-2
@@ -255,10 +255,10 @@ record named.
        clock buffers are SLVT, which takes the partition's insertion delay from 214-226 ps to
        146-157 ps. The top's partition pins hang on their own trunk on M6 and M7. Hold repair may
        use the delay cells and keeps its full margin only on extracted wires. The chip now holds
-       7,857 hold cells (531 um2 against 2,014).
+       6,906 hold cells (470 um2 against 2,014).
      - ``make hold-report``, Runs, Hold repair and Closure on the 54% outline, with the counts by
        class before and after. The trunk's 100 ps and the hub's 280 ps targets were missed (129 to
-       143 ps and 314 ps), as that record explains.
+       143 ps and 308 ps), as that record explains.
    * - PR-3
      - The top's core scan chain held 8,395 flops against 909 in each partition chain, so it set
        the shift time.
@@ -274,7 +274,15 @@ record named.
        the chip, and the top's cells by unit. Seven whole lines are held in registers, 41% of the
        top's registers.
      - Specification, Cell counts. No design change.
-
+   * - PR-5
+     - The margin for the 1.125 GHz revision had not been measured, so it was not known whether an
+       ECO by sizing, Vt swaps and buffering alone, moving at most 3% of each level's cells, could
+       reach 0.888 ns.
+     - medium
+     - The base was timed at 0.888 ns before the ECO, by endpoint class. On the first base six hub
+       paths missed by up to 8.7 ps. On the re-closed base no endpoint fails at either level or
+       flat (setup +11.1 ps, hold +7.5 ps), and the ECO rounds move no base cell.
+     - ``make eco-analysis``, Runs, ECO at 1.125 GHz.
 Found sound
 -----------
 

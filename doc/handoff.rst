@@ -10,9 +10,12 @@ integration notes and do not repeat them. The slice's duties at the ports are in
 notes, section What the slice must do.
 
 Unless a row names another source, the base figures come from the layouts built from a clean
-checkout at commit 46be4c7 and from the sign-off run of those layouts. The ECO partition was built
-from the same base by ``make eco``. The ECO top's build had not ended when these notes were written,
-so its views are not yet in ``views/`` and its figures are missing below.
+checkout at commit 27e0387 and from the whole sign-off run of each level on that build. The
+partition's layout is byte-identical to the one built at 46be4c7. The top's changed, because its M6
+straps were doubled over the partitions and its M7 straps moved (Power, below). The ECO levels were
+built in the same checkout by ``make eco`` on that base (``base.commit`` 27e0387). The sign-off runs
+were made in that checkout after its views had been committed (4435706), so the ``rebuilt`` check
+compares the committed views with the ones just built.
 
 Views
 -----
@@ -21,13 +24,13 @@ Views
 and ``saimaa_ncc`` for the base, ``ncc_lane_eco`` and ``saimaa_ncc_eco`` for the ECO revision. Each
 holds the merged GDS, the LEF, Liberty at SS, TT and FF, the routed Verilog netlist, SPEF at each
 corner, the SDC of the ``func`` and ``shift`` modes and the scan description (``LEVEL.scan``). The
-small views (LEF, SDC, scan description and the partition's Liberty) are also committed under
+small views (LEF, SDC, scan description and Liberty) of all four levels are also committed under
 ``views/``, copied by ``make views-commit``, and sign-off checks that they equal the ones just
 built. What each view holds is in the integration notes, section Hand-off views.
 
 The ECO revision's files carry the level's name (``saimaa_ncc_eco.lef``), but the cells inside them
 keep the base names (``MACRO saimaa_ncc``, ``library (saimaa_ncc_ss)``), so the two revisions cannot
-be read into one session.
+be read into one session. The ECO top's LEF and scan description are identical to the base top's.
 
 The hand-off SDC is written from the routed layout. Its port delays are given against the clock pin
 of one port register whose arrival is nearest the mean (``-reference_pin``), so it must be read with
@@ -38,7 +41,7 @@ Outline and orientation
 -----------------------
 
 The outline and the pin plan are in the integration notes, section Floorplan and pins. The built
-layouts give (``DIEAREA`` and ``COMPONENTS`` of each ``final.def``):
+layouts give (``DIEAREA`` and ``COMPONENTS`` of each ``final.def``, the same in both revisions):
 
 ====================  ======================================================================
 Item                  Value
@@ -59,7 +62,8 @@ the banks would then have to follow.
 Pins
 ----
 
-From the ``PINS`` section of the top's ``final.def``. Positions are the pin centres along the edge.
+From the ``PINS`` section of the top's ``final.def``, the same in the ECO top. Positions are the pin
+centres along the edge. The signal pins did not move with the new grid.
 
 =======  ======  ===============================================================  ==============
 Edge     Layer   Pins                                                             Span (um)
@@ -75,11 +79,10 @@ west     M4, M6  ``scan_en``, ``test_mode``, ``scan_in[17:0]``,                 
 west     M4, M6  ``mesh_clk`` (M4 at y = 13.308), ``mesh_rst_n`` (M6)             13.3 to 13.5
 west     M4, M6  ``cmd_valid``, ``cmd_ready``, ``cmd_flit[127:0]``,               13.7 to 51.3
                  ``rsp_valid``, ``rsp_ready``, ``rsp_fault``, ``rsp_data[63:0]``
-top      M7      ``VDD`` and ``VSS`` straps over the whole L
+top      M7      ``VDD`` and ``VSS``, 29 strap shapes each (LEF): 26 at 10.8 um
+                 pitch and three short ones along the west edge, beside
+                 ``u_lane0``, ``u_lane2`` and ``u_lane3``
 =======  ======  ===============================================================  ==============
-
-Note that ``core_clk`` stands at x = 130.6 um in the built layout, not near 134 um as the
-integration notes have it.
 
 The partition's 402 signal pins are all on M5 along its south edge, in five groups from west to
 east (``stage_*`` from 5.1 um, ``issue_*``, reset, test and clock at 61.8 to 65.0 um, ``part_*``,
@@ -95,40 +98,26 @@ Each Liberty view carries the insertion delay from the clock pin to the register
 are clocked together with the slice's data-array registers. The port budgets below count from the
 mean arrival at those registers. ``mesh_clk`` is matched in the same way by the mesh stop.
 
-Insertion delay from the base Liberty views, rising edge at 20 ps input transition (the fourth
-point of each table):
+Insertion delay from the Liberty views of the 27e0387 build and of the ECO levels built on it
+(``build/handoff/``, equal to those under ``views/``), rising edge at 20 ps input transition, the
+fourth point of each table:
 
-===================  ==================  ==================  ==================
-Pin                  SS (min, max)       TT (min, max)       FF (min, max)
-===================  ==================  ==================  ==================
-top ``core_clk``     249.9, 299.0 ps     194.8, 231.9 ps     163.5, 197.0 ps
-top ``mesh_clk``     66.2, 76.1 ps       51.5, 59.6 ps       43.4, 50.5 ps
-partition            117.7, 158.0 ps     91.3, 120.4 ps      76.3, 100.2 ps
-``core_clk``
-===================  ==================  ==================  ==================
+===========================  ================  ================  ================
+Pin                          SS (min, max)     TT (min, max)     FF (min, max)
+===========================  ================  ================  ================
+base top ``core_clk``        246.7, 299.1 ps   191.5, 231.9 ps   159.4, 196.8 ps
+base top ``mesh_clk``        66.6, 75.2 ps     51.7, 58.8 ps     43.4, 49.8 ps
+base partition ``core_clk``  117.7, 158.0 ps   91.3, 120.4 ps    76.3, 100.2 ps
+ECO top ``core_clk``         246.7, 299.1 ps   191.5, 232.0 ps   159.4, 196.9 ps
+ECO top ``mesh_clk``         66.6, 75.2 ps     51.7, 58.8 ps     43.4, 49.8 ps
+ECO partition ``core_clk``   117.7, 158.0 ps   91.3, 120.6 ps    76.3, 100.3 ps
+===========================  ================  ================  ================
 
-Arrival and skew from the sign-off run of each level at 46be4c7 (``report.json``, check
-``clocks``):
+The ECO levels' insertion delays differ from the base's by 0.2 ps at most.
 
-============================================  =====================  =====================
-Figure                                        ``ncc_lane``           ``saimaa_ncc``
-============================================  =====================  =====================
-Mean ``core_clk`` arrival at port registers,  139.9, 106.1, 88.2 ps  276.8, 214.6, 182.2 ps
-SS, TT, FF
-Mean ``mesh_clk`` arrival at port registers,                         86.9, 64.4, 52.9 ps
-SS, TT, FF
-Skew over all registers                       18.2 ps                26.2 ps
-Port register skew, worst corner (limit       10.7 ps (SS)           13.8 ps (FF)
-46.25 ps)
-Clock slew at TT (limit 60 ps)                28.3 ps                25.0 ps
-============================================  =====================  =====================
+Arrival and skew from the sign-off run of each level (``report.json``, check ``clocks``):
 
-The slice's data-array registers are to be clocked 276.8 ps after the NCC's ``core_clk`` pin at SS
-(214.6 ps at TT, 182.2 ps at FF), the mean arrival at the NCC's 1,155 ``core_clk`` port registers.
-The mesh stop's registers are to be clocked 86.9 ps after the ``mesh_clk`` pin at SS.
-
-A slice tree that clocks its registers at the NCC's pin instead loses about that difference, as
-hold on the paths into the NCC and as setup on the paths out of it.
+PLACEHOLDER_CLOCKS
 
 Port timing
 -----------
@@ -155,6 +144,34 @@ gives the earlier 465 and 565 ps. Setup uncertainty is 28 ps in the base and 26.
 revision on ``core_clk``, 30 ps on ``mesh_clk`` and 150 ps in shift, with 8 ps of hold uncertainty
 everywhere (hand-off SDCs).
 
+ECO revision
+------------
+
+Each ECO level is the routed base of 27e0387 with one ECO round at 0.888 ns, which may only size
+cells, swap Vt and add buffers, legalizes the new and resized cells alone and routes the touched nets
+again. The figures are the round's own (``eco.figures`` of each ECO build), setup at SS and hold at
+SS and FF in the functional mode, before the round on the base's SPEF and after it on its own
+extraction:
+
+==========================  ======================  ======================
+Figure                      ``ncc_lane_eco``        ``saimaa_ncc_eco``
+==========================  ======================  ======================
+Setup at 0.888 ns, before   +11.0 ps                +16.8 ps
+Setup at 0.888 ns, after    +14.9 ps (TNS 0)        +16.8 ps (TNS 0)
+Hold SS / FF, before        +32.6 / +10.1 ps        +31.0 / +7.3 ps
+Hold SS / FF, after         +38.4 / +13.8 ps        +34.2 / +11.4 ps
+Cells                       27,499 (base 27,377)    44,949 (base 44,915)
+Added / resized / removed   122 / 34 / 0            34 / 48 / 0
+Moved base cells            0 (0.00%)               0 (0.00%)
+SLVT share                  9.8% (base 9.9%)        5.2% (base 5.3%)
+Nets routed again           344                     164
+==========================  ======================  ======================
+
+The new cells are hold buffers (``hold*``): the partition has 1,010 of them against 888 in the
+base, and the top 3,388 against 3,354 (``final.def`` of each level). The final step of the ECO top
+reads hold at FF as +11.7 ps (``final.figures``). Both levels stay well inside the limits of 3%
+moved cells and 25% SLVT.
+
 Reset
 -----
 
@@ -178,42 +195,16 @@ With ``test_mode`` at 1 both resets bypass their synchronizers and act at once.
 Power
 -----
 
-=============================  =================================================================
-Item                           Value and source
-=============================  =================================================================
-Supplies                       ``VDD`` and ``VSS``, one domain (``flow/saimaa_ncc/pdn.tcl``)
-Top grid                       M1 and M2 rails at 0.54 um, M5 straps 0.12 um at 5.4 um pitch,
-                               M6 straps 0.288 um at 5.4 um, M7 straps 0.544 um at 10.8 um
-                               (``flow/saimaa_ncc/pdn.tcl``)
-Supply pins                    the M7 straps (``-pins M7``), where the chip grid lands
-Partition grid                 M1 and M2 rails, M5 straps 0.12 um at 4.32 um pitch, which are
-                               its supply pins (``flow/ncc_lane/pdn.tcl``,
-                               ``flow/ncc_lane/setup.tcl``)
-IR sources in sign-off         no ``power.sources`` in ``signoff/saimaa_ncc.toml`` or
-                               ``signoff/ncc_lane.toml``, so sign-off feeds each supply over
-                               all its pin shapes (partition: 30 M5 straps each, ideal supply)
-Static drop, partition         0.72% (VSS), 0.66% (VDD), limit 1%, sign-off ``ir``
-Static drop, top               2.09% (VDD) and 2.08% (VSS), limit 2%, which failed sign-off
-                               ``ir`` at 46be4c7 (``report.json``), fed over the 26 M7 pin shapes
-                               of each net
-Power on the workload          208.25 mW at TT for the whole NCC, each partition counted at
-                               the 42.09 mW of its own run (35.87 mW of that in its buffer
-                               macros), sign-off ``power`` on the run ``test=workload``
-=============================  =================================================================
-
-The top's grid has since been given M6 straps at twice the mesh's density over the partitions
-(``flow/saimaa_ncc/pdn.tcl``), and its drop is to be signed off again on the re-closed base. The
-drop figures assume that the chip grid holds every M7 strap at the supply. With real bumps the
-drop is larger (integration notes, section Power), and the chip grid's own drop is outside the NCC's
-budget. Every power figure rests on the macros' typical views and is an estimate.
+PLACEHOLDER_POWER
 
 Test
 ----
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 5.0 ns (200 MHz,
 ``set period 5000`` in the shift SDCs). There are 18 chains on ``scan_in[17:0]`` and
-``scan_out[17:0]``. The lengths below come from the scan descriptions, which trace every chain in
-the routed netlist and agree with the stitching lines of the clock tree step (``cts.log``).
+``scan_out[17:0]``. The lengths below come from the scan descriptions of the 27e0387 build, which
+trace every chain in the routed netlist and agree with the stitching lines of the clock tree step
+(``cts.log``).
 
 =========  =========  ===========  ========================================================
 Chains     Clock      Length       Contents
@@ -227,7 +218,8 @@ Chains     Clock      Length       Contents
 A load therefore takes 1,355 shift cycles (6.8 us at 5.0 ns). The ASAP7 scan flop has only an
 inverting output, and every chain of the base comes out inverted (``output`` line of each chain in
 ``saimaa_ncc.scan``). The four flops of the two reset synchronizers are not scanned. The ECO
-revision keeps the chains, and its scan descriptions are traced again in the ECO netlists.
+revision keeps the chains, and its scan descriptions, traced again in the ECO netlists, are the
+same.
 
 SRAM views
 ----------
@@ -242,35 +234,9 @@ GDS and are checked by their LEF pins only.
 Sign-off runs
 -------------
 
-==================  ===========  ===================  ==============================================
-Level               Commit       Verdict              Figures
-==================  ===========  ===================  ==============================================
-``ncc_lane``        46be4c7      SIGNOFF PASS         setup +53.1 ps, hold +9.7 ps, IR drop 0.72%,
-                                                      power 42.09 mW
-``saimaa_ncc``      46be4c7      SIGNOFF FAIL (ir)    setup +51.0 ps, hold +5.4 ps, IR drop 2.09%,
-                                                      power 208.25 mW
-``ncc_lane_eco``    not yet run  not yet run          to be filled in by the lead
-``saimaa_ncc_eco``  not yet run  not yet run          to be filled in by the lead
-==================  ===========  ===================  ==============================================
-
-Setup is at SS and hold at FF, both in the functional mode. The figures are those of
-``runs/signoff.csv`` as the runs recorded them (IR drop from ``report.json``). The top failed only
-``ir``, and every other check passed. The base is being closed again with the new grid, and this
-table is to be renewed with that run. The ECO revision has had
-partial runs only (runs, ECO at 1.125 GHz: analysis and first round), and no whole sign-off of
-either ECO level has run.
+PLACEHOLDER_SIGNOFF
 
 Known limits and open items
 ---------------------------
 
-- The ECO revision is not signed off. Its views are handed over for early integration.
-- The SRAM views are typical only, so timing, power and IR drop through them are estimates.
-- The top's ``core_clk`` tree is long (insertion about 250 to 300 ps at SS), and the top still
-  holds 4,305 hold cells, most of them on port and partition paths (runs, Closure on the 54%
-  outline). A shorter trunk would change the Liberty views' clock arcs.
-- The IR drop was computed with ideal supplies on every top strap. It must be repeated with the
-  chip's bump map once the pitch of the chip grid is agreed.
-- The Liberty views of the top are about 3.6 MB each. They are built by ``make handoff``, and only
-  the partition's are committed under ``views/``.
-- The ECO top's views are to be built and committed (``make handoff views-commit``) before its
-  sign-off, whose ``rebuilt`` check needs them.
+PLACEHOLDER_OPEN

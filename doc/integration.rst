@@ -22,7 +22,8 @@ Pin             Edge         Notes
 ``mesh_rst_n``  west         asynchronous, active low, synchronized inside
 ==============  ===========  ==========================================================
 
-``core_clk`` enters the south edge near x = 134 um, where the hub steps down. The NCC builds its
+``core_clk`` enters the south edge on M7 at x = 130.576 um in the built layout, at the east end of
+the address and control pins. The NCC builds its
 own tree and balances it against its partitions, and the clock latency at the pin is given in the
 Liberty views. Each reset must be held low for at least 16 ``mesh_clk`` cycles (16 ns), alone or
 together (the interface specification, section Clocks and resets). The resets are bypassed around
@@ -83,8 +84,9 @@ notch edges   none
 
 The data-array pins are ordered along the south edge by the lane partition that they serve. Bytes
 16 to 31 of the line (``da_req_wdata`` and ``da_rsp_rdata`` bits [255:128], ``da_req_wbe`` bits
-[31:16]) stand under the east part, about 280 pins between x = 134 and 276 um. The other three
-partitions' bytes, the address and the control stand under the west column, about 870 pins. The
+[31:16]) stand under the east part, 272 pins between x = 146.0 and 271.8 um in the built layout.
+The other three partitions' bytes, the address and the control stand under the west column, 866
+pins. The
 banks should present their bytes in the same order to keep the abutment straight. The exact order is
 in the LEF.
 
@@ -92,14 +94,15 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The NCC has an M6 and M7 mesh over the whole L, and takes its
-supply from M7 straps at the pitch of the chip grid above. The specification's 3% static drop is the
+supply from its M7 straps (10.8 um pitch), where the chip grid above lands. The specification's 3% static drop is the
 NCC's own, from those feed points down, with 1% in the lane partitions and 2% in the top. The chip
 grid's drop down to the M7 straps is outside this budget.
 
 The macros are counted at 3 mW for each of the sixteen ``fakeregfile_128x64``, 1 mW for each of the
 three ``fakeregfile_32x46`` and 5 mW for the ``fakeram7_64x256``, 56 mW in all. Their Liberty views
-are typical only, so these powers and any timing through the macros are estimates. The power of the
-cells comes from the activity of the sustained workload run and is not measured yet.
+are typical only, so these powers and any timing through the macros are estimates. The power on the
+sustained workload and the static drop of the built layouts are in the hand-off notes, section
+Power.
 
 Test
 ----

@@ -5,8 +5,9 @@ These runs took both levels to the outline that 54% partition utilization gives,
 buffers at their causes. Each level was laid out from its synthesized netlist, which did not change
 (RTL frozen at e1fc71b). Figures are from the flow after extraction, setup at SS and hold at SS and
 FF, in ps. Hold cells are the instances that hold repair adds (``hold*``), counted by ``make
-hold-report``. The last runs, lane-route-13 and top-route-8, are the layouts of commit 46be4c7 that
-the whole sign-off judged (``signoff.rst``).
+hold-report``. The last runs, lane-route-13 and top-route-9, are the layouts of commit 27e0387 that
+the whole sign-off judged (``signoff.rst``); lane-route-13 is byte for byte the partition of
+46be4c7.
 
 Outline
 -------
@@ -42,10 +43,10 @@ registers at most 280 ps after the pin (they were up to 410 ps).
 - At the top the tree builder reached the partition pins through four buffers on M4 and M5. The
   pins now hang on a trunk of their own, built first on M6 and M7 from SLVT ``BUFx12f`` to
   ``BUFx24``, and the register tree is then built from the port and balances the hub against the
-  trunk and the partition's view. The trunk reaches the pins in 129 to 143 ps (top-route-8), against
-  152 ps before. It still takes four buffer levels to span the 330 um to ``u_lane3``, at about
+  trunk and the partition's view. The trunk reaches the pins in 129 to 143 ps (top-route-8 and
+  top-route-9), against 152 ps before. It still takes four buffer levels to span the 330 um to ``u_lane3``, at about
   33 ps each, and M6 and M7 have only a third less resistance than M5, so the 100 ps target was
-  missed. The hub's registers are at 149 to 314 ps, against up to 410 ps: the 280 ps target was
+  missed. The hub's registers are at 150 to 308 ps (top-route-9), against up to 410 ps: the 280 ps target was
   missed by the trunk's shortfall, since the hub is balanced to the trunk plus the partition's
   157 ps.
 
@@ -73,28 +74,48 @@ tried:
   (table below).
 
 Hold cells by class before (the base layouts, lane-route-6 and top-route-3) and after
-(lane-route-13 and top-route-8). A cell that serves k classes counts 1/k in each:
+(lane-route-13 and top-route-9). A cell that serves k classes counts 1/k in each:
 
 ==========  ================  ===============  ==============  =============
 Class       Partition before  Partition after  Top before      Top after
 ==========  ================  ===============  ==============  =============
-scan        1,366.5           42.0             6,858.5         419.0
-port        605.3             390.0            1,419.0         1,105.0
-partition                                      943.0           1,210.0
-macro       974.3             434.0            399.0           217.5
-other       242.8             22.0             2,118.5         1,353.5
-total       3,189             888              11,738          4,305
-area        263.0 um2         64.5 um2         962.3 um2       272.9 um2
+scan        1,366.5           42.0             6,858.5         407.5
+port        605.3             390.0            1,419.0         993.0
+partition                                      943.0           775.0
+macro       974.3             434.0            399.0           229.0
+other       242.8             22.0             2,118.5         949.5
+total       3,189             888              11,738          3,354
+area        263.0 um2         64.5 um2         962.3 um2       211.7 um2
 ==========  ================  ===============  ==============  =============
 
-Over the chip (the top and four copies) the hold cells fell from 24,494 to 7,857, and their area
-from 2,014 to 531 um2. The port and partition classes remain. Their inputs arrive at the mean clock
-arrival with no minimum delay, and the hub's registers are clocked late and spread over 165 ps, so
+Over the chip (the top and four copies) the hold cells fell from 24,494 to 6,906, and their area
+from 2,014 to 470 um2. The port and partition classes remain. Their inputs arrive at the mean clock
+arrival with no minimum delay, and the hub's registers are clocked late and spread over about 160 ps, so
 each needs a few delay cells. The picture ``doc/images/saimaa_ncc_hold_density.png`` (``make
 hold-density``) shows the top's hold cells per 5 x 5 um bin before and after. The hub's west part,
-where the core chain ran, has thinned out. A band remains along the east part's data-array pins,
-the port registers of bytes 16 to 31 (67 cells in the densest bin, against 94), and the channels
-below ``u_lane2`` and ``u_lane3`` keep the hold cells of their repeaters.
+where the core chain ran, and the band along the east part's data-array pins have thinned out
+(55 cells in the densest bin, against 94). What is left is spread over the hub, with a lighter band
+at the east part's port registers, and the channels below ``u_lane2`` and ``u_lane3`` keep the hold
+cells of their repeaters. The picture is drawn from top-route-9, the top of 27e0387.
+
+Supply grid
+-----------
+
+The whole sign-off of top-route-8 (commit 46be4c7) failed on static drop alone::
+
+    fail drop/VDD: 2.0864 % (at most 2), 14.6 mV at u_lane0 (69.024, 120.126)
+
+A partition draws all of its current through the crossings of the top's M6 straps with its own M5
+straps, and the shorter partition crosses fewer M6 straps. The drop script that sign-off generated
+was run again, copied, on floorplans of four grids, with only the partitions' power: the mesh as it
+was gave 14.6 mV, M7 at half the pitch 12.5 mV, M6 twice as wide 12.8 mV, M6 at half the pitch
+8.8 mV, and a second set of M6 straps over the partitions alone also 8.8 mV. M6 at half the pitch
+everywhere left 22 shorts in the hub's routing (a run stopped at extraction), so the top keeps its
+mesh and adds M6 straps over each partition. Those straps' vias met the mesh's where an M7 pair
+straddled the west column's east edge, and the router left 336 V6 spacing markers. The M7 straps
+now start at 4.32 um, where no pair straddles a partition edge and one stands over the queue
+macros (at 6.0 um they cleared the edges but left the queue macros at 1.83%). The copied script
+then read 1.40% on the routed top (top-route-9), with no marker.
 
 Scan balance
 ------------
@@ -116,6 +137,7 @@ lane-route-6   30,133  +43.0     +27.2 / +10.5          3,189        51.8%      
 lane-route-13  27,377  +46.7     +32.6 / +10.1          888          53.3%        146-157
 top-route-3    53,116  +26.9     +31.8 / +10.2          11,738                    151-410
 top-route-8    45,520  +41.9     +23.9 / +7.1           4,305                     149-314
+top-route-9    44,915  +52.5     +31.4 / +7.7           3,354                     150-308
 =============  ======  ========  =====================  ===========  ===========  ==========
 
 Global routing had no overflow and the router left no marker in any run listed in the runs table.

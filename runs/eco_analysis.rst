@@ -1,5 +1,61 @@
-ECO at 1.125 GHz: analysis and first round
-==========================================
+ECO at 1.125 GHz: analysis and rounds
+=====================================
+
+The 1.125 GHz revision is an ECO round on the routed base of each level, timed at 0.888 ns with
+26.7 ps of setup uncertainty, 355 ps on the data-array and LLC ports and the partition's budgets of
+the specification (Port budgets at 0.888 ns). The analysis and the rounds ran twice: first on the
+base built at 53d697f (the lower part of this record), and then on the base re-closed on the 54%
+outline, built from a clean checkout of 27e0387, whose rounds were signed off (``signoff.rst``).
+Times are in ps, setup at SS and hold at FF.
+
+The re-closed base at 0.888 ns
+------------------------------
+
+``make eco-analysis eco-budgets`` on the base of 27e0387 found no failing endpoint at either level
+or flat:
+
+==============================  ==========  =========  ===========  ============  =======
+Timing                          Setup WNS   Setup TNS  Failing      Under 15 ps   Hold
+==============================  ==========  =========  ===========  ============  =======
+``ncc_lane``                    +11.1       0          0            3             +10.1
+``saimaa_ncc``, partition view  +16.9       0          0            0             +7.5
+flat, both levels               +11.1       0          0            12            +7.5
+==============================  ==========  =========  ===========  ============  =======
+
+The tightest setup paths are in the partition's fold and FP adders
+(``u_fold.l2_value[24]`` to ``u_fold.u_l3_add.sum_q[11]`` at +11.1), and the tightest hold ends
+are the top's command pins (``cmd_flit[105]`` at +7.5, with a 0 ps minimum input delay). The hub's
+misses of the first base are gone, with the hub's registers now clocked at most about 315 ps after
+the pin instead of 410 ps (runs, Closure on the 54% outline). The margin against the 1.125 GHz
+limits is therefore in the base itself, and the ECO has only to widen it. The partition's budgets
+were derived again from this base's top (440 ps in, 580 ps out, specification, Port budgets at
+0.888 ns).
+
+ECO round on the re-closed base
+-------------------------------
+
+``make eco`` on the base of 27e0387, with the round repairing setup to 15 ps and hold to the base
+flow's margins by sizes, Vt swaps and buffers alone:
+
+===========================  ==============  ==============  ================  ================
+Figure                       ``ncc_lane``    ``ncc_lane``    ``saimaa_ncc``    ``saimaa_ncc``
+                             base            ECO             base              ECO
+===========================  ==============  ==============  ================  ================
+Setup WNS                    +11.0           +14.9           +16.8             +16.8
+Hold SS / FF                 +32.6 / +10.1   +38.4 / +13.8   +31.0 / +7.3      +34.2 / +11.7
+Cells                        27,377          27,499          44,915            44,949
+Added / resized / moved                      122 / 34 / 0                      34 / 48 / 0
+SLVT                         9.9%            9.8%            5.3%              5.2%
+Nets routed again                            344                               164
+Router markers                               0                                 0
+===========================  ==============  ==============  ================  ================
+
+No base cell moved at either level, against the 3% allowed, and SLVT stays near a fifth of its cap.
+Both ECO netlists were proved equivalent to the RTL by the round's own equivalence step. The whole
+sign-off runs of both ECO levels are in ``signoff.rst``.
+
+First analysis, on the base of 53d697f
+---------------------------------------
 
 We timed the signed-off base of both levels with the 1.125 GHz constraints (0.888 ns, 26.7 ps of
 setup uncertainty, 355 ps on the data-array and LLC ports, the partition's budgets of section Port
@@ -19,7 +75,7 @@ Runs:
   ``sdc`` audit without a verdict, and ``clocks`` and ``sdc`` ran again alone.
 
 The base at 0.888 ns
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ==============================  ==========  =========  ===========  ============  =======
 Timing                          Setup WNS   Setup TNS  Failing      Under 15 ps   Hold
@@ -84,7 +140,7 @@ crosses a port or a partition pin, and the partition has slack in hand. Neither 
 limits of 3% moved cells and 25% SLVT.
 
 ECO round
----------
+~~~~~~~~~
 
 Each round repairs setup to a 15 ps margin by sizes, Vt swaps and buffers alone, repairs hold to
 the base flow's 10 ps margin, legalizes only the new and resized cells with every other cell
@@ -135,8 +191,8 @@ the two ECO layouts (``make eco-flat``) met both corners::
     flat setup ss: WNS 15.4 ps TNS 0.0 ps PASS
     flat hold ff: WNS 12.2 ps TNS 0.0 ps PASS
 
-Not checked
------------
+Not checked on that base
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - No whole sign-off ran on either ECO level. DRC, LVS, antennas, IR drop, power, the bench,
   equivalence by sign-off and the levels check were not run.

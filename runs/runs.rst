@@ -5,8 +5,8 @@ Every run is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flo
 in. Placement runs have ideal clocks, so hold is not timed there. Routed runs are timed after
 extraction, setup at SS and hold at SS and FF (given as SS / FF). Overflow is the placer's final
 density overflow for placement runs and the global router's overflow for routed ones. DRC counts
-the router's markers. The sign-off decks ran on lane-route-4, lane-route-6 and top-route-3 and
-passed, and their records give the sign-off figures. Area is the standard-cell area, taps included, macros
+the router's markers. The sign-off decks ran on lane-route-4, lane-route-6, top-route-3, lane-route-13,
+top-route-8 and top-route-9, and on the ECO layouts, and their records give the sign-off figures. Area is the standard-cell area, taps included, macros
 left out. Cells count standard cells without taps and fill. WNS is the worst setup slack,
 positive where the level meets with room. Where hold reads "not read" on a routed run, the run was
 judged at the end of routing, and its WNS is the router's figure after its last repair. The ECO
@@ -46,6 +46,7 @@ lane-route-12    ncc_lane    routing    27,636  +46.1   0          +31.3 / +10.2
 top-route-7      saimaa_ncc  routing    46,269  +36.1   0          +27.5 / +8.5   0     0        6,856
 lane-route-13    ncc_lane    routing    27,377  +46.7   0          +32.6 / +10.1  0     0        3,767
 top-route-8      saimaa_ncc  routing    45,520  +41.9   0          +23.9 / +7.1   0     0        6,847
+top-route-9      saimaa_ncc  routing    44,915  +52.5   0          +31.4 / +7.7   0     0        6,822
 lane-eco-1       ncc_lane    ECO        30,504  +14.9   0          +31.8 / +10.6  0     0        4,051
 top-eco-1        saimaa_ncc  ECO        53,645  +13.0   0          +32.2 / +12.2  0     0        7,563
 ===============  ==========  =========  ======  ======  =========  =============  ====  =======  ==========
@@ -64,7 +65,7 @@ Records:
   partition.
 
 - ``hold_repair.rst``: the hold cells of the base layouts by endpoint class.
-- ``closure_54.rst``: lane-route-7 to lane-route-13 and top-route-4 to top-route-8, the 54%
+- ``closure_54.rst``: lane-route-7 to lane-route-13 and top-route-4 to top-route-9, the 54%
   outline, the shorter clock trees, the scan chains stitched after the tree and balanced at the
   top, and the hold repair.
 
