@@ -13,7 +13,7 @@ package ncc_bench_pkg;
   endfunction
 
   // RANDOM NUMBERS
-  // Our own xorshift generator, so Verilator and Poppy draw the same stimulus from one seed.
+  // Our own xorshift generator, so both simulators draw the same stimulus from one seed.
   longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic void rng_seed(input int unsigned seed);
