@@ -283,6 +283,15 @@ record named.
        paths missed by up to 8.7 ps. On the re-closed base no endpoint fails at either level or
        flat (setup +11.1 ps, hold +7.5 ps), and the ECO rounds move no base cell.
      - ``make eco-analysis``, Runs, ECO at 1.125 GHz.
+   * - PR-6
+     - Both levels had to pass sign-off again on the new outline, with the die-area goals, and
+       ``make signoff`` had never run as one command from a clean checkout.
+     - high
+     - ``make signoff`` ran whole on a clean checkout of 46be4c7 and failed the top on static drop
+       (2.09%), which M6 straps over the partitions and M7 straps clear of the partition edges
+       cured. Both levels of 27e0387, built from a clean checkout, then passed whole sign-off with
+       the goals (top drop 1.53%).
+     - Runs, Sign-off, and ``runs/signoff.csv``.
 Found sound
 -----------
 

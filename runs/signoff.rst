@@ -1,5 +1,8 @@
-Whole sign-off of both levels
-=============================
+Whole sign-off
+==============
+
+First base revision
+-------------------
 
 Both levels were rebuilt from a clean checkout with ``make handoff`` (8 threads) and then judged by
 whole sign-off runs, the partition first, each at ``-j 4`` and with ``--record``, which wrote
@@ -8,7 +11,7 @@ the partition run was at commit 53d697f and the top run at commit 854052e, which
 top's sign-off configuration and constraints.
 
 Partition
----------
+~~~~~~~~~
 
 The partition passed every check::
 
@@ -27,7 +30,7 @@ resets have acted, and the scoreboard matches B reads only after the A read of t
 ``record`` had no row yet.
 
 Top
----
+~~~
 
 The first whole run of the top failed on ``crossings``: with ``scan_en`` and ``test_mode`` free
 in the functional SDC, the raw resets reached registers through the reset synchronizers'
@@ -68,3 +71,35 @@ length, no control output is unknown after reset, and flat timing gives +27.0 ps
 Not checked: the DRC deck ran on a sample of windows (36 of 104 in the partition, 202 of 1,008 at
 the top), as the command draws them, and markers in the classes that stock blocks also break are
 not judged. The SRAMs have typical views only.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran once as one command on a clean checkout of commit
+46be4c7, then covering the base revision alone: synthesis, layout and hand-off of both levels, the
+two whole sign-off runs and ``make checks``. It took 1 h 30 min (1:29:49 wall, 5 h 12 min of CPU,
+at most 6.2 GB in the make process itself) and ended with exit 2::
+
+    SIGNOFF PASS ncc_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    FAIL  ir           0 of 2 items passed, 1458 s
+            fail drop/VDD: 2.0864 % (at most 2), 14.6 mV at u_lane0 (69.024, 120.126)
+    SIGNOFF FAIL saimaa_ncc (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every own check passed: all 18 chains shifted at their traced lengths, no control output was
+unknown after reset, the partition filled 53.3% of its core, the channels were at most 11.89 um,
+SLVT was 9.9% and 4.9%, and flat timing read +45.0 ps of setup at SS and +5.6 ps of hold at FF.
+Against the README of that commit, the partition's figures matched its whole run of the same
+commit, and the top's drop was new: the README gave the first base's 1.74%. The drop was mended in
+the top's grid (Runs, Closure on the 54% outline, section Supply grid), and the top was built and
+judged again below. ``make signoff`` now covers both revisions, and has not run whole since.
+
+Both revisions at 27e0387
+-------------------------
+
+The final layouts were built from a clean checkout of commit 27e0387 by ``make views-commit``,
+which runs ``make handoff`` for both revisions: the base flow of both levels, then the ECO round of
+each level on that base, and the hand-off views (7 min 40 s at four threads, with the partition's
+synthesis and layout stages byte for byte those of 46be4c7). The four whole sign-off runs then ran
+in turn on that build, each at ``-j 4`` with ``--record``, which wrote ``runs/signoff.csv``. The
+later commits change only documents, records and the committed views that this build wrote.
+

@@ -6,69 +6,94 @@ computes INT8/16/32, BF16 and FP32 operations on them at one line per core cycle
 back or returns one 64-bit result. It is built in ASAP7 as a top level, `saimaa_ncc`, with four
 placed copies of one hardened lane partition, `ncc_lane`, and 20 SRAMs in all. The base revision
 targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach 1.125 GHz
-(0.888 ns) by ECO.
+(0.888 ns) by ECO on the routed base.
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: the base revision at 1.08 GHz is signed off.** Whole sign-off runs gave `SIGNOFF PASS`
-for `ncc_lane` (commit 53d697f) and for `saimaa_ncc` (commit 854052e, which changes only the top's
-sign-off configuration and constraints), on layouts rebuilt from a clean checkout. A first ECO round
-of the 1.125 GHz revision met setup and hold at 0.888 ns on both levels of that base, with partial
-sign-off runs only (runs, ECO at 1.125 GHz: analysis and first round).
+**Status.** Both revisions are laid out on the 54% outline (partition 130 x 73.98 um, top
+280 x 333.18 um) from the frozen RTL, and were built from a clean checkout of commit 27e0387:
+
+| Level | Revision | Verdict | Run |
+|---|---|---|---|
+| `ncc_lane` | base, 0.925 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
+| `saimaa_ncc` | base, 0.925 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
+| `ncc_lane_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
+| `saimaa_ncc_eco` | 1.125 GHz, 0.888 ns | not ended at the time of writing | whole sign-off at 27e0387 |
+
+Release 1.0 is not declared: `make signoff` covering both revisions has not yet run from a clean
+checkout, and no run has used `--release` (see Open). Commits after 27e0387 change only documents,
+records, comments and the committed views that this build wrote.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs above (they are recorded in `runs/signoff.csv` and
-in `runs/signoff.rst`), unless the row names another source. The SRAMs have typical-only timing
-views, so every figure through them (timing, power, IR drop) is an estimate.
+Figures come from the whole sign-off runs at 27e0387 (`runs/signoff.rst`, `runs/signoff.csv`)
+unless the row names another source. The ECO levels are timed at 0.888 ns with the 1.125 GHz
+constraints. The SRAMs have typical-only timing views, so every figure through them (timing,
+power, IR drop) is an estimate.
 
-| Target | Limit | `ncc_lane` | `saimaa_ncc` | Source |
-|---|---|---|---|---|
-| Setup at SS, 0.925 ns, 5% OCV, 3% uncertainty | >= 0 | +51.8 ps | +32.8 ps | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +6.6 ps (FF) | +8.5 ps (FF) | sign-off |
-| Flat timing across both levels | >= 0 | | setup +27.0 ps (SS), hold +8.0 ps (FF) | `make checks` |
-| Port registers' clock arrival | within 30 ps of the mean | 15 ps | 18 ps | sign-off |
-| Clock slew at typical | <= 60 ps | 27.6 ps | 25.2 ps | sign-off |
-| Data-array ports 370 ps, command and response 500 ps | in the SDC | | pass | sign-off `sdc` |
-| Static IR drop | 1% partition, 2% top | 0.28% | 1.74% | sign-off (estimate: typical SRAM views) |
-| Partition utilization | 54% | 51.8% | | `make checks` |
-| Channels between partitions | <= 12 um | | 11.9 um | `make checks` |
-| Routing layers | M1-M5, M1-M7 | pass | pass | sign-off `routing` |
-| SLVT share | <= 25% of cells | 8.3% | 2.9% | `make checks` |
-| DRC and LVS | clean | pass | pass | sign-off (deck on a sample of windows) |
-| Integer REDUCE throughput | >= 990 lines per 1,000 cycles | | 1000 | bench `+test=workload` |
-| FP REDUCE throughput times cycles per line | >= 990 | | 500 x 2 = 1000 | bench `+test=workload` |
-| REDUCE result to response queue | <= 27 cycles | | 25 worst measured | hub assertion in every run |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 93%, 95% | 100%, 95% | sign-off |
-| Cells (plan: 24,000 and 16,000) | | 23,781 synthesized, 30,133 routed | 27,071 synthesized, 53,116 routed | sign-off |
-| Power on the workload | | 42.4 mW | 210.5 mW | sign-off (estimate) |
-| Die | L outline | 130 x 79.92 um | 280 x 351 um box, 65,800 um2 inside the L | specification |
+| Target | Limit | `ncc_lane` | `saimaa_ncc` | `ncc_lane_eco` | `saimaa_ncc_eco` | Source |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 3% uncertainty | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | not run | sign-off |
+| Hold at FF (worst corner), 8 ps uncertainty | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | not run | sign-off |
+| Flat timing across both levels, setup SS / hold FF | >= 0 | | +46.8 / +7.5 ps (hold at SS +31.0 ps) | | +15.0 / +11.4 ps (hold at SS +34.2 ps) | `make checks`, `make checks-eco` |
+| Die area | 10,000 um2 partition, 96,000 um2 top box | 9,617 | 93,290 | 9,617 | 93,290 | sign-off goals |
+| Partition utilization | 54% within 1 point | 53.3% | | 53.4% | | `make checks`, `make checks-eco` |
+| Channels between partitions | <= 12 um | | 11.89 um | | 11.89 um | `make checks` |
+| Static IR drop | 1% partition, 2% top | 0.72% | 1.53% | 0.75% | not run | sign-off (estimate) |
+| Clock latency, mean at SS | | 140 ps | 271 ps | 140 ps | not run | sign-off |
+| Clock slew at TT | <= 60 ps | 28.2 ps | 24.8 ps | 28.3 ps | not run | sign-off |
+| SLVT share | <= 25% of cells | 9.9% | 5.3% | 9.8% | 5.2% | `make checks`, ECO round |
+| Hold cells (was 3,189 and 11,738, 24,494 over the chip) | half | 888 | 3,354 | | | `make hold-report` |
+| Longest core scan chain, against the mean | within 10% | 909 | 1,355 against 1,349 | 909 | 1,355 | `make check-scan-*` |
+| Shift cycles per pattern (was 8,395 at the top) | | 909 | 1,355 | 909 | 1,355 | `make check-scan-*` |
+| ECO cells added, resized, moved | moved <= 3% | | | 122, 34, 0 | 34, 48, 0 | ECO round (`eco.figures`) |
+| ECO netlist equivalent to the RTL | proved | | | proved | proved | `make eco` (equivalence) and sign-off `equiv` |
+| DRC and LVS | clean | pass | pass | pass | not run | sign-off (deck on a sample of windows) |
+| Integer REDUCE throughput | >= 990 lines per 1,000 cycles | | 1000 | | 1000 | bench `+test=workload` |
+| FP REDUCE throughput times cycles per line | >= 990 | | 500 x 2 = 1000 | | 500 x 2 = 1000 | bench `+test=workload` |
+| REDUCE result to response queue | <= 27 cycles | | 25 worst measured | | 25 | hub assertion in every run |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 99.6%, 99.4% | not run | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 93%, 95% | 100%, 95% | 93%, 95% | not run | sign-off |
+| Cells, synthesized and routed | | 23,781, 27,377 | 27,071, 44,915 | 27,499 routed | 44,949 routed | specification, Cell counts |
+| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | not run | sign-off (estimate) |
+
+![Hold cells per 5 x 5 um bin at the top, in the first base (left, 11,738) and the final base of 27e0387 (right, 3,354), drawn by make hold-density](doc/images/saimaa_ncc_hold_density.png)
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface specification, integration notes and review table (DR-1 to DR-18).
+- The specification, interface specification, integration and hand-off notes, and the review table
+  (DR-1 to DR-18, PR-1 to PR-6).
 - The reference model, the RTL (frozen at e1fc71b) and the self-checking bench with eight runs.
-- Both levels through scan, clock tree, routing, GDS and hand-off views, with `SIGNOFF PASS` at
-  each level and every own check passing (scan shift through all 18 chains, no unknown control
-  output after reset, utilization, channels, SLVT share, flat timing).
+- The 54% outline at both levels, with the die-area goals met (runs, Closure on the 54% outline).
+- Hold repair at its causes: the chains are stitched after the clock tree, the trees are shorter,
+  and hold repair uses the delay cells; the chip's hold cells fell from 24,494 to 6,906.
+- Scan balance: the core chains are at most 0.4% over their mean, and a pattern takes 1,355 shift
+  cycles instead of 8,395.
+- The 1.125 GHz constraints, the analysis of the base at 0.888 ns (runs, ECO at 1.125 GHz) and the
+  ECO round of both levels, which moves no base cell and is proved equivalent.
+- Hand-off views of both revisions (`make handoff`), the committed small views under `views/`, and
+  the hand-off notes.
+- `make signoff` ran once as one command from a clean checkout (commit 46be4c7, 1 h 30 min): it
+  passed the partition and every own check, and failed the top on static drop (2.09%), which the
+  M6 straps over the partitions then cured (runs, Sign-off).
 
 Open:
 
-- The 1.125 GHz ECO revision (0.888 ns, 355 ps data-array budget): its constraints, ECO rounds and
-  sign-off configurations exist, but no whole sign-off has run on it, and it must be run again on
-  the base that is being closed again.
 - The SRAMs have typical-only views, so figures through them are estimates.
-- The top holds about 11,700 hold buffers because the hub is clocked about 370 ps after the pin;
-  a shorter trunk to the partitions is the next step (runs, Top: clock tree and routing).
+- `make signoff`, which now covers both revisions, has not run whole from a clean checkout since
+  the top's grid was mended, and `signoff run --release` has not run on any of the four levels, so
+  release 1.0 is not declared.
+- The top's hub is still clocked up to 314 ps after the pin, because the partitions' trunk needs
+  four buffer levels (129 to 143 ps) to reach `u_lane3`; the targets of 100 ps and 280 ps were
+  missed (runs, Closure on the 54% outline).
 - One control mutant survives (a command-queue read during a reset's clear, which no port can
   see), and the bench's known limits are listed in `tb/README.rst`.
-- The top's core scan chain is 8,395 flops long against 909 in each partition chain, so it sets
-  the shift time.
-- The top's own cell count (27,071 synthesized) is well above the plan's 16,000, mostly the
-  512-bit port and write-queue registers of the hub.
+- The top's own cells (27,071 synthesized) stand well above the plan's 16,000; the specification,
+  Cell counts, says where they are.
+- DR-4 at `FP_LANES = 4` has no committed test, and the DRC deck samples windows, as the sign-off
+  command draws them.
 
 ## Repository
 
@@ -86,7 +111,7 @@ Open:
 | `signoff/` | sign-off configurations, the specification's limits, and the open items (`signoff/pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tests/cases/` | inputs that the own checks must fail on |
-| `views/` | generated: LEF, SDC by mode, scan chains and (partitions only) Liberty of each level of both revisions, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
+| `views/` | generated: LEF, Liberty at SS, TT and FF, SDC by mode and scan chains of each level of both revisions, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
 
 ## Tools
 
@@ -105,7 +130,8 @@ make final          # clock tree, routing, final database and GDS of both levels
 make handoff        # GDS, LEF, Liberty, netlists, SPEF, SDC by mode and scan chains of both
                     # revisions in build/handoff/ (handoff-base, handoff-eco)
 make views-commit   # the small hand-off views into views/, to be committed
-make signoff        # every level from a clean checkout, both sign-offs, then the own checks
+make signoff        # every level of both revisions from a clean checkout, the four sign-offs,
+                    # then the own checks of each revision (checks, checks-eco)
 make checks         # the own checks on what is built
 make eco-analysis   # the routed base timed at 0.888 ns, endpoints by class, flat timing
 make eco-budgets    # the partition's port budgets at 0.888 ns from the routed base top
