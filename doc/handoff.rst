@@ -117,7 +117,31 @@ The ECO levels' insertion delays differ from the base's by 0.2 ps at most.
 
 Arrival and skew from the sign-off run of each level (``report.json``, check ``clocks``):
 
-PLACEHOLDER_CLOCKS
+==================  ======================  =====================  =======  =========  =======
+Level               ``core_clk`` arrival    ``mesh_clk`` arrival   Skew     Port skew  Slew
+==================  ======================  =====================  =======  =========  =======
+``ncc_lane``        139.9, 106.1, 88.2 ps                          18.2 ps  10.7 ps    28.3 ps
+                                                                            (SS)
+``saimaa_ncc``      271.2, 208.3, 175.1 ps  87.3, 64.5, 52.7 ps    32.5 ps  11.8 ps    24.8 ps
+                                                                            (SS)
+``ncc_lane_eco``    139.9, 106.1, 88.3 ps                          18.4 ps  11.0 ps    28.3 ps
+                                                                            (SS)
+``saimaa_ncc_eco``  271.2, 208.3, 175.1 ps  87.3, 64.5, 52.8 ps    32.5 ps  11.8 ps    24.8 ps
+                                                                            (SS)
+==================  ======================  =====================  =======  =========  =======
+
+Arrivals are the mean at the port registers at SS, TT and FF. Skew is over all registers, port skew
+is the worst corner's spread of the port registers about their mean (limit 5% of the period, 46.25
+ps in the base and 44.4 ps in the ECO revision), and slew is the worst clock slew at TT (limit
+60 ps). The partition's figures equal those of its run at 46be4c7, as its layout does.
+
+The slice's data-array registers are to be clocked 271.2 ps after the NCC's ``core_clk`` pin at SS
+(208.3 ps at TT, 175.1 ps at FF), the mean arrival at the NCC's 1,155 ``core_clk`` port registers.
+This is 5.6 ps earlier than in the 46be4c7 build, and the ECO top is the same. The mesh stop's
+registers are to be clocked 87.3 ps after the ``mesh_clk`` pin at SS.
+
+A slice tree that clocks its registers at the NCC's pin instead loses about that difference, as
+hold on the paths into the NCC and as setup on the paths out of it.
 
 Port timing
 -----------
@@ -138,20 +162,20 @@ partition outputs              func    601.25 ps (65%)      580 ps
 =============================  ======  ===================  ===================
 
 The partition rows concern the NCC alone. The ECO partition budgets are those of
-``constraints/ncc_lane_eco.func.sdc`` and ``signoff/ncc_lane_eco.toml``, set from the re-closed
-base. Their derivation is in the specification, section Port budgets at 0.888 ns, whose table still
-gives the earlier 465 and 565 ps. Setup uncertainty is 28 ps in the base and 26.7 ps in the ECO
-revision on ``core_clk``, 30 ps on ``mesh_clk`` and 150 ps in shift, with 8 ps of hold uncertainty
-everywhere (hand-off SDCs).
+``constraints/ncc_lane_eco.func.sdc`` and ``signoff/ncc_lane_eco.toml``, derived on the top of
+46be4c7 and checked again on the top of 27e0387, where they hold 28 ps (inputs) and 43 ps (outputs)
+in hand (specification, section Port budgets at 0.888 ns). Setup uncertainty is 28 ps in the base
+and 26.7 ps in the ECO revision on ``core_clk``, 30 ps on ``mesh_clk`` and 150 ps in shift, with
+8 ps of hold uncertainty everywhere (hand-off SDCs).
 
 ECO revision
 ------------
 
-Each ECO level is the routed base of 27e0387 with one ECO round at 0.888 ns, which may only size
-cells, swap Vt and add buffers, legalizes the new and resized cells alone and routes the touched nets
-again. The figures are the round's own (``eco.figures`` of each ECO build), setup at SS and hold at
-SS and FF in the functional mode, before the round on the base's SPEF and after it on its own
-extraction:
+Each ECO level is the routed base of 27e0387 with one ECO round at 0.888 ns. The round may only size
+cells, swap Vt and add buffers, legalizes the new and resized cells alone and routes the touched
+nets again. The figures are the round's own (``eco.figures`` of each ECO build), setup at SS and
+hold at SS and FF in the functional mode, before the round on the base's SPEF and after it on its
+own extraction:
 
 ==========================  ======================  ======================
 Figure                      ``ncc_lane_eco``        ``saimaa_ncc_eco``
@@ -170,7 +194,8 @@ Nets routed again           344                     164
 The new cells are hold buffers (``hold*``): the partition has 1,010 of them against 888 in the
 base, and the top 3,388 against 3,354 (``final.def`` of each level). The final step of the ECO top
 reads hold at FF as +11.7 ps (``final.figures``). Both levels stay well inside the limits of 3%
-moved cells and 25% SLVT.
+moved cells and 25% SLVT. Sign-off's ``frozen`` check counted the same cells at both levels, none
+moved, with 381 nets routed again in the partition and 157 at the top.
 
 Reset
 -----
@@ -195,7 +220,40 @@ With ``test_mode`` at 1 both resets bypass their synchronizers and act at once.
 Power
 -----
 
-PLACEHOLDER_POWER
+=============================  =================================================================
+Item                           Value and source
+=============================  =================================================================
+Supplies                       ``VDD`` and ``VSS``, one domain (``flow/saimaa_ncc/pdn.tcl``)
+Top grid                       M1 and M2 rails at 0.54 um, M5 straps 0.12 um at 5.4 um pitch,
+                               M6 straps 0.288 um at 5.4 um with a second set at 5.4 um
+                               (offset 3.9 um) over the partitions, M7 straps 0.544 um at
+                               10.8 um, offset 4.32 um (``flow/saimaa_ncc/pdn.tcl``)
+Supply pins                    the M7 straps (``-pins M7``), where the chip grid lands, 29
+                               shapes of each net in the LEF
+Partition grid                 M1 and M2 rails, M5 straps 0.12 um at 4.32 um pitch, which are
+                               its supply pins (``flow/ncc_lane/pdn.tcl``,
+                               ``flow/ncc_lane/setup.tcl``)
+IR sources in sign-off         no ``power.sources`` in ``signoff/saimaa_ncc.toml`` or
+                               ``signoff/ncc_lane.toml``, so sign-off feeds each supply over
+                               all its pin shapes (partition: 30 M5 straps each, ideal supply)
+Static drop, partition         0.72% (VSS), 0.66% (VDD), limit 1%, sign-off ``ir``, and 0.75%
+                               in the ECO partition
+Static drop, top               1.53% (VSS, at ``u_lane1``) and 1.40% (VDD), limit 2%, sign-off
+                               ``ir``, fed over the 29 M7 pin shapes of each net, and 1.57%
+                               at the ECO top
+Power on the workload          208.36 mW at TT for the whole NCC, each partition counted at
+                               the 42.09 mW of its own run (35.87 mW of that in its buffer
+                               macros), sign-off ``power`` on the run ``test=workload``, and
+                               214.25 mW at 0.888 ns in the ECO revision (43.33 mW a partition)
+=============================  =================================================================
+
+The M6 straps over the partitions halve the pitch there, because a partition draws all of its
+current through the crossings of the top's M6 and its own M5 straps. The M7 straps stand at an
+offset of 4.32 um, so that no pair straddles a partition edge, where the vias of the two M6 sets
+would break the V6 spacing rule. The drop figures assume that the chip grid holds every M7 strap at
+the supply. With real bumps the drop is larger (integration notes, section Power), and the chip
+grid's own drop is outside the NCC's budget. Every power figure rests on the macros' typical views
+and is an estimate.
 
 Test
 ----
@@ -234,9 +292,38 @@ GDS and are checked by their LEF pins only.
 Sign-off runs
 -------------
 
-PLACEHOLDER_SIGNOFF
+==================  =======  ====================  ===============================================
+Level               Commit   Verdict               Figures
+==================  =======  ====================  ===============================================
+``ncc_lane``        27e0387  SIGNOFF PASS          setup +53.1 ps, hold +9.7 ps, IR drop 0.72%,
+                                                   power 42.09 mW
+``saimaa_ncc``      27e0387  SIGNOFF PASS          setup +56.4 ps, hold +7.1 ps, IR drop 1.53%,
+                                                   power 208.36 mW
+``ncc_lane_eco``    27e0387  SIGNOFF PASS          setup +22.1 ps, hold +13.7 ps, IR drop 0.75%,
+                                                   power 43.33 mW
+``saimaa_ncc_eco``  27e0387  SIGNOFF PASS          setup +20.7 ps, hold +11.1 ps, IR drop 1.57%,
+                                                   power 214.25 mW
+==================  =======  ====================  ===============================================
+
+Each run judged the layouts of the 27e0387 build in that checkout, one after another (runs, Whole
+sign-off, section Both revisions at 27e0387). The verdict is the ``SIGNOFF`` line of the run's log,
+and the figures come from its ``report.json``: setup at SS and hold at the worst corner (FF), both
+in the functional mode, at 0.925 ns in the base and 0.888 ns in the ECO revision. The partition's
+run gave the same figures as its run at 46be4c7. The top's run at 46be4c7 had failed ``ir`` alone
+(2.09% against 2%), which led to the new grid.
+
+Not checked: the DRC deck ran on a sample of windows (191 of 952 at the top, 36 of 104 in the
+partition), as the command draws them, and markers in the rules that stock blocks also break are not
+judged. ``signoff run --release`` has not run on any level.
 
 Known limits and open items
 ---------------------------
 
-PLACEHOLDER_OPEN
+- The ECO revision passed sign-off but waits for the package team's power approval (integration
+  notes).
+- The SRAM views are typical only, so timing, power and IR drop through them are estimates.
+- The top's ``core_clk`` tree is long (insertion about 247 to 299 ps at SS), and the top holds
+  3,354 hold cells (``final.def`` at 27e0387), most of them on port and partition paths (runs,
+  Closure on the 54% outline). A shorter trunk would change the Liberty views' clock arcs.
+- The IR drop was computed with ideal supplies on every top strap. It must be repeated with the
+  chip's bump map once the pitch of the chip grid is agreed.

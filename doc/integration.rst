@@ -23,11 +23,10 @@ Pin             Edge         Notes
 ==============  ===========  ==========================================================
 
 ``core_clk`` enters the south edge on M7 at x = 130.576 um in the built layout, at the east end of
-the address and control pins. The NCC builds its
-own tree and balances it against its partitions, and the clock latency at the pin is given in the
-Liberty views. Each reset must be held low for at least 16 ``mesh_clk`` cycles (16 ns), alone or
-together (the interface specification, section Clocks and resets). The resets are bypassed around
-their synchronizers when ``test_mode`` is 1.
+the address and control pins. The NCC builds its own tree and balances it against its partitions,
+and the clock latency at the pin is given in the Liberty views. Each reset must be held low for at
+least 16 ``mesh_clk`` cycles (16 ns), alone or together (the interface specification, section Clocks
+and resets). The resets are bypassed around their synchronizers when ``test_mode`` is 1.
 
 What the slice must do
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -86,17 +85,16 @@ The data-array pins are ordered along the south edge by the lane partition that 
 16 to 31 of the line (``da_req_wdata`` and ``da_rsp_rdata`` bits [255:128], ``da_req_wbe`` bits
 [31:16]) stand under the east part, 272 pins between x = 146.0 and 271.8 um in the built layout.
 The other three partitions' bytes, the address and the control stand under the west column, 866
-pins. The
-banks should present their bytes in the same order to keep the abutment straight. The exact order is
-in the LEF.
+pins. The banks should present their bytes in the same order to keep the abutment straight. The
+exact order is in the LEF.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The NCC has an M6 and M7 mesh over the whole L, and takes its
-supply from its M7 straps (10.8 um pitch), where the chip grid above lands. The specification's 3% static drop is the
-NCC's own, from those feed points down, with 1% in the lane partitions and 2% in the top. The chip
-grid's drop down to the M7 straps is outside this budget.
+supply from its M7 straps (10.8 um pitch), where the chip grid above lands. The specification's 3%
+static drop is the NCC's own, from those feed points down, with 1% in the lane partitions and 2% in
+the top. The chip grid's drop down to the M7 straps is outside this budget.
 
 The macros are counted at 3 mW for each of the sixteen ``fakeregfile_128x64``, 1 mW for each of the
 three ``fakeregfile_32x46`` and 5 mW for the ``fakeram7_64x256``, 56 mW in all. Their Liberty views
@@ -141,8 +139,15 @@ The partition budgets and the ECO scripts are handed over with them.
 Open items
 ----------
 
-Both levels are routed in a first pass, and sign-off has not passed yet. In that layout ``core_clk``
-reaches the hub's registers about 400 ps after the pin, at SS.
+Both revisions were built at commit 27e0387, and all four levels passed whole sign-off on that
+build. The runs and their figures are in the hand-off notes, section Sign-off runs. What is still
+open:
 
-- The pitch of the chip grid, which sets the NCC's feed points, is to be agreed.
-- The total power comes with the first sign-off run.
+- ``signoff run --release`` has not run on any level, so no release is declared yet.
+- The ECO revision waits for the package team's power approval.
+- The pitch of the chip grid, which sets the NCC's feed points, is to be agreed. The static drop was
+  computed with an ideal supply on every M7 strap and must be repeated with the chip's bump map.
+- The SRAMs have typical-only timing views, so timing, power and IR drop through them are estimates.
+- The NCC's ``core_clk`` tree is long, 247 to 299 ps from the pin to the registers at SS in the
+  Liberty views of the 27e0387 build. A shorter trunk to the partitions would change those clock
+  arcs, and with them the slice's clock offset.

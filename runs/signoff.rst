@@ -103,3 +103,47 @@ synthesis and layout stages byte for byte those of 46be4c7). The four whole sign
 in turn on that build, each at ``-j 4`` with ``--record``, which wrote ``runs/signoff.csv``. The
 later commits change only documents, records and the committed views that this build wrote.
 
+Each run passed every check it had to judge::
+
+    SIGNOFF PASS ncc_lane: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS saimaa_ncc: 29 passed; not applicable: lock, frozen, antenna, faults, record
+    SIGNOFF PASS ncc_lane_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS saimaa_ncc_eco: 30 passed; not applicable: lock, antenna, faults, record
+
+The runs took 24, 57, 21 and 45 minutes. The ECO levels are timed at 0.888 ns with their own
+constraints, and their ``frozen`` check compared each layout with the base's routed database:
+ports, pins, pin order, outline, clock tree and logic were kept, and no base cell moved.
+
+============================  ==========================  ==========================  ==========================  ==========================
+Figure                        ``ncc_lane``                ``saimaa_ncc``              ``ncc_lane_eco``            ``saimaa_ncc_eco``
+============================  ==========================  ==========================  ==========================  ==========================
+Verdict                       PASS                        PASS                        PASS                        PASS
+Setup slack, SS               +53.1 ps                    +56.4 ps                    +22.1 ps                    +20.7 ps
+Hold slack, SS                +31.7 ps                    +30.2 ps                    +38.2 ps                    +33.6 ps
+Hold slack, FF                +9.7 ps                     +7.1 ps                     +13.7 ps                    +11.1 ps
+Clock latency, mean SS        140 ps                      271 ps                      140 ps                      271 ps
+Clock skew                    18 ps                       33 ps                       18 ps                       33 ps
+Port skew                     10.7 ps                     11.8 ps                     11.0 ps                     11.8 ps
+Clock slew, TT                28.2 ps                     24.8 ps                     28.3 ps                     24.8 ps
+Static IR drop                0.72%                       1.53%                       0.75%                       1.57%
+Power                         42.1 mW                     208.4 mW                    43.3 mW                     214.2 mW
+Die area                      9,617.4 um2                 93,290.4 um2                9,617.4 um2                 93,290.4 um2
+Placed cells                  27,377                      44,915                      27,499                      44,949
+Cells added, resized, moved                                                           122, 34, 0                  34, 48, 0
+============================  ==========================  ==========================  ==========================  ==========================
+
+
+The die-area goals passed at every level (``goals``), and the committed views equalled the ones just
+built (``rebuilt``). The top's drop, 1.53%, is the figure that failed at 46be4c7. On the same build
+``make checks`` and ``make checks-eco`` passed every own check: all 18 chains shift at their traced
+lengths in both revisions, no control output is unknown after reset, the partition fills 53.3%
+(53.4% after the ECO), the channels are at most 11.89 um, SLVT is at most 9.9%, and flat timing
+gives setup +46.8 ps at SS and hold +31.0 ps at SS and +7.5 ps at FF in the base, and +15.0 ps,
++34.2 ps and +11.4 ps at 0.888 ns in the ECO revision. The flat hold at SS was read by the flat
+check of commit 27c2c06, which added hold at SS after 27e0387.
+
+Not checked: the lock check was not applicable in these runs, because the clean checkout stood
+outside the project's folder; ``signoff run --only lock`` passed on all four configurations in the
+project's folder. The DRC deck ran on a sample of windows, as the command draws them. No run used
+``--release``, and ``make signoff`` did not run whole as one command on this commit. The SRAMs have
+typical views only.

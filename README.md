@@ -18,7 +18,7 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 | `ncc_lane` | base, 0.925 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
 | `saimaa_ncc` | base, 0.925 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
 | `ncc_lane_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
-| `saimaa_ncc_eco` | 1.125 GHz, 0.888 ns | not ended at the time of writing | whole sign-off at 27e0387 |
+| `saimaa_ncc_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
 
 Release 1.0 is not declared: `make signoff` covering both revisions has not yet run from a clean
 checkout, and no run has used `--release` (see Open). Commits after 27e0387 change only documents,
@@ -33,29 +33,30 @@ power, IR drop) is an estimate.
 
 | Target | Limit | `ncc_lane` | `saimaa_ncc` | `ncc_lane_eco` | `saimaa_ncc_eco` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 3% uncertainty | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | not run | sign-off |
-| Hold at FF (worst corner), 8 ps uncertainty | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | not run | sign-off |
+| Setup at SS, 5% OCV, 3% uncertainty | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | +20.7 ps | sign-off |
+| Hold at FF (worst corner), 8 ps uncertainty | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | +11.1 ps | sign-off |
 | Flat timing across both levels, setup SS / hold FF | >= 0 | | +46.8 / +7.5 ps (hold at SS +31.0 ps) | | +15.0 / +11.4 ps (hold at SS +34.2 ps) | `make checks`, `make checks-eco` |
 | Die area | 10,000 um2 partition, 96,000 um2 top box | 9,617 | 93,290 | 9,617 | 93,290 | sign-off goals |
 | Partition utilization | 54% within 1 point | 53.3% | | 53.4% | | `make checks`, `make checks-eco` |
 | Channels between partitions | <= 12 um | | 11.89 um | | 11.89 um | `make checks` |
-| Static IR drop | 1% partition, 2% top | 0.72% | 1.53% | 0.75% | not run | sign-off (estimate) |
-| Clock latency, mean at SS | | 140 ps | 271 ps | 140 ps | not run | sign-off |
-| Clock slew at TT | <= 60 ps | 28.2 ps | 24.8 ps | 28.3 ps | not run | sign-off |
+| Static IR drop | 1% partition, 2% top | 0.72% | 1.53% | 0.75% | 1.57% | sign-off (estimate) |
+| Clock latency, mean at SS | | 140 ps | 271 ps | 140 ps | 271 ps | sign-off |
+| Clock slew at TT | <= 60 ps | 28.2 ps | 24.8 ps | 28.3 ps | 24.8 ps | sign-off |
 | SLVT share | <= 25% of cells | 9.9% | 5.3% | 9.8% | 5.2% | `make checks`, ECO round |
 | Hold cells (was 3,189 and 11,738, 24,494 over the chip) | half | 888 | 3,354 | | | `make hold-report` |
 | Longest core scan chain, against the mean | within 10% | 909 | 1,355 against 1,349 | 909 | 1,355 | `make check-scan-*` |
 | Shift cycles per pattern (was 8,395 at the top) | | 909 | 1,355 | 909 | 1,355 | `make check-scan-*` |
 | ECO cells added, resized, moved | moved <= 3% | | | 122, 34, 0 | 34, 48, 0 | ECO round (`eco.figures`) |
 | ECO netlist equivalent to the RTL | proved | | | proved | proved | `make eco` (equivalence) and sign-off `equiv` |
-| DRC and LVS | clean | pass | pass | pass | not run | sign-off (deck on a sample of windows) |
+| ECO layout against its base (ports, pins, pin order, outline, clock tree, logic) | unchanged | | | pass | pass | sign-off `frozen` |
+| DRC and LVS | clean | pass | pass | pass | pass | sign-off (deck on a sample of windows) |
 | Integer REDUCE throughput | >= 990 lines per 1,000 cycles | | 1000 | | 1000 | bench `+test=workload` |
 | FP REDUCE throughput times cycles per line | >= 990 | | 500 x 2 = 1000 | | 500 x 2 = 1000 | bench `+test=workload` |
 | REDUCE result to response queue | <= 27 cycles | | 25 worst measured | | 25 | hub assertion in every run |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 99.6%, 99.4% | not run | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 93%, 95% | 100%, 95% | 93%, 95% | not run | sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 99.6%, 99.4% | 99.8%, 99.6% | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 93%, 95% | 100%, 95% | 93%, 95% | 100%, 95% | sign-off |
 | Cells, synthesized and routed | | 23,781, 27,377 | 27,071, 44,915 | 27,499 routed | 44,949 routed | specification, Cell counts |
-| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | not run | sign-off (estimate) |
+| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.2 mW | sign-off (estimate) |
 
 ![Hold cells per 5 x 5 um bin at the top, in the first base (left, 11,738) and the final base of 27e0387 (right, 3,354), drawn by make hold-density](doc/images/saimaa_ncc_hold_density.png)
 
@@ -71,6 +72,8 @@ Closed:
   and hold repair uses the delay cells; the chip's hold cells fell from 24,494 to 6,906.
 - Scan balance: the core chains are at most 0.4% over their mean, and a pattern takes 1,355 shift
   cycles instead of 8,395.
+- Whole sign-off of all four levels at 27e0387: the base at 0.925 ns and the 1.125 GHz revision at
+  0.888 ns, each `SIGNOFF PASS` with its die-area goal (runs, Sign-off).
 - The 1.125 GHz constraints, the analysis of the base at 0.888 ns (runs, ECO at 1.125 GHz) and the
   ECO round of both levels, which moves no base cell and is proved equivalent.
 - Hand-off views of both revisions (`make handoff`), the committed small views under `views/`, and
@@ -82,10 +85,10 @@ Closed:
 Open:
 
 - The SRAMs have typical-only views, so figures through them are estimates.
-- `make signoff`, which now covers both revisions, has not run whole from a clean checkout since
-  the top's grid was mended, and `signoff run --release` has not run on any of the four levels, so
-  release 1.0 is not declared.
-- The top's hub is still clocked up to 314 ps after the pin, because the partitions' trunk needs
+- Release 1.0 is not declared. `make signoff`, which now covers both revisions, has not run whole
+  from a clean checkout since the top's grid was mended (each of its parts ran on the clean checkout
+  of 27e0387), and `signoff run --release` has not run on any of the four levels.
+- The top's hub is still clocked up to 308 ps after the pin, because the partitions' trunk needs
   four buffer levels (129 to 143 ps) to reach `u_lane3`; the targets of 100 ps and 280 ps were
   missed (runs, Closure on the 54% outline).
 - One control mutant survives (a command-queue read during a reset's clear, which no port can
