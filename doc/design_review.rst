@@ -292,6 +292,7 @@ record named.
        cured. Both levels of 27e0387, built from a clean checkout, then passed whole sign-off with
        the goals (top drop 1.53%).
      - Runs, Sign-off, and ``runs/signoff.csv``.
+
 Found sound
 -----------
 
