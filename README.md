@@ -22,7 +22,8 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 Release 1.0 is not declared: `make signoff` covering both revisions has not yet run from a clean
 checkout, and no run has used `--release` (see Open). Commits after 27e0387 change only documents,
-records, comments and the committed views that this build wrote.
+records, comments, the committed views that this build wrote and the flat timing check, which now
+also reads hold at SS.
 
 ## Targets and results
 
