@@ -465,6 +465,13 @@ signoff: handoff eco
 	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
+# RELEASE
+# The release run: the same as make signoff, with the release bars (no open item may stand)
+# and the figures written into runs/signoff.csv. Run it on a clean checkout.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS="--release --record"
+
 # PICTURES
 # A small picture of each routed level for the README.
 IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=480 openroad -no_splash -exit -threads 1 scripts/layout_image.tcl
