@@ -11,5 +11,7 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 EQUIVALENCE = eqcheck --config
 SIMULATE = poppy sim
 SIMULATE_BENCH = $(abspath tools/simulate.sh)
+# Left to itself the simulator builds and runs on about five cores.
+SIMULATE_THREADS = --threads 1 --build-threads 4
 EQUIVALENCE_RUN = tools/equivalence.sh
 export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
