@@ -508,14 +508,33 @@ early-ncc_lane: place-ncc_lane
 early-saimaa_ncc: synth-saimaa_ncc
 	signoff run signoff/saimaa_ncc.toml --early $(TOP)/synth.v
 
+# BENCH AT FOUR FP LANES
+# Every bench run against a copy of the package with FP_LANES = 4, made in the build
+# folder. The RTL, bench and model are the released files.
+FP_LANES_WORK := $(BUILD)/fp-lanes-4
+BENCH_FP_LANES = $(PYTHON) scripts/bench_fp_lanes.py $(addprefix --models ,$(MACRO_MODELS)) \
+  --simulator "$(SIMULATE_BENCH)" --simulator-options "$(SIMULATE_THREADS)"
+
+.PHONY: test-fp-lanes-4 case-fp-lanes
+test-fp-lanes-4:
+	$(BENCH_FP_LANES) --lanes 4 --work $(FP_LANES_WORK)
+
+# A package whose FP_LANES line is declared unsigned must stop the test before any run.
+case-fp-lanes:
+	@rm -rf $(FP_LANES_WORK)-case && mkdir -p $(FP_LANES_WORK)-case
+	cp rtl/ncc_pkg.sv $(FP_LANES_WORK)-case/ncc_pkg.sv
+	patch -s $(FP_LANES_WORK)-case/ncc_pkg.sv < tests/cases/fp_lanes_unsigned.patch
+	scripts/expect_failure.sh fp-lanes '^package: 0 lines .*FP_LANES.* FAIL$$' \
+	  $(BENCH_FP_LANES) --lanes 4 --package $(FP_LANES_WORK)-case/ncc_pkg.sv --work $(FP_LANES_WORK)-case
+
 # CI
 # The partition through placement, which stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply pin; its
 # netlist proved equal to the RTL; early sign-off of both levels; the floorplan and
-# scan check of the partition.
+# scan check of the partition; every bench run at four FP lanes, and its bad input.
 # The two bench runs and the flow are independent: .ci/run gives make -j3.
-.PHONY: ci ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-early ci-floorplan
-ci: ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-floorplan ci-early
+.PHONY: ci ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-early ci-floorplan ci-fp-lanes
+ci: ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-floorplan ci-early ci-fp-lanes
 ci-bench-ncc_lane:
 	signoff run signoff/ncc_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ncc_lane.bench
 ci-bench-saimaa_ncc:
@@ -524,3 +543,4 @@ ci-flow: place-ncc_lane
 ci-equivalence: equivalence-ncc_lane
 ci-floorplan: check-floorplan-ncc_lane
 ci-early: early-ncc_lane early-saimaa_ncc
+ci-fp-lanes: test-fp-lanes-4 case-fp-lanes

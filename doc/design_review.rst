@@ -62,9 +62,12 @@ First review
        of the interface specification, section Floating point, for every lane count.
      - ``+test=directed +seed=4`` with that case, then 24 FP ``MAP`` and ``REDUCE`` commands at
        data-array delays of 0 to 40 cycles with ``llc_fill`` bursts, and the FP commands of both
-       ``+test=random`` runs, all against the model. The bench runs at ``FP_LANES`` = 2 only. The
-       lane's own tests at 4 and 2 were run outside the repository, so no committed test covers
-       ``FP_LANES`` = 4.
+       ``+test=random`` runs, all against the model, at the released ``FP_LANES`` = 2.
+       ``make test-fp-lanes-4``, in CI, builds a copy of the package with ``FP_LANES`` = 4 and
+       runs all eight bench runs on it in the simulator, with the same bench and model. All eight
+       pass, and its workload run gives 1,000 FP lines per 1,000 core cycles at one cycle a line.
+       At 4 lanes the ``REDUCE_BOUND`` assertion leaves out no FP line, and it held in every run.
+       Sign-off's Verilator bench has not run at 4 lanes.
    * - DR-5
      - With two FP lanes a 128-line FP32 ``REDUCE`` staged at one line a cycle reads its last line
        128 cycles after staging it, so the result comes about 150 cycles after the last staging
