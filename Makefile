@@ -466,11 +466,12 @@ signoff: handoff eco
 	exit $$status
 
 # RELEASE
-# The release run: the same as make signoff, with the release bars (no open item may stand)
-# and the figures written into runs/signoff.csv. Run it on a clean checkout.
+# The release run: make signoff with the release bars. No open item may stand, and each
+# level's main figures must lie within 2% of runs/signoff.csv, so a release run cannot
+# also record them. Run it on a clean checkout.
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="--release --record"
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # PICTURES
 # A small picture of each routed level for the README.

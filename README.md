@@ -136,8 +136,8 @@ make handoff        # GDS, LEF, Liberty, netlists, SPEF, SDC by mode and scan ch
 make views-commit   # the small hand-off views into views/, to be committed
 make signoff        # every level of both revisions from a clean checkout, the four sign-offs,
                     # then the own checks of each revision (checks, checks-eco)
-make release        # make signoff with the release bars (no open item may stand), writing the
-                    # figures into runs/signoff.csv; on a clean checkout
+make release        # make signoff with the release bars: no open item may stand, and the
+                    # figures must match runs/signoff.csv; on a clean checkout
 make checks         # the own checks on what is built
 make eco-analysis   # the routed base timed at 0.888 ns, endpoints by class, flat timing
 make eco-budgets    # the partition's port budgets at 0.888 ns from the routed base top
