@@ -96,6 +96,39 @@ package ncc_bench_pkg;
     return line;
   endfunction
 
+  // BF16 elements take the low 16 bits of value
+  function automatic logic [511:0] put_fp(input logic [511:0] line, input logic [2:0] elem_type,
+                                          input int unsigned index, input logic [31:0] value);
+    if (elem_type == TYPE_BF16) line[16*index +: 16] = value[15:0];
+    else line[32*index +: 32] = value;
+    return line;
+  endfunction
+
+  function automatic logic [511:0] fill_fp(input logic [2:0] elem_type, input logic [31:0] value);
+    logic [511:0] line;
+    line = '0;
+    for (int e = 0; e < ((elem_type == TYPE_BF16) ? 32 : 16); e++)
+      line = put_fp(line, elem_type, e, value);
+    return line;
+  endfunction
+
+  // a positive normal value, BF16 in the low 16 bits
+  function automatic logic [31:0] rand_fp_normal(input logic [2:0] elem_type);
+    logic [31:0] value;
+    value        = rand32();
+    value[31]    = 1'b0;
+    value[30:23] = 8'(rand_range(112, 142));
+    return (elem_type == TYPE_BF16) ? {16'd0, value[31:16]} : value;
+  endfunction
+
+  // bit position of every element of the given width
+  function automatic logic [511:0] bit_column(input int unsigned width, input int unsigned position);
+    logic [511:0] column;
+    column = '0;
+    for (int i = 0; i < 512; i++) column[i] = (i % width) == position;
+    return column;
+  endfunction
+
   // LLC TRAFFIC
   typedef enum int {
     LLC_OFF,

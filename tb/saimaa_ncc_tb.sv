@@ -325,6 +325,23 @@ module saimaa_ncc_tb;
     else $display("[%0t] CHECK %s FAIL (%0d errors)", $time, check_name, error_count - check_errors);
   endtask
 
+  // KNOWN ANSWERS
+  // The lines are placed from KNOWN_LINE of the read-write region on, and the REDUCE runs
+  // alone, so its response is checked here as well as by the scoreboard.
+  localparam int KNOWN_LINE = 480;
+
+  task automatic known_reduce(input logic [2:0] elem_type, input logic [3:0] op,
+                              input logic [511:0] lines[$], input logic [63:0] expected,
+                              input logic [63:0] care);
+    foreach (lines[k]) preload_line(region_va(REGION_RW, KNOWN_LINE + k), lines[k]);
+    send(make_reduce(elem_type, op, lines.size(), region_va(REGION_RW, KNOWN_LINE)));
+    drain(check_name);
+    if (u_score.last_fault || ((u_score.last_response ^ expected) & care) != 64'd0)
+      fail($sformatf("%s: %s REDUCE op %0d of %0d lines from %h gave %0d/%h, expected %h in bits %h",
+                     check_name, type_name(elem_type), op, lines.size(), lines[0], u_score.last_fault,
+                     u_score.last_response, expected, care));
+  endtask
+
   // KNOB SETS
   task automatic quiet_port(input int unsigned delay = 2);
     u_array.ready_percent = 100;
@@ -762,6 +779,68 @@ module saimaa_ncc_tb;
     send(make_map(TYPE_INT16, OP_SUB, 150, region_va(REGION_RW, 0), region_va(REGION_RW, 0),
                   region_va(REGION_RW, 0), '1));
     drain("SR-6");
+    check_end();
+
+    // Every element is -0 but the ones under test, so the sign of an exact zero sum passes
+    // through each later adder of the fold unchanged and reaches the result. The answers hold
+    // whatever the fold order: -0 only if every sum is -0 + -0, else +0.
+    check_begin("FP zero signs through the fold");
+    quiet_port(2);
+    for (int f = 0; f < 2; f++) begin
+      logic [2:0]   elem_type;
+      int unsigned  count;
+      int unsigned  levels;
+      logic [31:0]  minus_zero;
+      logic [31:0]  value;
+      logic [511:0] zeros;
+      logic [511:0] line;
+
+      elem_type  = f ? TYPE_FP32 : TYPE_BF16;
+      count      = f ? 16 : 32;
+      levels     = f ? 4 : 5;
+      minus_zero = f ? 32'h8000_0000 : 32'h0000_8000;
+      zeros      = fill_fp(elem_type, minus_zero);
+
+      known_reduce(elem_type, OP_ADD, '{zeros}, 64'(minus_zero), '1);
+      known_reduce(elem_type, OP_MAX, '{zeros}, 64'(minus_zero), '1);
+
+      for (int e = 0; e < count; e++) begin
+        // one +0, on an even line and on an odd one
+        line = put_fp(zeros, elem_type, e, 32'd0);
+        known_reduce(elem_type, OP_ADD, '{line}, 64'd0, '1);
+        known_reduce(elem_type, OP_MAX, '{line}, 64'd0, '1);
+        known_reduce(elem_type, OP_ADD, '{zeros, line}, 64'd0, '1);
+
+        // v and -v, first in the even and odd partials, then at each level of the fold
+        value = rand_fp_normal(elem_type);
+        known_reduce(elem_type, OP_ADD, '{put_fp(zeros, elem_type, e, value),
+                                          put_fp(zeros, elem_type, e, value | minus_zero)}, 64'd0, '1);
+        for (int l = 0; l < levels; l++) begin
+          line = put_fp(zeros, elem_type, e, value);
+          line = put_fp(line, elem_type, e ^ (1 << l), value | minus_zero);
+          known_reduce(elem_type, OP_ADD, '{line}, 64'd0, '1);
+        end
+      end
+    end
+    check_end();
+
+    // OR over lines that have one bit clear in every element, and AND over lines that have it
+    // set, so that each result bit takes the value that random lines almost never give it.
+    check_begin("integer OR and AND by bit column");
+    for (int t = TYPE_INT8; t <= TYPE_INT32; t++) begin
+      int unsigned width;
+      width = element_bits(3'(t));
+      for (int b = 0; b < width; b++) begin
+        logic [511:0] column;
+        column = bit_column(width, b);
+        known_reduce(3'(t), OP_OR,
+                     '{rand_line() & ~column, rand_line() & ~column, rand_line() & ~column},
+                     64'd0, 64'd1 << b);
+        known_reduce(3'(t), OP_AND,
+                     '{rand_line() | column, rand_line() | column, rand_line() | column},
+                     64'd1 << b, 64'd1 << b);
+      end
+    end
     check_end();
   endtask
 
