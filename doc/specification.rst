@@ -45,15 +45,16 @@ Cell counts
 
 The plan gave 24,000 cells to each partition and 16,000 to the top's own logic, about 112,000 in
 all. The partition came in within 1% of its plan and the top at 1.7 times it. Counts are standard
-cells without taps and fill, with macros and partitions left out. The routed counts are from the
-runs lane-route-13 and top-route-9 (commit 27e0387), which sign-off judged.
+cells without taps and fill, with macros and partitions left out. The synthesized counts are from
+the synthesis of the release build (commit b1d7a8a). The routed counts are from the runs
+lane-route-13 and top-route-9 (commit 27e0387), which sign-off judged.
 
 =========================  =======  ===========  =======  =======================
 Level                      Plan     Synthesized  Routed   Registers (synthesized)
 =========================  =======  ===========  =======  =======================
 partition, each copy       24,000   23,781       27,377   3,636
-top, its own cells         16,000   27,071       44,915   8,719
-chip, top and four copies  112,000  122,195      154,423  23,263
+top, its own cells         16,000   27,022       44,915   8,719
+chip, top and four copies  112,000  122,146      154,423  23,263
 =========================  =======  ===========  =======  =======================
 
 From synthesis to the routed layout the partition grows by 15% and the top by 66%. The growth is the
@@ -61,26 +62,32 @@ clock tree, the buffers of repair and the hold cells (888 in the partition and 3
 At the top most of it is the buffers of setup and slew repair (about 11,500), many of them on the
 partitions' buses, which run up to 330 um from the hub.
 
-The top's synthesized cells are given below by unit. Registers are counted by the instance name of
-the flop. Other cells carry no unit in their names, so each is counted with the registers and macro
-inputs that its fan-out reaches, split evenly where it reaches several units. A cell that drives
-only partition pins or output ports is counted with the register behind it.
+The top's synthesized cells are given below by unit. The table is written by ``make cells-by-unit``
+from the synthesized netlist of the release build (commit b1d7a8a). Registers are counted by the
+instance name of the flop, and macros by theirs (the command queue's RAM is ``u_cmd_ram``). Other
+cells mostly carry no unit in their names, so each is counted with the registers and macro inputs
+that its fan-out reaches, split evenly where it reaches several units. The fractions are summed per
+unit and rounded only at the end, so the total is exact. A cell that drives only partition pins or
+output ports is counted with the registers behind it (793 cells). Two buffers carry the output of a
+tie-low cell to ``scan_out[16]`` and ``scan_out[17]``. They have no register on either side and are
+given a row of their own. Any other cell that reaches no unit makes the count fail.
 
-===============================  ========================================================  =========  ===========  ======
-Unit                             Instance prefix                                           Registers  Other cells  Total
-===============================  ========================================================  =========  ===========  ======
-top reduction                    ``u_hub.u_top_reduce``                                    1,192      6,317        7,509
-data-array port registers        ``u_hub.u_da_port``                                       1,752      5,462        7,214
-sequencer                        ``u_hub.u_decode``, ``u_issue``, ``u_gen``, ``g_stream``  1,234      2,284        3,518
-write side and write-data queue  ``u_hub.u_write``                                         1,789      816          2,605
-response queue                   ``u_front_end.u_rsp_write``, ``u_rsp_read``               701        1,041        1,742
-response slots                   ``u_hub.u_slots``                                         538        966          1,504
-partition port registers         ``u_hub.g_lane``                                          1,049      441          1,490
-TLB                              ``u_hub.u_tlb``                                           44         670          714
-command queue                    ``u_front_end.u_cmd_write``, ``u_cmd_read``               391        275          666
-arbiter and reset control        ``u_hub.u_arbiter``, ``u_front_end.u_reset_ctrl``         29         80           109
-total                                                                                      8,719      18,352       27,071
-===============================  ========================================================  =========  ===========  ======
+===============================  ==========================================================  =========  ===========  ======
+Unit                             Instance prefix                                             Registers  Other cells  Total
+===============================  ==========================================================  =========  ===========  ======
+top reduction                    ``u_hub.u_top_reduce``                                      1,192      6,303        7,495
+data-array port registers        ``u_hub.u_da_port``                                         1,752      5,453        7,205
+sequencer                        ``u_hub.u_decode``, ``u_issue``, ``u_gen``, ``g_stream``    1,234      2,275        3,509
+write side and write-data queue  ``u_hub.u_write``                                           1,789      814          2,603
+response queue                   ``u_front_end.u_rsp_write``, ``u_rsp_read``                 701        1,029        1,730
+response slots                   ``u_hub.u_slots``                                           538        967          1,505
+partition port registers         ``u_hub.g_lane``                                            1,049      444          1,493
+TLB                              ``u_hub.u_tlb``                                             44         668          712
+command queue                    ``u_front_end.u_cmd_write``, ``u_cmd_read``, ``u_cmd_ram``  391        274          665
+arbiter and reset control        ``u_hub.u_arbiter``, ``u_front_end.u_reset_ctrl``           29         74           103
+tie-offs at output ports         none                                                        0          2            2
+total                                                                                        8,719      18,303       27,022
+===============================  ==========================================================  =========  ===========  ======
 
 The top is large because it holds whole lines. Seven 512-bit lines are kept in registers: the three
 entries of the write-data queue, the spare entry, the request entry at ``da_req_wdata`` and the
@@ -89,7 +96,7 @@ partitions. These are 3,584 registers, 41% of the top's. The port's three line r
 from a select, and the select of the write data (queue head or drained line) feeds them, which gives
 the port about 3.6 other cells per line bit. The top reduction holds the four 64-bit partials and
 folds them twice, with three FP32 adders (about 790 cells each, registers included) and three 64-bit
-integer folds that compare and add over two cycles. Inverters are 6,225 of the other cells, 3,986 of
+integer folds that compare and add over two cycles. Inverters are 6,134 of the other cells, 3,983 of
 them on a register's output, because the flop that synthesis uses (``DFFHQNx1``) has only an
 inverted output.
 

@@ -23,7 +23,7 @@ TOP_STITCHING ?= $(TOP)/cts.log
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
-  case-eco-limits case-scan-description case-fp-lanes
+  case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
@@ -105,10 +105,17 @@ check-flat-ss check-flat-ff: check-flat-%:
 	  $(addprefix --lib ,$(if $(filter ss,$*),$(SS_LIBS),$(FF_LIBS)) $(MACRO_TIMING)) \
 	  --sdc $(TOP_SDC) $(call flat_parasitics,$(if $(filter ss,$*),SS,FF)) --work $(CHECKS)/flat
 
+# CELLS BY UNIT
+# The table of the specification's section Cell counts. It fails on a cell that reaches no
+# unit and on a total that differs from the netlist's standard cells.
+.PHONY: cells-by-unit
+cells-by-unit:
+	$(PYTHON) scripts/cells_by_unit.py --netlist $(TOP)/synth.v --top saimaa_ncc $(addprefix --lef ,$(CHECK_LEFS))
+
 # BAD INPUTS
 # Each case feeds a check one broken input and passes only when the check fails on it.
 .PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
-  case-eco-limits case-scan-description
+  case-eco-limits case-scan-description case-cells-by-unit
 case-scan:
 	@mkdir -p $(CHECKS)/case-scan
 	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
@@ -169,3 +176,9 @@ case-scan-description:
 	  '^scan description scan_case scan_in\[0\] to scan_out\[0\]: 2 flops, the stitching log gives 3 FAIL$$' \
 	  $(PYTHON) scripts/scan_description.py --netlist tests/cases/scan_description_short.v --top scan_case \
 	  --stitching scan_case=tests/cases/scan_description_short.stitching --out $(CHECKS)/case-scan-description/scan_case.scan
+
+# The AND gate's output is left open, so its fan-out reaches no unit.
+case-cells-by-unit:
+	scripts/expect_failure.sh cells-by-unit '^cells by unit: 1 of 3 other cells reach no unit FAIL$$' \
+	  $(PYTHON) scripts/cells_by_unit.py --netlist tests/cases/cells_unreached.v --top cells_case \
+	  $(addprefix --lef ,$(CELL_LEFS))
