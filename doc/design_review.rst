@@ -271,7 +271,7 @@ record named.
        pattern takes 1,355 shift cycles instead of 8,395. No chain crosses clock domains.
      - ``make check-scan-saimaa_ncc`` traces and shifts all 18 chains at their new lengths.
    * - PR-4
-     - The specification planned 16,000 cells for the top's own logic, and synthesis gives 27,071.
+     - The specification planned 16,000 cells for the top's own logic, and synthesis gives 27,022.
      - low
      - The specification's cell counts give the synthesized and routed figures of both levels and
        the chip, and the top's cells by unit. Seven whole lines are held in registers, 41% of the

@@ -95,7 +95,7 @@ read-data register of the data-array port, and the 128-bit ``drain_data`` port r
 partitions. These are 3,584 registers, 41% of the top's. The port's three line registers each load
 from a select, and the select of the write data (queue head or drained line) feeds them, which gives
 the port about 3.6 other cells per line bit. The top reduction holds the four 64-bit partials and
-folds them twice, with three FP32 adders (about 790 cells each, registers included) and three 64-bit
+folds them twice, with three FP32 adders and three 64-bit
 integer folds that compare and add over two cycles. Inverters are 6,134 of the other cells, 3,983 of
 them on a register's output, because the flop that synthesis uses (``DFFHQNx1``) has only an
 inverted output.
