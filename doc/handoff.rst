@@ -9,13 +9,14 @@ engineer who places the macro in the slice. They add the figures of the built la
 integration notes and do not repeat them. The slice's duties at the ports are in the integration
 notes, section What the slice must do.
 
-Unless a row names another source, the base figures come from the layouts built from a clean
-checkout at commit 27e0387 and from the whole sign-off run of each level on that build. The
-partition's layout is byte-identical to the one built at 46be4c7. The top's changed, because its M6
-straps were doubled over the partitions and its M7 straps moved (Power, below). The ECO levels were
-built in the same checkout by ``make eco`` on that base (``base.commit`` 27e0387). The sign-off runs
-were made in that checkout after its views had been committed (4435706), so the ``rebuilt`` check
-compares the committed views with the ones just built.
+The delivered views are those of release 1.0, commit b1d7a8a. ``make release`` built both revisions
+from a clean checkout of that commit and judged each level with ``signoff run --release``
+(Sign-off runs, below). Its layouts and views are byte for byte those built at commit 27e0387, so
+the figures below, which were read from the 27e0387 build unless a row names another source, hold
+for the release. The partition's layout is also byte-identical to the one built at 46be4c7. The
+top's changed after 46be4c7, because its M6 straps were doubled over the partitions and its M7
+straps moved (Power, below). The ECO levels are built by ``make eco`` on the base of the same
+checkout, whose commit each ECO folder names in ``base.commit`` (b1d7a8a in the release build).
 
 Views
 -----
@@ -292,29 +293,31 @@ GDS and are checked by their LEF pins only.
 Sign-off runs
 -------------
 
-==================  =======  ====================  ===============================================
-Level               Commit   Verdict               Figures
-==================  =======  ====================  ===============================================
-``ncc_lane``        27e0387  SIGNOFF PASS          setup +53.1 ps, hold +9.7 ps, IR drop 0.72%,
-                                                   power 42.09 mW
-``saimaa_ncc``      27e0387  SIGNOFF PASS          setup +56.4 ps, hold +7.1 ps, IR drop 1.53%,
-                                                   power 208.36 mW
-``ncc_lane_eco``    27e0387  SIGNOFF PASS          setup +22.1 ps, hold +13.7 ps, IR drop 0.75%,
-                                                   power 43.33 mW
-``saimaa_ncc_eco``  27e0387  SIGNOFF PASS          setup +20.7 ps, hold +11.1 ps, IR drop 1.57%,
-                                                   power 214.25 mW
-==================  =======  ====================  ===============================================
+==================  =======================  ============  =====================================
+Level               Run                      Verdict       Figures
+==================  =======================  ============  =====================================
+``ncc_lane``        release run at b1d7a8a   SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
+                                                           0.72%, power 42.09 mW
+``saimaa_ncc``      release run at b1d7a8a   SIGNOFF PASS  setup +56.4 ps, hold +7.1 ps, IR drop
+                                                           1.53%, power 208.36 mW
+``ncc_lane_eco``    release run at b1d7a8a   SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
+                                                           0.75%, power 43.33 mW
+``saimaa_ncc_eco``  release run at b1d7a8a   SIGNOFF PASS  setup +20.7 ps, hold +11.1 ps, IR drop
+                                                           1.57%, power 214.25 mW
+==================  =======================  ============  =====================================
 
-Each run judged the layouts of the 27e0387 build in that checkout, one after another (runs, Whole
-sign-off, section Both revisions at 27e0387). The verdict is the ``SIGNOFF`` line of the run's log,
-and the figures come from its ``report.json``: setup at SS and hold at the worst corner (FF), both
-in the functional mode, at 0.925 ns in the base and 0.888 ns in the ECO revision. The partition's
-run gave the same figures as its run at 46be4c7. The top's run at 46be4c7 had failed ``ir`` alone
-(2.09% against 2%), which led to the new grid.
+Each level was judged by ``signoff run --release`` within ``make release`` on a clean checkout of
+b1d7a8a, one after another (runs, Whole sign-off, section Release 1.0). The verdict is the
+``SIGNOFF`` line of the run's log, and the figures come from its ``report.json``: setup at SS and
+hold at the worst corner (FF), both in the functional mode, at 0.925 ns in the base and 0.888 ns in
+the ECO revision. They equal those of the whole runs at 27e0387, whose layouts were the same byte
+for byte. The top's run at 46be4c7 had failed ``ir`` alone (2.09% against 2%), which led to the
+new grid.
 
-Not checked: the DRC deck ran on a sample of windows (191 of 952 at the top, 36 of 104 in the
-partition), as the command draws them, and markers in the rules that stock blocks also break are not
-judged. ``signoff run --release`` has not run on any level.
+Not checked: the DRC deck ran on a sample of windows in each run (191 of 952 at the top, 36 of 104
+in the partition), as the command draws them, and markers in the rules that stock blocks also break
+are not judged. The runs, Whole sign-off, section Release 1.0, give the windows that further draws
+covered.
 
 Known limits and open items
 ---------------------------

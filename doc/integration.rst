@@ -139,11 +139,11 @@ The partition budgets and the ECO scripts are handed over with them.
 Open items
 ----------
 
-Both revisions were built at commit 27e0387, and all four levels passed whole sign-off on that
-build. The runs and their figures are in the hand-off notes, section Sign-off runs. What is still
-open:
+Release 1.0 is commit b1d7a8a. ``make release`` built both revisions from a clean checkout of it,
+and all four levels passed ``signoff run --release``. Its layouts are byte for byte those built at
+commit 27e0387. The runs and their figures are in the hand-off notes, section Sign-off runs. What is
+still open:
 
-- ``signoff run --release`` has not run on any level, so no release is declared yet.
 - The ECO revision waits for the package team's power approval.
 - The pitch of the chip grid, which sets the NCC's feed points, is to be agreed. The static drop was
   computed with an ideal supply on every M7 strap and must be repeated with the chip's bump map.

@@ -147,3 +147,40 @@ outside the project's folder; ``signoff run --only lock`` passed on all four con
 project's folder. The DRC deck ran on a sample of windows, as the command draws them. No run used
 ``--release``, and ``make signoff`` did not run whole as one command on this commit. The SRAMs have
 typical views only.
+
+Release 1.0
+-----------
+
+``make release`` ran once as one command on a clean checkout of commit b1d7a8a, with ``build/``
+empty: synthesis and layout of both levels, the ECO round of both levels on that base, the
+hand-off views, ``signoff run --release`` of ``ncc_lane``, ``saimaa_ncc``, ``ncc_lane_eco`` and
+``saimaa_ncc_eco`` in turn (each at ``-j 4``), then ``make checks`` and ``make checks-eco``. It took
+2 h 4 min (2:03:57 wall, at most 6.8 GB in one process) and ended with exit 0::
+
+    SIGNOFF PASS ncc_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS saimaa_ncc: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS ncc_lane_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS saimaa_ncc_eco: 32 passed; not applicable: antenna, faults
+
+The release bars allow no open item, and none was listed. The ``lock`` check passed at every
+level, since the checkout stood in the project's folder, and the ``record`` check passed at every
+level: each figure of ``runs/signoff.csv`` was measured again within its bound. The runs took about
+17, 38, 17 and 37 minutes.
+
+The build was the same as that of 27e0387: ``final.def``, ``final.v`` and ``final.gds`` of all four
+levels are byte for byte those of the 27e0387 build, and the ``rebuilt`` check found the committed
+views equal to the new ones. Every figure in the table of the section Both revisions at 27e0387
+came out the same, to the digit given there, and so did coverage (lines and branches: 100% and
+100%, 100% and 99.8%, 99.6% and 99.4%, 99.8% and 99.6%) and the mutant check (93% and 95% in the
+partition, 100% and 95% at the top, in both revisions). The README's figures at b1d7a8a, which
+came from the 27e0387 runs, all matched the release runs. Every own check passed with the
+figures of that section: all 18 chains shift at their traced lengths in both revisions,
+utilization 53.3% and 53.4%, channels at most 11.89 um, SLVT 9.9% and 5.3% (9.8% and 5.2% after
+the ECO), flat setup at SS +46.8 ps and +15.0 ps, flat hold at SS +31.0 ps and +34.2 ps, and at FF
++7.5 ps and +11.4 ps.
+
+Not checked: the DRC deck ran on a sample of windows in each run (36 of 104 in the partition, 191
+of 952 at the top), as the command draws them. The SRAMs have typical views only. The bench of the
+release is that of b1d7a8a. Two known-answer checks were added to its directed run afterwards
+(7539753); with them the partition's mutant check catches 30 of 30 over all modules (testbench
+notes, Mutants).

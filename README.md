@@ -10,33 +10,37 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status.** Both revisions are laid out on the 54% outline (partition 130 x 73.98 um, top
-280 x 333.18 um) from the frozen RTL, and were built from a clean checkout of commit 27e0387:
+**Status: release 1.0 is commit b1d7a8a.** Both revisions are laid out on the 54% outline
+(partition 130 x 73.98 um, top 280 x 333.18 um) from the frozen RTL. `make release`, which is
+`make signoff` with the release bars, ran whole on a clean checkout of b1d7a8a: it built every
+level of both revisions from the committed files, judged each with `signoff run --release`, and ran
+the own checks of both revisions. Every level passed, and so did every own check:
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
-| `ncc_lane` | base, 0.925 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
-| `saimaa_ncc` | base, 0.925 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
-| `ncc_lane_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
-| `saimaa_ncc_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | whole sign-off at 27e0387 |
+| `ncc_lane` | base, 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at b1d7a8a |
+| `saimaa_ncc` | base, 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at b1d7a8a |
+| `ncc_lane_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at b1d7a8a |
+| `saimaa_ncc_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at b1d7a8a |
 
-Release 1.0 is not declared: `make signoff` covering both revisions has not yet run from a clean
-checkout, and no run has used `--release` (see Open). Commits after 27e0387 change only documents,
-records, comments, the committed views that this build wrote and the flat timing check, which now
-also reads hold at SS.
+The layouts of that run are byte for byte those of commit 27e0387, whose whole runs wrote
+`runs/signoff.csv`, and each release run matched that record. Commits after b1d7a8a add two
+known-answer checks to the bench's directed run, a script that counts the top's cells by unit with
+its make targets, and documents and records. The RTL, constraints, flow, sign-off configurations,
+committed views and the targets of the release run are the release's.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs at 27e0387 (`runs/signoff.rst`, `runs/signoff.csv`)
-unless the row names another source. The ECO levels are timed at 0.888 ns with the 1.125 GHz
-constraints. The SRAMs have typical-only timing views, so every figure through them (timing,
+Figures come from the release runs at b1d7a8a (`runs/signoff.rst`), which equal the recorded
+runs at 27e0387 (`runs/signoff.csv`), unless the row names another source. The ECO levels are
+timed at 0.888 ns with the 1.125 GHz constraints. The SRAMs have typical-only timing views, so every figure through them (timing,
 power, IR drop) is an estimate.
 
 | Target | Limit | `ncc_lane` | `saimaa_ncc` | `ncc_lane_eco` | `saimaa_ncc_eco` | Source |
 |---|---|---|---|---|---|---|
 | Setup at SS, 5% OCV, 3% uncertainty | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | +20.7 ps | sign-off |
 | Hold at FF (worst corner), 8 ps uncertainty | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | +11.1 ps | sign-off |
-| Flat timing across both levels, setup SS / hold FF | >= 0 | | +46.8 / +7.5 ps (hold at SS +31.0 ps) | | +15.0 / +11.4 ps (hold at SS +34.2 ps) | `make checks`, `make checks-eco` |
+| Flat timing across both levels, setup SS / hold FF | >= 0 | | +46.8 / +7.5 ps (hold at SS +31.0 ps) | | +15.0 / +11.4 ps (hold at SS +34.2 ps) | `make checks`, `make checks-eco` in `make release` |
 | Die area | 10,000 um2 partition, 96,000 um2 top box | 9,617 | 93,290 | 9,617 | 93,290 | sign-off goals |
 | Partition utilization | 54% within 1 point | 53.3% | | 53.4% | | `make checks`, `make checks-eco` |
 | Channels between partitions | <= 12 um | | 11.89 um | | 11.89 um | `make checks` |
@@ -55,8 +59,8 @@ power, IR drop) is an estimate.
 | FP REDUCE throughput times cycles per line | >= 990 | | 500 x 2 = 1000 | | 500 x 2 = 1000 | bench `+test=workload` |
 | REDUCE result to response queue | <= 27 cycles | | 25 worst measured | | 25 | hub assertion in every run |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 99.6%, 99.4% | 99.8%, 99.6% | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 93%, 95% | 100%, 95% | 93%, 95% | 100%, 95% | sign-off |
-| Cells, synthesized and routed | | 23,781, 27,377 | 27,071, 44,915 | 27,499 routed | 44,949 routed | specification, Cell counts |
+| Mutants caught, all and control | >= 85%, >= 70% | 93%, 95% (100%, 95% with the bench after the release) | 100%, 95% | 93%, 95% | 100%, 95% | sign-off; the later bench in `tb/README.rst`, Mutants |
+| Cells, synthesized and routed | | 23,781, 27,377 | 27,022, 44,915 | 27,499 routed | 44,949 routed | specification, Cell counts |
 | Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.2 mW | sign-off (estimate) |
 
 ![Hold cells per 5 x 5 um bin at the top, in the first base (left, 11,738) and the final base of 27e0387 (right, 3,354), drawn by make hold-density](doc/images/saimaa_ncc_hold_density.png)
@@ -67,37 +71,36 @@ Closed:
 
 - The specification, interface specification, integration and hand-off notes, and the review table
   (DR-1 to DR-18, PR-1 to PR-6).
-- The reference model, the RTL (frozen at e1fc71b) and the self-checking bench with eight runs.
+- The reference model, the RTL (frozen at e1fc71b) and the self-checking bench with eight runs,
+  which also run at four FP lanes against a copy of the package (review finding DR-4).
 - The 54% outline at both levels, with the die-area goals met (runs, Closure on the 54% outline).
 - Hold repair at its causes: the chains are stitched after the clock tree, the trees are shorter,
   and hold repair uses the delay cells; the chip's hold cells fell from 24,494 to 6,906.
 - Scan balance: the core chains are at most 0.4% over their mean, and a pattern takes 1,355 shift
   cycles instead of 8,395.
-- Whole sign-off of all four levels at 27e0387: the base at 0.925 ns and the 1.125 GHz revision at
-  0.888 ns, each `SIGNOFF PASS` with its die-area goal (runs, Sign-off).
+- Release 1.0 at b1d7a8a: `make release` from a clean checkout, with `SIGNOFF PASS` under
+  `--release` for the base at 0.925 ns and the 1.125 GHz revision at 0.888 ns at both levels, each
+  with its die-area goal, and every own check passing (runs, Sign-off, section Release 1.0).
 - The 1.125 GHz constraints, the analysis of the base at 0.888 ns (runs, ECO at 1.125 GHz) and the
   ECO round of both levels, which moves no base cell and is proved equivalent.
 - Hand-off views of both revisions (`make handoff`), the committed small views under `views/`, and
   the hand-off notes.
-- `make signoff` ran once as one command from a clean checkout (commit 46be4c7, 1 h 30 min): it
-  passed the partition and every own check, and failed the top on static drop (2.09%), which the
-  M6 straps over the partitions then cured (runs, Sign-off).
 
 Open:
 
 - The SRAMs have typical-only views, so figures through them are estimates.
-- Release 1.0 is not declared. `make signoff`, which now covers both revisions, has not run whole
-  from a clean checkout since the top's grid was mended (each of its parts ran on the clean checkout
-  of 27e0387), and `signoff run --release` has not run on any of the four levels.
 - The top's hub is still clocked up to 308 ps after the pin, because the partitions' trunk needs
   four buffer levels (129 to 143 ps) to reach `u_lane3`; the targets of 100 ps and 280 ps were
   missed (runs, Closure on the 54% outline).
-- One control mutant survives (a command-queue read during a reset's clear, which no port can
-  see), and the bench's known limits are listed in `tb/README.rst`.
-- The top's own cells (27,071 synthesized) stand well above the plan's 16,000; the specification,
+- One control mutant survives at each level, #91 in the partition (its even and odd FP partials
+  swapped) and #94 at the top (a command-queue read during a reset's clear). Neither can be seen at
+  a port; `tb/README.rst`, Mutants, gives the reasoning and a proof that ran outside the bench. The
+  bench's known limits are listed there too.
+- The top's own cells (27,022 synthesized) stand well above the plan's 16,000; the specification,
   Cell counts, says where they are.
-- DR-4 at `FP_LANES = 4` has no committed test, and the DRC deck samples windows, as the sign-off
-  command draws them.
+- The DRC deck runs on a sample of windows, as the sign-off command draws them (runs, Sign-off,
+  section Release 1.0, gives the windows that further draws covered).
+- Sign-off's own bench has run at `FP_LANES = 2` only; the value 4 is run in the simulator alone.
 
 ## Repository
 
@@ -147,3 +150,22 @@ make eco-flat       # flat timing of both ECO layouts
 ```
 
 `build/` holds everything that is built and is not part of the repository.
+
+## Rebuilding the release
+
+Every result of release 1.0 is rebuilt from a clean checkout of b1d7a8a. `build/` may be a link to
+a folder elsewhere (the whole build takes about 15 GB). The layout steps run at four threads
+(`THREADS` in `tools/tools.mk`) and repeat exactly at that count, so the rebuilt views must equal
+the committed ones, which sign-off's `rebuilt` check compares.
+
+| Result | Command | Where |
+|---|---|---|
+| Layouts of both levels, base revision | `make final` | `build/ncc_lane/`, `build/saimaa_ncc/` |
+| ECO round of both levels at 0.888 ns, on that base | `make eco` | `build/ncc_lane_eco/`, `build/saimaa_ncc_eco/` |
+| Hand-off views of both revisions | `make handoff` | `build/handoff/LEVEL/` |
+| Sign-off of one level | `signoff run signoff/LEVEL.toml` (`--release` for the release bars) | `build/signoff/LEVEL/` |
+| Own checks of each revision | `make checks`, `make checks-eco` | `build/checks/`, `build/checks-eco/` |
+| All of the above, as released | `make release` | |
+| Bench at four FP lanes | `make test-fp-lanes-4` | `build/fp-lanes-4/` |
+| The top's cells by unit | `make cells-by-unit` | printed |
+| Pictures of both layouts | `make images` | `doc/images/` |
