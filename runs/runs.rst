@@ -69,7 +69,8 @@ Records:
   outline, the shorter clock trees, the scan chains stitched after the tree and balanced at the
   top, and the hold repair.
 
-- ``signoff.rst``: the whole sign-off runs of both levels, and ``signoff.csv``, the figures
-  they recorded.
+- ``signoff.rst``: the whole sign-off runs of both levels and both revisions, the release run of
+  ``make release`` at b1d7a8a, and ``signoff.csv``, the figures that the runs at 27e0387
+  recorded.
 - ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
   top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.
