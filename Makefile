@@ -465,6 +465,24 @@ signoff: handoff eco
 	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
+# FURTHER DRC DRAWS
+# Sign-off's DRC runs on a sample of windows. Each seed draws another sample of one level,
+# and drc-windows counts the windows that the whole run and the draws covered together.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_LEVEL ?= ncc_lane
+DRC_SEEDS ?= 2 3 4
+DRC_RUNS = $(BUILD)/signoff/$(DRC_LEVEL) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(DRC_LEVEL)-drc-$(seed))
+.PHONY: drc-draws drc-windows
+drc-draws:
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $$seed -j 4 \
+	    --out $(BUILD)/signoff/$(DRC_LEVEL)-drc-$$seed || status=1; \
+	done; exit $$status
+	$(MAKE) drc-windows
+
+drc-windows:
+	$(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_RUNS)
+
 # RELEASE
 # The release run: make signoff with the release bars. No open item may stand, and each
 # level's main figures must lie within 2% of runs/signoff.csv, so a release run cannot

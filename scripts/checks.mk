@@ -23,7 +23,7 @@ TOP_STITCHING ?= $(TOP)/cts.log
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
-  case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit
+  case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
@@ -115,7 +115,7 @@ cells-by-unit:
 # BAD INPUTS
 # Each case feeds a check one broken input and passes only when the check fails on it.
 .PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
-  case-eco-limits case-scan-description case-cells-by-unit
+  case-eco-limits case-scan-description case-cells-by-unit case-drc-windows
 case-scan:
 	@mkdir -p $(CHECKS)/case-scan
 	$(PYTHON) tests/cases/break_scan_chain.py $(LANE_NETLIST) $(CHECKS)/case-scan/broken.v
@@ -182,3 +182,9 @@ case-cells-by-unit:
 	scripts/expect_failure.sh cells-by-unit '^cells by unit: 1 of 3 other cells reach no unit FAIL$$' \
 	  $(PYTHON) scripts/cells_by_unit.py --netlist tests/cases/cells_unreached.v --top cells_case \
 	  $(addprefix --lef ,$(CELL_LEFS))
+
+# A run folder that holds no DRC windows must stop the count.
+case-drc-windows:
+	@rm -rf $(CHECKS)/case-drc-windows && mkdir -p $(CHECKS)/case-drc-windows/drc
+	scripts/expect_failure.sh drc-windows ': no DRC windows FAIL$$' \
+	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(CHECKS)/case-drc-windows
