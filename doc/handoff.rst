@@ -316,8 +316,8 @@ new grid.
 
 Not checked: the DRC deck ran on a sample of windows in each run (191 of 952 at the top, 36 of 104
 in the partition), as the command draws them, and markers in the rules that stock blocks also break
-are not judged. The runs, Whole sign-off, section Release 1.0, give the windows that further draws
-covered.
+are not judged. Further draws on the release build passed and covered at least 86 of the
+partition's 104 windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0).
 
 Known limits and open items
 ---------------------------

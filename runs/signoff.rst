@@ -184,3 +184,26 @@ of 952 at the top), as the command draws them. The SRAMs have typical views only
 release is that of b1d7a8a. Two known-answer checks were added to its directed run afterwards
 (7539753); with them the partition's mutant check catches 30 of 30 over all modules (testbench
 notes, Mutants).
+
+Further DRC draws
+~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC draws a sample of windows in each run, and ``--seed`` draws another. On the release
+build, 28 further runs of ``signoff run --only drc --seed N`` (as ``make drc-draws`` runs them) were
+made after the release run, and ``make drc-windows`` counted the windows that they covered together
+with the release run. Every run passed, with no marker outside the rules that stock blocks also
+break:
+
+==================  ============  ========================  =========================
+Level               Seeds         Runs, with the release's  Windows drawn, at least
+==================  ============  ========================  =========================
+``ncc_lane``        2 to 20       20                        86 of 104
+``saimaa_ncc``      2 to 4        4                         293 of 952
+``ncc_lane_eco``    2 to 6        6                         77 of 104
+``saimaa_ncc_eco``  2             2                         236 of 952
+==================  ============  ========================  =========================
+
+The draws are not uniform. In the partition the last ten seeds added four windows between them, and
+at the top the third and fourth draws added 29 and 28. Windows over the black-box macros and in the
+notch hold almost no layout and are placed by the shapes of their margins, so the counts are lower
+bounds. Most of the top is still unchecked by the deck.

@@ -54,7 +54,7 @@ power, IR drop) is an estimate.
 | ECO cells added, resized, moved | moved <= 3% | | | 122, 34, 0 | 34, 48, 0 | ECO round (`eco.figures`) |
 | ECO netlist equivalent to the RTL | proved | | | proved | proved | `make eco` (equivalence) and sign-off `equiv` |
 | ECO layout against its base (ports, pins, pin order, outline, clock tree, logic) | unchanged | | | pass | pass | sign-off `frozen` |
-| DRC and LVS | clean | pass | pass | pass | pass | sign-off (deck on a sample of windows) |
+| DRC and LVS | clean | pass | pass | pass | pass | sign-off (deck on a sample of windows; further draws in `runs/signoff.rst`) |
 | Integer REDUCE throughput | >= 990 lines per 1,000 cycles | | 1000 | | 1000 | bench `+test=workload` |
 | FP REDUCE throughput times cycles per line | >= 990 | | 500 x 2 = 1000 | | 500 x 2 = 1000 | bench `+test=workload` |
 | REDUCE result to response queue | <= 27 cycles | | 25 worst measured | | 25 | hub assertion in every run |
@@ -98,8 +98,10 @@ Open:
   bench's known limits are listed there too.
 - The top's own cells (27,022 synthesized) stand well above the plan's 16,000; the specification,
   Cell counts, says where they are.
-- The DRC deck runs on a sample of windows, as the sign-off command draws them (runs, Sign-off,
-  section Release 1.0, gives the windows that further draws covered).
+- The DRC deck runs on a sample of windows, as the sign-off command draws them. Further draws on
+  the release build (`make drc-draws`) all passed and covered at least 86 of the partition's 104
+  windows and 293 of the top's 952 (runs, Sign-off, section Release 1.0), so most of the top has
+  not been through the deck.
 - Sign-off's own bench has run at `FP_LANES = 2` only; the value 4 is run in the simulator alone.
 
 ## Repository
@@ -169,3 +171,4 @@ the committed ones, which sign-off's `rebuilt` check compares.
 | Bench at four FP lanes | `make test-fp-lanes-4` | `build/fp-lanes-4/` |
 | The top's cells by unit | `make cells-by-unit` | printed |
 | Pictures of both layouts | `make images` | `doc/images/` |
+| Further DRC draws of one level, and the windows covered | `make drc-draws DRC_LEVEL=LEVEL DRC_SEEDS="2 3 4"` | `build/signoff/LEVEL-drc-SEED/` |
