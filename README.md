@@ -25,8 +25,8 @@ the own checks of both revisions. Every level passed, and so did every own check
 
 The layouts of that run are byte for byte those of commit 27e0387, whose whole runs wrote
 `runs/signoff.csv`, and each release run matched that record. Commits after b1d7a8a add two
-known-answer checks to the bench's directed run, a script that counts the top's cells by unit with
-its make targets, and documents and records. The RTL, constraints, flow, sign-off configurations,
+known-answer checks to the bench's directed run, two scripts with their make targets (the top's
+cells by unit, and further DRC draws with the windows they cover), and documents and records. The RTL, constraints, flow, sign-off configurations,
 committed views and the targets of the release run are the release's.
 
 ## Targets and results
