@@ -33,8 +33,8 @@ committed views and the targets of the release run are the release's.
 
 Figures come from the release runs at b1d7a8a (`runs/signoff.rst`), which equal the recorded
 runs at 27e0387 (`runs/signoff.csv`), unless the row names another source. The ECO levels are
-timed at 0.888 ns with the 1.125 GHz constraints. The SRAMs have typical-only timing views, so every figure through them (timing,
-power, IR drop) is an estimate.
+timed at 0.888 ns with the 1.125 GHz constraints. The SRAMs have typical-only timing views, so
+every figure through them (timing, power, IR drop) is an estimate.
 
 | Target | Limit | `ncc_lane` | `saimaa_ncc` | `ncc_lane_eco` | `saimaa_ncc_eco` | Source |
 |---|---|---|---|---|---|---|
