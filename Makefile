@@ -48,6 +48,19 @@ define stage
 	fi
 endef
 
+# RELEASE 1.1 SOURCES
+# FP MAX as maximumNumber is a late change: the frozen RTL, model and bench stay as
+# released, and make applies the patches under eco/maxnum to a copy of each.
+MAXNUM_SRC := $(BUILD)/maxnum
+MAXNUM_PATCHES := $(sort $(wildcard eco/maxnum/*.patch))
+MAXNUM_RTL = $(subst rtl/,$(MAXNUM_SRC)/rtl/,$(RTL))
+
+.PHONY: maxnum-sources
+maxnum-sources:
+	$(call stage,$(MAXNUM_SRC)/sources.hash,$(RTL) $(wildcard model/*.sv tb/*.sv) $(MAXNUM_PATCHES),,\
+	  rm -rf $(MAXNUM_SRC)/rtl $(MAXNUM_SRC)/model $(MAXNUM_SRC)/tb && cp -r rtl model tb $(MAXNUM_SRC)/ && \
+	  for patch in $(MAXNUM_PATCHES); do patch -s -p1 -d $(MAXNUM_SRC) < $$patch || exit 1; done)
+
 .DEFAULT_GOAL := place
 .PHONY: synth place route final
 synth: synth-ncc_lane synth-saimaa_ncc
