@@ -459,6 +459,94 @@ views-commit: handoff
 	$(foreach level,$(VIEW_LEVELS),cp $(addprefix $(HANDOFF)/$(level)/,$(call VIEW_FILES,$(level))) views/$(level)/ &&) true
 	@ls -l $(addprefix views/,$(VIEW_LEVELS))
 
+# RELEASE 1.1: FP MAX AS MAXIMUMNUMBER
+# A functional ECO on the routed layouts of both revisions. The partition's round
+# places the gates that scripts/eco_nets.py plans from the base netlist and the RTL as
+# synthesis read it; the top keeps its layout and reads the new partition's views.
+# Each level's base database, DEF, SPEF and netlist are copied beside its layout.
+MAXNUM_ADDERS := $(foreach lane,0 1,$(foreach adder,wide low,u_fp_unit.g_lane[$(lane)].u_lane.u_$(adder)))
+MAXNUM_SIGNALS := $(foreach lane,0 1,u_fp_unit.lane_max[$(lane)]) \
+  $(foreach adder,$(MAXNUM_ADDERS),$(addprefix $(adder).,nan_a nan_b max_pick_a nan_out sign_a sign_b))
+MAXNUM_FUNCTION_LIBS := $(filter $(PLATFORM_DIR)/lib/NLDM/%_RVT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/%_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
+MAXNUM_BOX_LIBS := $(filter %_SEQ_RVT_SS_nldm_220123.lib,$(SS_LIBS)) $(LANE_MACRO_LIBS)
+MAXNUM_FLOW := flow/common/maxnum.tcl flow/common/eco_limits.tcl flow/common/corners.tcl flow/common/checks.tcl \
+  flow/common/parasitics.tcl $(LAYOUT_HOOKS)
+
+# $(call maxnum_base,BASE FOLDER,LEVEL FOLDER)
+define maxnum_base
+	@mkdir -p $(2)
+	@for part in odb def ss.spef ff.spef v; do \
+	  cmp -s $(1)/final.$$part $(2)/base.$$part || cp $(1)/final.$$part $(2)/base.$$part || exit 1; \
+	done
+endef
+
+# $(call maxnum_plan,LEVEL FOLDER)
+maxnum_plan = yosys -q -l $(1)/read.log -p "read_liberty -lib $(MAXNUM_BOX_LIBS); \
+  read_verilog -icells $(LANE)/stages/read.v; hierarchy -top ncc_lane; proc; \
+  setattr -set keep 1 $(foreach signal,$(MAXNUM_SIGNALS),w:$(signal)); opt_clean; memory; techmap; opt_clean; \
+  write_json $(1)/read.json" && \
+  $(PYTHON) scripts/eco_nets.py --rtl $(1)/read.json --top ncc_lane --netlist $(1)/base.v \
+  $(addprefix --lib ,$(MAXNUM_FUNCTION_LIBS)) $(addprefix --signal ,$(MAXNUM_SIGNALS)) \
+  $(addprefix --adder ,$(MAXNUM_ADDERS)) --plan $(1)/plan.tcl --out $(1)/matches.json > $(1)/plan.log 2>&1 \
+  || { tail -20 $(1)/plan.log; false; }
+
+LANE_MAXNUM := $(BUILD)/ncc_lane_maxnum
+LANE_ECO_MAXNUM := $(BUILD)/ncc_lane_eco_maxnum
+LANE_MAXNUM_ENV := BUILD_DIR=$(LANE_MAXNUM) SDC=$(LANE_SDC) \
+  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" MACRO_FF_LIBS="$(LANE_MACRO_LIBS)" MACRO_LEFS="$(LANE_MACRO_LEFS)"
+LANE_ECO_MAXNUM_ENV := $(subst $(LANE_MAXNUM),$(LANE_ECO_MAXNUM),$(subst $(LANE_SDC),$(LANE_ECO_SDC),$(LANE_MAXNUM_ENV)))
+
+# The patched RTL synthesized, which sign-off compares with the ECO netlist. Both
+# revisions take the same netlist.
+.PHONY: synth-maxnum
+synth-maxnum: maxnum-sources
+	$(call stage,$(LANE_MAXNUM)/synth.hash,$(MAXNUM_SRC)/sources.hash $(LANE_SDC) constraints/common.sdc tools/synth.tcl,$(SYNTH_EFFORT) $(DONT_USE_CELLS),\
+	  SYNTH_TOP=ncc_lane SYNTH_OUT=$(LANE_MAXNUM) SYNTH_RTL="$(MAXNUM_RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_BLACKBOX= \
+	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(LANE_MAXNUM)/synth.log 2>&1 || { tail -30 $(LANE_MAXNUM)/synth.log; false; })
+	@mkdir -p $(LANE_ECO_MAXNUM)
+	@cmp -s $(LANE_MAXNUM)/synth.v $(LANE_ECO_MAXNUM)/synth.v || cp $(LANE_MAXNUM)/synth.v $(LANE_ECO_MAXNUM)/synth.v
+
+# $(call maxnum_lane,LEVEL FOLDER,BASE FOLDER,ENV)
+define maxnum_lane
+	$(call maxnum_base,$(2),$(1))
+	$(call stage,$(1)/plan.hash,$(1)/base.v $(LANE)/stages/read.v scripts/eco_nets.py,$(MAXNUM_SIGNALS) $(MAXNUM_ADDERS),\
+	  $(call maxnum_plan,$(1)))
+	$(call stage,$(1)/eco.hash,$(1)/plan.hash $(addprefix $(1)/base.,odb ss.spef ff.spef) $(MAXNUM_FLOW) \
+	  $(3) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/maxnum.tcl,$(3),\
+	  $(4) MAXNUM_PLAN=$(1)/plan.tcl $(PNR) -log $(1)/eco.log flow/ncc_lane/maxnum.tcl > /dev/null \
+	  || { tail -30 $(1)/eco.log; false; })
+	$(call stage,$(1)/final.hash,$(1)/eco.hash flow/common/final.tcl flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
+	  $(4) $(PNR) -log $(1)/final.log flow/ncc_lane/final.tcl > /dev/null \
+	  || { tail -30 $(1)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(1)/final.def -rd out=$(1)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fakeregfile_.*' > $(1)/gds.log 2>&1 || { tail -30 $(1)/gds.log; false; })
+	$(call stage,$(1)/views.hash,$(1)/final.hash flow/ncc_lane/views.tcl,,\
+	  { $(call maxnum_view,$(1),$(4),ss,$(SS_LIBS)); } && { $(call maxnum_view,$(1),$(4),tt,$(TT_LIBS)); } && \
+	  { $(call maxnum_view,$(1),$(4),ff,$(FF_LIBS)); })
+endef
+
+# $(call maxnum_view,LEVEL FOLDER,ENV,CORNER,LIBRARIES): one session a corner
+maxnum_view = $(2) VIEW_STAGE=final VIEW_CORNER=$(3) VIEW_LIBS="$(4)" $(PNR) \
+  -log $(1)/views_$(3).log flow/ncc_lane/views.tcl > /dev/null || { tail -30 $(1)/views_$(3).log; false; }
+
+.PHONY: maxnum-ncc_lane maxnum-ncc_lane_eco
+maxnum-ncc_lane: final-ncc_lane synth-maxnum
+	$(call maxnum_lane,$(LANE_MAXNUM),$(LANE),$(LANE_SDC),$(LANE_MAXNUM_ENV))
+
+maxnum-ncc_lane_eco: synth-maxnum
+	$(call maxnum_lane,$(LANE_ECO_MAXNUM),$(LANE_ECO),$(LANE_ECO_SDC),$(LANE_ECO_MAXNUM_ENV))
+
+# Each ECO netlist proved equal to the patched RTL.
+.PHONY: equivalence-ncc_lane_maxnum equivalence-ncc_lane_eco_maxnum
+equivalence-ncc_lane_maxnum equivalence-ncc_lane_eco_maxnum: equivalence-%_maxnum: maxnum-%
+	$(call stage,$(BUILD)/$*_maxnum/equivalence.hash,$(BUILD)/$*_maxnum/eco.hash $(LANE_MAXNUM)/synth.hash tools/equivalence.sh,,\
+	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) ncc_lane $(BUILD)/$*_maxnum/eco.eq.v $(LANE_MAXNUM)/stages $(BUILD)/$*_maxnum/equivalence \
+	  core_clk $(MAXNUM_RTL) > $(BUILD)/$*_maxnum/equivalence.log 2>&1 || { tail -30 $(BUILD)/$*_maxnum/equivalence.log; false; })
+
 # SIGN-OFF
 # Every level from its RTL to GDS, sign-off of the partition and then the top, then
 # the project's own checks. Stages whose inputs are unchanged are not run again.

@@ -1,0 +1,28 @@
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/eco_limits.tcl
+source $::env(LAYOUT_HOOKS)
+source flow/ncc_lane/setup.tcl
+
+# At most 3% of the base cells may move.
+set eco_move_limit 3
+
+read_db $::env(BUILD_DIR)/base.odb
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(BUILD_DIR)/base.$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+
+source flow/common/maxnum.tcl
+
+write_db $::env(BUILD_DIR)/route.odb
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/eco.eq.v
+check_eco_limits $moved_share $eco_move_limit $slvt_share $slvt_limit
