@@ -466,12 +466,14 @@ views-commit: handoff
 # Each level's base database, DEF, SPEF and netlist are copied beside its layout.
 MAXNUM_ADDERS := $(foreach lane,0 1,$(foreach adder,wide low,u_fp_unit.g_lane[$(lane)].u_lane.u_$(adder)))
 MAXNUM_SIGNALS := $(foreach lane,0 1,u_fp_unit.lane_max[$(lane)]) \
-  $(foreach adder,$(MAXNUM_ADDERS),$(addprefix $(adder).,nan_a nan_b max_pick_a nan_out sign_a sign_b))
+  $(foreach adder,$(MAXNUM_ADDERS),$(addprefix $(adder).,max_pick_a nan_out sign_a sign_b))
+MAXNUM_REDUCED := $(foreach adder,$(MAXNUM_ADDERS),$(addprefix $(adder).,exp_a& exp_b& mant_a| mant_b|))
 MAXNUM_FUNCTION_LIBS := $(filter $(PLATFORM_DIR)/lib/NLDM/%_RVT_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/%_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 MAXNUM_BOX_LIBS := $(filter %_SEQ_RVT_SS_nldm_220123.lib,$(SS_LIBS)) $(LANE_MACRO_LIBS)
+export MAXNUM_HOOKS := $(abspath tools/maxnum_hooks.tcl)
 MAXNUM_FLOW := flow/common/maxnum.tcl flow/common/eco_limits.tcl flow/common/corners.tcl flow/common/checks.tcl \
-  flow/common/parasitics.tcl $(LAYOUT_HOOKS)
+  flow/common/parasitics.tcl $(LAYOUT_HOOKS) $(MAXNUM_HOOKS)
 
 # $(call maxnum_base,BASE FOLDER,LEVEL FOLDER)
 define maxnum_base
@@ -484,10 +486,11 @@ endef
 # $(call maxnum_plan,LEVEL FOLDER)
 maxnum_plan = yosys -q -l $(1)/read.log -p "read_liberty -lib $(MAXNUM_BOX_LIBS); \
   read_verilog -icells $(LANE)/stages/read.v; hierarchy -top ncc_lane; proc; \
-  setattr -set keep 1 $(foreach signal,$(MAXNUM_SIGNALS),w:$(signal)); opt_clean; memory; techmap; opt_clean; \
+  setattr -set keep 1 $(foreach signal,$(MAXNUM_SIGNALS) $(MAXNUM_REDUCED),w:$(subst |,,$(subst &,,$(signal)))); opt_clean; memory; techmap; opt_clean; \
   write_json $(1)/read.json" && \
   $(PYTHON) scripts/eco_nets.py --rtl $(1)/read.json --top ncc_lane --netlist $(1)/base.v \
   $(addprefix --lib ,$(MAXNUM_FUNCTION_LIBS)) $(addprefix --signal ,$(MAXNUM_SIGNALS)) \
+  $(foreach wire,$(MAXNUM_REDUCED),--reduce '$(wire)') \
   $(addprefix --adder ,$(MAXNUM_ADDERS)) --plan $(1)/plan.tcl --out $(1)/matches.json > $(1)/plan.log 2>&1 \
   || { tail -20 $(1)/plan.log; false; }
 
@@ -511,7 +514,7 @@ synth-maxnum: maxnum-sources
 # $(call maxnum_lane,LEVEL FOLDER,BASE FOLDER,ENV)
 define maxnum_lane
 	$(call maxnum_base,$(2),$(1))
-	$(call stage,$(1)/plan.hash,$(1)/base.v $(LANE)/stages/read.v scripts/eco_nets.py,$(MAXNUM_SIGNALS) $(MAXNUM_ADDERS),\
+	$(call stage,$(1)/plan.hash,$(1)/base.v $(LANE)/stages/read.v scripts/eco_nets.py,$(MAXNUM_SIGNALS) $(MAXNUM_REDUCED) $(MAXNUM_ADDERS),\
 	  $(call maxnum_plan,$(1)))
 	$(call stage,$(1)/eco.hash,$(1)/plan.hash $(addprefix $(1)/base.,odb ss.spef ff.spef) $(MAXNUM_FLOW) \
 	  $(3) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/maxnum.tcl,$(3),\
@@ -538,6 +541,53 @@ maxnum-ncc_lane: final-ncc_lane synth-maxnum
 
 maxnum-ncc_lane_eco: synth-maxnum
 	$(call maxnum_lane,$(LANE_ECO_MAXNUM),$(LANE_ECO),$(LANE_ECO_SDC),$(LANE_ECO_MAXNUM_ENV))
+
+# TOP LEVELS OF RELEASE 1.1
+TOP_MAXNUM := $(BUILD)/saimaa_ncc_maxnum
+TOP_ECO_MAXNUM := $(BUILD)/saimaa_ncc_eco_maxnum
+# $(call top_maxnum_libs,LANE FOLDER,LIBRARIES)
+top_maxnum_libs = $(subst $(LANE)/,$(1)/,$(2))
+TOP_MAXNUM_ENV := BUILD_DIR=$(TOP_MAXNUM) SDC=$(TOP_SDC) \
+  MACRO_SS_LIBS="$(call top_maxnum_libs,$(LANE_MAXNUM),$(TOP_MACRO_LIBS))" \
+  MACRO_FF_LIBS="$(call top_maxnum_libs,$(LANE_MAXNUM),$(TOP_MACRO_FF_LIBS))" \
+  MACRO_LEFS="$(call top_maxnum_libs,$(LANE_MAXNUM),$(TOP_MACRO_LEFS))"
+TOP_ECO_MAXNUM_ENV := BUILD_DIR=$(TOP_ECO_MAXNUM) SDC=$(TOP_ECO_SDC) \
+  MACRO_SS_LIBS="$(call top_maxnum_libs,$(LANE_ECO_MAXNUM),$(TOP_MACRO_LIBS))" \
+  MACRO_FF_LIBS="$(call top_maxnum_libs,$(LANE_ECO_MAXNUM),$(TOP_MACRO_FF_LIBS))" \
+  MACRO_LEFS="$(call top_maxnum_libs,$(LANE_ECO_MAXNUM),$(TOP_MACRO_LEFS))"
+
+# $(call maxnum_top,LEVEL FOLDER,BASE FOLDER,ENV,PARTITION FOLDER)
+define maxnum_top
+	$(call maxnum_base,$(2),$(1))
+	@cmp -s $(2)/synth.v $(1)/synth.v || cp $(2)/synth.v $(1)/synth.v
+	$(call stage,$(1)/eco.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(4)/views.hash flow/common/corners.tcl \
+	  flow/common/checks.tcl flow/common/parasitics.tcl flow/saimaa_ncc/setup.tcl flow/saimaa_ncc/maxnum.tcl,$(3),\
+	  $(3) $(PNR) -log $(1)/eco.log flow/saimaa_ncc/maxnum.tcl > /dev/null || { tail -30 $(1)/eco.log; false; })
+	$(call stage,$(1)/final.hash,$(1)/eco.hash $(4)/final.hash flow/common/final.tcl flow/saimaa_ncc/final.tcl \
+	  scripts/gds_merge.py,,\
+	  $(3) $(PNR) -log $(1)/final.log flow/saimaa_ncc/final.tcl > /dev/null || { tail -30 $(1)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(1)/final.def -rd out=$(1)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call top_maxnum_libs,$(4),$(TOP_MACRO_LEFS))" \
+	  -rd gds="$(CELL_GDS) $(4)/final.gds" \
+	  -rd allow_empty='fake(regfile|ram7)_.*' > $(1)/gds.log 2>&1 || { tail -30 $(1)/gds.log; false; })
+	$(call stage,$(1)/views.hash,$(1)/final.hash flow/saimaa_ncc/views.tcl,,\
+	  { $(call maxnum_top_view,$(1),$(3),ss,$(SS_LIBS),$(call top_maxnum_libs,$(4),$(TOP_MACRO_LIBS))); } && \
+	  { $(call maxnum_top_view,$(1),$(3),tt,$(TT_LIBS),$(call top_maxnum_libs,$(4),$(TOP_MACRO_TT_LIBS))); } && \
+	  { $(call maxnum_top_view,$(1),$(3),ff,$(FF_LIBS),$(call top_maxnum_libs,$(4),$(TOP_MACRO_FF_LIBS))); })
+endef
+
+# $(call maxnum_top_view,LEVEL FOLDER,ENV,CORNER,LIBRARIES,MACRO LIBRARIES)
+maxnum_top_view = $(2) VIEW_CORNER=$(3) VIEW_LIBS="$(4)" MACRO_VIEW_LIBS="$(5)" $(PNR) \
+  -log $(1)/views_$(3).log flow/saimaa_ncc/views.tcl > /dev/null || { tail -30 $(1)/views_$(3).log; false; }
+
+.PHONY: maxnum-saimaa_ncc maxnum-saimaa_ncc_eco maxnum
+maxnum-saimaa_ncc: maxnum-ncc_lane final-saimaa_ncc
+	$(call maxnum_top,$(TOP_MAXNUM),$(TOP),$(TOP_MAXNUM_ENV),$(LANE_MAXNUM))
+
+maxnum-saimaa_ncc_eco: maxnum-ncc_lane_eco
+	$(call maxnum_top,$(TOP_ECO_MAXNUM),$(TOP_ECO),$(TOP_ECO_MAXNUM_ENV),$(LANE_ECO_MAXNUM))
+
+maxnum: maxnum-saimaa_ncc maxnum-saimaa_ncc_eco equivalence-ncc_lane_maxnum equivalence-ncc_lane_eco_maxnum
 
 # Each ECO netlist proved equal to the patched RTL.
 .PHONY: equivalence-ncc_lane_maxnum equivalence-ncc_lane_eco_maxnum

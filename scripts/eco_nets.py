@@ -14,7 +14,7 @@ import random
 import re
 import sys
 
-PATTERNS = 8192
+PATTERNS = 3 * 8192
 
 
 # LIBERTY FUNCTIONS
@@ -270,16 +270,27 @@ def netlist_circuit(path, functions):
 
 
 # STIMULUS
-def biased_word(generator, depths, count=64):
+def biased_word(generator, depths, name='', count=96):
     # Segments of patterns are biased towards ones or zeros, so that fields of all
-    # ones (NaN and infinity exponents) and all zeros occur. In the first half every
-    # leaf has the segment's bias; in the second each leaf draws its own.
+    # ones (NaN and infinity exponents) and all zeros occur. In the first third every
+    # leaf has the segment's bias, in the second a bias that steps at a bit position
+    # of a 16- or 32-bit field (an exponent of ones over a mantissa of zeros, say), and
+    # in the last each leaf draws its own.
     word = 0
     width = PATTERNS // count
     shared = random.Random(0)
+    match = re.search(r'\[(\d+)\]$', name)
+    index_in_word = int(match.group(1)) if match else 0
     for index in range(count):
         depth = shared.choice(depths)
-        if index >= count // 2:
+        field = shared.choice((16, 32))
+        cut = shared.randrange(field)
+        upward = shared.random() < 0.5
+        strength = shared.choice((3, 5, 8))
+        if count // 3 <= index < 2 * count // 3:
+            above = (index_in_word % field) >= cut
+            depth = -strength if above == upward else strength
+        elif index >= 2 * count // 3:
             depth = generator.choice(depths)
         bits = generator.getrandbits(width)
         for _ in range(abs(depth)):
@@ -287,7 +298,6 @@ def biased_word(generator, depths, count=64):
             bits = bits & extra if depth > 0 else bits | extra
         word |= bits << (index * width)
     return word
-
 
 
 # MAXIMUMNUMBER PATCH
@@ -329,10 +339,29 @@ def plan_maxnum(matches, instances, adders, lanes, prefix):
                 else:
                     sinks.setdefault(net, []).append((cell, name, pin))
 
+    cone_sizes = {}
+
+    def cone_size(net, limit=4000):
+        # Cells in the fan-in cone: of nets with equal values, the smallest cone is
+        # taken, since a larger one may differ where the simulation did not reach.
+        if net not in cone_sizes:
+            seen, stack = set(), [net]
+            while stack and len(seen) < limit:
+                current = stack.pop()
+                if current not in drivers:
+                    continue
+                cell, name, pin = drivers[current]
+                if name in seen or cell.startswith(('SDFH', 'DFF', 'ICG', 'fake')):
+                    continue
+                seen.add(name)
+                stack.extend(nets[0] for input_pin, nets in instance_pins[name].items() if input_pin not in OUTPUTS)
+            cone_sizes[net] = len(seen)
+        return cone_sizes[net]
+
     def pick_net(signal, polarity):
         entry = matches[signal]
         nets = entry['same'] if polarity else entry['opposite']
-        return nets[0] if nets else None
+        return min(nets, key=lambda net: (cone_size(net), net)) if nets else None
 
     def root(signal):
         entry = matches[signal]
@@ -350,6 +379,7 @@ def plan_maxnum(matches, instances, adders, lanes, prefix):
         return roots[0]
 
     cells, rewires, notes = [], [], []
+    owned = set()
     for adder in adders:
         tag = adder.replace('u_fp_unit.g_lane[', 'lane').replace('].u_lane.u_', '_')
         lane = adder.split('[')[1].split(']')[0]
@@ -372,24 +402,40 @@ def plan_maxnum(matches, instances, adders, lanes, prefix):
             cells.append({'name': name, 'master': master, 'inputs': inputs, 'output': output, 'near': location['near']})
             return output
 
+        # A NaN flag is an exponent of all ones (e) and a mantissa that is not zero (m).
+        # Both terms are nets of the base, which its NaN and infinity flags share; the
+        # mantissa terms come last, so the new gates take them as late as they can.
+        location['near'] = drivers[pick_net(f'{adder}.exp_a&', True) or pick_net(f'{adder}.exp_a&', False)][1]
+        ones_a = net_of(f'{adder}.exp_a&', True)
+        some_a = net_of(f'{adder}.mant_a|', True)
+        ones_b = net_of(f'{adder}.exp_b&', True)
+        some_b = net_of(f'{adder}.mant_b|', True)
+        op_max = f'u_fp_unit.lane_max[{lane}]'
+        is_max = net_of(op_max, True)
         pick, pick_polarity = root(f'{adder}.max_pick_a')
         flag, flag_polarity = root(f'{adder}.nan_out')
         own = {f'{adder}.special_value_q[{bit}]' for bit in range(32)} | {f'{adder}.special_value_q'}
+        location['near'] = drivers[flag][1]
+        both_ones = gate('AND2x2', {'A': ones_a, 'B': ones_b})
+        not_both = gate('NAND3x1', {'A': some_a, 'B': some_b, 'C': both_ones})
         for signal, net, polarity in (('max_pick_a', pick, pick_polarity), ('nan_out', flag, flag_polarity)):
             location['near'] = drivers[net][1]
-            nan_a = f'{adder}.nan_a'
-            nan_b = f'{adder}.nan_b'
-            op_max = f'u_fp_unit.lane_max[{lane}]'
+
+            # An add keeps the old pick: (max & nan_b) | (pick & !(max & nan_a)).
             if signal == 'max_pick_a' and polarity:
-                new = gate('AO21x1', {'A1': net_of(nan_a, False), 'A2': net, 'B': net_of(nan_b, True)})
+                guard = gate('NAND3x1', {'A': is_max, 'B': ones_a, 'C': some_a})
+                new = gate('AO32x1', {'A1': is_max, 'A2': ones_b, 'A3': some_b, 'B1': net, 'B2': guard})
             elif signal == 'max_pick_a':
-                new = gate('OA21x2', {'A1': net_of(nan_a, True), 'A2': net, 'B': net_of(nan_b, False)})
+                not_nan_b = gate('NAND2x1', {'A': ones_b, 'B': some_b})
+                taken = gate('AND3x1', {'A': is_max, 'B': ones_a, 'C': some_a})
+                new = gate('OA22x2', {'A1': net_of(op_max, False), 'A2': not_nan_b, 'B1': net, 'B2': taken})
+
+            # The NaN flag of a max is nan_a & nan_b: flag & (!max | (nan_a & nan_b)).
             elif polarity:
-                either = gate('AO21x1', {'A1': net_of(nan_a, True), 'A2': net_of(nan_b, True), 'B': net_of(op_max, False)})
-                new = gate('AND2x2', {'A': net, 'B': either})
+                both_nan = gate('AND3x1', {'A': some_a, 'B': some_b, 'C': both_ones})
+                new = gate('OA21x2', {'A1': net_of(op_max, False), 'A2': both_nan, 'B': net})
             else:
-                neither = gate('NAND2x1', {'A': net_of(nan_a, True), 'B': net_of(nan_b, True)})
-                new = gate('AO21x1', {'A1': net_of(op_max, True), 'A2': neither, 'B': net})
+                new = gate('AO21x1', {'A1': is_max, 'A2': not_both, 'B': net})
             moved = kept = 0
             for cell, name, pin in sinks.get(net, []):
                 if name.startswith(prefix):
@@ -423,19 +469,37 @@ def plan_maxnum(matches, instances, adders, lanes, prefix):
         flop, flop_pins = flops[0]
         old_sign = flop_pins['D'][0]
         location['near'] = drivers[old_sign][1]
-        nan_a = f'{adder}.nan_a'
-        nan_b = f'{adder}.nan_b'
-        kept_sign = gate('OA22x2', {'A1': net_of(f'{adder}.sign_a', True), 'A2': net_of(nan_a, True),
-                                    'B1': net_of(f'{adder}.sign_b', True), 'B2': net_of(nan_b, True)})
-        not_both = gate('NAND2x1', {'A': net_of(nan_a, True), 'B': net_of(nan_b, True)})
-        new_sign = gate('AO31x2', {'A1': net_of(f'u_fp_unit.lane_max[{lane}]', True), 'A2': not_both,
-                                   'A3': kept_sign, 'B': old_sign})
+        kept_a = gate('AO21x1', {'A1': ones_a, 'A2': some_a, 'B': net_of(f'{adder}.sign_a', True)})
+        kept_b = gate('AO21x1', {'A1': ones_b, 'A2': some_b, 'B': net_of(f'{adder}.sign_b', True)})
+        kept_sign = gate('AND2x2', {'A': kept_a, 'B': kept_b})
+        new_sign = gate('AO31x2', {'A1': is_max, 'A2': not_both, 'A3': kept_sign, 'B': old_sign})
         rewires.append({'instance': flop, 'pin': 'D', 'old': old_sign, 'new': new_sign})
         notes.append(f'{adder}.sign: register {flop} D moved from {old_sign}')
-    return cells, rewires, notes
+
+        # Cells whose every path ends at the adder's special value and flag registers:
+        # the round may size these, and no other, for the setup of the changed paths.
+        allowed = own | {f'{adder}.special_q'}
+        owned_before = len(owned)
+        stack = [pins['D'][0] for cell, name, pins in instances
+                 if register_name(name) in own and 'D' in pins]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current not in drivers:
+                continue
+            seen.add(current)
+            cell, name, pin = drivers[current]
+            if cell.startswith(('SDFH', 'DFF', 'ICG', 'fake', 'TIE')):
+                continue
+            outputs = [nets[0] for out_pin, nets in instance_pins[name].items() if out_pin in OUTPUTS]
+            if all(fanout_registers(out, sinks, instance_pins) <= allowed for out in outputs):
+                owned.add(name)
+                stack.extend(nets[0] for input_pin, nets in instance_pins[name].items() if input_pin not in OUTPUTS)
+        notes.append(f'{adder}: {len(owned) - owned_before} cells feed its special value alone')
+    return cells, rewires, notes, sorted(owned)
 
 
-def write_plan(path, cells, rewires):
+def write_plan(path, cells, rewires, owned):
     with open(path, 'w') as out:
         out.write('# Generated by scripts/eco_nets.py from the base netlist and the RTL\n')
         for cell in cells:
@@ -443,6 +507,7 @@ def write_plan(path, cells, rewires):
             out.write(f"maxnum_cell {cell['name']} {cell['master']} {{{inputs}}} {cell['output']} {{{cell['near']}}}\n")
         for rewire in rewires:
             out.write(f"maxnum_rewire {{{rewire['instance']}}} {rewire['pin']} {rewire['old']} {rewire['new']}\n")
+        out.write('set maxnum_sizable {\n' + ''.join(f'  {{{name}}}\n' for name in owned) + '}\n')
 
 
 def main():
@@ -452,6 +517,7 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lib', action='append', required=True)
     parser.add_argument('--signal', action='append', required=True, help='RTL wire to find')
+    parser.add_argument('--reduce', action='append', default=[], help='RTL wire whose bits are ANDed (NAME&) or ORed (NAME|)')
     parser.add_argument('--out', required=True, help='matches as JSON')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--adder', action='append', default=[], help='adder instance to patch')
@@ -467,7 +533,7 @@ def main():
     segments = [0, 0, 0, 1, 2, 3, 5, -1, -2, -3, -5, 6, -6]
 
     # Leaf values, shared by both circuits through the RTL's names of each leaf bit
-    rtl_values = {bit: biased_word(generator, segments) for bit in rtl.leaves}
+    rtl_values = {bit: biased_word(generator, segments, name) for bit, (name, inverted) in rtl.leaves.items()}
     net_values = {}
     unmatched = []
     for net, (name, inverted) in netlist.leaves.items():
@@ -476,7 +542,7 @@ def main():
             bit = rtl_pin_bit(rtl, name)
         if bit is None or bit not in rtl_values:
             unmatched.append(name)
-            value = biased_word(generator, segments)
+            value = biased_word(generator, segments, name)
         else:
             value = rtl_values[bit]
         net_values[net] = (~value & mask) if inverted else value
@@ -484,25 +550,48 @@ def main():
     # Targets
     targets = {}
     label_bits = rtl.labels
-    for signal in arguments.signal:
-        if signal not in label_bits:
-            print(f'FAIL signal not found in the RTL: {signal}')
-            sys.exit(1)
+    cares = {}
+    for entry in arguments.signal:
+        signal, _, care_signal = entry.partition('@')
+        for name in (signal, care_signal):
+            if name and name not in label_bits:
+                print(f'FAIL signal not found in the RTL: {name}')
+                sys.exit(1)
         targets[signal] = rtl.value(label_bits[signal], rtl_values, mask)
+        cares[signal] = rtl.value(label_bits[care_signal], rtl_values, mask) if care_signal else mask
+    # NAME& and NAME| stand for the AND and the OR of every bit of the wire NAME
+    for entry in arguments.reduce:
+        wire, operator = entry[:-1], entry[-1]
+        bits = [bit for label, bit in label_bits.items() if re.fullmatch(re.escape(wire) + r'\[\d+\]', label)]
+        if not bits or operator not in '&|':
+            print(f'FAIL no bits of {wire} in the RTL')
+            sys.exit(1)
+        value = mask if operator == '&' else 0
+        for bit in bits:
+            bit_value = rtl.value(bit, rtl_values, mask)
+            value = value & bit_value if operator == '&' else value | bit_value
+        targets[entry] = value
+        cares[entry] = mask
 
-    # Signatures of every net in the netlist
-    by_value = {}
+    # Signatures of every net in the netlist. A signal given as NAME@CARE is matched
+    # only where the RTL wire CARE is 1: the patch uses it only there.
+    values = {}
     for net in list(netlist.driver) + list(netlist.leaves):
-        value = netlist.value(net, net_values, mask)
-        by_value.setdefault(value, []).append(net)
-
+        values[net] = netlist.value(net, net_values, mask)
+    by_care = {}
     result = {'unmatched_leaves': sorted(set(unmatched))[:50], 'unmatched_count': len(set(unmatched)), 'signals': {}}
     for signal, value in targets.items():
-        same = by_value.get(value, [])
-        opposite = by_value.get(~value & mask, [])
-        ones = bin(value).count('1')
+        care = cares[signal]
+        if care not in by_care:
+            table = {}
+            for net, net_value in values.items():
+                table.setdefault(net_value & care, []).append(net)
+            by_care[care] = table
+        same = by_care[care].get(value & care, [])
+        opposite = by_care[care].get(~value & care, [])
+        ones = bin(value & care).count('1')
         result['signals'][signal] = {'same': same, 'opposite': opposite, 'ones': ones}
-        print(f'{signal}: ones {ones} of {PATTERNS}, same {same[:6]}, opposite {opposite[:6]}')
+        print(f'{signal}: ones {ones} of {bin(care).count("1")}, same {same[:6]}, opposite {opposite[:6]}')
     print(f'leaves of the netlist without an RTL register of the same name: {len(set(unmatched))}')
     json.dump(result, open(arguments.out, 'w'), indent=1)
     if result['unmatched_count']:
@@ -513,10 +602,10 @@ def main():
             print(f'FAIL no net carries {signal}')
             sys.exit(1)
     if arguments.plan:
-        cells, rewires, notes = plan_maxnum(result['signals'], instances, arguments.adder, None, arguments.prefix)
+        cells, rewires, notes, owned = plan_maxnum(result['signals'], instances, arguments.adder, None, arguments.prefix)
         for note in notes:
             print(note)
-        write_plan(arguments.plan, cells, rewires)
+        write_plan(arguments.plan, cells, rewires, owned)
         print(f'plan: {len(cells)} cells, {len(rewires)} pins moved')
 
 

@@ -76,6 +76,7 @@ proc maxnum_rewire {instance pin old new} {
 # BEFORE
 set base_cells [standard_cells]
 set before [eco_timing before]
+set base_setup [worst_slack -corner ss -max]
 puts "maxnum: $before"
 set plan [open $::env(MAXNUM_PLAN)]
 set plan_text [read $plan]
@@ -92,6 +93,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 source $::env(MAXNUM_PLAN)
 global_connect
+
+# SETUP OF THE CHANGED PATHS
+# Only the new gates and the cells that feed the changed registers alone may be
+# sized, so that the compare, alignment and sum paths keep every cell and net. The
+# changed paths are brought up to the base's worst slack, so that the level keeps
+# its revision's margin.
+set_opt_config -keep_sizing_vt 0
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [concat $new_cells $maxnum_sizable]]
+repair_eco_sizes [expr {max($maxnum_setup_margin, $base_setup)}]
+unset_dont_touch [get_cells *]
 
 # INCREMENTAL PLACEMENT
 # Every base cell is locked, so that only the new gates are legalized.

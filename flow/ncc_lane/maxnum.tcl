@@ -2,10 +2,13 @@ source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/eco_limits.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(MAXNUM_HOOKS)
 source flow/ncc_lane/setup.tcl
 
-# At most 3% of the base cells may move.
+# At most 3% of the base cells may move. The changed paths are sized to at least
+# 15 ps over the period, the base ECO round's margin.
 set eco_move_limit 3
+set maxnum_setup_margin 15
 
 read_db $::env(BUILD_DIR)/base.odb
 foreach corner {ss ff} {
