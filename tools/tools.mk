@@ -14,4 +14,6 @@ SIMULATE_BENCH = $(abspath tools/simulate.sh)
 # Left to itself the simulator builds and runs on about five cores.
 SIMULATE_THREADS = --threads 1 --build-threads 4
 EQUIVALENCE_RUN = tools/equivalence.sh
+EQUIVALENCE_NETLISTS = tools/equivalence_netlists.sh
 export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+export MAXNUM_HOOKS := $(abspath tools/maxnum_hooks.tcl)
