@@ -425,7 +425,7 @@ define handoff_level
 endef
 
 .PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-maxnum
 
 handoff-base: views-ncc_lane views-saimaa_ncc
 	$(call handoff_level,ncc_lane,ncc_lane,$(LANE_ENV),$(call BASE_MODES,ncc_lane),\
@@ -445,10 +445,26 @@ handoff-eco: views-ncc_lane_eco views-saimaa_ncc_eco
 	  --stitching ncc_lane=$(BASE_LANE)/cts.log --stitching saimaa_ncc=$(BASE_TOP)/cts.log)
 	@ls -l $(HANDOFF)/ncc_lane_eco $(HANDOFF)/saimaa_ncc_eco
 
+# The 1.1 levels keep the chains of their revisions, so the base's stitching logs serve.
+.PHONY: handoff-maxnum
+handoff-maxnum: maxnum
+	$(call handoff_level,ncc_lane_maxnum,ncc_lane,$(LANE_MAXNUM_ENV),$(call BASE_MODES,ncc_lane),\
+	  --netlist $(LANE_MAXNUM)/final.v --top ncc_lane --stitching ncc_lane=$(LANE)/cts.log)
+	$(call handoff_level,saimaa_ncc_maxnum,saimaa_ncc,$(TOP_MAXNUM_ENV),$(call BASE_MODES,saimaa_ncc),\
+	  --netlist $(LANE_MAXNUM)/final.v --netlist $(TOP_MAXNUM)/final.v --top saimaa_ncc \
+	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log)
+	$(call handoff_level,ncc_lane_eco_maxnum,ncc_lane,$(LANE_ECO_MAXNUM_ENV),$(call ECO_MODES,ncc_lane),\
+	  --netlist $(LANE_ECO_MAXNUM)/final.v --top ncc_lane --stitching ncc_lane=$(LANE)/cts.log)
+	$(call handoff_level,saimaa_ncc_eco_maxnum,saimaa_ncc,$(TOP_ECO_MAXNUM_ENV),$(call ECO_MODES,saimaa_ncc),\
+	  --netlist $(LANE_ECO_MAXNUM)/final.v --netlist $(TOP_ECO_MAXNUM)/final.v --top saimaa_ncc \
+	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log)
+	@ls -l $(addprefix $(HANDOFF)/,ncc_lane_maxnum saimaa_ncc_maxnum ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum)
+
 # COMMITTED VIEWS
 # The small views of every level, copied from the hand-off for integration and for
 # sign-off's comparison with the views just built. Commit views/ after this target.
-VIEW_LEVELS := ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco
+VIEW_LEVELS := ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco ncc_lane_maxnum saimaa_ncc_maxnum \
+  ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum
 VIEW_FILES = $(1).lef $(1).func.sdc $(1).shift.sdc $(1).scan $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib
 
 .PHONY: views-commit
@@ -471,7 +487,6 @@ MAXNUM_REDUCED := $(foreach adder,$(MAXNUM_ADDERS),$(addprefix $(adder).,exp_a& 
 MAXNUM_FUNCTION_LIBS := $(filter $(PLATFORM_DIR)/lib/NLDM/%_RVT_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/%_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 MAXNUM_BOX_LIBS := $(filter %_SEQ_RVT_SS_nldm_220123.lib,$(SS_LIBS)) $(LANE_MACRO_LIBS)
-export MAXNUM_HOOKS := $(abspath tools/maxnum_hooks.tcl)
 MAXNUM_FLOW := flow/common/maxnum.tcl flow/common/eco_limits.tcl flow/common/corners.tcl flow/common/checks.tcl \
   flow/common/parasitics.tcl $(LAYOUT_HOOKS) $(MAXNUM_HOOKS)
 
@@ -597,23 +612,78 @@ equivalence-ncc_lane_maxnum equivalence-ncc_lane_eco_maxnum: equivalence-%_maxnu
 	  $(EQUIVALENCE_RUN) ncc_lane $(BUILD)/$*_maxnum/eco.eq.v $(LANE_MAXNUM)/stages $(BUILD)/$*_maxnum/equivalence \
 	  core_clk $(MAXNUM_RTL) > $(BUILD)/$*_maxnum/equivalence.log 2>&1 || { tail -30 $(BUILD)/$*_maxnum/equivalence.log; false; })
 
+# Every register and output outside the changed cones proved equal to the released
+# netlist: both netlists take the special value registers of the four adders from new
+# inputs, and every other register, output and macro pin must then match.
+MAXNUM_CUT := 'u_fp_unit\.g_lane\[\d\]\.u_lane\.u_(wide|low)\.special_value_q\[\d+\]\$$_DFF_P_'
+# $(call maxnum_cones,LEVEL FOLDER,WORK,EXTRA ARGUMENTS FOR THE CANDIDATE)
+maxnum_cones = mkdir -p $(2) && \
+  $(PYTHON) scripts/cut_registers.py $(1)/base.v $(2)/golden.v --register $(MAXNUM_CUT) && \
+  $(PYTHON) scripts/cut_registers.py $(1)/eco.eq.v $(2)/candidate.v --register $(MAXNUM_CUT) $(3) && \
+  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+  $(EQUIVALENCE_NETLISTS) ncc_lane $(2)/golden.v $(2)/candidate.v $(2)/proof core_clk
+
+.PHONY: maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco case-maxnum-cones
+maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco: maxnum-cones-%: maxnum-%
+	$(call maxnum_cones,$(BUILD)/$*_maxnum,$(BUILD)/$*_maxnum/cones) > $(BUILD)/$*_maxnum/cones.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*_maxnum/cones.log; false; }
+	@grep -h "Verdict" $(BUILD)/$*_maxnum/cones.log
+
+# One pin of the sum path moved to another net must fail the proof.
+MAXNUM_CASE := $(LANE_MAXNUM)/cones-case
+case-maxnum-cones: maxnum-ncc_lane
+	@mkdir -p $(MAXNUM_CASE)
+	$(PYTHON) scripts/cut_registers.py $(LANE_MAXNUM)/base.v $(MAXNUM_CASE)/golden.v --register $(MAXNUM_CUT)
+	$(PYTHON) scripts/cut_registers.py $(LANE_MAXNUM)/eco.eq.v $(MAXNUM_CASE)/candidate.v --register $(MAXNUM_CUT) \
+	  --rewire $(shell cat tests/cases/maxnum_cones_rewire.txt)
+	scripts/expect_failure.sh maxnum-cones 'Verdict: NOT-EQUIVALENT' env MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" \
+	  THREADS=$(THREADS) $(EQUIVALENCE_NETLISTS) ncc_lane $(MAXNUM_CASE)/golden.v $(MAXNUM_CASE)/candidate.v \
+	  $(MAXNUM_CASE)/proof core_clk
+
+# OWN CHECKS OF RELEASE 1.1
+# The ECO keeps the chains of its revision, whose stitching the base's clock-tree
+# logs hold, and the reset check reads the patched RTL.
+.PHONY: checks-maxnum checks-eco-maxnum
+checks-maxnum:
+	$(MAKE) checks LANE=$(LANE_MAXNUM) TOP=$(TOP_MAXNUM) CHECKS=$(BUILD)/checks-maxnum \
+	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log RESET_X_ROOT=$(MAXNUM_SRC)
+
+checks-eco-maxnum:
+	$(MAKE) checks LANE=$(LANE_ECO_MAXNUM) TOP=$(TOP_ECO_MAXNUM) TOP_SDC=$(TOP_ECO_SDC) CHECKS=$(BUILD)/checks-eco-maxnum \
+	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log RESET_X_ROOT=$(MAXNUM_SRC)
+
+# RELEASE 1.0 LAYOUTS
+# runs/release-1.0-layouts.sha256 holds the final DEF and GDS of the four 1.0 levels
+# as the build of release 1.0 made them, written by make layouts-1.0-record there.
+LAYOUTS_1_0 := $(foreach level,ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco,$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+.PHONY: layouts-1.0 layouts-1.0-record
+layouts-1.0:
+	grep -v '^#' runs/release-1.0-layouts.sha256 | sed 's# build/# $(BUILD)/#' | sha256sum --check --strict -
+
+layouts-1.0-record:
+	{ echo "# Written by make layouts-1.0-record from the build of release 1.0"; \
+	  sha256sum $(LAYOUTS_1_0) | sed 's# $(BUILD)/# build/#'; } > runs/release-1.0-layouts.sha256
+
 # SIGN-OFF
 # Every level from its RTL to GDS, sign-off of the partition and then the top, then
 # the project's own checks. Stages whose inputs are unchanged are not run again.
 .PHONY: signoff
 # Every level is judged and every own check runs even when an earlier one fails, so that one
 # run shows all that is open; the target fails if any of them did.
-# Both revisions: the base levels, then the ECO levels made on them. SIGNOFF_ARGS=--record
+# Both revisions of release 1.0, the base levels and the ECO levels made on them, then
+# the four levels of release 1.1, each partition before its top. SIGNOFF_ARGS=--record
 # writes the figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: handoff eco
+LEVELS_1_0 := ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco
+LEVELS_1_1 := ncc_lane_maxnum saimaa_ncc_maxnum ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum
+signoff: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
 	@status=0; \
-	signoff run signoff/ncc_lane.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/saimaa_ncc.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/ncc_lane_eco.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/saimaa_ncc_eco.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco || status=1; \
+	for level in $(LEVELS_1_0) $(LEVELS_1_1); do \
+	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for checks in checks checks-eco checks-maxnum checks-eco-maxnum; do \
+	  $(MAKE) $$checks || status=1; \
+	done; \
 	exit $$status
 
 # FURTHER DRC DRAWS
@@ -635,12 +705,21 @@ drc-windows:
 	$(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_RUNS)
 
 # RELEASE
-# The release run: make signoff with the release bars. No open item may stand, and each
-# level's main figures must lie within 2% of runs/signoff.csv, so a release run cannot
-# also record them. Run it on a clean checkout.
+# The release run of release 1.1 on a clean checkout: every level of both releases
+# built, the four 1.1 levels judged with the release bars (no open item, and each
+# level's main figures within 2% of runs/signoff.csv, so it cannot also record them),
+# the 1.0 layouts compared with the build of release 1.0, and the own checks of 1.1.
 .PHONY: release
-release:
-	$(MAKE) signoff SIGNOFF_ARGS=--release
+release: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
+	@status=0; \
+	$(MAKE) layouts-1.0 || status=1; \
+	for level in $(LEVELS_1_1); do \
+	  signoff run signoff/$$level.toml -j 4 --release || status=1; \
+	done; \
+	for checks in checks-maxnum checks-eco-maxnum; do \
+	  $(MAKE) $$checks || status=1; \
+	done; \
+	exit $$status
 
 # PICTURES
 # A small picture of each routed level for the README.

@@ -45,8 +45,9 @@ check-scan-saimaa_ncc:
 
 # X AFTER RESET
 .PHONY: check-reset-x
+RESET_X_ROOT ?= .
 check-reset-x:
-	$(PYTHON) scripts/reset_x.py $(addprefix --models ,$(MACRO_MODELS)) \
+	$(PYTHON) scripts/reset_x.py --root $(RESET_X_ROOT) $(addprefix --models ,$(MACRO_MODELS)) \
 	  --simulator "$(SIMULATE_BENCH)" --work $(CHECKS)/reset-x
 
 # UTILIZATION, CHANNELS AND SLVT

@@ -29,12 +29,17 @@ sdc = ["constraints/ncc_lane.shift.sdc"]
 
 # FUNCTIONAL ECO
 # The round starts from the routed partition of its revision, which make copies to
-# base.def beside the layout. Its new gates (maxnum_*) and the cells whose pins move to
-# them are listed; the plan of scripts/eco_nets.py names the same cells on both revisions.
+# base.def beside the layout. The netlist is kept but for the new gates (maxnum_*), the
+# cells whose pins move to them, which the plan of scripts/eco_nets.py names alike on both
+# revisions, and the cells that the round sized on the changed paths.
 [frozen]
 start = "build/ncc_lane_maxnum/base.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "netlist"]
 except = [
+  "_40414_",
+  "_40492_",
+  "_40498_",
+  "remap6047",
   "maxnum_*",
   "_39254_",
   "_39293_",
@@ -69,7 +74,7 @@ except = [
   "u_fp_unit.g_lane[1].u_lane.u_low.special_value_q[15]$_DFF_P_",
   "u_fp_unit.g_lane[1].u_lane.u_wide.special_value_q[31]$_DFF_P_",
 ]
-reason = "the maximumNumber gates of the four FP adders of the partition's FP unit, on each adder's max pick, the NaN flag of a max and the sign of a max"
+reason = "the maximumNumber gates of the four FP adders of the partition's FP unit, on each adder's max pick, the NaN flag of a max and the sign of a max, and the cells sized on those paths, all of which feed the adders' special value registers alone"
 
 [[allow]]
 what = "unread_input"
