@@ -146,13 +146,14 @@ Floating point
 FP32 and BF16 arithmetic follows IEEE 754 with round to nearest, ties to even, and these rules:
 
 - An input with a zero exponent field (a zero or a subnormal) is read as a zero of its sign.
-- Any NaN input, inf + -inf and a NaN result give the canonical quiet NaN, 0x7FC00000 (FP32) or
+- In an ADD, a NaN input and inf + -inf give the canonical quiet NaN, 0x7FC00000 (FP32) or
   0x7FC0 (BF16).
 - -0 + -0 = -0. Every other exact zero sum is +0.
 - A sum is rounded at 24 (FP32) or 8 (BF16) significant bits. A rounded magnitude of 2^128 or more
   gives an infinity of the sum's sign. A magnitude below 2^-126 gives a zero of the sum's sign; such
   a sum is always exact.
-- MAX returns the larger flushed input, with +0 larger than -0.
+- MAX of two inputs that are not NaN returns the larger flushed input, with +0 larger than -0. A
+  MAX with a NaN input follows the rule of its release (NaN in MAX, below).
 
 A floating-point ``REDUCE`` folds in this order, which makes the result independent of stalls and
 of the number of FP adder lanes:
@@ -166,6 +167,136 @@ of the number of FP adder lanes:
    ((p0 op p1) op (p2 op p3)) op ((p4 op p5) op (p6 op p7)) for BF16, where p0 is the lowest
    element of the partition's 16 bytes.
 4. The result is (L0 op L1) op (L2 op L3), where Lk is lane partition k's partial.
+
+NaN in MAX
+^^^^^^^^^^
+
+Release 1.1 changes one rule. A MAX with exactly one NaN input returns the other input, so that
+NaN elements, which software uses to mark missing values, drop out of a maximum. The rule holds for
+BF16 and FP32, in ``MAP`` and in every step of a ``REDUCE``:
+
+======================  ==============================  ==============================
+Inputs of a MAX         Release 1.0                     Release 1.1
+======================  ==============================  ==============================
+no NaN                  the larger, +0 above -0         the larger, +0 above -0
+exactly one NaN         the canonical quiet NaN         the other input, flushed
+both NaN                the canonical quiet NaN         the canonical quiet NaN
+======================  ==============================  ==============================
+
+A NaN input may be quiet or signalling. The other input is returned as the zero flush leaves it,
+so a subnormal comes back as a zero of its sign. Release 1.1 is maximumNumber of IEEE 754-2019
+(section 9.6) on flushed inputs. FP ADD and every integer operation are the same in
+both releases, and release 1.1 adds no register, port or latency.
+
+The levels ``ncc_lane``, ``saimaa_ncc``, ``ncc_lane_eco`` and ``saimaa_ncc_eco`` follow release
+1.0, in which any NaN input gives the canonical quiet NaN. The levels ``ncc_lane_maxnum``,
+``saimaa_ncc_maxnum``, ``ncc_lane_eco_maxnum`` and ``saimaa_ncc_eco_maxnum`` follow release 1.1.
+
+The fold order above and its -inf identity are the same in both releases. Under release 1.1 a NaN
+element leaves its partial as it was, so a ``REDUCE`` MAX skips its NaN elements, and one whose
+elements are all NaN returns -inf (0xFF800000, or 0xFF80 for BF16). Under release 1.0 one NaN
+element makes the result the canonical quiet NaN.
+
+In the examples, A and B are the elements of one position in a ``MAP``. The BF16 word is elements 1
+and 0 of a line, read as bits [31:0]. A ``REDUCE`` result is ``rsp_data[31:0]`` for FP32 and
+``rsp_data[15:0]`` for BF16, with the upper bits zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 24 14 17 17
+
+   * - Case
+     - Command
+     - A
+     - B
+     - Release 1.0
+     - Release 1.1
+   * - one quiet NaN
+     - ``MAP`` FP32
+     - 0x7FC00000
+     - 0x3F800000 (1.0)
+     - 0x7FC00000
+     - 0x3F800000
+   * - one quiet NaN, negative, with a payload
+     - ``MAP`` FP32
+     - 0xC2C80000 (-100.0)
+     - 0xFFC12345
+     - 0x7FC00000
+     - 0xC2C80000
+   * - one signalling NaN
+     - ``MAP`` FP32
+     - 0x7F800001
+     - 0x40490FDB (3.1415927)
+     - 0x7FC00000
+     - 0x40490FDB
+   * - both NaN, one signalling
+     - ``MAP`` FP32
+     - 0x7FA00000
+     - 0xFFC00000
+     - 0x7FC00000
+     - 0x7FC00000
+   * - NaN against -inf
+     - ``MAP`` FP32
+     - 0x7FC00000
+     - 0xFF800000
+     - 0x7FC00000
+     - 0xFF800000
+   * - NaN against -0
+     - ``MAP`` FP32
+     - 0x80000000
+     - 0x7FC00000
+     - 0x7FC00000
+     - 0x80000000
+   * - NaN against a subnormal
+     - ``MAP`` FP32
+     - 0x7FC00000
+     - 0x807FFFFF
+     - 0x7FC00000
+     - 0x80000000
+   * - signalling NaN against a subnormal
+     - ``MAP`` BF16
+     - 0x0045
+     - 0xFF81
+     - 0x7FC0
+     - 0x0000
+   * - NaN in one half of a word
+     - ``MAP`` BF16
+     - 0x7FC14080 (NaN, 4.0)
+     - 0x40004040 (2.0, 3.0)
+     - 0x7FC04080
+     - 0x40004080
+   * - every element NaN
+     - ``REDUCE`` FP32
+     - two lines, every element 0x7FC00000 or 0xFF800001
+     - none
+     - 0x7FC00000
+     - 0xFF800000
+   * - every element NaN
+     - ``REDUCE`` BF16
+     - one line, every element 0xFFC0
+     - none
+     - 0x7FC0
+     - 0xFF80
+   * - some elements NaN
+     - ``REDUCE`` FP32
+     - A[0]: every element 0x7FC00000 except element 5, 0x40400000 (3.0). A[1]: every element
+       0xBF800000 (-1.0) except element 9, 0x7F800001. A[2]: every element 0x7FC00000.
+     - none
+     - 0x7FC00000
+     - 0x40400000
+   * - some elements NaN, the largest a subnormal
+     - ``REDUCE`` BF16
+     - A[0]: every element 0xFFC0. A[1]: every element 0xC000 (-2.0) except element 17,
+       0x8001.
+     - none
+     - 0x7FC0
+     - 0x8000
+
+In the last FP32 example, partition 1 (elements 4 to 7) takes 3.0 into the even partial of its
+position 1, and partition 2 skips the signalling NaN, so its position 1 gives -inf from both
+partials. The partials are -1.0, 3.0, -1.0 and -1.0, and the result is 3.0. In the BF16 example the
+even partials stay at -inf, and partition 2 (elements 16 to 23) takes 0x8001 as -0 into the odd
+partial of its position 1. -0 is above -2.0 at every later step, so the result is -0.
 
 Responses
 ~~~~~~~~~
