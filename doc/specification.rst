@@ -633,6 +633,81 @@ approval, so both are delivered.
   and the 355 ps data-array budget. The partition budgets are those of section Port budgets at
   0.888 ns.
 
+Release 1.1: FP MAX as maximumNumber
+------------------------------------
+
+Release 1.1 changes one function after both revisions were released. A BF16 or FP32 MAX with
+exactly one NaN input returns the other input, so NaN elements drop out of a maximum (the interface
+specification, section Floating point). We make it as a functional ECO on the routed databases of
+both revisions, as a change this late in a chip's schedule would be made.
+
+Where the rule applies
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the adders of ``lane_fp_unit`` see the operands of a command. They compute every
+``MAP`` result and every accumulator update of a ``REDUCE``. At the released ``FP_LANES`` = 2 these
+are four adders, the wide and the low adder of each of the two lanes
+(``u_fp_unit.g_lane[k].u_lane.u_wide`` and ``u_low``). They take the new rule.
+
+The fold's nine adders and the top reduction's three keep the released logic. They only combine
+accumulators, and an accumulator starts at -inf. Under the new rule a MAX gives a NaN only when
+both inputs are NaN, so an accumulator of a MAX never holds one, and the two rules agree on every
+input that the fold and the top can see. Patching them anyway would add ECO cells on the fold
+adders, which hold the partition's tightest paths at 0.888 ns (``u_fold.u_l3_add`` at +11.1 ps on
+the base before its ECO round, in the run record ECO at 1.125 GHz). It would also need a logic ECO
+at both top levels whose effect no port can show. The patched bench instead asserts that no NaN
+reaches a MAX in the fold or in the top reduction.
+
+The rule is the parameter ``MAX_NUMBER`` of the FP add and max unit (``ncc_fp_add``), passed on by
+``ncc_fp_lane``. Its default is the released rule, and only ``lane_fp_unit`` sets it. The frozen
+RTL, model and bench stay as released, so make still rebuilds the 1.0 databases from them. The
+change to each is a patch in ``eco/maxnum/`` that make applies to a copy (``make maxnum-sources``).
+
+Change in each adder
+~~~~~~~~~~~~~~~~~~~~
+
+==================  ==========================  ==========================================
+Signal              Release 1.0                 Release 1.1
+==================  ==========================  ==========================================
+max pick            ``pick``                    ``nan_b | (!nan_a & pick)``
+NaN flag of a MAX   ``nan_a | nan_b``           ``nan_a & nan_b``
+NaN flag of an ADD  unchanged                   unchanged
+==================  ==========================  ==========================================
+
+``pick`` is the released order of the two flushed inputs, and a max pick of 1 takes input a. The
+NaN flags come from the exponent and mantissa fields alone and are ready well before the magnitude
+compare ends. No cell or net of the compare, alignment and sum cone changes, so the sum path keeps
+its timing. The only register whose next state changes is the one that holds the special value
+(``special_value_q``), and no register is added.
+
+Levels of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ==========================================================  ========
+Level                      Start of the ECO                                            Period
+=========================  ==========================================================  ========
+``ncc_lane_maxnum``        routed ``ncc_lane``                                         0.925 ns
+``saimaa_ncc_maxnum``      routed ``saimaa_ncc``, reading ``ncc_lane_maxnum``          0.925 ns
+``ncc_lane_eco_maxnum``    routed ``ncc_lane_eco``                                     0.888 ns
+``saimaa_ncc_eco_maxnum``  routed ``saimaa_ncc_eco``, reading ``ncc_lane_eco_maxnum``  0.888 ns
+=========================  ==========================================================  ========
+
+- Each level carries the locked limits of its revision under its own name.
+- Its ``[frozen]`` table starts at the routed database of its revision and keeps ports, pins, pin
+  order, outline and the clock tree. The partition lists its changed instances under ``except``
+  and does not keep logic. The top keeps logic as well, since it only reads the new partition
+  views.
+- At most 3% of a level's standard cells move, and SLVT stays at or below 25%.
+- The ECO netlist is proved equivalent to the patched RTL, and every register and output outside
+  the changed cones is proved equivalent to the released netlist.
+
+The 1.0 levels stay buildable and unchanged. They are rebuilt and judged from the 1.1 commit, whose
+1.0 configurations and limits are those of release 1.0, because a checkout of b1d7a8a predates the
+1.1 limits and fails the lock check.
+
+Neither revision's layouts carry spare cells. Release 1.1 is made on the routed databases before
+any masks, and a functional change after masks would need every layer.
+
 Verification
 ------------
 
