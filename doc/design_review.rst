@@ -296,6 +296,105 @@ record named.
        the goals (top drop 1.53%).
      - Runs, Sign-off, and ``runs/signoff.csv``.
 
+Review of the late change after release 1.0
+-------------------------------------------
+
+Release 1.1 changes FP MAX to maximumNumber after both revisions were released, so the change was
+reviewed as the plan was, against the requirements, the plan and the released design, with cases
+worked through the change. The plan was fixed for each of the four findings. Their covers are
+planned until the runs of release 1.1 land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - CR-1
+     - The released bench draws FP operands with exponents 0 or 112 to 142 only, so no NaN or
+       infinity reaches an adder. The patched and released adders then agree in every cycle, and
+       the 1.1 levels would pass bench, gate simulation and coverage with the old rule, or with a
+       pick that returns the NaN. NaN cases added without a model change fail at once: a ``MAP``
+       FP32 MAX of 0x7FC00000 and 0x3F800000 gives 0x3F800000 from the patched RTL and 0x7FC00000
+       from the model.
+     - high
+     - The patches in ``eco/maxnum/`` change the RTL, the model and the bench. The bench adds a
+       known-answer check for each row of the new rule, and random NaN operands in ``MAP`` and
+       ``REDUCE``, BF16 and FP32, scalar and vector.
+     - Planned: ``make maxnum-bench`` passing on the patched RTL and on the ECO netlists (sign-off
+       gate simulation of the 1.1 levels), and failing on the released RTL
+       (``make case-maxnum-released``).
+   * - CR-2
+     - Of the sixteen FP adders of one partition and the top at ``FP_LANES`` = 2 (four in
+       ``lane_fp_unit``, nine in the fold and three in the top reduction), twelve only combine
+       accumulators. These start at -inf and under the new rule
+       never become a NaN, so the twelve never see a NaN in a MAX. Patching them puts ECO cells on
+       the fold adders, which hold the tightest paths at 0.888 ns, and needs a logic ECO at both top
+       levels whose effect no port can show.
+     - medium
+     - The rule is the parameter ``MAX_NUMBER`` of ``ncc_fp_add``, set in ``lane_fp_unit`` alone.
+       The fold and the top reduction keep the released logic, and the top levels keep logic in
+       their ``[frozen]`` tables.
+     - Planned: the bench assertion that no NaN reaches a MAX in the fold or the top reduction, and
+       the top's equivalence to its released netlist (sign-off ``frozen``, keeping logic).
+   * - CR-3
+     - Only the register that holds the special value (``special_value_q``) gets a new next
+       state. Its cone runs through the magnitude compare, which also starts the alignment and
+       sum path. A cone copied from a fresh synthesis replaces or duplicates the compare and loads
+       every operand net of the adder (62 in a wide adder), on paths with 11 to 15 ps of slack at
+       0.888 ns.
+     - medium
+     - New cells go only on the max pick, which becomes ``nan_b | (!nan_a & pick)``, and on the
+       NaN flag of a max, which becomes "both NaN". No cell or net of the compare, alignment and
+       sum cone changes.
+     - Planned: the proof that every register and output outside the changed cones equals the
+       released netlist (``make maxnum-cones``), and the changed paths read before and after the
+       ECO (Runs, Release 1.1 ECO).
+   * - CR-4
+     - The lock now holds the limits of the four 1.1 levels. A checkout of b1d7a8a lacks them, so
+       its lock check fails and ``make release`` cannot pass there.
+     - medium
+     - The 1.0 levels are rebuilt and judged from the 1.1 commit, whose 1.0 configurations and
+       limits are those of release 1.0. The README's rebuild section says so.
+     - Planned: the 1.1 release run, which rebuilds the 1.0 layouts and compares them with the 1.0
+       build.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed from what had landed at 1c93b09 (records, constraints, flow, pictures and
+worst paths), with one ``make signoff`` from a clean checkout of b1d7a8a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RV-1
+     - Neither level carries spare cells, so a functional fix after the masks are made needs every
+       layer.
+     - medium
+     - None in release 1.1. Spare cells and a metal-only change are later work.
+     - Open. Planned: listed as open in the README and the hand-off notes.
+   * - RV-2
+     - The released bench draws random FP operands with exponents 0 or 112 to 142, and its
+       directed lines are finite. No NaN, infinity, overflow to infinity or inf + -inf reaches the
+       FP units, so the rule that the interface specification gives for each is untested in
+       release 1.0.
+     - high
+     - The released bench gains known-answer checks for every rule of the interface
+       specification, section Floating point, and random operands that include NaNs, infinities
+       and exponents near overflow. They run on the 1.0 RTL and netlists, and a failure stays in
+       as a listed miss.
+     - Planned: the special-value runs of the released bench (Runs, Special values).
+
 Found sound
 -----------
 
