@@ -185,8 +185,8 @@ both NaN                the canonical quiet NaN         the canonical quiet NaN
 
 A NaN input may be quiet or signalling. The other input is returned as the zero flush leaves it,
 so a subnormal comes back as a zero of its sign. Release 1.1 is maximumNumber of IEEE 754-2019
-(section 9.6) on flushed inputs. FP ADD and every integer operation are the same in
-both releases, and release 1.1 adds no register, port or latency.
+(section 9.6) on flushed inputs. FP ADD and every integer operation are the same in both releases,
+and release 1.1 adds no register, port or latency.
 
 The levels ``ncc_lane``, ``saimaa_ncc``, ``ncc_lane_eco`` and ``saimaa_ncc_eco`` follow release
 1.0, in which any NaN input gives the canonical quiet NaN. The levels ``ncc_lane_maxnum``,
