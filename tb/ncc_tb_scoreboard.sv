@@ -88,6 +88,17 @@ module ncc_tb_scoreboard
   logic [63:0] last_response   = '0;
   bit          last_fault      = 1'b0;
 
+  // KNOWN ANSWERS
+  // REDUCE results that the sequencer gives in advance, by command id, with a label for the message.
+  logic [63:0] known_value [int unsigned];
+  string       known_label [int unsigned];
+  int unsigned known_checked = 0;
+
+  function automatic void expect_known(input int unsigned id, input logic [63:0] value, input string label);
+    known_value[id] = value;
+    known_label[id] = label;
+  endfunction
+
   initial begin
     tlb_clear();
     arb_share_bound = 4'd1;
@@ -264,12 +275,21 @@ module ncc_tb_scoreboard
       fail($sformatf("response of %s with %0d of %0d writes accepted", record.describe(),
                      record.writes, record.write_limit));
     end
+    if (known_value.exists(record.id)) begin
+      if (fault || data !== known_value[record.id])
+        fail($sformatf("%s: %s gave %0d/%h, known answer %h", record.describe(), known_label[record.id],
+                       fault, data, known_value[record.id]));
+      else known_checked++;
+      known_value.delete(record.id);
+      known_label.delete(record.id);
+    end
     expected = expected_response(record);
     if ({fault, data} !== expected) begin
       fail($sformatf("%s: response %0d/%h, expected %0d/%h", record.describe(), fault, data,
                      expected[64], expected[63:0]));
     end else if (record.opcode == OPC_REDUCE && !record.faulted) begin
       reduces_checked++;
+      if (is_fp(record.elem_type)) count_reduce(record.elem_type, record.op, record.a_data, record.lines);
     end
   endfunction
 
@@ -323,10 +343,28 @@ module ncc_tb_scoreboard
     b_line   = record.uses_b() ? record.b_data[line] : scalar_line(record.elem_type, record.value);
     expected = map_line(record.elem_type, record.op, record.a_data[line], b_line);
     for (int i = 0; i < 64; i++) enabled[8*i +: 8] = {8{record.mask[i]}};
-    if (((wdata ^ expected) & enabled) !== '0)
+    if (((wdata ^ expected) & enabled) !== '0) begin
+      if (is_fp(record.elem_type)) begin
+        int unsigned width;
+        width = element_bits(record.elem_type);
+        for (int unsigned e = 0; e < 512 / width; e++) begin
+          if (((line_element(record.elem_type, wdata ^ expected, e)
+                & line_element(record.elem_type, enabled, e)) != 0)) begin
+            $display("[%0t] %s line %0d element %0d: a %h b %h written %h, expected %h", $time,
+                     record.describe(), line, e, line_element(record.elem_type, record.a_data[line], e),
+                     line_element(record.elem_type, b_line, e), line_element(record.elem_type, wdata, e),
+                     line_element(record.elem_type, expected, e));
+            break;
+          end
+        end
+      end
       fail($sformatf("%s: line %0d written with %h, expected %h (mask %h)", record.describe(),
                      line, wdata, expected, record.mask));
-    else writes_checked++;
+    end else begin
+      writes_checked++;
+      if (is_fp(record.elem_type))
+        count_map_line(record.elem_type, record.op, record.a_data[line], b_line, record.mask);
+    end
   endfunction
 
   function automatic void take_request(input logic write, input logic [39:0] address,
@@ -550,6 +588,7 @@ module ncc_tb_scoreboard
       fail($sformatf("no response for %s", responses[i].describe()));
     end
     if (reads_owed.size() != 0) fail($sformatf("%0d reads never answered", reads_owed.size()));
+    if (known_value.size() != 0) fail($sformatf("%0d known answers never checked", known_value.size()));
   endfunction
 
 endmodule

@@ -189,7 +189,10 @@ module saimaa_ncc_tb;
     return 1'b0;
   endfunction
 
+  int unsigned commands_sent = 0;
+
   task automatic send(input command_t command);
+    commands_sent++;
     u_mesh.send(command);
   endtask
 
@@ -224,11 +227,21 @@ module saimaa_ncc_tb;
       for (int w = 0; w < 4; w++) bench_tlb[s][w] = '0;
   endtask
 
+  // FP data of the random commands. With fp_specials set, each FP command draws a profile, and
+  // any profile but the ordinary one replaces the values of the released mix.
+  bit          fp_specials = 1'b0;
+  fp_profile_t fp_profile  = PROFILE_ORDINARY;
+
   task automatic preload(input logic [39:0] va, input int unsigned lines,
                          input logic [2:0] elem_type);
-    logic [39:0] pa;
+    logic [39:0]  pa;
+    logic [511:0] line;
     for (int k = 0; k < lines; k++) begin
-      if (physical(va + 40'(k), pa)) u_array.poke(pa, typed_line(elem_type));
+      if (physical(va + 40'(k), pa)) begin
+        line = typed_line(elem_type);
+        if (fp_profile != PROFILE_ORDINARY) line = special_line(elem_type, fp_profile);
+        u_array.poke(pa, line);
+      end
     end
   endtask
 
@@ -468,23 +481,272 @@ module saimaa_ncc_tb;
       mask = chance(50) ? '1 : rand64();
       if (mask == 0) mask = 64'h1;
       if (is_fp(elem_type)) begin
+        fp_profile = fp_specials ? draw_profile() : PROFILE_ORDINARY;
         preload(a, lines, elem_type);
         if (!scalar) preload(b, lines, elem_type);
       end
-      if (scalar)
-        send(make_map_scalar(elem_type, legal_op(1'b1, elem_type), lines, a,
-                             (elem_type == TYPE_FP32) ? {32'd0, rand_fp32()}
-                             : (elem_type == TYPE_BF16) ? {48'd0, rand_fp32() >> 16} : rand64(),
-                             dst, mask));
-      else
+      if (scalar) begin
+        logic [3:0]  op;
+        logic [63:0] value;
+        op    = legal_op(1'b1, elem_type);
+        value = (elem_type == TYPE_FP32) ? {32'd0, rand_fp32()}
+              : (elem_type == TYPE_BF16) ? {48'd0, rand_fp32() >> 16} : rand64();
+        if (is_fp(elem_type) && fp_profile != PROFILE_ORDINARY && data_range(0, 1) == 0)
+          value = {32'd0, special_fp(elem_type, fp_profile)};
+        send(make_map_scalar(elem_type, op, lines, a, value, dst, mask));
+      end else begin
         send(make_map(elem_type, legal_op(1'b1, elem_type), lines, a, b, dst, mask));
+      end
+      fp_profile = PROFILE_ORDINARY;
       return;
     end
 
     a = random_stream(rand_range(0, 2), lines);
     if (faulty) a = chance(80) ? faulting_stream(REGION_SCRAMBLE, lines) : region_va(REGION_MISSING, 5);
-    if (is_fp(elem_type)) preload(a, lines, elem_type);
+    if (is_fp(elem_type)) begin
+      fp_profile = fp_specials ? draw_profile() : PROFILE_ORDINARY;
+      preload(a, lines, elem_type);
+      fp_profile = PROFILE_ORDINARY;
+    end
     send(make_reduce(elem_type, legal_op(1'b0, elem_type), lines, a));
+  endtask
+
+  // FP SPECIAL VALUES
+  // Each case gives a, b and the result in FP32 and in BF16, and the rule that it checks.
+  typedef struct {
+    int          rule;
+    logic [3:0]  op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] result;
+  } fp_case_t;
+
+  fp_case_t fp32_cases[$];
+  fp_case_t bf16_cases[$];
+
+  function automatic void fp_case(input int rule, input logic [3:0] op,
+                                  input logic [31:0] a32, input logic [31:0] b32, input logic [31:0] r32,
+                                  input logic [15:0] a16, input logic [15:0] b16, input logic [15:0] r16);
+    fp32_cases.push_back('{rule: rule, op: op, a: a32, b: b32, result: r32});
+    bf16_cases.push_back('{rule: rule, op: op, a: {16'd0, a16}, b: {16'd0, b16}, result: {16'd0, r16}});
+  endfunction
+
+  // MAX with a NaN input, the release 1.0 rule
+  function automatic void max_nan_cases();
+    fp_case(RULE_MAX_QUIET_NAN,      OP_MAX, 32'h7FE1_2345, 32'h3F80_0000, 32'h7FC0_0000, 16'h7FE1, 16'h3F80, 16'h7FC0);
+    fp_case(RULE_MAX_SIGNALLING_NAN, OP_MAX, 32'h3F80_0000, 32'h7F80_0001, 32'h7FC0_0000, 16'h3F80, 16'h7F81, 16'h7FC0);
+    fp_case(RULE_MAX_QUIET_NAN,      OP_MAX, 32'hFFC0_0000, 32'hFF80_0000, 32'h7FC0_0000, 16'hFFC0, 16'hFF80, 16'h7FC0);
+    fp_case(RULE_MAX_SIGNALLING_NAN, OP_MAX, 32'hFF80_0000, 32'hFFA0_0000, 32'h7FC0_0000, 16'hFF80, 16'hFFA0, 16'h7FC0);
+    fp_case(RULE_MAX_QUIET_NAN,      OP_MAX, 32'h8000_0000, 32'h7FC0_0000, 32'h7FC0_0000, 16'h8000, 16'h7FC0, 16'h7FC0);
+    fp_case(RULE_MAX_SIGNALLING_NAN, OP_MAX, 32'h7FBF_FFFF, 32'h8000_0000, 32'h7FC0_0000, 16'h7FBF, 16'h8000, 16'h7FC0);
+    fp_case(RULE_MAX_QUIET_NAN,      OP_MAX, 32'h7FC0_0000, 32'h0000_0001, 32'h7FC0_0000, 16'h7FC0, 16'h0001, 16'h7FC0);
+    fp_case(RULE_MAX_SIGNALLING_NAN, OP_MAX, 32'h807F_FFFF, 32'h7F80_0001, 32'h7FC0_0000, 16'h807F, 16'h7F81, 16'h7FC0);
+    fp_case(RULE_MAX_QUIET_NAN,      OP_MAX, 32'h7F80_0000, 32'h7FC0_0000, 32'h7FC0_0000, 16'h7F80, 16'h7FC0, 16'h7FC0);
+    fp_case(RULE_MAX_QUIET_NAN,      OP_MAX, 32'h7FC0_0000, 32'hFF7F_FFFF, 32'h7FC0_0000, 16'h7FC0, 16'hFF7F, 16'h7FC0);
+    fp_case(RULE_MAX_QUIET_NAN,      OP_MAX, 32'h7FC0_0000, 32'hFF80_0001, 32'h7FC0_0000, 16'h7FC0, 16'hFF81, 16'h7FC0);
+    fp_case(RULE_MAX_SIGNALLING_NAN, OP_MAX, 32'h7F80_0001, 32'h7F80_0002, 32'h7FC0_0000, 16'h7F81, 16'h7F82, 16'h7FC0);
+  endfunction
+
+  function automatic void make_fp_cases();
+    fp32_cases.delete();
+    bf16_cases.delete();
+
+    // zero exponent fields
+    fp_case(RULE_ZERO_EXPONENT, OP_ADD, 32'h0000_0001, 32'h8000_0000, 32'h0000_0000, 16'h0001, 16'h8000, 16'h0000);
+    fp_case(RULE_ZERO_EXPONENT, OP_ADD, 32'h807F_FFFF, 32'h8000_0001, 32'h8000_0000, 16'h807F, 16'h8001, 16'h8000);
+    fp_case(RULE_ZERO_EXPONENT, OP_ADD, 32'h0080_0000, 32'h807F_FFFF, 32'h0080_0000, 16'h0080, 16'h807F, 16'h0080);
+    fp_case(RULE_ZERO_EXPONENT, OP_ADD, 32'h8040_0000, 32'h3F80_0000, 32'h3F80_0000, 16'h8040, 16'h3F80, 16'h3F80);
+    fp_case(RULE_ZERO_EXPONENT, OP_MAX, 32'h0000_0001, 32'h8000_0000, 32'h0000_0000, 16'h0001, 16'h8000, 16'h0000);
+    fp_case(RULE_ZERO_EXPONENT, OP_MAX, 32'h8000_0000, 32'h0040_0000, 32'h0000_0000, 16'h8000, 16'h0040, 16'h0000);
+    fp_case(RULE_ZERO_EXPONENT, OP_MAX, 32'h807F_FFFF, 32'h8000_0000, 32'h8000_0000, 16'h807F, 16'h8000, 16'h8000);
+    fp_case(RULE_ZERO_EXPONENT, OP_MAX, 32'h8000_0001, 32'h8080_0000, 32'h8000_0000, 16'h8001, 16'h8080, 16'h8000);
+    fp_case(RULE_ZERO_EXPONENT, OP_MAX, 32'h0000_0001, 32'h007F_FFFF, 32'h0000_0000, 16'h0001, 16'h007F, 16'h0000);
+
+    // NaN inputs of ADD
+    fp_case(RULE_ADD_QUIET_NAN, OP_ADD, 32'h7FE1_2345, 32'h3F80_0000, 32'h7FC0_0000, 16'h7FE1, 16'h3F80, 16'h7FC0);
+    fp_case(RULE_ADD_QUIET_NAN, OP_ADD, 32'h3F80_0000, 32'hFFC0_0001, 32'h7FC0_0000, 16'h3F80, 16'hFFC1, 16'h7FC0);
+    fp_case(RULE_ADD_QUIET_NAN, OP_ADD, 32'h7FC0_0000, 32'hFF80_0000, 32'h7FC0_0000, 16'h7FC0, 16'hFF80, 16'h7FC0);
+    fp_case(RULE_ADD_QUIET_NAN, OP_ADD, 32'h8000_0000, 32'h7FFF_FFFF, 32'h7FC0_0000, 16'h8000, 16'h7FFF, 16'h7FC0);
+    fp_case(RULE_ADD_QUIET_NAN, OP_ADD, 32'hFFFF_FFFF, 32'h0000_0001, 32'h7FC0_0000, 16'hFFFF, 16'h0001, 16'h7FC0);
+    fp_case(RULE_ADD_SIGNALLING_NAN, OP_ADD, 32'h7F80_0001, 32'h3F80_0000, 32'h7FC0_0000, 16'h7F81, 16'h3F80, 16'h7FC0);
+    fp_case(RULE_ADD_SIGNALLING_NAN, OP_ADD, 32'h7F80_0000, 32'hFFA0_0000, 32'h7FC0_0000, 16'h7F80, 16'hFFA0, 16'h7FC0);
+    fp_case(RULE_ADD_SIGNALLING_NAN, OP_ADD, 32'h7FBF_FFFF, 32'h8000_0000, 32'h7FC0_0000, 16'h7FBF, 16'h8000, 16'h7FC0);
+    fp_case(RULE_ADD_SIGNALLING_NAN, OP_ADD, 32'h8000_0001, 32'hFF80_0001, 32'h7FC0_0000, 16'h8001, 16'hFF81, 16'h7FC0);
+    fp_case(RULE_ADD_SIGNALLING_NAN, OP_ADD, 32'h7F80_0001, 32'h7FC0_0001, 32'h7FC0_0000, 16'h7F81, 16'h7FC1, 16'h7FC0);
+
+    max_nan_cases();
+
+    // infinities in ADD
+    fp_case(RULE_INF_MINUS_INF, OP_ADD, 32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 16'h7F80, 16'hFF80, 16'h7FC0);
+    fp_case(RULE_INF_MINUS_INF, OP_ADD, 32'hFF80_0000, 32'h7F80_0000, 32'h7FC0_0000, 16'hFF80, 16'h7F80, 16'h7FC0);
+    fp_case(RULE_INF_SUM, OP_ADD, 32'h7F80_0000, 32'h3F80_0000, 32'h7F80_0000, 16'h7F80, 16'h3F80, 16'h7F80);
+    fp_case(RULE_INF_SUM, OP_ADD, 32'hBF80_0000, 32'h7F80_0000, 32'h7F80_0000, 16'hBF80, 16'h7F80, 16'h7F80);
+    fp_case(RULE_INF_SUM, OP_ADD, 32'hFF80_0000, 32'h7F7F_FFFF, 32'hFF80_0000, 16'hFF80, 16'h7F7F, 16'hFF80);
+    fp_case(RULE_INF_SUM, OP_ADD, 32'h7F80_0000, 32'h7F80_0000, 32'h7F80_0000, 16'h7F80, 16'h7F80, 16'h7F80);
+    fp_case(RULE_INF_SUM, OP_ADD, 32'hFF80_0000, 32'hFF80_0000, 32'hFF80_0000, 16'hFF80, 16'hFF80, 16'hFF80);
+    fp_case(RULE_INF_SUM, OP_ADD, 32'h7F80_0000, 32'h8000_0000, 32'h7F80_0000, 16'h7F80, 16'h8000, 16'h7F80);
+    fp_case(RULE_INF_SUM, OP_ADD, 32'h8000_0001, 32'hFF80_0000, 32'hFF80_0000, 16'h8001, 16'hFF80, 16'hFF80);
+
+    // exact zero sums
+    fp_case(RULE_NEGATIVE_ZERO_SUM, OP_ADD, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 16'h8000, 16'h8000, 16'h8000);
+    fp_case(RULE_NEGATIVE_ZERO_SUM, OP_ADD, 32'h8000_0000, 32'h8000_0001, 32'h8000_0000, 16'h8000, 16'h8001, 16'h8000);
+    fp_case(RULE_POSITIVE_ZERO_SUM, OP_ADD, 32'h0000_0000, 32'h8000_0000, 32'h0000_0000, 16'h0000, 16'h8000, 16'h0000);
+    fp_case(RULE_POSITIVE_ZERO_SUM, OP_ADD, 32'h8000_0000, 32'h0000_0000, 32'h0000_0000, 16'h8000, 16'h0000, 16'h0000);
+    fp_case(RULE_POSITIVE_ZERO_SUM, OP_ADD, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 16'h0000, 16'h0000, 16'h0000);
+    fp_case(RULE_POSITIVE_ZERO_SUM, OP_ADD, 32'h3FC0_0000, 32'hBFC0_0000, 32'h0000_0000, 16'h3FC0, 16'hBFC0, 16'h0000);
+    fp_case(RULE_POSITIVE_ZERO_SUM, OP_ADD, 32'hFF7F_FFFF, 32'h7F7F_FFFF, 32'h0000_0000, 16'hFF7F, 16'h7F7F, 16'h0000);
+    fp_case(RULE_POSITIVE_ZERO_SUM, OP_ADD, 32'h0080_0000, 32'h8080_0000, 32'h0000_0000, 16'h0080, 16'h8080, 16'h0000);
+
+    // rounding at 24 or 8 bits, ties to even
+    fp_case(RULE_TIE, OP_ADD, 32'h3F80_0000, 32'h3380_0000, 32'h3F80_0000, 16'h3F80, 16'h3B80, 16'h3F80);
+    fp_case(RULE_TIE, OP_ADD, 32'h3F80_0001, 32'h3380_0000, 32'h3F80_0002, 16'h3F81, 16'h3B80, 16'h3F82);
+    fp_case(RULE_TIE, OP_ADD, 32'h3F80_0000, 32'h3380_0001, 32'h3F80_0001, 16'h3F80, 16'h3B81, 16'h3F81);
+    fp_case(RULE_TIE, OP_ADD, 32'h3F80_0000, 32'h337F_FFFF, 32'h3F80_0000, 16'h3F80, 16'h3B7F, 16'h3F80);
+    fp_case(RULE_TIE, OP_ADD, 32'h3F80_0000, 32'hB300_0000, 32'h3F80_0000, 16'h3F80, 16'hBB00, 16'h3F80);
+    fp_case(RULE_TIE, OP_ADD, 32'hBF80_0000, 32'hB380_0000, 32'hBF80_0000, 16'hBF80, 16'hBB80, 16'hBF80);
+    fp_case(RULE_TIE, OP_ADD, 32'h3FC0_0001, 32'h3380_0000, 32'h3FC0_0002, 16'h3FC1, 16'h3B80, 16'h3FC2);
+
+    // overflow, also by the rounding carry from exponent 254
+    fp_case(RULE_OVERFLOW, OP_ADD, 32'h7F7F_FFFF, 32'h7F7F_FFFF, 32'h7F80_0000, 16'h7F7F, 16'h7F7F, 16'h7F80);
+    fp_case(RULE_OVERFLOW, OP_ADD, 32'hFF7F_FFFF, 32'hFF00_0000, 32'hFF80_0000, 16'hFF7F, 16'hFF00, 16'hFF80);
+    fp_case(RULE_OVERFLOW, OP_ADD, 32'h7F00_0000, 32'h7F00_0000, 32'h7F80_0000, 16'h7F00, 16'h7F00, 16'h7F80);
+    fp_case(RULE_CARRY_OVERFLOW, OP_ADD, 32'h7F7F_FFFF, 32'h7300_0000, 32'h7F80_0000, 16'h7F7F, 16'h7B00, 16'h7F80);
+    fp_case(RULE_CARRY_OVERFLOW, OP_ADD, 32'hF300_0000, 32'hFF7F_FFFF, 32'hFF80_0000, 16'hFB00, 16'hFF7F, 16'hFF80);
+    fp_case(RULE_CARRY_OVERFLOW, OP_ADD, 32'h7F7F_FFFF, 32'h72FF_FFFF, 32'h7F7F_FFFF, 16'h7F7F, 16'h7AFF, 16'h7F7F);
+    fp_case(RULE_CARRY_OVERFLOW, OP_ADD, 32'h7F7F_FFFE, 32'h7300_0000, 32'h7F7F_FFFE, 16'h7F7E, 16'h7B00, 16'h7F7E);
+
+    // sums below 2^-126
+    fp_case(RULE_UNDERFLOW, OP_ADD, 32'h00C0_0000, 32'h8080_0000, 32'h0000_0000, 16'h00C0, 16'h8080, 16'h0000);
+    fp_case(RULE_UNDERFLOW, OP_ADD, 32'h80C0_0000, 32'h0080_0000, 32'h8000_0000, 16'h80C0, 16'h0080, 16'h8000);
+    fp_case(RULE_UNDERFLOW, OP_ADD, 32'h0080_0001, 32'h8080_0000, 32'h0000_0000, 16'h0081, 16'h8080, 16'h0000);
+    fp_case(RULE_UNDERFLOW, OP_ADD, 32'h8080_0001, 32'h0080_0000, 32'h8000_0000, 16'h8081, 16'h0080, 16'h8000);
+    fp_case(RULE_UNDERFLOW, OP_ADD, 32'h0100_0000, 32'h8080_0000, 32'h0080_0000, 16'h0100, 16'h8080, 16'h0080);
+    fp_case(RULE_UNDERFLOW, OP_ADD, 32'h0100_0000, 32'h80FF_FFFF, 32'h0000_0000, 16'h0100, 16'h80FF, 16'h0000);
+
+    // MAX order, with signed zeros and infinities
+    fp_case(RULE_MAX_ZEROS, OP_MAX, 32'h0000_0000, 32'h8000_0000, 32'h0000_0000, 16'h0000, 16'h8000, 16'h0000);
+    fp_case(RULE_MAX_ZEROS, OP_MAX, 32'h8000_0000, 32'h0000_0000, 32'h0000_0000, 16'h8000, 16'h0000, 16'h0000);
+    fp_case(RULE_MAX_ZEROS, OP_MAX, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 16'h8000, 16'h8000, 16'h8000);
+    fp_case(RULE_MAX_PLUS_INF, OP_MAX, 32'h7F80_0000, 32'hFF80_0000, 32'h7F80_0000, 16'h7F80, 16'hFF80, 16'h7F80);
+    fp_case(RULE_MAX_PLUS_INF, OP_MAX, 32'hFF80_0000, 32'h7F80_0000, 32'h7F80_0000, 16'hFF80, 16'h7F80, 16'h7F80);
+    fp_case(RULE_MAX_PLUS_INF, OP_MAX, 32'h7F80_0000, 32'h7F7F_FFFF, 32'h7F80_0000, 16'h7F80, 16'h7F7F, 16'h7F80);
+    fp_case(RULE_MAX_PLUS_INF, OP_MAX, 32'h7F80_0000, 32'h7F80_0000, 32'h7F80_0000, 16'h7F80, 16'h7F80, 16'h7F80);
+    fp_case(RULE_MAX_MINUS_INF, OP_MAX, 32'hFF80_0000, 32'hBF80_0000, 32'hBF80_0000, 16'hFF80, 16'hBF80, 16'hBF80);
+    fp_case(RULE_MAX_MINUS_INF, OP_MAX, 32'h8000_0000, 32'hFF80_0000, 32'h8000_0000, 16'h8000, 16'hFF80, 16'h8000);
+    fp_case(RULE_MAX_MINUS_INF, OP_MAX, 32'hFF7F_FFFF, 32'hFF80_0000, 32'hFF7F_FFFF, 16'hFF7F, 16'hFF80, 16'hFF7F);
+    fp_case(RULE_MAX_MINUS_INF, OP_MAX, 32'hFF80_0000, 32'hFF80_0000, 32'hFF80_0000, 16'hFF80, 16'hFF80, 16'hFF80);
+    fp_case(RULE_MAX_MINUS_INF, OP_MAX, 32'hFF80_0000, 32'h8000_0001, 32'h8000_0000, 16'hFF80, 16'h8001, 16'h8000);
+    fp_case(RULE_MAX_ORDER, OP_MAX, 32'h3F80_0000, 32'h4000_0000, 32'h4000_0000, 16'h3F80, 16'h4000, 16'h4000);
+    fp_case(RULE_MAX_ORDER, OP_MAX, 32'hBF80_0000, 32'hC000_0000, 32'hBF80_0000, 16'hBF80, 16'hC000, 16'hBF80);
+    fp_case(RULE_MAX_ORDER, OP_MAX, 32'hBF80_0000, 32'h3F80_0000, 32'h3F80_0000, 16'hBF80, 16'h3F80, 16'h3F80);
+    fp_case(RULE_MAX_ORDER, OP_MAX, 32'h3FC0_0000, 32'h3FC0_0001, 32'h3FC0_0001, 16'h3FC0, 16'h3FC1, 16'h3FC1);
+  endfunction
+
+  function automatic string case_text(input logic [2:0] elem_type, input fp_case_t fp);
+    string operands;
+    if (elem_type == TYPE_BF16) operands = $sformatf("%h, %h", fp.a[15:0], fp.b[15:0]);
+    else operands = $sformatf("%h, %h", fp.a, fp.b);
+    return $sformatf("%s %s %s(%s)", type_name(elem_type), rule_name(fp.rule),
+                     (fp.op == OP_MAX) ? "MAX" : "ADD", operands);
+  endfunction
+
+  // MAP of every case of one op at every element position: case n % count goes to element
+  // n % width of line n / width, and an odd count steps each case through all positions.
+  task automatic known_map(input logic [2:0] elem_type, input logic [3:0] op, input fp_case_t cases[$]);
+    fp_case_t     chosen[$];
+    int unsigned  width;
+    logic [511:0] a_line;
+    logic [511:0] b_line;
+    logic [511:0] written;
+    logic [39:0]  pa;
+
+    a_line = '0;
+    b_line = '0;
+    foreach (cases[i]) if (cases[i].op == op) chosen.push_back(cases[i]);
+    if (chosen.size() % 2 == 0) chosen.push_back(chosen[0]);
+    width = (elem_type == TYPE_BF16) ? 32 : 16;
+    for (int k = 0; k < chosen.size(); k++) begin
+      for (int e = 0; e < width; e++) begin
+        a_line = put_fp(a_line, elem_type, e, chosen[(k * width + e) % chosen.size()].a);
+        b_line = put_fp(b_line, elem_type, e, chosen[(k * width + e) % chosen.size()].b);
+      end
+      preload_line(region_va(REGION_RW, k), a_line);
+      preload_line(region_va(REGION_RW, 256 + k), b_line);
+    end
+    send(make_map(elem_type, op, chosen.size(), region_va(REGION_RW, 0), region_va(REGION_RW, 256),
+                  region_va(REGION_SCRAMBLE, 0), '1));
+    drain(check_name);
+
+    for (int k = 0; k < chosen.size(); k++) begin
+      void'(physical(region_va(REGION_SCRAMBLE, k), pa));
+      written = u_array.peek(pa);
+      for (int e = 0; e < width; e++) begin
+        fp_case_t fp;
+        fp = chosen[(k * width + e) % chosen.size()];
+        if (line_element(elem_type, written, e) != fp.result)
+          fail($sformatf("%s: MAP %s at element %0d gave %h, known answer %h", check_name,
+                         case_text(elem_type, fp), e, line_element(elem_type, written, e), fp.result));
+      end
+    end
+  endtask
+
+  // REDUCE lines for the known answers, placed one after another in the read-write region
+  int unsigned known_cursor = 0;
+
+  task automatic known_place(input logic [511:0] lines[$], output logic [39:0] va);
+    if (known_cursor + lines.size() > 512) begin
+      drain(check_name);
+      known_cursor = 0;
+    end
+    va = region_va(REGION_RW, known_cursor);
+    foreach (lines[k]) preload_line(region_va(REGION_RW, known_cursor + k), lines[k]);
+    known_cursor += lines.size();
+  endtask
+
+  task automatic known_reduce_sent(input logic [2:0] elem_type, input fp_case_t fp,
+                                   input logic [511:0] lines[$], input logic [31:0] expected,
+                                   input string place);
+    logic [39:0] va;
+    known_place(lines, va);
+    u_score.expect_known(commands_sent, {32'd0, expected},
+                         $sformatf("REDUCE %s %s", case_text(elem_type, fp), place));
+    send(make_reduce(elem_type, fp.op, lines.size(), va));
+  endtask
+
+  // Every other element holds the identity (-0 for ADD, -inf for MAX), which each rule passes
+  // through unchanged, so the pair meets first at the place under test and its result reaches
+  // the response as it is. The REDUCEs run back to back and the scoreboard checks each by id.
+  task automatic known_reduce_case(input logic [2:0] elem_type, input fp_case_t fp, input int unsigned index);
+    int unsigned  width;
+    int unsigned  levels;
+    int unsigned  e;
+    logic [31:0]  identity;
+    logic [511:0] filler;
+    logic [511:0] line;
+
+    width    = (elem_type == TYPE_BF16) ? 32 : 16;
+    levels   = (elem_type == TYPE_BF16) ? 5 : 4;
+    identity = (elem_type == TYPE_BF16) ? ((fp.op == OP_MAX) ? 32'hFF80 : 32'h8000)
+             : ((fp.op == OP_MAX) ? 32'hFF80_0000 : 32'h8000_0000);
+    filler   = fill_fp(elem_type, identity);
+    e        = (index * 7) % width;
+
+    // a on line 0 and b on line 2 meet in the accumulator of the even lines
+    known_reduce_sent(elem_type, fp, '{put_fp(filler, elem_type, e, fp.a), filler, put_fp(filler, elem_type, e, fp.b)},
+                      fp.result, "in an accumulator");
+
+    // a on line 0 and b on line 1 meet where the even and odd partials are folded
+    known_reduce_sent(elem_type, fp, '{put_fp(filler, elem_type, e, fp.a), put_fp(filler, elem_type, e, fp.b)},
+                      fp.result, "at the even and odd fold");
+
+    // a and b on one line meet at fold level l, in the partition and then at the top
+    for (int l = 0; l < levels; l++) begin
+      int unsigned low;
+      low  = e & ~(1 << l);
+      line = put_fp(filler, elem_type, low, fp.a);
+      line = put_fp(line, elem_type, low | (1 << l), fp.b);
+      known_reduce_sent(elem_type, fp, '{line}, fp.result, $sformatf("at fold level %0d", l + 1));
+    end
   endtask
 
   // TESTS
@@ -533,6 +795,8 @@ module saimaa_ncc_tb;
   task automatic test_random();
     install_regions(6);
     drain("random setup");
+    fp_specials = 1'b1;
+    rule_goal   = 1'b1;
 
     check_begin("DR-1 random ready every cycle");
     u_array.ready_percent = 50;
@@ -556,6 +820,34 @@ module saimaa_ncc_tb;
         if (rand_range(0, 3) == 0) mesh_cycles(rand_range(1, 40));
       end
       drain($sformatf("random phase %0d", phase));
+    end
+
+    // Each profile of FP data in MAP and REDUCE, ADD and MAX, BF16 and FP32, twice, so that the
+    // rule counts do not rest on the few FP commands of the phases above.
+    busy_port();
+    u_llc.mode = LLC_LIGHT;
+    for (int i = 0; i < 64; i++) begin
+      logic [2:0]  elem_type;
+      logic [3:0]  op;
+      int unsigned lines;
+      logic [39:0] a;
+      logic [39:0] b;
+
+      elem_type  = (i % 4 < 2) ? TYPE_BF16 : TYPE_FP32;
+      op         = (i % 8 < 4) ? OP_ADD : OP_MAX;
+      fp_profile = fp_profile_t'((i / 8) % 4);
+      lines      = rand_range(8, 40);
+      a          = random_stream(REGION_RW, lines);
+      b          = random_stream(REGION_SCRAMBLE, lines);
+      preload(a, lines, elem_type);
+      if (i % 2) begin
+        send(make_reduce(elem_type, op, lines, a));
+      end else begin
+        preload(b, lines, elem_type);
+        send(make_map(elem_type, op, lines, a, b, random_stream(REGION_SCRAMBLE, lines), '1));
+      end
+      fp_profile = PROFILE_ORDINARY;
+      drain("random FP special values");
     end
   endtask
 
@@ -842,6 +1134,32 @@ module saimaa_ncc_tb;
       end
     end
     check_end();
+
+    // Every rule of the Floating point section, with known answers, in MAP and in every
+    // place of a REDUCE, for both formats.
+    rule_goal = 1'b1;
+    make_fp_cases();
+    quiet_port(2);
+    if (u_score.next_id != commands_sent)
+      fail($sformatf("bench: %0d commands sent, %0d taken", commands_sent, u_score.next_id));
+    for (int f = 0; f < 2; f++) begin
+      logic [2:0] elem_type;
+      fp_case_t   cases[$];
+      elem_type = f ? TYPE_FP32 : TYPE_BF16;
+      if (f) cases = fp32_cases;
+      else cases = bf16_cases;
+
+      check_begin($sformatf("FP special values in %s MAP", type_name(elem_type)));
+      known_map(elem_type, OP_ADD, cases);
+      known_map(elem_type, OP_MAX, cases);
+      check_end();
+
+      check_begin($sformatf("FP special values in %s REDUCE", type_name(elem_type)));
+      known_cursor = 512;
+      foreach (cases[i]) known_reduce_case(elem_type, cases[i], i);
+      drain(check_name);
+      check_end();
+    end
   endtask
 
   // Core reset with reads outstanding, and between the two flits of a MAP.
@@ -1127,14 +1445,23 @@ module saimaa_ncc_tb;
 
   task automatic finish_run();
     u_score.check_idle();
+    for (int r = 0; r < RULES; r++)
+      $display("RULE %-26s %s %6d  %s %6d  %s %6d  %s %6d", rule_name(r), column_name(0), rule_hits[0][r],
+               column_name(1), rule_hits[1][r], column_name(2), rule_hits[2][r], column_name(3),
+               rule_hits[3][r]);
+    if (rule_goal) begin
+      for (int c = 0; c < COLUMNS; c++)
+        for (int r = 0; r < RULES; r++)
+          if (rule_hits[c][r] == 0) fail($sformatf("FP rule %s never hit in %s", rule_name(r), column_name(c)));
+    end
     $display("SUMMARY test=%s seed=%0d commands=%0d responses=%0d faults=%0d discarded=%0d cut_flits=%0d",
              test_name, seed, u_score.commands_seen, u_score.responses_seen, u_score.faults_seen,
              u_score.discarded_count, u_score.cut_flits);
     $display("SUMMARY reads=%0d writes=%0d writes_checked=%0d reduces_checked=%0d core_resets=%0d mesh_resets=%0d",
              u_score.reads_seen, u_score.writes_seen, u_score.writes_checked,
              u_score.reduces_checked, u_score.core_resets, u_score.mesh_resets);
-    $display("SUMMARY llc_grants=%0d llc_fill_cycles=%0d errors=%0d", u_llc.grants,
-             u_llc.fill_cycles, error_count);
+    $display("SUMMARY llc_grants=%0d llc_fill_cycles=%0d known_answers=%0d errors=%0d", u_llc.grants,
+             u_llc.fill_cycles, u_score.known_checked, error_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1147,6 +1474,7 @@ module saimaa_ncc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng_seed(seed);
+    data_seed(seed);
     clear_bench_tlb();
     $display("[%0t] test %s, seed %0d, core period %0.3f ns", $time, test_name, seed, core_period);
 
