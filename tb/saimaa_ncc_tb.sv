@@ -405,6 +405,17 @@ module saimaa_ncc_tb;
     return region_va(region, region_pages * 64 - rand_range(0, lines - 1));
   endfunction
 
+  // The scalar is drawn in the argument list, where the released runs drew it, so that the
+  // simulator takes the draws of the op and the scalar in the same order as before.
+  function automatic logic [63:0] random_scalar(input logic [2:0] elem_type);
+    logic [63:0] value;
+    value = (elem_type == TYPE_FP32) ? {32'd0, rand_fp32()}
+          : (elem_type == TYPE_BF16) ? {48'd0, rand_fp32() >> 16} : rand64();
+    if (is_fp(elem_type) && fp_profile != PROFILE_ORDINARY && data_range(0, 1) == 0)
+      value = {32'd0, special_fp(elem_type, fp_profile)};
+    return value;
+  endfunction
+
   task automatic random_command(input int unsigned fault_percent, input int unsigned config_percent);
     int unsigned kind;
     logic [2:0]  elem_type;
@@ -485,18 +496,10 @@ module saimaa_ncc_tb;
         preload(a, lines, elem_type);
         if (!scalar) preload(b, lines, elem_type);
       end
-      if (scalar) begin
-        logic [3:0]  op;
-        logic [63:0] value;
-        op    = legal_op(1'b1, elem_type);
-        value = (elem_type == TYPE_FP32) ? {32'd0, rand_fp32()}
-              : (elem_type == TYPE_BF16) ? {48'd0, rand_fp32() >> 16} : rand64();
-        if (is_fp(elem_type) && fp_profile != PROFILE_ORDINARY && data_range(0, 1) == 0)
-          value = {32'd0, special_fp(elem_type, fp_profile)};
-        send(make_map_scalar(elem_type, op, lines, a, value, dst, mask));
-      end else begin
+      if (scalar)
+        send(make_map_scalar(elem_type, legal_op(1'b1, elem_type), lines, a, random_scalar(elem_type), dst, mask));
+      else
         send(make_map(elem_type, legal_op(1'b1, elem_type), lines, a, b, dst, mask));
-      end
       fp_profile = PROFILE_ORDINARY;
       return;
     end
