@@ -74,3 +74,6 @@ Records:
   recorded.
 - ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
   top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.
+- ``special_values.rst``: the released bench with known answers and random operands for every
+  rule of the interface specification's Floating point section, run on the 1.0 RTL and netlists.
+  It is a bench run, so it has no row in the table above.

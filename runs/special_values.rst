@@ -1,0 +1,104 @@
+Special values in the released bench
+====================================
+
+The bench of release 1.0 drew its FP operands with exponents 0 or 112 to 142, and its directed
+lines were finite, so none of the rules of the interface specification (section Floating point)
+for NaNs, infinities, overflow, underflow or inf + -inf was checked on purpose. We added known
+answers for every rule to the directed run, special values to the FP data of the random runs, and
+a count of the operations that exercise each rule, which fails a run where a rule that it is
+meant to hit got no hit (testbench notes, Floating-point special values). The RTL and the model
+are those of release 1.0.
+
+Known answers and rule counts
+-----------------------------
+
+The directed run checks 84 cases in each format, in MAP at every element position and in REDUCE
+at every place of the fold: 1,092 REDUCE responses and 166 MAP lines. Every case gives its
+answer on the 1.0 RTL, in the simulator and in Verilator, so no rule of the Floating point section
+is missed by release 1.0. The model agrees with every answer as well, since the scoreboard checks
+each write and response against it too.
+
+The checks were seen to fail on a bad input: with a copy of ``ncc_fp_add`` whose sums below 2^-126
+give +0 whatever their sign, the directed run fails 244 times, in MAP and in REDUCE of both formats,
+for example::
+
+    FAIL FP special values in BF16 MAP: MAP BF16 underflow ADD(80c0, 0080) at element 14 gave 00000000, known answer 00008000
+
+None of the earlier checks of the directed run caught that fault. The count check was seen to fail
+as well: before the last random phase was added, the profiles of the earlier phases alone left
+cells empty, and the runs stopped on::
+
+    FAIL FP rule max_plus_inf never hit in map_bf16
+    FAIL FP rule inf_minus_inf never hit in reduce_fp32
+
+The last phase now runs each data profile in MAP and REDUCE, ADD and MAX, BF16 and FP32 twice.
+Hits in the simulator, each cell giving MAP BF16 / MAP FP32 / REDUCE BF16 / REDUCE FP32:
+
+==============================  ===========================  ==============================  ===============================
+Rule                            directed                     random, seed 1                  random, seed 2
+==============================  ===========================  ==============================  ===============================
+``zero_exponent_input``         1,186 / 554 / 577 / 456      1,964 / 1,418 / 2,166 / 981     3,028 / 1,419 / 2,471 / 908
+``add_quiet_nan``               199 / 96 / 538 / 381         603 / 293 / 6,153 / 2,419       194 / 94 / 1,773 / 1,382
+``add_signalling_nan``          162 / 80 / 35 / 30           152 / 195 / 152 / 24            143 / 103 / 136 / 72
+``max_quiet_nan``               225 / 112 / 615 / 429        271 / 279 / 1,649 / 7,130       917 / 69 / 1,938 / 670
+``max_signalling_nan``          192 / 96 / 49 / 42           195 / 338 / 139 / 473           293 / 84 / 126 / 62
+``inf_minus_inf``               64 / 32 / 14 / 12            31 / 10 / 174 / 98              33 / 25 / 57 / 56
+``inf_plus_finite_or_inf``      224 / 112 / 624 / 455        729 / 355 / 2,391 / 914         658 / 370 / 991 / 742
+``minus_zero_sum``              109 / 49 / 59,669 / 19,436   39 / 22 / 74 / 30               53 / 26 / 62 / 25
+``plus_zero_sum``               264 / 123 / 1,536 / 731      283 / 110 / 143 / 79            297 / 113 / 141 / 90
+``tie_to_even``                 751 / 285 / 440 / 451        647 / 340 / 665 / 266           587 / 290 / 787 / 250
+``overflow``                    96 / 48 / 21 / 18            185 / 98 / 90 / 50              184 / 108 / 53 / 42
+``overflow_by_rounding_carry``  64 / 32 / 14 / 12            127 / 50 / 21 / 16              111 / 60 / 17 / 9
+``underflow``                   160 / 80 / 35 / 30           107 / 56 / 86 / 61              134 / 62 / 161 / 54
+``max_of_finite_values``        701 / 64 / 7,094 / 2,962     6,532 / 5,960 / 11,782 / 3,871  16,771 / 5,581 / 10,624 / 9,601
+``max_plus_and_minus_zero``     129 / 64 / 190 / 89          91 / 59 / 29 / 21               97 / 96 / 53 / 17
+``max_plus_inf``                128 / 64 / 242 / 178         459 / 317 / 1,772 / 2,135       665 / 236 / 2,122 / 859
+``max_minus_inf``               224 / 112 / 26,874 / 11,041  410 / 334 / 1,202 / 803         665 / 222 / 1,318 / 721
+==============================  ===========================  ==============================  ===============================
+
+Verilator's counts differ, because its processes take the shared random generator in another
+order.
+
+Sign-off runs on the 1.0 RTL
+----------------------------
+
+We run ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the 1.0 RTL of both
+levels, and ``--only gatesim`` on the release 1.0 netlists of both levels (the build of b1d7a8a),
+one after another:
+
+===========================  ===============  ===============
+Check                        ``ncc_lane``     ``saimaa_ncc``
+===========================  ===============  ===============
+bench (RTL)                  queued           running
+coverage                     queued           running
+mutants                      queued           running
+gatesim (1.0 netlists)       queued           queued
+===========================  ===============  ===============
+
+Release 1.0 caught 30 of 30 mutants drawn over all modules at both levels, and 19 of 20 in control
+logic.
+
+The first run of ``--only lock,design,bench,coverage,mutants`` at the top, on commit 0e1346f, had
+changed the order in which the random runs draw the scalar of a MAP and its op, so the mesh_reset,
+core_reset and random runs drew other commands than in the release. The bench check passed, but
+the coverage build and the mutant check's unmutated build both stopped the mesh_reset run::
+
+    FAIL  read of line 5a1730001b, but command 108 (op2 INT16 op 3, 4 lines, a 5a17302050) still owes: A 0/4, B 0/0, writes 0/0
+
+The scalar is drawn where the released bench drew it again (6bfbf1d), and the mesh_reset run gives
+the release's 286 commands, 151 responses and 135 discarded in Verilator. The failure itself is
+not explained. It comes in a mesh reset in mid-traffic, in two of the three Verilator builds of the
+same stimulus and not in the plain one or in the simulator, so it is either a race of the bench's
+reset bookkeeping or a command that the design drops after a mesh reset. It stays open.
+
+What did not run or is not checked
+----------------------------------
+
+- The sign-off runs in the table above marked queued or running had not finished when this
+  record was written.
+- The rule counts say that an operation reached some adder, not which one. The directed cases
+  reach every element position and every place of the fold by construction.
+- A raw input of a REDUCE reaches only the accumulator's adder, as its second operand, so a
+  signalling NaN or a subnormal as a first operand is checked in MAP alone.
+- Before this change, some BF16 NaNs and infinities already reached the adders by chance, where a
+  BF16 command read lines that an FP32 command had filled, whose low halves are random.
