@@ -664,3 +664,39 @@ ci-equivalence: equivalence-ncc_lane
 ci-floorplan: check-floorplan-ncc_lane
 ci-early: early-ncc_lane early-saimaa_ncc
 ci-fp-lanes: test-fp-lanes-4 case-fp-lanes
+
+# RELEASE 1.1 BENCH
+# Every run of the bench in the simulator on one source folder, by default the copy that
+# make maxnum-sources patches. The patched model and bench must fail on the released RTL:
+# case-maxnum-released builds them on it in its own folder, and its directed run must stop
+# on a NaN that reaches a MAX of the fold.
+BENCH_SOURCES ?= $(MAXNUM_SRC)
+BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+SEQUENTIAL_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MAXNUM_RELEASED := $(BUILD)/maxnum-released
+
+.PHONY: bench-runs maxnum-bench case-maxnum-released
+bench-runs:
+	@printf '%s\n' $(SEQUENTIAL_MODEL) $(abspath $(MACRO_MODELS)) \
+	  $(addprefix $(abspath $(BENCH_SOURCES))/,$(RTL) $(BENCH_FILES)) > $(BENCH_SOURCES)/files.f
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_SOURCES)/$$(echo $$run | tr -d + | tr ,= __).log; \
+	  (cd $(BENCH_SOURCES) && $(SIMULATE_BENCH) files.f saimaa_ncc_tb $$(echo $$run | tr , ' ') $(SIMULATE_THREADS)) \
+	    > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  echo "bench $$run on $(BENCH_SOURCES): $${verdict:-no verdict}, see $$log"; \
+	  grep -m 3 '\] FAIL ' $$log; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+maxnum-bench: maxnum-sources
+	@$(MAKE) --no-print-directory bench-runs BENCH_SOURCES=$(MAXNUM_SRC)
+
+case-maxnum-released:
+	@rm -rf $(MAXNUM_RELEASED) && mkdir -p $(MAXNUM_RELEASED) && cp -r rtl model tb $(MAXNUM_RELEASED)/
+	@for patch in eco/maxnum/model.patch eco/maxnum/tb.patch; do \
+	  patch -s -p1 -d $(MAXNUM_RELEASED) < $$patch || exit 1; \
+	done
+	scripts/expect_failure.sh maxnum-released 'FAIL NaN reached a fold or top MAX' \
+	  $(MAKE) --no-print-directory bench-runs BENCH_SOURCES=$(MAXNUM_RELEASED) BENCH_RUNS=+test=directed,+seed=4
