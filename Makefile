@@ -798,7 +798,7 @@ ci-fp-lanes: test-fp-lanes-4 case-fp-lanes
 # Every run of the bench in the simulator on one source folder, by default the copy that
 # make maxnum-sources patches. The patched model and bench must fail on the released RTL:
 # case-maxnum-released builds them on it in its own folder, and its directed run must stop
-# on a NaN that reaches a MAX of the fold.
+# on a REDUCE MAX that answers a NaN, which shows a NaN in a MAX of the fold or the top.
 BENCH_SOURCES ?= $(MAXNUM_SRC)
 BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -827,5 +827,5 @@ case-maxnum-released:
 	@for patch in eco/maxnum/model.patch eco/maxnum/tb.patch; do \
 	  patch -s -p1 -d $(MAXNUM_RELEASED) < $$patch || exit 1; \
 	done
-	scripts/expect_failure.sh maxnum-released 'FAIL NaN reached a fold or top MAX' \
+	scripts/expect_failure.sh maxnum-released 'so a NaN reached a fold or top MAX' \
 	  $(MAKE) --no-print-directory bench-runs BENCH_SOURCES=$(MAXNUM_RELEASED) BENCH_RUNS=+test=directed,+seed=4

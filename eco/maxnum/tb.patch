@@ -1,14 +1,6 @@
 --- a/tb/ncc_bench_pkg.sv
 +++ b/tb/ncc_bench_pkg.sv
-@@ -4,6 +4,7 @@
- 
-   // ERROR COUNT
-   int unsigned error_count = 0;
-+  bit          fold_check_on = 1'b0;   // set once the design has been reset
- 
-   // The first failure also prints the verdict, because Verilator stops at the first $error.
-   function automatic void fail(input string message);
-@@ -241,6 +242,16 @@
+@@ -241,6 +241,16 @@
      endcase
    endfunction
  
@@ -25,7 +17,7 @@
    // element in the low bits, as the lines hold it
    function automatic logic [31:0] special_fp(input logic [2:0] elem_type, input fp_profile_t profile);
      logic [31:0] value;
-@@ -265,6 +276,7 @@
+@@ -265,6 +275,7 @@
      RULE_ADD_SIGNALLING_NAN,
      RULE_MAX_QUIET_NAN,
      RULE_MAX_SIGNALLING_NAN,
@@ -33,7 +25,7 @@
      RULE_INF_MINUS_INF,
      RULE_INF_SUM,
      RULE_NEGATIVE_ZERO_SUM,
-@@ -279,7 +291,7 @@
+@@ -279,7 +290,7 @@
      RULE_MAX_MINUS_INF
    } fp_rule_t;
  
@@ -42,7 +34,7 @@
    localparam int COLUMNS = 4;   // MAP BF16, MAP FP32, REDUCE BF16, REDUCE FP32
  
    function automatic string rule_name(input int rule);
-@@ -287,8 +299,9 @@
+@@ -287,8 +298,9 @@
        RULE_ZERO_EXPONENT:      return "zero_exponent_input";
        RULE_ADD_QUIET_NAN:      return "add_quiet_nan";
        RULE_ADD_SIGNALLING_NAN: return "add_signalling_nan";
@@ -54,7 +46,7 @@
        RULE_INF_MINUS_INF:      return "inf_minus_inf";
        RULE_INF_SUM:            return "inf_plus_finite_or_inf";
        RULE_NEGATIVE_ZERO_SUM:  return "minus_zero_sum";
-@@ -319,7 +332,17 @@
+@@ -319,7 +331,17 @@
    endfunction
  
    int unsigned rule_hits [COLUMNS][RULES];
@@ -73,7 +65,7 @@
  
    // exact value of a flushed finite FP32-layout value, in units of 2^-149
    function automatic logic [279:0] fp_units(input logic [31:0] value);
-@@ -354,6 +377,10 @@
+@@ -354,6 +376,10 @@
      nan_y = fp_is_nan(y);
  
      // NaN inputs, quiet when the top mantissa bit is set
@@ -84,6 +76,31 @@
      if (nan_x || nan_y) begin
        if ((nan_x && x[22]) || (nan_y && y[22]))
          hits[(op == OP_MAX) ? RULE_MAX_QUIET_NAN : RULE_ADD_QUIET_NAN] = 1'b1;
+--- a/tb/ncc_tb_scoreboard.sv
++++ b/tb/ncc_tb_scoreboard.sv
+@@ -81,6 +81,7 @@
+   int unsigned writes_seen     = 0;
+   int unsigned writes_checked  = 0;
+   int unsigned reduces_checked = 0;
++  int unsigned nan_free_maxes = 0;
+   int unsigned discarded_count = 0;
+   int unsigned cut_flits       = 0;   // flit 1 of a command cut by a core reset
+   int unsigned core_resets     = 0;
+@@ -283,6 +284,14 @@
+       known_value.delete(record.id);
+       known_label.delete(record.id);
+     end
++    // A MAX of the fold or of the top reduction keeps the released rule, so a NaN that
++    // reached one would come out as the canonical NaN. No REDUCE MAX may answer a NaN.
++    if (!fault && record.opcode == OPC_REDUCE && record.op == OP_MAX && is_fp(record.elem_type)) begin
++      if (fp_is_nan((record.elem_type == TYPE_BF16) ? {data[15:0], 16'd0} : data[31:0]))
++        fail($sformatf("%s: response %h is a NaN, so a NaN reached a fold or top MAX",
++                       record.describe(), data));
++      else nan_free_maxes++;
++    end
+     expected = expected_response(record);
+     if ({fault, data} !== expected) begin
+       fail($sformatf("%s: response %0d/%h, expected %0d/%h", record.describe(), fault, data,
 --- a/tb/saimaa_ncc_tb.sv
 +++ b/tb/saimaa_ncc_tb.sv
 @@ -534,20 +534,24 @@
@@ -333,67 +350,11 @@
      end
      $display("SUMMARY test=%s seed=%0d commands=%0d responses=%0d faults=%0d discarded=%0d cut_flits=%0d",
               test_name, seed, u_score.commands_seen, u_score.responses_seen, u_score.faults_seen,
-@@ -1492,6 +1628,7 @@
-     mesh_rst_n = 1'b1;
-     mesh_cycles(10);
-     $asserton;
-+    fold_check_on = 1'b1;
- 
-     case (test_name)
-       "workload":    test_workload();
-@@ -1515,3 +1652,55 @@
-   end
- 
- endmodule
-+
-+// A MAX of the REDUCE fold or of the top reduction only combines accumulators, which start at
-+// -inf and never become a NaN, so those adders keep the released rule. The check is bound to
-+// every FP adder and watches the ones under lane_fold and ncc_top_reduce. A netlist has no
-+// ncc_fp_add, so the bind finds no target there and the check does not run.
-+module ncc_tb_fold_nan_check
-+  import ncc_bench_pkg::*;
-+#(
-+  parameter int MANT_BITS = 23
-+) (
-+  input logic                 clk,
-+  input logic                 enable,
-+  input logic                 op_max,
-+  input logic [MANT_BITS+8:0] a,
-+  input logic [MANT_BITS+8:0] b
-+);
-+
-+  string path;
-+  bit    watched;
-+
-+  function automatic bit contains(input string text, input string part);
-+    for (int i = 0; i + part.len() <= text.len(); i++)
-+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
-+    return 1'b0;
-+  endfunction
-+
-+  function automatic bit is_nan(input logic [MANT_BITS+8:0] value);
-+    return value[MANT_BITS+7:MANT_BITS] == 8'hFF && value[MANT_BITS-1:0] != '0;
-+  endfunction
-+
-+  initial begin
-+    path    = $sformatf("%m");
-+    watched = contains(path, ".u_fold.") || contains(path, ".u_top_reduce.");
-+  end
-+
-+  always @(posedge clk) begin
-+    if (fold_check_on && watched && enable === 1'b1 && op_max === 1'b1)
-+      assert (!is_nan(a) && !is_nan(b))
-+      else fail($sformatf("NaN reached a fold or top MAX at %s: a %h b %h", path, a, b));
-+  end
-+
-+endmodule
-+
-+bind ncc_fp_add ncc_tb_fold_nan_check #(
-+  .MANT_BITS (MANT_BITS)
-+) u_fold_nan_check (
-+  .clk    (clk),
-+  .enable (enable),
-+  .op_max (op_max),
-+  .a      (a),
-+  .b      (b)
-+);
+@@ -1463,6 +1599,7 @@
+     $display("SUMMARY reads=%0d writes=%0d writes_checked=%0d reduces_checked=%0d core_resets=%0d mesh_resets=%0d",
+              u_score.reads_seen, u_score.writes_seen, u_score.writes_checked,
+              u_score.reduces_checked, u_score.core_resets, u_score.mesh_resets);
++    $display("SUMMARY fp_reduce_max_without_nan=%0d", u_score.nan_free_maxes);
+     $display("SUMMARY llc_grants=%0d llc_fill_cycles=%0d known_answers=%0d errors=%0d", u_llc.grants,
+              u_llc.fill_cycles, u_score.known_checked, error_count);
+     if (error_count == 0) $display("BENCH PASS");
