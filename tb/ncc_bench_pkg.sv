@@ -283,6 +283,7 @@ package ncc_bench_pkg;
   localparam int COLUMNS = 4;   // MAP BF16, MAP FP32, REDUCE BF16, REDUCE FP32
 
   function automatic string rule_name(input int rule);
+    /* verilator no_inline_task */
     case (rule)
       RULE_ZERO_EXPONENT:      return "zero_exponent_input";
       RULE_ADD_QUIET_NAN:      return "add_quiet_nan";
@@ -306,6 +307,7 @@ package ncc_bench_pkg;
   endfunction
 
   function automatic string column_name(input int column);
+    /* verilator no_inline_task */
     case (column)
       0:       return "map_bf16";
       1:       return "map_fp32";
@@ -323,12 +325,14 @@ package ncc_bench_pkg;
 
   // exact value of a flushed finite FP32-layout value, in units of 2^-149
   function automatic logic [279:0] fp_units(input logic [31:0] value);
+    /* verilator no_inline_task */
     if (value[30:23] == 8'd0) return '0;
     return 280'({1'b1, value[22:0]}) << (int'(value[30:23]) - 1);
   endfunction
 
   function automatic logic [RULES-1:0] fp_rules(input logic [2:0] elem_type, input logic [3:0] op,
                                                 input logic [31:0] a, input logic [31:0] b);
+    /* verilator no_inline_task */
     logic [RULES-1:0] hits;
     logic [31:0]      x;
     logic [31:0]      y;

@@ -34,7 +34,7 @@
    localparam int COLUMNS = 4;   // MAP BF16, MAP FP32, REDUCE BF16, REDUCE FP32
  
    function automatic string rule_name(input int rule);
-@@ -287,8 +298,9 @@
+@@ -288,8 +299,9 @@
        RULE_ZERO_EXPONENT:      return "zero_exponent_input";
        RULE_ADD_QUIET_NAN:      return "add_quiet_nan";
        RULE_ADD_SIGNALLING_NAN: return "add_signalling_nan";
@@ -46,7 +46,7 @@
        RULE_INF_MINUS_INF:      return "inf_minus_inf";
        RULE_INF_SUM:            return "inf_plus_finite_or_inf";
        RULE_NEGATIVE_ZERO_SUM:  return "minus_zero_sum";
-@@ -319,7 +331,17 @@
+@@ -321,7 +333,17 @@
    endfunction
  
    int unsigned rule_hits [COLUMNS][RULES];
@@ -65,7 +65,7 @@
  
    // exact value of a flushed finite FP32-layout value, in units of 2^-149
    function automatic logic [279:0] fp_units(input logic [31:0] value);
-@@ -354,6 +376,10 @@
+@@ -358,6 +380,10 @@
      nan_y = fp_is_nan(y);
  
      // NaN inputs, quiet when the top mantissa bit is set
@@ -76,6 +76,7 @@
      if (nan_x || nan_y) begin
        if ((nan_x && x[22]) || (nan_y && y[22]))
          hits[(op == OP_MAX) ? RULE_MAX_QUIET_NAN : RULE_ADD_QUIET_NAN] = 1'b1;
+Only in b/tb: ncc_bench_pkg.sv.orig
 --- a/tb/ncc_tb_scoreboard.sv
 +++ b/tb/ncc_tb_scoreboard.sv
 @@ -81,6 +81,7 @@
