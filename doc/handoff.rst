@@ -198,6 +198,52 @@ reads hold at FF as +11.7 ps (``final.figures``). Both levels stay well inside t
 moved cells and 25% SLVT. Sign-off's ``frozen`` check counted the same cells at both levels, none
 moved, with 381 nets routed again in the partition and 157 at the top.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one function: a BF16 or FP32 MAX with exactly one NaN input returns the other
+input (interface specification, section Floating point). Nothing changes at the ports: pins, pin
+order, outline, clock tree, scan chains, the SDC of both modes and the port timing are those of the
+revision that each 1.1 level is built on. No register, port or latency is added.
+
+=========================  ==========================  ==================================
+1.1 level                  Replaces                    Views
+=========================  ==========================  ==================================
+``saimaa_ncc_maxnum``      ``saimaa_ncc`` (0.925 ns)    ``build/handoff/saimaa_ncc_maxnum/``
+``saimaa_ncc_eco_maxnum``  ``saimaa_ncc_eco`` (0.888 ns)  ``build/handoff/saimaa_ncc_eco_maxnum/``
+``ncc_lane_maxnum``        ``ncc_lane``                ``build/handoff/ncc_lane_maxnum/``
+``ncc_lane_eco_maxnum``    ``ncc_lane_eco``            ``build/handoff/ncc_lane_eco_maxnum/``
+=========================  ==========================  ==================================
+
+The files carry the level's name and the cells inside them keep the base names, as for the ECO
+revision. The 1.1 tops' LEF, SDC and scan description equal those of the top that they replace,
+and their layout is the same file apart from the partition's GDS merged into it. Only the
+partition's layout changes, by a functional ECO in the four adders of its FP unit (specification,
+Release 1.1):
+
+==========================  ===========================  ===========================
+Figure                      ``ncc_lane_maxnum``          ``ncc_lane_eco_maxnum``
+==========================  ===========================  ===========================
+Cells added / resized       43 / 4                       43 / 8
+Cells removed / moved       0 / 0                        0 / 0
+Standard cells              27,420 (base 27,377)         27,542 (base 27,499)
+SLVT share                  9.8%                         9.8%
+Setup at SS, flow           +42.4 ps (base +46.7 ps)     +14.9 ps (base +14.9 ps)
+Hold at FF, flow            +10.1 ps (base +10.1 ps)     +13.8 ps (base +13.8 ps)
+Flat timing, setup SS       +42.5 ps (1.0: +46.8 ps)     +15.0 ps (1.0: +15.0 ps)
+Flat timing, hold SS / FF   +31.0 / +7.5 ps (1.0 same)   +34.2 / +11.4 ps (1.0 same)
+==========================  ===========================  ===========================
+
+The flow figures are the ECO round's (``eco.figures``), and flat timing is ``make checks-maxnum``
+and ``make checks-eco-maxnum`` on the 1.1 layouts of both levels. The base revision gives up 4.3 ps
+of setup in the partition: its worst path is now a changed one through the new max pick. The
+1.125 GHz revision keeps its margin, because the round sized cells on the changed paths (8 cells in
+that revision) up to the base's worst slack. Timing and power at sign-off are in Sign-off runs,
+below.
+
+The layouts of both releases carry no spare cells. Release 1.1 was made on the routed databases
+before any masks; a functional change after masks would need every layer.
+
 Reset
 -----
 

@@ -655,8 +655,10 @@ both inputs are NaN, so an accumulator of a MAX never holds one, and the two rul
 input that the fold and the top can see. Patching them anyway would add ECO cells on the fold
 adders, which hold the partition's tightest paths at 0.888 ns (``u_fold.u_l3_add`` at +11.1 ps on
 the base before its ECO round, in the run record ECO at 1.125 GHz). It would also need a logic ECO
-at both top levels whose effect no port can show. The patched bench instead asserts that no NaN
-reaches a MAX in the fold or in the top reduction.
+at both top levels whose effect no port can show. The patched bench instead checks that no
+``REDUCE`` MAX answers a NaN. The fold and the top keep the released rule, under which a NaN input
+gives the canonical NaN, so a NaN that reached any of their MAX operations would reach the
+response.
 
 The rule is the parameter ``MAX_NUMBER`` of the FP add and max unit (``ncc_fp_add``), passed on by
 ``ncc_fp_lane``. Its default is the released rule, and only ``lane_fp_unit`` sets it. The frozen
@@ -680,6 +682,19 @@ compare ends. No cell or net of the compare, alignment and sum cone changes, so 
 its timing. The only register whose next state changes is the one that holds the special value
 (``special_value_q``), and no register is added.
 
+In the routed netlists the change lands on three points of each adder, because synthesis kept no
+net of the NaN flags (it shares their exponent and mantissa terms with the infinity flags) and
+takes the sign of a max as ``sign_a & sign_b`` without the pick:
+
+- the max pick, ``(max & nan_b) | (pick & !(max & nan_a))``, which equals the new pick in a MAX and
+  keeps the old one in an ADD;
+- the NaN flag, which in a MAX becomes ``nan_a & nan_b``;
+- the sign register's input, ``old | (max & !(nan_a & nan_b) & (sign_a | nan_a) & (sign_b | nan_b))``.
+
+Each NaN flag is built in the new gates from the base's exponent and mantissa terms, with the late
+mantissa terms last. The round adds 43 cells to each revision's partition and sizes only cells that
+feed the special value registers alone (runs, Release 1.1 ECO).
+
 Levels of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -694,9 +709,10 @@ Level                      Start of the ECO                                     
 
 - Each level carries the locked limits of its revision under its own name.
 - Its ``[frozen]`` table starts at the routed database of its revision and keeps ports, pins, pin
-  order, outline and the clock tree. The partition lists its changed instances under ``except``
-  and does not keep logic. The top keeps logic as well, since it only reads the new partition
-  views.
+  order, outline and the clock tree. The partition does not keep logic. It keeps its netlist, and
+  lists its changed instances under ``except``: the new gates, the cells whose pins moved to them
+  and the cells sized on the changed paths. The top keeps logic as well, since it only reads the
+  new partition views.
 - At most 3% of a level's standard cells move, and SLVT stays at or below 25%.
 - The ECO netlist is proved equivalent to the patched RTL, and every register and output outside
   the changed cones is proved equivalent to the released netlist.
