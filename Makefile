@@ -781,9 +781,10 @@ case-fp-lanes:
 # constraint that matches nothing, an illegal macro or an open supply pin; its
 # netlist proved equal to the RTL; early sign-off of both levels; the floorplan and
 # scan check of the partition; every bench run at four FP lanes, and its bad input.
-# The two bench runs and the flow are independent: .ci/run gives make -j3.
-.PHONY: ci ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-early ci-floorplan ci-fp-lanes
-ci: ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-floorplan ci-early ci-fp-lanes
+# The two bench runs and the flow are independent: .ci/run gives make -j3. Release 1.1 adds
+# every bench run on the patched sources and the patched bench's failure on the released RTL.
+.PHONY: ci ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-early ci-floorplan ci-fp-lanes ci-maxnum
+ci: ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-floorplan ci-early ci-fp-lanes ci-maxnum
 ci-bench-ncc_lane:
 	signoff run signoff/ncc_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ncc_lane.bench
 ci-bench-saimaa_ncc:
@@ -793,6 +794,7 @@ ci-equivalence: equivalence-ncc_lane
 ci-floorplan: check-floorplan-ncc_lane
 ci-early: early-ncc_lane early-saimaa_ncc
 ci-fp-lanes: test-fp-lanes-4 case-fp-lanes
+ci-maxnum: maxnum-bench case-maxnum-released
 
 # RELEASE 1.1 BENCH
 # Every run of the bench in the simulator on one source folder, by default the copy that

@@ -10,11 +10,26 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: release 1.0 is commit b1d7a8a.** Both revisions are laid out on the 54% outline
-(partition 130 x 73.98 um, top 280 x 333.18 um) from the frozen RTL. `make release`, which is
-`make signoff` with the release bars, ran whole on a clean checkout of b1d7a8a: it built every
-level of both revisions from the committed files, judged each with `signoff run --release`, and ran
-the own checks of both revisions. Every level passed, and so did every own check:
+**Status: release 1.0 is commit b1d7a8a; release 1.1 is being signed off.** Release 1.1 makes
+FP MAX follow maximumNumber (a NaN element drops out of a maximum) by a functional ECO on the routed
+layouts of both revisions, giving four new levels. Their state at this commit:
+
+| Level | Built on | Period | Verdict | Run |
+|---|---|---|---|---|
+| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | not yet | whole run with `--record` to come |
+| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | not yet | whole run with `--record` to come |
+| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | not yet | whole run with `--record` to come |
+| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | not yet | whole run with `--record` to come |
+
+Release 1.1 is not declared yet: it needs a whole recorded run of every 1.1 level and then
+`make release` from a clean checkout. The frozen RTL, model and bench stay as released; the change
+is three patches under `eco/maxnum/` that make applies to a copy in `build/maxnum/`.
+
+Release 1.0 stays as it was declared. Both revisions are laid out on the 54% outline (partition
+130 x 73.98 um, top 280 x 333.18 um) from the frozen RTL. `make release` at b1d7a8a, which was
+`make signoff` with the release bars, ran whole on a clean checkout: it built every level of both
+revisions from the committed files, judged each with `signoff run --release`, and ran the own
+checks of both revisions. Every level passed, and so did every own check:
 
 | Level | Revision | Verdict | Run |
 |---|---|---|---|
@@ -24,10 +39,10 @@ the own checks of both revisions. Every level passed, and so did every own check
 | `saimaa_ncc_eco` | 1.125 GHz, 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at b1d7a8a |
 
 The layouts of that run are byte for byte those of commit 27e0387, whose whole runs wrote
-`runs/signoff.csv`, and each release run matched that record. Commits after b1d7a8a add two
-known-answer checks to the bench's directed run, two scripts with their make targets (the top's
-cells by unit, and further DRC draws with the windows they cover), and documents and records. The RTL, constraints, flow, sign-off configurations,
-committed views and the targets of the release run are the release's.
+`runs/signoff.csv`, and each release run matched that record. This commit rebuilds the same 1.0
+layouts (`make layouts-1.0` compares their hashes with `runs/release-1.0-layouts.sha256`). Since
+b1d7a8a the released bench has gained known-answer checks and special values (runs, Special values),
+and the sign-off command line of `make release` is now the one of release 1.1.
 
 ## Targets and results
 
@@ -65,10 +80,42 @@ every figure through them (timing, power, IR drop) is an estimate.
 
 ![Hold cells per 5 x 5 um bin at the top, in the first base (left, 11,738) and the final base of 27e0387 (right, 3,354), drawn by make hold-density](doc/images/saimaa_ncc_hold_density.png)
 
+### Release 1.1
+
+Figures of the 1.1 levels at this commit. The ECO and own-check figures come from the build of
+927d861 (runs, Release 1.1 ECO); the sign-off figures come from the recorded whole runs named in
+the status table.
+
+| Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
+|---|---|---|---|---|---|---|
+| Setup at SS | >= 0 | not yet run | not yet run | not yet run | not yet run | sign-off |
+| Hold at FF | >= 0 | not yet run | not yet run | not yet run | not yet run | sign-off |
+| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +42.5 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
+| Setup at SS in the ECO round, against its base | | +42.4 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
+| ECO cells added, resized, moved | moved <= 3% | 43, 4, 0 | 0, 0, 0 | 43, 8, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` |
+| SLVT share | <= 25% | 9.8% | 5.3% | 9.8% | 5.2% | own checks |
+| ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
+| Registers and outputs outside the changed cones equal to the released netlist | proved | proved | logic kept | proved | logic kept | `make maxnum-cones-*`, sign-off `frozen` |
+| Scan shift of all 18 chains, no X after reset, utilization, channels | pass | pass | pass | pass | pass | own checks |
+| Static IR drop | 1%, 2% | not yet run | not yet run | not yet run | not yet run | sign-off (estimate) |
+| Power on the workload | | not yet run | not yet run | not yet run | not yet run | sign-off (estimate) |
+| Coverage, lines and branches | >= 90% | not yet run | not yet run | not yet run | not yet run | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | not yet run | not yet run | not yet run | not yet run | sign-off |
+
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.1, special values: the released bench checks every rule of the interface
+  specification's Floating point section by known answers and random special operands, and every
+  rule holds on the 1.0 RTL and netlists (runs, Special values).
+- Release 1.1, the change: the RTL, model and bench patches under `eco/maxnum/`; the patched bench
+  passes on the patched RTL (`make maxnum-bench`) and fails on the released RTL
+  (`make case-maxnum-released`); the interface specification and specification give the rule.
+- Release 1.1, the layouts: the scripted ECO of both partitions (43 cells each, no cell moved), the
+  top levels on their released layouts, both ECO netlists proved equal to the patched RTL, every
+  register and output outside the changed cones proved equal to the released netlist (with a
+  failing case), the own checks of both 1.1 revisions, and the hand-off views of the four levels.
 - The specification, interface specification, integration and hand-off notes, and the review table
   (DR-1 to DR-18, PR-1 to PR-6).
 - The reference model, the RTL (frozen at e1fc71b) and the self-checking bench with eight runs,
@@ -88,6 +135,12 @@ Closed:
 
 Open:
 
+- Release 1.1 is not signed off until every 1.1 level has a whole recorded run and `make release`
+  has run from a clean checkout (status table above).
+- The base revision's partition gives up 4.3 ps of setup to the new max pick in the flow's
+  analysis (+42.4 against +46.7 ps); the 1.125 GHz revision keeps its margin.
+- Neither release carries spare cells, so a functional change after masks needs every layer
+  (review finding RV-1).
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The top's hub is still clocked up to 308 ps after the pin, because the partitions' trunk needs
   four buffer levels (129 to 143 ps) to reach `u_lane3`; the targets of 100 ps and 280 ps were
@@ -113,6 +166,7 @@ Open:
 | `model/` | the reference model that the testbench checks against |
 | `tb/` | the self-checking top-level testbench and its notes |
 | `doc/` | specification, interface specification, integration notes, hand-off notes, review table |
+| `eco/` | the release 1.1 patches of the frozen RTL, model and bench (`eco/maxnum/`), applied by `make maxnum-sources` to a copy |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the Tcl flow: shared steps in `flow/common/`, per-level setup, floorplan, grid, placement, clock tree, routing and final steps |
 | `tools/` | the command lines of the synthesis, layout, simulation and equivalence programs, their versions, and which step each runs (`tools/README.rst`) |
@@ -120,7 +174,7 @@ Open:
 | `signoff/` | sign-off configurations, the specification's limits, and the open items (`signoff/pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tests/cases/` | inputs that the own checks must fail on |
-| `views/` | generated: LEF, Liberty at SS, TT and FF, SDC by mode and scan chains of each level of both revisions, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
+| `views/` | generated: LEF, Liberty at SS, TT and FF, SDC by mode and scan chains of each level of both releases, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
 
 ## Tools
 
@@ -133,16 +187,21 @@ every level. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ```
 .ci/run             # the test command: make ci (bench, coverage, mutants, flow to placement,
-                    # equivalence, floorplan check and early sign-off of both levels)
+                    # equivalence, floorplan check and early sign-off of both levels, and the
+                    # release 1.1 bench on the patched and the released RTL)
 make place          # synthesis, floorplan and placement of both levels
 make final          # clock tree, routing, final database and GDS of both levels
 make handoff        # GDS, LEF, Liberty, netlists, SPEF, SDC by mode and scan chains of both
                     # revisions in build/handoff/ (handoff-base, handoff-eco)
 make views-commit   # the small hand-off views into views/, to be committed
-make signoff        # every level of both revisions from a clean checkout, the four sign-offs,
-                    # then the own checks of each revision (checks, checks-eco)
-make release        # make signoff with the release bars: no open item may stand, and the
-                    # figures must match runs/signoff.csv; on a clean checkout
+make signoff        # every level of both releases from a clean checkout, the eight sign-offs,
+                    # then the own checks of each revision (checks, checks-eco, checks-maxnum,
+                    # checks-eco-maxnum)
+make release        # release 1.1 on a clean checkout: every level built, the four 1.1 levels
+                    # judged with the release bars (no open item, figures as in
+                    # runs/signoff.csv), the 1.0 layouts compared with the 1.0 build, and the
+                    # own checks of both 1.1 revisions
+make maxnum         # the release 1.1 ECO of all four levels and the equivalence proofs
 make checks         # the own checks on what is built
 make eco-analysis   # the routed base timed at 0.888 ns, endpoints by class, flat timing
 make eco-budgets    # the partition's port budgets at 0.888 ns from the routed base top
@@ -155,10 +214,15 @@ make eco-flat       # flat timing of both ECO layouts
 
 ## Rebuilding the release
 
-Every result of release 1.0 is rebuilt from a clean checkout of b1d7a8a. `build/` may be a link to
-a folder elsewhere (the whole build takes about 15 GB). The layout steps run at four threads
-(`THREADS` in `tools/tools.mk`) and repeat exactly at that count, so the rebuilt views must equal
-the committed ones, which sign-off's `rebuilt` check compares.
+Every result of both releases is rebuilt from a clean checkout of this repository. `build/` may be
+a link to a folder elsewhere (the whole build takes about 20 GB). The layout steps run at four
+threads (`THREADS` in `tools/tools.mk`) and repeat exactly at that count, so the rebuilt views must
+equal the committed ones, which sign-off's `rebuilt` check compares.
+
+The 1.0 levels are rebuilt and judged from the 1.1 commits, whose 1.0 configurations and limits
+are those of release 1.0: `make layouts-1.0` checks that their final DEF and GDS are byte for byte
+those of the release 1.0 build. A checkout of b1d7a8a itself now fails sign-off's lock check,
+because the lock holds the limits of the four 1.1 levels, which that commit lacks.
 
 | Result | Command | Where |
 |---|---|---|
@@ -167,7 +231,13 @@ the committed ones, which sign-off's `rebuilt` check compares.
 | Hand-off views of both revisions | `make handoff` | `build/handoff/LEVEL/` |
 | Sign-off of one level | `signoff run signoff/LEVEL.toml` (`--release` for the release bars) | `build/signoff/LEVEL/` |
 | Own checks of each revision | `make checks`, `make checks-eco` | `build/checks/`, `build/checks-eco/` |
-| All of the above, as released | `make release` | |
+| Release 1.1 sources (patched RTL, model and bench) | `make maxnum-sources` | `build/maxnum/` |
+| Release 1.1 ECO of all four levels, with equivalence | `make maxnum` | `build/*_maxnum/` |
+| Proof outside the changed cones, and its failing case | `make maxnum-cones-ncc_lane`, `maxnum-cones-ncc_lane_eco`, `case-maxnum-cones` | `build/*_maxnum/cones/` |
+| Own checks of the 1.1 revisions | `make checks-maxnum`, `make checks-eco-maxnum` | `build/checks-maxnum/`, `build/checks-eco-maxnum/` |
+| Bench on the patched sources, and on the released RTL (must fail) | `make maxnum-bench`, `make case-maxnum-released` | `build/maxnum/`, `build/maxnum-released/` |
+| 1.0 layouts against the release 1.0 build | `make layouts-1.0` | printed |
+| Release 1.1: every level built, the 1.1 levels signed off with the release bars, the 1.0 layouts compared | `make release` | |
 | Bench at four FP lanes | `make test-fp-lanes-4` | `build/fp-lanes-4/` |
 | The top's cells by unit | `make cells-by-unit` | printed |
 | Pictures of both layouts | `make images` | `doc/images/` |
