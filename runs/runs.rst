@@ -10,7 +10,8 @@ top-route-8 and top-route-9, and on the ECO layouts, and their records give the 
 left out. Cells count standard cells without taps and fill. WNS is the worst setup slack,
 positive where the level meets with room. Where hold reads "not read" on a routed run, the run was
 judged at the end of routing, and its WNS is the router's figure after its last repair. The ECO
-runs are timed at the 1.125 GHz revision's 0.888 ns, and the others at 0.925 ns. Times are in ps.
+runs and lane-eco-maxnum are timed at the 1.125 GHz revision's 0.888 ns, and the others at
+0.925 ns. Times are in ps.
 
 ===============  ==========  =========  ======  ======  =========  =============  ====  ========  ==========
 Run              Level       Stage      Cells   WNS     TNS        Hold           Ovfl  DRC       Area (um2)
@@ -49,6 +50,8 @@ top-route-8      saimaa_ncc  routing    45,520  +41.9   0          +23.9 / +7.1 
 top-route-9      saimaa_ncc  routing    44,915  +52.5   0          +31.4 / +7.7   0     0         6,822
 lane-eco-1       ncc_lane    ECO        30,504  +14.9   0          +31.8 / +10.6  0     0         4,051
 top-eco-1        saimaa_ncc  ECO        53,645  +13.0   0          +32.2 / +12.2  0     0         7,563
+lane-maxnum      ncc_lane    ECO 1.1    27,420  +42.4   0          +32.6 / +10.1  0     0         3,772
+lane-eco-maxnum  ncc_lane    ECO 1.1    27,542  +14.9   0          +38.4 / +13.8  0     0         3,781
 ===============  ==========  =========  ======  ======  =========  =============  ====  ========  ==========
 
 Records:
@@ -74,6 +77,9 @@ Records:
   recorded.
 - ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
   top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.
+- ``maxnum_eco.rst``: lane-maxnum and lane-eco-maxnum, the functional ECO of release 1.1 on the
+  routed partition of each revision, with the attempts that the equivalence proofs and timing
+  turned down, the changed paths before and after, and the proofs.
 - ``special_values.rst``: the released bench with known answers and random operands for every
   rule of the interface specification's Floating point section, run on the 1.0 RTL and netlists.
   It is a bench run, so it has no row in the table above.
