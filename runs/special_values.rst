@@ -62,21 +62,37 @@ order.
 Sign-off runs on the 1.0 RTL
 ----------------------------
 
-We run ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the 1.0 RTL of both
-levels, and ``--only gatesim`` on the release 1.0 netlists of both levels (the build of b1d7a8a),
-one after another:
+We ran ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the 1.0 RTL of both
+levels at 6bfbf1d, and ``--only gatesim`` on the release 1.0 netlists of both levels (the build of
+b1d7a8a), one after another. The top's run gave::
 
-===========================  ===============  ===============
-Check                        ``ncc_lane``     ``saimaa_ncc``
-===========================  ===============  ===============
-bench (RTL)                  queued           running
-coverage                     queued           running
-mutants                      queued           running
-gatesim (1.0 netlists)       queued           queued
-===========================  ===============  ===============
+    PASS  bench        12 of 12 items passed, 2128 s
+    PASS  coverage     3 of 3 items passed, 2132 s
+    PASS  mutants      2 of 2 items passed, 2312 s
+            note: survivor 94 (control): rtl/ncc_cmd_read.sv:49: '!core_clear' stuck at 1, in the logic of u_front_end.u_cmd_read.ram_read
+    SIGNOFF PARTIAL saimaa_ncc (not signed off): 5 passed; not run: gatesim, ...
 
-Release 1.0 caught 30 of 30 mutants drawn over all modules at both levels, and 19 of 20 in control
-logic.
+The figures of release 1.0 are those of its bench at 7539753 (testbench notes, Mutants), whose
+draw is the same as now:
+
+=====================  ==================  ==================  ==================  ==================
+Figure                 ``ncc_lane`` 1.0    ``ncc_lane`` now    ``saimaa_ncc`` 1.0  ``saimaa_ncc`` now
+=====================  ==================  ==================  ==================  ==================
+Mutants, all modules   30 of 30            30 of 30            30 of 30            30 of 30
+Mutants, control       19 of 20 (#91)      19 of 20 (#91)      19 of 20 (#94)      19 of 20 (#94)
+Line coverage          100%                100%                100%                100%
+Branch coverage        100%                100%                99.8%               99.8%
+Longest RTL run        0.6 s               1.2 s (directed)    0.6 s               1.2 s (directed)
+=====================  ==================  ==================  ==================  ==================
+
+The partition's run passed the same way (bench 11 of 11, coverage 3 of 3, mutants 2 of 2, with
+#91 left as the one control survivor). Both levels keep their 1.0 mutant scores, and every run
+stays within 1.3 s on the RTL, against the 40 s that sign-off allows.
+
+In Verilator the directed run checked all 1,092 known REDUCE answers, and the fewest hits of a rule
+in one column were 12 (directed, ``inf_minus_inf``), 13 (random seed 1,
+``overflow_by_rounding_carry``) and 17 (random seed 2, ``max_plus_and_minus_zero``). The workload
+figures are unchanged: 1000 integer lines and 500 FP lines per 1000 cycles, at 2 cycles a line.
 
 The first run of ``--only lock,design,bench,coverage,mutants`` at the top, on commit 0e1346f, had
 changed the order in which the random runs draw the scalar of a MAP and its op, so the mesh_reset,
@@ -94,11 +110,14 @@ reset bookkeeping or a command that the design drops after a mesh reset. It stay
 What did not run or is not checked
 ----------------------------------
 
-- The sign-off runs in the table above marked queued or running had not finished when this
-  record was written.
+- The gate-level runs on the 1.0 netlists (``--only gatesim`` at both levels) were still running
+  when this record was written.
 - The rule counts say that an operation reached some adder, not which one. The directed cases
   reach every element position and every place of the fold by construction.
 - A raw input of a REDUCE reaches only the accumulator's adder, as its second operand, so a
   signalling NaN or a subnormal as a first operand is checked in MAP alone.
-- Before this change, some BF16 NaNs and infinities already reached the adders by chance, where a
-  BF16 command read lines that an FP32 command had filled, whose low halves are random.
+- Before this change, some NaNs and infinities already reached the adders by chance, where an FP
+  command read a line that a later command had filled before the read, with integer results or
+  with FP32 values read as BF16, whose low halves are random. With the patched bench of release
+  1.1, seven of the eight released runs fail on the released RTL for that reason (see the record
+  of the 1.1 bench).
