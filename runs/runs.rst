@@ -77,3 +77,5 @@ Records:
 - ``special_values.rst``: the released bench with known answers and random operands for every
   rule of the interface specification's Floating point section, run on the 1.0 RTL and netlists.
   It is a bench run, so it has no row in the table above.
+- ``maxnum_bench.rst``: the patched model and bench of release 1.1, failing on the released RTL and
+  passing on the patched RTL.
