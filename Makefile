@@ -722,7 +722,7 @@ ci-fp-lanes: test-fp-lanes-4 case-fp-lanes
 # on a NaN that reaches a MAX of the fold.
 BENCH_SOURCES ?= $(MAXNUM_SRC)
 BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SEQUENTIAL_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MAXNUM_RELEASED := $(BUILD)/maxnum-released
 
