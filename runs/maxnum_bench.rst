@@ -17,11 +17,11 @@ and bench on the released RTL in ``build/maxnum-released``:
 =============================  ==========================  ================================
 Run                            Released RTL                Patched RTL
 =============================  ==========================  ================================
-``+test=workload``             fail, NaN at a fold MAX     pass, figures 1000, 500 and 2
+``+test=workload``             fail, NaN REDUCE MAX        pass, figures 1000, 500 and 2
 ``+test=random +seed=1``       fail, MAP MAX write         pass
 ``+test=random +seed=2``       fail, MAP MAX write         pass
 ``+test=tlb +seed=3``          fail, MAP MAX write         pass
-``+test=directed +seed=4``     fail, NaN at a fold MAX     pass
+``+test=directed +seed=4``     fail, NaN REDUCE MAX        pass
 ``+test=core_reset +seed=5``   fail, MAP MAX write         pass
 ``+test=mesh_reset +seed=6``   fail, MAP MAX write         pass
 ``+test=reset_sweep +seed=7``  pass                        pass
@@ -29,14 +29,16 @@ Run                            Released RTL                Patched RTL
 
 The first failures on the released RTL are, for example::
 
-    [1344.000 ns] FAIL NaN reached a fold or top MAX at saimaa_ncc_tb.dut.u_lane3.u_fold.g_p_lane[1].u_lane.u_low.u_fold_nan_check: a 7fc0 b 5eb4
+    [1362.000 ns] FAIL command 32 (op2 BF16 op 3, 62 lines, a 5a17301046): response 0000000000007fc0 is a NaN, so a NaN reached a fold or top MAX
     [970.000 ns] FAIL command 22 (op1 FP32 op 3, 109 lines, a 5a17300069): line 0 written with 7fc00000c5a6...
 
-The fold check fires first in the directed and workload runs, because a NaN accumulator of the
-released adders reaches the fold before the response is compared. The reset sweep has no FP
+The NaN check of REDUCE MAX responses stops the directed and workload runs: a NaN accumulator of
+the released adders reaches the fold, whose released rule carries it to the response. A first
+version of the check was bound to the FP adders under the fold and the top, and was replaced by
+the check on the responses, which needs no access inside the design and also holds on netlists. The reset sweep has no FP
 command. Most runs fail before their special values, because FP commands also read lines that
 integer commands or FP32 commands of other types had filled (``special_values.rst``).
-``make case-maxnum-released`` keeps the directed run as a case that must fail on the fold check.
+``make case-maxnum-released`` keeps the directed run as a case that must fail on that check.
 
 In the patched runs the new rule is hit in every column where it can occur, each cell giving
 MAP BF16 / MAP FP32 / REDUCE BF16 / REDUCE FP32 in the simulator:
@@ -50,7 +52,7 @@ Rule                        directed               random, seed 1             ra
 ==========================  =====================  =========================  ======================
 
 Two NaNs never meet in a REDUCE, because each accumulator starts at -inf and a single NaN leaves it
-as it was. That column is the fold check's premise, and the count check leaves it out.
+as it was. The response check rests on that, and the count check leaves the column out.
 
 Sign-off runs of the 1.1 levels
 -------------------------------
@@ -63,10 +65,5 @@ mutant figures, and any survivor with the test that catches it, belong here.
 What did not run or is not checked
 ----------------------------------
 
-- The fold check binds to ``ncc_fp_add``, which the flat netlists do not have, so gate-level runs
-  do not check it. On the netlists the results at the ports still show a NaN that reaches a fold
-  MAX, since the fold would then give a NaN where the model gives a number.
 - The bench, coverage and mutant checks of sign-off on the 1.1 levels (above), and gate-level runs
   of the patched bench on the ECO netlists.
-- Whether sign-off's design check accepts the bind of the fold check into the design, which no
-  earlier bench used, is known only once the 1.1 bench check has run.
