@@ -63,8 +63,8 @@ Sign-off runs on the 1.0 RTL
 ----------------------------
 
 We ran ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the 1.0 RTL of both
-levels at 6bfbf1d, and ``--only gatesim`` on the release 1.0 netlists of both levels (the build of
-b1d7a8a), one after another. The top's run gave::
+levels at 6bfbf1d, and ``--only gatesim`` on the release 1.0 netlists (the build of b1d7a8a),
+one run at a time. The top's run gave::
 
     PASS  bench        12 of 12 items passed, 2128 s
     PASS  coverage     3 of 3 items passed, 2132 s
@@ -89,6 +89,15 @@ The partition's run passed the same way (bench 11 of 11, coverage 3 of 3, mutant
 #91 left as the one control survivor). Both levels keep their 1.0 mutant scores, and every run
 stays within 1.3 s on the RTL, against the 40 s that sign-off allows.
 
+The partition's gate-level check ran every run on the release 1.0 synthesized and routed
+netlists of ``ncc_lane`` (inside the top's RTL), from three random starts and from all ones::
+
+    PASS  gatesim      16 of 16 items passed, 1486 s
+
+Each netlist run of the directed run checked the 1,092 known REDUCE answers and the MAP cases, in
+7.2 s. The top's gate-level check, on the 1.0 netlist of ``saimaa_ncc`` with four partition
+netlists, did not run (below).
+
 In Verilator the directed run checked all 1,092 known REDUCE answers, and the fewest hits of a rule
 in one column were 12 (directed, ``inf_minus_inf``), 13 (random seed 1,
 ``overflow_by_rounding_carry``) and 17 (random seed 2, ``max_plus_and_minus_zero``). The workload
@@ -110,8 +119,10 @@ reset bookkeeping or a command that the design drops after a mesh reset. It stay
 What did not run or is not checked
 ----------------------------------
 
-- The gate-level runs on the 1.0 netlists (``--only gatesim`` at both levels) were still running
-  when this record was written.
+- ``signoff run signoff/saimaa_ncc.toml --only gatesim``, the top's netlist with its three FP
+  adders of the top reduction, did not run: it was queued behind the 1.1 bench runs and the
+  session ended first. The partition's netlists hold the other thirteen adders of each lane and
+  passed.
 - The rule counts say that an operation reached some adder, not which one. The directed cases
   reach every element position and every place of the fold by construction.
 - A raw input of a REDUCE reaches only the accumulator's adder, as its second operand, so a
