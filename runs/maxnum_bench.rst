@@ -57,13 +57,15 @@ as it was. The response check rests on that, and the count check leaves the colu
 Sign-off runs of the 1.1 levels
 -------------------------------
 
-``signoff run signoff/ncc_lane_maxnum.toml --only lock,design,bench,coverage,mutants -j 4`` and
-the same for ``saimaa_ncc_maxnum`` are queued behind the sign-off runs of ``special_values.rst``,
-one run at a time, and had not finished when this record was written. Their bench, coverage and
-mutant figures, and any survivor with the test that catches it, belong here.
+``signoff run signoff/ncc_lane_maxnum.toml --only lock,design,bench,coverage,mutants -j 4`` passed
+lock and design (the patched sources of ``build/maxnum`` are read as the 1.1 design), and was
+stopped by a termination signal during its bench build, while a whole sign-off run of the same
+level was in progress. ``saimaa_ncc_maxnum`` was not run. The bench, coverage and mutant figures of
+the 1.1 levels, and any survivor with the test that catches it, come from the whole sign-off runs
+of those levels.
 
 What did not run or is not checked
 ----------------------------------
 
-- The bench, coverage and mutant checks of sign-off on the 1.1 levels (above), and gate-level runs
-  of the patched bench on the ECO netlists.
+- The bench, coverage and mutant checks of sign-off on the 1.1 levels from this bench (above), and
+  gate-level runs of the patched bench on the ECO netlists.
