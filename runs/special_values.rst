@@ -120,9 +120,9 @@ What did not run or is not checked
 ----------------------------------
 
 - ``signoff run signoff/saimaa_ncc.toml --only gatesim``, the top's netlist with its three FP
-  adders of the top reduction, did not run: it was queued behind the 1.1 bench runs and the
-  session ended first. The partition's netlists hold the other thirteen adders of each lane and
-  passed.
+  adders of the top reduction, was started last and stopped unfinished, so the top's netlist has
+  not run the special-value bench. The partition's netlists hold the other thirteen adders of each
+  lane and passed.
 - The rule counts say that an operation reached some adder, not which one. The directed cases
   reach every element position and every place of the fold by construction.
 - A raw input of a REDUCE reaches only the accumulator's adder, as its second operand, so a
