@@ -301,8 +301,8 @@ Review of the late change after release 1.0
 
 Release 1.1 changes FP MAX to maximumNumber after both revisions were released, so the change was
 reviewed as the plan was, against the requirements, the plan and the released design, with cases
-worked through the change. The plan was fixed for each of the four findings. Their covers are
-planned until the runs of release 1.1 land.
+worked through the change. The plan was fixed for each of the four findings. A cover that has not
+run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +324,9 @@ planned until the runs of release 1.1 land.
      - The patches in ``eco/maxnum/`` change the RTL, the model and the bench. The bench adds a
        known-answer check for each row of the new rule, and random NaN operands in ``MAP`` and
        ``REDUCE``, BF16 and FP32, scalar and vector.
-     - Planned: ``make maxnum-bench`` passing on the patched RTL and on the ECO netlists (sign-off
-       gate simulation of the 1.1 levels), and failing on the released RTL
-       (``make case-maxnum-released``).
+     - ``make maxnum-bench``, every run passing on the patched RTL, and
+       ``make case-maxnum-released``, failing on the released RTL (runs, Bench of release 1.1: FP MAX as maximumNumber). Not
+       run yet: sign-off's gate simulation of the 1.1 levels, in their whole runs.
    * - CR-2
      - Of the sixteen FP adders of one partition and the top at ``FP_LANES`` = 2 (four in
        ``lane_fp_unit``, nine in the fold and three in the top reduction), twelve only combine
@@ -338,8 +338,10 @@ planned until the runs of release 1.1 land.
      - The rule is the parameter ``MAX_NUMBER`` of ``ncc_fp_add``, set in ``lane_fp_unit`` alone.
        The fold and the top reduction keep the released logic, and the top levels keep logic in
        their ``[frozen]`` tables.
-     - Planned: the bench assertion that no NaN reaches a MAX in the fold or the top reduction, and
-       the top's equivalence to its released netlist (sign-off ``frozen``, keeping logic).
+     - The patched bench's check that no ``REDUCE`` MAX answers a NaN, which any NaN in a MAX of the
+       fold or the top would cause, since they keep the released rule (in every run of
+       ``make maxnum-bench``). Not run yet: the top's equivalence to its released netlist
+       (sign-off ``frozen``, keeping logic) in the 1.1 tops' whole runs.
    * - CR-3
      - Only the register that holds the special value (``special_value_q``) gets a new next
        state. Its cone runs through the magnitude compare, which also starts the alignment and
@@ -350,9 +352,10 @@ planned until the runs of release 1.1 land.
      - New cells go only on the max pick, which becomes ``nan_b | (!nan_a & pick)``, and on the
        NaN flag of a max, which becomes "both NaN". No cell or net of the compare, alignment and
        sum cone changes.
-     - Planned: the proof that every register and output outside the changed cones equals the
-       released netlist (``make maxnum-cones``), and the changed paths read before and after the
-       ECO (Runs, Release 1.1 ECO).
+     - The proof that every register and output outside the changed cones equals the released
+       netlist (``make maxnum-cones-ncc_lane``, ``maxnum-cones-ncc_lane_eco``), seen to fail with
+       one pin of the sum path moved (``make case-maxnum-cones``), and the changed paths read before
+       and after the ECO (runs, Release 1.1 ECO).
    * - CR-4
      - The lock now holds the limits of the four 1.1 levels. A checkout of b1d7a8a lacks them, so
        its lock check fails and ``make release`` cannot pass there.
@@ -382,7 +385,7 @@ worst paths), with one ``make signoff`` from a clean checkout of b1d7a8a.
        layer.
      - medium
      - None in release 1.1. Spare cells and a metal-only change are later work.
-     - Open. Planned: listed as open in the README and the hand-off notes.
+     - Open, and listed as open in the README and the hand-off notes.
    * - RV-2
      - The released bench draws random FP operands with exponents 0 or 112 to 142, and its
        directed lines are finite. No NaN, infinity, overflow to infinity or inf + -inf reaches the
@@ -393,7 +396,8 @@ worst paths), with one ``make signoff`` from a clean checkout of b1d7a8a.
        specification, section Floating point, and random operands that include NaNs, infinities
        and exponents near overflow. They run on the 1.0 RTL and netlists, and a failure stays in
        as a listed miss.
-     - Planned: the special-value runs of the released bench (Runs, Special values).
+     - The special-value runs of the released bench on the 1.0 RTL and the partition's 1.0
+       netlists: every rule holds (runs, Special values). Not finished: the top's gate-level run.
 
 Found sound
 -----------
