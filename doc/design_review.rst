@@ -397,7 +397,7 @@ worst paths), with one ``make signoff`` from a clean checkout of b1d7a8a.
        and exponents near overflow. They run on the 1.0 RTL and netlists, and a failure stays in
        as a listed miss.
      - The special-value runs of the released bench on the 1.0 RTL and the partition's 1.0
-       netlists: every rule holds (runs, Special values). Not finished: the top's gate-level run.
+       netlists: every rule holds (runs, Special values in the released bench). Not finished: the top's gate-level run.
 
 Found sound
 -----------

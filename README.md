@@ -41,7 +41,7 @@ checks of both revisions. Every level passed, and so did every own check:
 The layouts of that run are byte for byte those of commit 27e0387, whose whole runs wrote
 `runs/signoff.csv`, and each release run matched that record. This commit rebuilds the same 1.0
 layouts (`make layouts-1.0` compares their hashes with `runs/release-1.0-layouts.sha256`). Since
-b1d7a8a the released bench has gained known-answer checks and special values (runs, Special values),
+b1d7a8a the released bench has gained known-answer checks and special values (runs, Special values in the released bench),
 and the sign-off command line of `make release` is now the one of release 1.1.
 
 ## Targets and results
@@ -108,7 +108,7 @@ Closed:
 
 - Release 1.1, special values: the released bench checks every rule of the interface
   specification's Floating point section by known answers and random special operands, and every
-  rule holds on the 1.0 RTL and netlists (runs, Special values).
+  rule holds on the 1.0 RTL and netlists (runs, Special values in the released bench).
 - Release 1.1, the change: the RTL, model and bench patches under `eco/maxnum/`; the patched bench
   passes on the patched RTL (`make maxnum-bench`) and fails on the released RTL
   (`make case-maxnum-released`); the interface specification and specification give the rule.
