@@ -29,6 +29,36 @@ ncc_lane_eco,setup_slack_ns,0.022149
 ncc_lane_eco,synth_cells,23781
 ncc_lane_eco,timed_endpoints,19340
 ncc_lane_eco,wire_length_um,164883
+ncc_lane_eco_maxnum,bench_fp_cycles_per_line,2
+ncc_lane_eco_maxnum,bench_fp_lines_per_kcycle,500
+ncc_lane_eco_maxnum,bench_int_lines_per_kcycle,1000
+ncc_lane_eco_maxnum,cell_area_um2,3749.93
+ncc_lane_eco_maxnum,core_area_um2,9179.89
+ncc_lane_eco_maxnum,die_area_um2,9617.4
+ncc_lane_eco_maxnum,excepted_endpoints,0
+ncc_lane_eco_maxnum,exceptions,2
+ncc_lane_eco_maxnum,hold_slack_ns,0.01365
+ncc_lane_eco_maxnum,period_ns,0.888
+ncc_lane_eco_maxnum,power_mw,43.3348
+ncc_lane_eco_maxnum,setup_slack_ns,0.022149
+ncc_lane_eco_maxnum,synth_cells,24036
+ncc_lane_eco_maxnum,timed_endpoints,19340
+ncc_lane_eco_maxnum,wire_length_um,165065
+ncc_lane_maxnum,bench_fp_cycles_per_line,2
+ncc_lane_maxnum,bench_fp_lines_per_kcycle,500
+ncc_lane_maxnum,bench_int_lines_per_kcycle,1000
+ncc_lane_maxnum,cell_area_um2,3741.04
+ncc_lane_maxnum,core_area_um2,9179.89
+ncc_lane_maxnum,die_area_um2,9617.4
+ncc_lane_maxnum,excepted_endpoints,0
+ncc_lane_maxnum,exceptions,2
+ncc_lane_maxnum,hold_slack_ns,0.009741
+ncc_lane_maxnum,period_ns,0.925
+ncc_lane_maxnum,power_mw,42.0947
+ncc_lane_maxnum,setup_slack_ns,0.053061
+ncc_lane_maxnum,synth_cells,24036
+ncc_lane_maxnum,timed_endpoints,19340
+ncc_lane_maxnum,wire_length_um,164980
 saimaa_ncc,bench_fp_cycles_per_line,2
 saimaa_ncc,bench_fp_lines_per_kcycle,500
 saimaa_ncc,bench_int_lines_per_kcycle,1000

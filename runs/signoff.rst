@@ -207,3 +207,46 @@ The draws are not uniform. In the partition the last ten seeds added four window
 at the top the third and fourth draws added 29 and 28. Windows over the black-box macros and in the
 notch hold almost no layout and are placed by the shapes of their margins, so the counts are lower
 bounds. Most of the top is still unchecked by the deck.
+
+Release 1.1
+-----------
+
+The four levels of release 1.1 are judged with the same command line, ``signoff run
+signoff/LEVEL.toml -j 4 --record``, on the build of this checkout after ``make maxnum``, the hand-off
+and ``make views-commit``. Each partition ran before its top, since the top's ``levels`` check asks
+for a whole run of the partition on the same GDS and RTL.
+
+Partitions
+~~~~~~~~~~
+
+Both partitions were judged side by side at commit b94e4d3 plus the bench change of dc8385b (the
+sources of the runs), and both passed every check::
+
+    SIGNOFF PASS ncc_lane_maxnum: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS ncc_lane_eco_maxnum: 30 passed; not applicable: antenna, levels, faults, record
+
+The runs took about 25 minutes each. Two earlier attempts were stopped: the first ran with the
+patched bench's NaN check bound into the design, which the ``design`` check refuses
+(``bench/inside``), and the second with the bench that the simulator of ``bench`` expanded to 134 MB
+of C++, whose builds took 10 to 17 minutes each.
+
+==========================  ======================  ======================  ======================  ======================
+Figure                      ``ncc_lane_maxnum``     ``ncc_lane`` (1.0)      ``ncc_lane_eco_maxnum``  ``ncc_lane_eco`` (1.0)
+==========================  ======================  ======================  ======================  ======================
+Period                      0.925 ns                0.925 ns                0.888 ns                0.888 ns
+Setup slack, SS             +53.1 ps                +53.1 ps                +22.1 ps                +22.1 ps
+Hold slack, FF              +9.7 ps                 +9.7 ps                 +13.7 ps                +13.7 ps
+Static IR drop              0.72%                   0.72%                   0.75%                   0.75%
+Power on the workload       42.09 mW                42.09 mW                43.33 mW                43.33 mW
+Lines, branches covered     100%, 100%              100%, 100%              100%, 100%              99.6%, 99.4%
+Mutants, all and control    100%, 95%               93%, 95%                100%, 95%               93%, 95%
+Cells added, resized        43, 4                                           43, 8
+Wire length                 164,980 um                                      165,065 um
+==========================  ======================  ======================  ======================  ======================
+
+The 1.0 columns are the release run of b1d7a8a with the bench of that commit. Sign-off's worst
+setup paths are the revisions' own, so its setup slack is that of 1.0, whereas the flow's analysis
+of the ECO round put the base partition's worst path on the new max pick at +42.4 ps (runs, Release
+1.1 ECO); the two analyses differ in their derates and uncertainty. ``frozen`` found the 79 listed
+changes and no other; gate simulation passed 16 of 16 on the synthesized and the ECO netlists with
+the patched bench.
