@@ -219,8 +219,8 @@ for a whole run of the partition on the same GDS and RTL.
 Partitions
 ~~~~~~~~~~
 
-Both partitions were judged side by side at commit b94e4d3 plus the bench change of dc8385b (the
-sources of the runs), and both passed every check::
+Both partitions were judged side by side on the sources of commit dc8385b, and both passed every
+check::
 
     SIGNOFF PASS ncc_lane_maxnum: 30 passed; not applicable: antenna, levels, faults, record
     SIGNOFF PASS ncc_lane_eco_maxnum: 30 passed; not applicable: antenna, levels, faults, record
@@ -249,4 +249,5 @@ setup paths are the revisions' own, so its setup slack is that of 1.0, whereas t
 of the ECO round put the base partition's worst path on the new max pick at +42.4 ps (runs, Release
 1.1 ECO); the two analyses differ in their derates and uncertainty. ``frozen`` found the 79 listed
 changes and no other; gate simulation passed 16 of 16 on the synthesized and the ECO netlists with
-the patched bench.
+the patched bench. Not checked: the DRC deck ran on 36 of the 104 windows in each run, as the
+command draws them.
