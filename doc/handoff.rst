@@ -360,6 +360,21 @@ the ECO revision. They equal those of the whole runs at 27e0387, whose layouts w
 for byte. The top's run at 46be4c7 had failed ``ir`` alone (2.09% against 2%), which led to the
 new grid.
 
+The 1.1 partitions were judged by whole recorded runs on the sources of dc8385b (runs, Whole
+sign-off, section Release 1.1):
+
+=========================  =======================  ============  =====================================
+Level                      Run                      Verdict       Figures
+=========================  =======================  ============  =====================================
+``ncc_lane_maxnum``        ``--record`` run         SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
+                                                                  0.72%, power 42.09 mW
+``ncc_lane_eco_maxnum``    ``--record`` run         SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
+                                                                  0.75%, power 43.33 mW
+=========================  =======================  ============  =====================================
+
+Timing, IR drop and power of both 1.1 partitions equal those of the partitions they replace. The
+1.1 tops have not finished their whole runs at this commit.
+
 Not checked: the DRC deck ran on a sample of windows in each run (191 of 952 at the top, 36 of 104
 in the partition), as the command draws them, and markers in the rules that stock blocks also break
 are not judged. Further draws on the release build passed and covered at least 86 of the
@@ -370,6 +385,8 @@ Known limits and open items
 
 - The ECO revision passed sign-off but waits for the package team's power approval (integration
   notes).
+- Release 1.1 is not yet released: its tops' whole runs and ``make release`` are still to run.
+- Neither release carries spare cells (review finding RV-1).
 - The SRAM views are typical only, so timing, power and IR drop through them are estimates.
 - The top's ``core_clk`` tree is long (insertion about 247 to 299 ps at SS), and the top holds
   3,354 hold cells (``final.def`` at 27e0387), most of them on port and partition paths (runs,

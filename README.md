@@ -16,9 +16,9 @@ layouts of both revisions, giving four new levels. Their state at this commit:
 
 | Level | Built on | Period | Verdict | Run |
 |---|---|---|---|---|
-| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | not yet | whole run with `--record` to come |
+| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
 | `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | not yet | whole run with `--record` to come |
-| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | not yet | whole run with `--record` to come |
+| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
 | `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | not yet | whole run with `--record` to come |
 
 Release 1.1 is not declared yet: it needs a whole recorded run of every 1.1 level and then
@@ -88,8 +88,8 @@ the status table.
 
 | Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS | >= 0 | not yet run | not yet run | not yet run | not yet run | sign-off |
-| Hold at FF | >= 0 | not yet run | not yet run | not yet run | not yet run | sign-off |
+| Setup at SS | >= 0 | +53.1 ps | not yet run | +22.1 ps | not yet run | sign-off |
+| Hold at FF | >= 0 | +9.7 ps | not yet run | +13.7 ps | not yet run | sign-off |
 | Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +42.5 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
 | Setup at SS in the ECO round, against its base | | +42.4 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
 | ECO cells added, resized, moved | moved <= 3% | 43, 4, 0 | 0, 0, 0 | 43, 8, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` |
@@ -97,10 +97,10 @@ the status table.
 | ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
 | Registers and outputs outside the changed cones equal to the released netlist | proved | proved | logic kept | proved | logic kept | `make maxnum-cones-*`, sign-off `frozen` |
 | Scan shift of all 18 chains, no X after reset, utilization, channels | pass | pass | pass | pass | pass | own checks |
-| Static IR drop | 1%, 2% | not yet run | not yet run | not yet run | not yet run | sign-off (estimate) |
-| Power on the workload | | not yet run | not yet run | not yet run | not yet run | sign-off (estimate) |
-| Coverage, lines and branches | >= 90% | not yet run | not yet run | not yet run | not yet run | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | not yet run | not yet run | not yet run | not yet run | sign-off |
+| Static IR drop | 1%, 2% | 0.72% | not yet run | 0.75% | not yet run | sign-off (estimate) |
+| Power on the workload | | 42.1 mW | not yet run | 43.3 mW | not yet run | sign-off (estimate) |
+| Coverage, lines and branches | >= 90% | 100%, 100% | not yet run | 100%, 100% | not yet run | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | not yet run | 100%, 95% | not yet run | sign-off |
 
 ## What is closed and what is open
 
@@ -137,8 +137,9 @@ Open:
 
 - Release 1.1 is not signed off until every 1.1 level has a whole recorded run and `make release`
   has run from a clean checkout (status table above).
-- The base revision's partition gives up 4.3 ps of setup to the new max pick in the flow's
-  analysis (+42.4 against +46.7 ps); the 1.125 GHz revision keeps its margin.
+- In the flow's own analysis the base revision's partition gives up 4.3 ps of setup to the new
+  max pick (+42.4 against +46.7 ps), and flat timing reads +42.5 against +46.8 ps. Sign-off's
+  setup of both partitions is that of release 1.0.
 - Neither release carries spare cells, so a functional change after masks needs every layer
   (review finding RV-1).
 - The SRAMs have typical-only views, so figures through them are estimates.
