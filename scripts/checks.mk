@@ -23,7 +23,8 @@ TOP_STITCHING ?= $(TOP)/cts.log
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
-  case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows
+  case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows \
+  case-maxnum-released case-maxnum-cones
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
