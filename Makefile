@@ -652,6 +652,23 @@ checks-eco-maxnum:
 	$(MAKE) checks LANE=$(LANE_ECO_MAXNUM) TOP=$(TOP_ECO_MAXNUM) TOP_SDC=$(TOP_ECO_SDC) CHECKS=$(BUILD)/checks-eco-maxnum \
 	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log RESET_X_ROOT=$(MAXNUM_SRC)
 
+# THE 1.1 TOPS AGAINST THEIR START
+# Sign-off's frozen check refuses a start that equals the final layout, which is what a 1.1
+# top is: it keeps its revision's routed layout. The final DEF of each 1.1 top must equal its
+# start byte for byte, so ports, pins, pin order, outline, clock tree and logic are kept.
+# The case moves one pin of a copy, which must fail.
+.PHONY: check-maxnum-tops case-maxnum-tops
+check-maxnum-tops:
+	@for level in saimaa_ncc_maxnum saimaa_ncc_eco_maxnum; do \
+	  cmp $(BUILD)/$$level/base.def $(BUILD)/$$level/final.def \
+	    && echo "$$level: final DEF equals its start PASS" || { echo "$$level: final DEF differs from its start FAIL"; exit 1; }; \
+	done
+
+case-maxnum-tops:
+	@mkdir -p $(BUILD)/case-maxnum-tops
+	sed '0,/PLACED ( \([0-9]*\) /s//PLACED ( 1\1 /' $(TOP_MAXNUM)/final.def > $(BUILD)/case-maxnum-tops/final.def
+	scripts/expect_failure.sh maxnum-tops 'differ' cmp $(TOP_MAXNUM)/base.def $(BUILD)/case-maxnum-tops/final.def
+
 # RELEASE 1.0 LAYOUTS
 # runs/release-1.0-layouts.sha256 holds the final DEF and GDS of the four 1.0 levels
 # as the build of release 1.0 made them, written by make layouts-1.0-record there.
@@ -681,7 +698,7 @@ signoff: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
 	for level in $(LEVELS_1_0) $(LEVELS_1_1); do \
 	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for checks in checks checks-eco checks-maxnum checks-eco-maxnum; do \
+	for checks in checks checks-eco checks-maxnum checks-eco-maxnum check-maxnum-tops; do \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status
@@ -716,7 +733,7 @@ release: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
 	for level in $(LEVELS_1_1); do \
 	  signoff run signoff/$$level.toml -j 4 --release || status=1; \
 	done; \
-	for checks in checks-maxnum checks-eco-maxnum; do \
+	for checks in checks-maxnum checks-eco-maxnum check-maxnum-tops; do \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status
