@@ -656,7 +656,7 @@ checks-eco-maxnum:
 # Sign-off's frozen check refuses a start that equals the final layout, which is what a 1.1
 # top is: it keeps its revision's routed layout. The final DEF of each 1.1 top must equal its
 # start byte for byte, so ports, pins, pin order, outline, clock tree and logic are kept.
-# The case moves one pin of a copy, which must fail.
+# The case moves one placed instance of a copy, which must fail.
 .PHONY: check-maxnum-tops case-maxnum-tops
 check-maxnum-tops:
 	@for level in saimaa_ncc_maxnum saimaa_ncc_eco_maxnum; do \

@@ -93,3 +93,20 @@ saimaa_ncc_eco,setup_slack_ns,0.02074
 saimaa_ncc_eco,synth_cells,27022
 saimaa_ncc_eco,timed_endpoints,38866
 saimaa_ncc_eco,wire_length_um,470507
+saimaa_ncc_maxnum,bench_fp_cycles_per_line,2
+saimaa_ncc_maxnum,bench_fp_lines_per_kcycle,500
+saimaa_ncc_maxnum,bench_int_lines_per_kcycle,1000
+saimaa_ncc_maxnum,cell_area_um2,6752
+saimaa_ncc_maxnum,core_area_um2,69295.2
+saimaa_ncc_maxnum,die_area_um2,93290.4
+saimaa_ncc_maxnum,excepted_endpoints,656
+saimaa_ncc_maxnum,exceptions,16
+saimaa_ncc_maxnum,fp_line_rate_per_kcycle,1000
+saimaa_ncc_maxnum,hold_slack_ns,0.00713
+saimaa_ncc_maxnum,max_delays_ns,5.925
+saimaa_ncc_maxnum,period_ns,0.925
+saimaa_ncc_maxnum,power_mw,208.381
+saimaa_ncc_maxnum,setup_slack_ns,0.056439
+saimaa_ncc_maxnum,synth_cells,27022
+saimaa_ncc_maxnum,timed_endpoints,38866
+saimaa_ncc_maxnum,wire_length_um,470480
