@@ -251,3 +251,37 @@ of the ECO round put the base partition's worst path on the new max pick at +42.
 changes and no other; gate simulation passed 16 of 16 on the synthesized and the ECO netlists with
 the patched bench. Not checked: the DRC deck ran on 36 of the 104 windows in each run, as the
 command draws them.
+
+Tops
+~~~~
+
+Each top was judged after its partition. Every check but one passed in both. ``frozen`` stopped
+with an error, not a finding::
+
+    ERROR frozen       0 of 1 items passed, 8 s
+            error run: frozen.start is the final layout itself
+
+A 1.1 top keeps its revision's routed layout, so its final DEF is its start byte for byte
+(``make check-maxnum-tops``), and the command refuses to compare a layout with itself. Each top
+now has a row in ``signoff/pending`` whose reason starts with ``tool:``, and the byte comparison
+stands in. ``saimaa_ncc_maxnum`` was run again with the row in place::
+
+    SIGNOFF OPEN saimaa_ncc_maxnum (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
+
+``saimaa_ncc_eco_maxnum`` ran before the row existed and ended ``SIGNOFF FAIL`` on ``frozen`` alone
+(30 passed); its second run had not ended when this record was written.
+
+========================  ======================  ======================  ========================  ========================
+Figure                    ``saimaa_ncc_maxnum``   ``saimaa_ncc`` (1.0)    ``saimaa_ncc_eco_maxnum``  ``saimaa_ncc_eco`` (1.0)
+========================  ======================  ======================  ========================  ========================
+Setup slack, SS           +56.4 ps                +56.4 ps                +20.7 ps                  +20.7 ps
+Hold slack, FF            +7.1 ps                 +7.1 ps                 +11.1 ps                  +11.1 ps
+Static IR drop            1.53%                   1.53%                   1.57%                     1.57%
+Power on the workload     208.38 mW               208.36 mW               214.27 mW                 214.25 mW
+Lines, branches covered   100%, 99.8%             100%, 99.8%             100%, 99.8%               99.8%, 99.6%
+Mutants, all and control  100%, 95%               100%, 95%               100%, 95%                 100%, 95%
+========================  ======================  ======================  ========================  ========================
+
+The tops took about 40 minutes each; the ECO top's first run went side by side with the base top's
+last checks, and neither used more than 18 GB. Not checked: the DRC deck ran on 191 of the 952
+windows of each top.

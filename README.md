@@ -17,12 +17,16 @@ layouts of both revisions, giving four new levels. Their state at this commit:
 | Level | Built on | Period | Verdict | Run |
 |---|---|---|---|---|
 | `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
-| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | not yet | whole run with `--record` to come |
+| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF OPEN`: 30 passed, `frozen` open (`tool:` row) | whole run with `--record` on the sources of 92d6cf9 |
 | `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
-| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | not yet | whole run with `--record` to come |
+| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF FAIL` on `frozen` alone, run before the `tool:` row stood; 30 passed | whole run with `--record` on the sources of dc8385b; a second run is under way |
 
-Release 1.1 is not declared yet: it needs a whole recorded run of every 1.1 level and then
-`make release` from a clean checkout. The frozen RTL, model and bench stay as released; the change
+Release 1.1 is not declared yet. Both partitions passed every check. Both tops passed every check
+but `frozen`, which stops with "frozen.start is the final layout itself": a 1.1 top keeps its
+revision's routed layout, so its final DEF is its start byte for byte, and the check cannot judge
+that. Each top has a row in `signoff/pending` whose reason starts with `tool:`, and
+`make check-maxnum-tops` compares the two DEFs in its place. `make release` from a clean checkout
+has not run yet, and cannot pass under `--release` while those rows stand. The frozen RTL, model and bench stay as released; the change
 is three patches under `eco/maxnum/` that make applies to a copy in `build/maxnum/`.
 
 Release 1.0 stays as it was declared. Both revisions are laid out on the 54% outline (partition
@@ -88,19 +92,19 @@ the status table.
 
 | Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS | >= 0 | +53.1 ps | not yet run | +22.1 ps | not yet run | sign-off |
-| Hold at FF | >= 0 | +9.7 ps | not yet run | +13.7 ps | not yet run | sign-off |
+| Setup at SS | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | +20.7 ps | sign-off |
+| Hold at FF | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | +11.1 ps | sign-off |
 | Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +42.5 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
 | Setup at SS in the ECO round, against its base | | +42.4 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
-| ECO cells added, resized, moved | moved <= 3% | 43, 4, 0 | 0, 0, 0 | 43, 8, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` |
+| ECO cells added, resized, moved | moved <= 3% | 43, 4, 0 | 0, 0, 0 | 43, 8, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` (partitions) |
 | SLVT share | <= 25% | 9.8% | 5.3% | 9.8% | 5.2% | own checks |
 | ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
-| Registers and outputs outside the changed cones equal to the released netlist | proved | proved | logic kept | proved | logic kept | `make maxnum-cones-*`, sign-off `frozen` |
+| Registers and outputs outside the changed cones equal to the released netlist | proved | proved | layout unchanged | proved | layout unchanged | `make maxnum-cones-*`, `make check-maxnum-tops` |
 | Scan shift of all 18 chains, no X after reset, utilization, channels | pass | pass | pass | pass | pass | own checks |
-| Static IR drop | 1%, 2% | 0.72% | not yet run | 0.75% | not yet run | sign-off (estimate) |
-| Power on the workload | | 42.1 mW | not yet run | 43.3 mW | not yet run | sign-off (estimate) |
-| Coverage, lines and branches | >= 90% | 100%, 100% | not yet run | 100%, 100% | not yet run | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | not yet run | 100%, 95% | not yet run | sign-off |
+| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | 1.57% | sign-off (estimate) |
+| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.3 mW | sign-off (estimate) |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 100%, 100% | 100%, 99.8% | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | sign-off |
 
 ## What is closed and what is open
 
@@ -135,8 +139,14 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off until every 1.1 level has a whole recorded run and `make release`
-  has run from a clean checkout (status table above).
+- Release 1.1 is not signed off: the tops' `frozen` check cannot judge a layout that equals its
+  start (two `tool:` rows in `signoff/pending`, with `make check-maxnum-tops` in their place), and
+  `make release` has not run from a clean checkout (status table above).
+- Sign-off's gate simulation of the top's 1.0 netlists with the special-value bench was stopped
+  unfinished (runs, Special values in the released bench); the 1.1 tops' whole runs passed it.
+- A `mesh_reset` run failed in two of the simulator's builds on one commit whose random stimulus had
+  drifted, and passed in the others; the cause is not known (runs, Special values in the released
+  bench).
 - In the flow's own analysis the base revision's partition gives up 4.3 ps of setup to the new
   max pick (+42.4 against +46.7 ps), and flat timing reads +42.5 against +46.8 ps. Sign-off's
   setup of both partitions is that of release 1.0.
