@@ -5,8 +5,8 @@ Release 1.1 makes FP MAX follow maximumNumber by a functional ECO on the routed 
 released revisions. The RTL change is a parameter of the FP add and max unit, set in the
 partition's FP unit alone (specification, Release 1.1). The layouts were changed by scripted
 stages (``make maxnum``) on the build of base commit 96e9b60, whose 1.0 layouts are byte for byte
-those of release 1.0 (``make layouts-1.0``). The figures below come from commit 927d861 and were
-read from ``eco.figures``, ``changed_before.rpt``, ``changed_after.rpt`` and ``plan.log`` of each
+those of release 1.0 (``make layouts-1.0``). The figures below come from the build of commit
+927d861, whose ECO stages are those of later commits, and were read from ``eco.figures``, ``changed_before.rpt``, ``changed_after.rpt`` and ``plan.log`` of each
 level.
 
 Finding the nets
@@ -105,5 +105,7 @@ Proofs
   ``u_fp_unit.g_lane[0].u_lane.u_wide.sum_q[5]``) moved to another net fails that proof
   (NOT-EQUIVALENT).
 
-Not done: a proof that the top's netlist equals the released one is left to sign-off's
-``frozen`` (``keep`` with ``logic``), since the top's layout is the released file.
+- ``make check-maxnum-tops``: the final DEF of each 1.1 top equals its start, the released top,
+  byte for byte; ``make case-maxnum-tops`` moves one placed instance of a copy and fails. Sign-off's
+  ``frozen`` refuses to judge a layout equal to its start (runs, Whole sign-off, section Release
+  1.1), so this comparison stands in for it at the tops.
