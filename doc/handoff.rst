@@ -376,7 +376,7 @@ Timing, IR drop and power of both 1.1 partitions equal those of the partitions t
 1.1 tops passed every check but ``frozen``, which cannot judge a layout equal to its start; their
 final DEF equals the released one byte for byte (``make check-maxnum-tops``). ``saimaa_ncc_maxnum``
 ended ``SIGNOFF OPEN`` with setup +56.4 ps, hold +7.1 ps, IR drop 1.53% and 208.38 mW, and
-``saimaa_ncc_eco_maxnum`` passed its other 30 checks with setup +20.7 ps, hold +11.1 ps, IR drop
+``saimaa_ncc_eco_maxnum`` ended ``SIGNOFF OPEN`` the same way, with setup +20.7 ps, hold +11.1 ps, IR drop
 1.57% and 214.27 mW (runs, Whole sign-off, section Release 1.1).
 
 Not checked: the DRC deck ran on a sample of windows in each run (191 of 952 at the top, 36 of 104

@@ -268,8 +268,10 @@ stands in. ``saimaa_ncc_maxnum`` was run again with the row in place::
 
     SIGNOFF OPEN saimaa_ncc_maxnum (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
 
-``saimaa_ncc_eco_maxnum`` ran before the row existed and ended ``SIGNOFF FAIL`` on ``frozen`` alone
-(30 passed); its second run had not ended when this record was written.
+``saimaa_ncc_eco_maxnum`` ran first before the row existed and ended ``SIGNOFF FAIL`` on ``frozen``
+alone (30 passed); its second run, with the row, gave the same figures::
+
+    SIGNOFF OPEN saimaa_ncc_eco_maxnum (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
 
 ========================  ======================  ======================  ========================  ========================
 Figure                    ``saimaa_ncc_maxnum``   ``saimaa_ncc`` (1.0)    ``saimaa_ncc_eco_maxnum``  ``saimaa_ncc_eco`` (1.0)

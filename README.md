@@ -19,7 +19,7 @@ layouts of both revisions, giving four new levels. Their state at this commit:
 | `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
 | `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF OPEN`: 30 passed, `frozen` open (`tool:` row) | whole run with `--record` on the sources of 92d6cf9 |
 | `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
-| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF FAIL` on `frozen` alone, run before the `tool:` row stood; 30 passed | whole run with `--record` on the sources of dc8385b; a second run is under way |
+| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF OPEN`: 30 passed, `frozen` open (`tool:` row) | whole run with `--record` on the sources of 41901d8 |
 
 Release 1.1 is not declared yet. Both partitions passed every check. Both tops passed every check
 but `frozen`, which stops with "frozen.start is the final layout itself": a 1.1 top keeps its
