@@ -726,17 +726,27 @@ drc-windows:
 # built, the four 1.1 levels judged with the release bars (no open item, and each
 # level's main figures within 2% of runs/signoff.csv, so it cannot also record them),
 # the 1.0 layouts compared with the build of release 1.0, and the own checks of 1.1.
-.PHONY: release
+# The two revisions are judged side by side (about 18 GB each), each partition before
+# its top, since the top's levels check reads the partition's whole run.
+.PHONY: release release-signoff-base release-signoff-eco
 release: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
 	@status=0; \
 	$(MAKE) layouts-1.0 || status=1; \
-	for level in $(LEVELS_1_1); do \
-	  signoff run signoff/$$level.toml -j 4 --release || status=1; \
-	done; \
+	$(MAKE) -j2 -k release-signoff-base release-signoff-eco || status=1; \
 	for checks in checks-maxnum checks-eco-maxnum check-maxnum-tops; do \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status
+
+release-signoff-base:
+	@status=0; for level in ncc_lane_maxnum saimaa_ncc_maxnum; do \
+	  signoff run signoff/$$level.toml -j 4 --release || status=1; \
+	done; exit $$status
+
+release-signoff-eco:
+	@status=0; for level in ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum; do \
+	  signoff run signoff/$$level.toml -j 4 --release || status=1; \
+	done; exit $$status
 
 # PICTURES
 # A small picture of each routed level for the README.
