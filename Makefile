@@ -212,6 +212,8 @@ views-saimaa_ncc: final-saimaa_ncc
 # this checkout's.
 ECO_BASE ?= $(BUILD)
 BASE_COMMIT ?= $(shell git rev-parse HEAD)
+# A base in this build is made first; one under another ECO_BASE is taken as it is.
+eco_base_dep = $(if $(filter $(BUILD),$(ECO_BASE)),$(1))
 
 # $(call eco_base,BLOCK,ECO FOLDER)
 define eco_base
@@ -231,7 +233,7 @@ ECO_FLOW := flow/common/eco.tcl flow/common/eco_limits.tcl flow/common/corners.t
   flow/common/parasitics.tcl $(LAYOUT_HOOKS)
 
 .PHONY: eco-ncc_lane final-ncc_lane_eco views-ncc_lane_eco equivalence-ncc_lane_eco
-eco-ncc_lane:
+eco-ncc_lane: $(call eco_base_dep,final-ncc_lane)
 	$(call eco_base,ncc_lane,$(LANE_ECO))
 	$(call stage,$(LANE_ECO)/eco.hash,$(addprefix $(LANE_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
 	  $(LANE_ECO_SDC) $(LANE_SDC) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/eco.tcl,,\
@@ -272,7 +274,7 @@ TOP_ECO_ENV := BUILD_DIR=$(TOP_ECO) SDC=$(TOP_ECO_SDC) \
   MACRO_SS_LIBS="$(TOP_ECO_MACRO_LIBS)" MACRO_FF_LIBS="$(TOP_ECO_MACRO_FF_LIBS)" MACRO_LEFS="$(TOP_ECO_MACRO_LEFS)"
 
 .PHONY: eco-saimaa_ncc final-saimaa_ncc_eco views-saimaa_ncc_eco equivalence-saimaa_ncc_eco
-eco-saimaa_ncc: views-ncc_lane_eco
+eco-saimaa_ncc: views-ncc_lane_eco $(call eco_base_dep,final-saimaa_ncc)
 	$(call eco_base,saimaa_ncc,$(TOP_ECO))
 	$(call stage,$(TOP_ECO)/eco.hash,$(addprefix $(TOP_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
 	  $(LANE_ECO)/views.hash $(TOP_ECO_SDC) $(TOP_SDC) constraints/common.sdc flow/saimaa_ncc/setup.tcl \
@@ -554,7 +556,7 @@ maxnum_view = $(2) VIEW_STAGE=final VIEW_CORNER=$(3) VIEW_LIBS="$(4)" $(PNR) \
 maxnum-ncc_lane: final-ncc_lane synth-maxnum
 	$(call maxnum_lane,$(LANE_MAXNUM),$(LANE),$(LANE_SDC),$(LANE_MAXNUM_ENV))
 
-maxnum-ncc_lane_eco: synth-maxnum
+maxnum-ncc_lane_eco: final-ncc_lane_eco synth-maxnum
 	$(call maxnum_lane,$(LANE_ECO_MAXNUM),$(LANE_ECO),$(LANE_ECO_SDC),$(LANE_ECO_MAXNUM_ENV))
 
 # TOP LEVELS OF RELEASE 1.1
@@ -599,7 +601,7 @@ maxnum_top_view = $(2) VIEW_CORNER=$(3) VIEW_LIBS="$(4)" MACRO_VIEW_LIBS="$(5)" 
 maxnum-saimaa_ncc: maxnum-ncc_lane final-saimaa_ncc
 	$(call maxnum_top,$(TOP_MAXNUM),$(TOP),$(TOP_MAXNUM_ENV),$(LANE_MAXNUM))
 
-maxnum-saimaa_ncc_eco: maxnum-ncc_lane_eco
+maxnum-saimaa_ncc_eco: maxnum-ncc_lane_eco final-saimaa_ncc_eco
 	$(call maxnum_top,$(TOP_ECO_MAXNUM),$(TOP_ECO),$(TOP_ECO_MAXNUM_ENV),$(LANE_ECO_MAXNUM))
 
 maxnum: maxnum-saimaa_ncc maxnum-saimaa_ncc_eco equivalence-ncc_lane_maxnum equivalence-ncc_lane_eco_maxnum
