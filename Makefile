@@ -720,8 +720,10 @@ drc-draws:
 	done; exit $$status
 	$(MAKE) drc-windows
 
+# At a 1.1 partition, every window that holds an ECO cell or its new fill must have been drawn.
 drc-windows:
-	$(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_RUNS)
+	$(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_RUNS) \
+	  $(if $(filter ncc_lane%_maxnum,$(DRC_LEVEL)),--changed $(BUILD)/$(DRC_LEVEL)/base.def $(BUILD)/$(DRC_LEVEL)/final.def)
 
 # RELEASE
 # The release run of release 1.1 on a clean checkout: every level of both releases
