@@ -325,8 +325,9 @@ run yet says so.
        known-answer check for each row of the new rule, and random NaN operands in ``MAP`` and
        ``REDUCE``, BF16 and FP32, scalar and vector.
      - ``make maxnum-bench``, every run passing on the patched RTL, and
-       ``make case-maxnum-released``, failing on the released RTL (runs, Bench of release 1.1: FP MAX as maximumNumber). Not
-       run yet: sign-off's gate simulation of the 1.1 levels, in their whole runs.
+       ``make case-maxnum-released``, failing on the released RTL (runs, Bench of release 1.1: FP MAX
+       as maximumNumber), and sign-off's gate simulation of all four 1.1 levels with the patched
+       bench, 16 of 16 in each release run at 259e394.
    * - CR-2
      - Of the sixteen FP adders of one partition and the top at ``FP_LANES`` = 2 (four in
        ``lane_fp_unit``, nine in the fold and three in the top reduction), twelve only combine
@@ -340,8 +341,10 @@ run yet says so.
        their ``[frozen]`` tables.
      - The patched bench's check that no ``REDUCE`` MAX answers a NaN, which any NaN in a MAX of the
        fold or the top would cause, since they keep the released rule (in every run of
-       ``make maxnum-bench``). Not run yet: the top's equivalence to its released netlist
-       (sign-off ``frozen``, keeping logic) in the 1.1 tops' whole runs.
+       ``make maxnum-bench``). Sign-off's ``frozen`` check, which would compare each 1.1 top's logic
+       with its released netlist, stops on a start equal to the final layout, so
+       ``make check-maxnum-tops`` compares each top's final DEF with its released start byte for
+       byte in its place (a ``tool:`` row, open).
    * - CR-3
      - Only the register that holds the special value (``special_value_q``) gets a new next
        state. Its cone runs through the magnitude compare, which also starts the alignment and
@@ -362,8 +365,9 @@ run yet says so.
      - medium
      - The 1.0 levels are rebuilt and judged from the 1.1 commit, whose 1.0 configurations and
        limits are those of release 1.0. The README's rebuild section says so.
-     - Planned: the 1.1 release run, which rebuilds the 1.0 layouts and compares them with the 1.0
-       build.
+     - ``make release`` at 259e394 from a clean checkout rebuilt the 1.0 layouts, and
+       ``make layouts-1.0`` found their final DEF and GDS equal to those of the release 1.0 build
+       (runs, Whole sign-off, section Release run of 1.1).
 
 Review of release 1.0
 ---------------------
@@ -397,7 +401,8 @@ worst paths), with one ``make signoff`` from a clean checkout of b1d7a8a.
        and exponents near overflow. They run on the 1.0 RTL and netlists, and a failure stays in
        as a listed miss.
      - The special-value runs of the released bench on the 1.0 RTL and the partition's 1.0
-       netlists: every rule holds (runs, Special values in the released bench). Not finished: the top's gate-level run.
+       netlists: every rule holds, also in sign-off's gate simulation of the top's 1.0 netlists (runs,
+       Special values in the released bench).
 
 Found sound
 -----------

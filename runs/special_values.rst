@@ -95,8 +95,19 @@ netlists of ``ncc_lane`` (inside the top's RTL), from three random starts and fr
     PASS  gatesim      16 of 16 items passed, 1486 s
 
 Each netlist run of the directed run checked the 1,092 known REDUCE answers and the MAP cases, in
-7.2 s. The top's gate-level check, on the 1.0 netlist of ``saimaa_ncc`` with four partition
-netlists, did not run (below).
+7.2 s.
+
+The top's gate-level check ran later, on the bench of 1a91475 and the 1.0 netlists of
+``saimaa_ncc`` in a build whose 1.0 layouts equal those of release 1.0 (``make layouts-1.0``). It
+simulates the top's synthesized and routed netlists, with its three FP adders of the top
+reduction, around the partitions' RTL, so that with the partition's run above every FP adder of
+the chip has run the special values as a netlist::
+
+    signoff run signoff/saimaa_ncc.toml --only gatesim -j 4
+    PASS  gatesim      16 of 16 items passed, 287 s
+
+Each run passed from three random starts and from all ones. The directed run on the routed
+netlist checked all 1,092 known REDUCE answers (``known_answers=1092 errors=0``).
 
 In Verilator the directed run checked all 1,092 known REDUCE answers, and the fewest hits of a rule
 in one column were 12 (directed, ``inf_minus_inf``), 13 (random seed 1,
@@ -119,10 +130,8 @@ reset bookkeeping or a command that the design drops after a mesh reset. It stay
 What did not run or is not checked
 ----------------------------------
 
-- ``signoff run signoff/saimaa_ncc.toml --only gatesim``, the top's netlist with its three FP
-  adders of the top reduction, was started last and stopped unfinished, so the top's netlist has
-  not run the special-value bench. The partition's netlists hold the other thirteen adders of each
-  lane and passed.
+- A first run of the top's gate-level check was stopped unfinished at the end of a session. The
+  run above replaced it.
 - The rule counts say that an operation reached some adder, not which one. The directed cases
   reach every element position and every place of the fold by construction.
 - A raw input of a REDUCE reaches only the accumulator's adder, as its second operand, so a

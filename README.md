@@ -10,24 +10,30 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: release 1.0 is commit b1d7a8a; release 1.1 is being signed off.** Release 1.1 makes
-FP MAX follow maximumNumber (a NaN element drops out of a maximum) by a functional ECO on the routed
-layouts of both revisions, giving four new levels. Their state at this commit:
+**Status: release 1.1 is commit 259e394, with its two tops open on one sign-off check; release
+1.0 is commit b1d7a8a.** Release 1.1 makes FP MAX follow maximumNumber (a NaN element drops out of
+a maximum) by a functional ECO on the routed layouts of both revisions, giving four new levels.
+`make release` ran whole on a clean checkout of 259e394: it built every level of both releases from
+the committed files, found the 1.0 layouts equal to those of release 1.0, judged the four 1.1
+levels with `signoff run --release`, and ran the own checks of both 1.1 revisions, all of which
+passed (runs, Whole sign-off, section Release run of 1.1).
 
-| Level | Built on | Period | Verdict | Run |
+| Level | Built on | Period | Verdict with the release bars | Run |
 |---|---|---|---|---|
-| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
-| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF OPEN`: 30 passed, `frozen` open (`tool:` row) | whole run with `--record` on the sources of 92d6cf9 |
-| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record` on the sources of dc8385b |
-| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF OPEN`: 30 passed, `frozen` open (`tool:` row) | whole run with `--record` on the sources of 41901d8 |
+| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 259e394 |
+| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 259e394 |
+| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 259e394 |
+| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 259e394 |
 
-Release 1.1 is not declared yet. Both partitions passed every check. Both tops passed every check
-but `frozen`, which stops with "frozen.start is the final layout itself": a 1.1 top keeps its
-revision's routed layout, so its final DEF is its start byte for byte, and the check cannot judge
-that. Each top has a row in `signoff/pending` whose reason starts with `tool:`, and
-`make check-maxnum-tops` compares the two DEFs in its place. `make release` from a clean checkout
-has not run yet, and cannot pass under `--release` while those rows stand. The frozen RTL, model and bench stay as released; the change
-is three patches under `eco/maxnum/` that make applies to a copy in `build/maxnum/`.
+Both partitions are signed off. The tops are not: each passed every check but `frozen`, which
+stops with "frozen.start is the final layout itself". A 1.1 top keeps its revision's routed
+layout, so its final DEF is its start byte for byte, and the check refuses to compare a layout
+with itself. Each top has a row in `signoff/pending` whose reason starts with `tool:`, and
+`make check-maxnum-tops` compares the two DEFs in its place. With the rows, a whole run ends
+`SIGNOFF OPEN` (the `--record` runs); the release bars let no row stand, so it ends `SIGNOFF
+FAIL`. The check was tried again with sign-off 1.6d before the release run, with the same result.
+The frozen RTL, model and bench stay as released; the change is three patches under
+`eco/maxnum/` that make applies to a copy in `build/maxnum/`.
 
 Release 1.0 stays as it was declared. Both revisions are laid out on the 54% outline (partition
 130 x 73.98 um, top 280 x 333.18 um) from the frozen RTL. `make release` at b1d7a8a, which was
@@ -45,8 +51,8 @@ checks of both revisions. Every level passed, and so did every own check:
 The layouts of that run are byte for byte those of commit 27e0387, whose whole runs wrote
 `runs/signoff.csv`, and each release run matched that record. This commit rebuilds the same 1.0
 layouts (`make layouts-1.0` compares their hashes with `runs/release-1.0-layouts.sha256`). Since
-b1d7a8a the released bench has gained known-answer checks and special values (runs, Special values in the released bench),
-and the sign-off command line of `make release` is now the one of release 1.1.
+b1d7a8a the released bench has gained known-answer checks and special values (runs, Special values
+in the released bench), and `make release` is now the release run of 1.1.
 
 ## Targets and results
 
@@ -86,9 +92,11 @@ every figure through them (timing, power, IR drop) is an estimate.
 
 ### Release 1.1
 
-Figures of the 1.1 levels at this commit. The ECO and own-check figures come from the build of
-927d861 (runs, Release 1.1 ECO); the sign-off figures come from the recorded whole runs named in
-the status table.
+Figures of the 1.1 levels come from the release run at 259e394: sign-off's from its four runs with
+the release bars, which equal the recorded whole runs (`runs/signoff.csv`), the ECO round's from
+its `eco.figures`, and the own checks' from `make checks-maxnum`, `make checks-eco-maxnum` and
+`make check-maxnum-tops` in that run. They equal those of the build of 927d861 (runs, Release 1.1
+ECO).
 
 | Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
 |---|---|---|---|---|---|---|
@@ -97,6 +105,7 @@ the status table.
 | Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +42.5 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
 | Setup at SS in the ECO round, against its base | | +42.4 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
 | ECO cells added, resized, moved | moved <= 3% | 43, 4, 0 | 0, 0, 0 | 43, 8, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` (partitions) |
+| ECO layout against its base (ports, pins, pin order, outline, clock tree; logic at the tops) | unchanged | pass (except allows 79 changes) | not judged (`tool:` row); DEF equal byte for byte | pass (except allows 82 changes) | not judged (`tool:` row); DEF equal byte for byte | sign-off `frozen`, `make check-maxnum-tops` |
 | SLVT share | <= 25% | 9.8% | 5.3% | 9.8% | 5.2% | own checks |
 | ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
 | Registers and outputs outside the changed cones equal to the released netlist | proved | proved | layout unchanged | proved | layout unchanged | `make maxnum-cones-*`, `make check-maxnum-tops` |
@@ -110,9 +119,14 @@ the status table.
 
 Closed:
 
+- Release 1.1 at 259e394: `make release` from a clean checkout, with `SIGNOFF PASS` under
+  `--release` for both 1.1 partitions, every other check of both 1.1 tops passing, the 1.0 layouts
+  rebuilt byte for byte, and every own check of both 1.1 revisions passing (runs, Whole sign-off,
+  section Release run of 1.1).
 - Release 1.1, special values: the released bench checks every rule of the interface
   specification's Floating point section by known answers and random special operands, and every
-  rule holds on the 1.0 RTL and netlists (runs, Special values in the released bench).
+  rule holds on the 1.0 RTL and on the 1.0 netlists of both levels, in sign-off's gate simulation
+  (runs, Special values in the released bench).
 - Release 1.1, the change: the RTL, model and bench patches under `eco/maxnum/`; the patched bench
   passes on the patched RTL (`make maxnum-bench`) and fails on the released RTL
   (`make case-maxnum-released`); the interface specification and specification give the rule.
@@ -131,7 +145,7 @@ Closed:
   cycles instead of 8,395.
 - Release 1.0 at b1d7a8a: `make release` from a clean checkout, with `SIGNOFF PASS` under
   `--release` for the base at 0.925 ns and the 1.125 GHz revision at 0.888 ns at both levels, each
-  with its die-area goal, and every own check passing (runs, Sign-off, section Release 1.0).
+  with its die-area goal, and every own check passing (runs, Whole sign-off, section Release 1.0).
 - The 1.125 GHz constraints, the analysis of the base at 0.888 ns (runs, ECO at 1.125 GHz) and the
   ECO round of both levels, which moves no base cell and is proved equivalent.
 - Hand-off views of both revisions (`make handoff`), the committed small views under `views/`, and
@@ -139,11 +153,10 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off: the tops' `frozen` check cannot judge a layout that equals its
-  start (two `tool:` rows in `signoff/pending`, with `make check-maxnum-tops` in their place), and
-  `make release` has not run from a clean checkout (status table above).
-- Sign-off's gate simulation of the top's 1.0 netlists with the special-value bench was stopped
-  unfinished (runs, Special values in the released bench); the 1.1 tops' whole runs passed it.
+- The 1.1 tops are not signed off: sign-off's `frozen` check cannot judge a layout that equals
+  its start, so both end `SIGNOFF FAIL` with the release bars and `SIGNOFF OPEN` without them (two
+  `tool:` rows in `signoff/pending`, with `make check-maxnum-tops` in their place). Every other
+  check of both passed in the release run at 259e394.
 - A `mesh_reset` run failed in two of the simulator's builds on one commit whose random stimulus had
   drifted, and passed in the others; the cause is not known (runs, Special values in the released
   bench).
@@ -164,7 +177,7 @@ Open:
   Cell counts, says where they are.
 - The DRC deck runs on a sample of windows, as the sign-off command draws them. Further draws on
   the release build (`make drc-draws`) all passed and covered at least 86 of the partition's 104
-  windows and 293 of the top's 952 (runs, Sign-off, section Release 1.0), so most of the top has
+  windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0), so most of the top has
   not been through the deck.
 - Sign-off's own bench has run at `FP_LANES = 2` only; the value 4 is run in the simulator alone.
 
