@@ -261,8 +261,8 @@ because the lock holds the limits of the four 1.1 levels, which that commit lack
 | Own checks of the 1.1 revisions | `make checks-maxnum`, `make checks-eco-maxnum` | `build/checks-maxnum/`, `build/checks-eco-maxnum/` |
 | Bench on the patched sources, and on the released RTL (must fail) | `make maxnum-bench`, `make case-maxnum-released` | `build/maxnum/`, `build/maxnum-released/` |
 | 1.0 layouts against the release 1.0 build | `make layouts-1.0` | printed |
-| Release 1.1: every level built, the 1.1 levels signed off with the release bars, the 1.0 layouts compared | `make release` | |
+| Release 1.1: every level built, the 1.1 levels signed off with the release bars, the 1.0 layouts compared (about 70 minutes with `make -j3`, two sign-offs of up to 18 GB side by side) | `make release` | `build/signoff/LEVEL/` |
 | Bench at four FP lanes | `make test-fp-lanes-4` | `build/fp-lanes-4/` |
 | The top's cells by unit | `make cells-by-unit` | printed |
 | Pictures of both layouts | `make images` | `doc/images/` |
-| Further DRC draws of one level, and the windows covered | `make drc-draws DRC_LEVEL=LEVEL DRC_SEEDS="2 3 4"` | `build/signoff/LEVEL-drc-SEED/` |
+| Further DRC draws of one level, and the windows covered (at a 1.1 partition, also those that hold ECO cells) | `make drc-draws DRC_LEVEL=LEVEL DRC_SEEDS="2 3 4"` | `build/signoff/LEVEL-drc-SEED/` |
