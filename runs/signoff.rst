@@ -328,3 +328,28 @@ router writes a newer database than sign-off's OpenROAD reads. The ``tool:`` row
 
 Not checked in the release run: the DRC deck ran on 36 of the 104 windows of each partition and
 191 of the 952 of each top, as the command draws them.
+
+DRC of the ECO cells
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO cells of each 1.1 partition and the fill placed again around them lie in three of the 104
+windows (93 instances in the base revision, 102 in the 1.125 GHz one, counted against the start
+DEF, fill included). The release run's sample drew only one of the three, so ``make drc-windows``
+now fails at a 1.1 partition unless every such window was drawn. It failed on the release run
+alone::
+
+    window (2, 3): 46 changed instances, not drawn
+    window (5, 6): 38 changed instances, not drawn
+    changed instances: 93 in 3 windows, 1 drawn FAIL
+
+``make drc-draws DRC_SEEDS="2 3 4 5 6 7 8 9"`` then ran on the release build for both
+partitions, side by side, about 5 minutes a draw. Every draw passed, with no marker outside the
+rules that stock blocks also break. The second window was first drawn by seed 3 and the third by
+seed 5, in both partitions::
+
+    windows drawn: at least 80 of 104 in 9 runs
+    changed instances: 93 in 3 windows, 3 drawn PASS        (ncc_lane_maxnum)
+    changed instances: 102 in 3 windows, 3 drawn PASS       (ncc_lane_eco_maxnum)
+
+The tops' layouts are those of release 1.0, whose draws are above. A window is placed by the
+median of its shapes, so the counts are lower bounds, as for release 1.0.

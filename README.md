@@ -178,7 +178,9 @@ Open:
 - The DRC deck runs on a sample of windows, as the sign-off command draws them. Further draws on
   the release build (`make drc-draws`) all passed and covered at least 86 of the partition's 104
   windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0), so most of the top has
-  not been through the deck.
+  not been through the deck. In release 1.1 the draws of both partitions covered at least 80 of
+  the 104 windows, every window with an ECO cell among them (runs, Whole sign-off, section DRC of
+  the ECO cells).
 - Sign-off's own bench has run at `FP_LANES = 2` only; the value 4 is run in the simulator alone.
 
 ## Repository
