@@ -367,6 +367,47 @@ module ncc_tb_scoreboard
     end
   endfunction
 
+  // A read that fits two commands goes to the earlier one: the read-ahead of a faulted command,
+  // or a command taken before a mesh reset that the design may have dropped. When a later request
+  // fits neither, those reads move to the later command if they are exactly its first A reads and
+  // the request then goes on there.
+  function automatic bit hand_over(command_record from, input int unsigned first, command_record to,
+                                   input logic write, input logic [39:0] address);
+    int unsigned count;
+    int unsigned moved;
+    int          stream;
+    int unsigned line;
+
+    count = from.a_issued - first;
+    if (to.started || count == 0 || count > to.a_limit) return 1'b0;
+    if (from.uses_b() && from.b_issued > first) return 1'b0;
+    if (to.uses_b() && count > 1) return 1'b0;
+    for (int unsigned k = 0; k < count; k++)
+      if (from.pa_a[first + k] != to.pa_a[k]) return 1'b0;
+    if (fits(to, write, address, stream, line)) return 1'b0;
+
+    to.a_issued = count;
+    if (!to.complete() && !fits(to, write, address, stream, line)) begin
+      to.a_issued = 0;
+      return 1'b0;
+    end
+
+    to.started    = 1'b1;
+    from.a_issued = first;
+    if (first == 0) from.started = 1'b0;
+    foreach (reads_owed[i]) begin
+      if (reads_owed[i].record == from && reads_owed[i].stream == STREAM_A && reads_owed[i].line >= first) begin
+        reads_owed[i].record = to;
+        reads_owed[i].line   = reads_owed[i].line - first;
+      end
+    end
+    moved = (from.a_returned > first) ? from.a_returned - first : 0;
+    for (int unsigned k = 0; k < moved; k++) to.a_data[k] = from.a_data[first + k];
+    to.a_returned   = moved;
+    from.a_returned = from.a_returned - moved;
+    return 1'b1;
+  endfunction
+
   function automatic void take_request(input logic write, input logic [39:0] address,
                                        input logic [511:0] wdata, input logic [63:0] wbe);
     command_record record;
@@ -398,7 +439,18 @@ module ncc_tb_scoreboard
       end
       if (record.complete() || (record.maybe && !record.started)) begin
         void'(traffic.pop_front());
+        if (record.complete() && traffic.size() > 0)
+          void'(hand_over(record, record.read_required, traffic[0], write, address));
         continue;
+      end
+      // Every command taken before the reset from this one on was dropped if this one was.
+      if (record.maybe && record.writes == 0 && record.b_issued == 0) begin
+        int after;
+        after = 1;
+        while (after < traffic.size() && traffic[after].maybe && !traffic[after].started) after++;
+        if (after < traffic.size() && !traffic[after].maybe
+            && hand_over(record, 0, traffic[after], write, address))
+          continue;
       end
       break;
     end
