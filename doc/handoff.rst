@@ -44,9 +44,9 @@ Outline and orientation
 The outline and the pin plan are in the integration notes, section Floorplan and pins. The built
 layouts give (``DIEAREA`` and ``COMPONENTS`` of each ``final.def``, the same in both revisions):
 
-====================  ======================================================================
+====================  ===========================================================================
 Item                  Value
-====================  ======================================================================
+====================  ===========================================================================
 Top outline           L, corners (0, 0), (280, 0), (280, 112.86), (140, 112.86), (140, 333.18),
                       (0, 333.18) um
 Notch                 northeast, x 140 to 280 um, y 112.86 to 333.18 um, no pins on its edges
@@ -54,7 +54,7 @@ Partition outline     130 x 73.98 um rectangle, every pin on its south edge
 Partitions            all R0 (``N``), origins ``u_lane0`` (4.032, 83.136), ``u_lane1``
                       (145.92, 33.024), ``u_lane2`` (4.032, 168.96), ``u_lane3`` (4.032, 254.784)
 Routing               M1 to M7 at the top, M1 to M5 in the partition (sign-off ``routing``)
-====================  ======================================================================
+====================  ===========================================================================
 
 The views are for an R0 placement, with the south edge on the data-array banks and the west edge
 toward the mesh stop. A mirrored placement would reverse the byte order along the south edge, which
@@ -206,14 +206,14 @@ input (interface specification, section Floating point). Nothing changes at the 
 order, outline, clock tree, scan chains, the SDC of both modes and the port timing are those of the
 revision that each 1.1 level is built on. No register, port or latency is added.
 
-=========================  ==========================  ==================================
-1.1 level                  Replaces                    Views
-=========================  ==========================  ==================================
-``saimaa_ncc_maxnum``      ``saimaa_ncc`` (0.925 ns)    ``build/handoff/saimaa_ncc_maxnum/``
+=========================  =============================  ========================================
+1.1 level                  Replaces                       Views
+=========================  =============================  ========================================
+``saimaa_ncc_maxnum``      ``saimaa_ncc`` (0.925 ns)      ``build/handoff/saimaa_ncc_maxnum/``
 ``saimaa_ncc_eco_maxnum``  ``saimaa_ncc_eco`` (0.888 ns)  ``build/handoff/saimaa_ncc_eco_maxnum/``
-``ncc_lane_maxnum``        ``ncc_lane``                ``build/handoff/ncc_lane_maxnum/``
-``ncc_lane_eco_maxnum``    ``ncc_lane_eco``            ``build/handoff/ncc_lane_eco_maxnum/``
-=========================  ==========================  ==================================
+``ncc_lane_maxnum``        ``ncc_lane``                   ``build/handoff/ncc_lane_maxnum/``
+``ncc_lane_eco_maxnum``    ``ncc_lane_eco``               ``build/handoff/ncc_lane_eco_maxnum/``
+=========================  =============================  ========================================
 
 The files carry the level's name and the cells inside them keep the base names, as for the ECO
 revision. The 1.1 tops' LEF, SDC and scan description equal those of the top that they replace,
@@ -339,9 +339,9 @@ GDS and are checked by their LEF pins only.
 Sign-off runs
 -------------
 
-==================  =======================  ============  =====================================
+==================  =======================  ============  ======================================
 Level               Run                      Verdict       Figures
-==================  =======================  ============  =====================================
+==================  =======================  ============  ======================================
 ``ncc_lane``        release run at b1d7a8a   SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
                                                            0.72%, power 42.09 mW
 ``saimaa_ncc``      release run at b1d7a8a   SIGNOFF PASS  setup +56.4 ps, hold +7.1 ps, IR drop
@@ -350,7 +350,7 @@ Level               Run                      Verdict       Figures
                                                            0.75%, power 43.33 mW
 ``saimaa_ncc_eco``  release run at b1d7a8a   SIGNOFF PASS  setup +20.7 ps, hold +11.1 ps, IR drop
                                                            1.57%, power 214.25 mW
-==================  =======================  ============  =====================================
+==================  =======================  ============  ======================================
 
 Each level was judged by ``signoff run --release`` within ``make release`` on a clean checkout of
 b1d7a8a, one after another (runs, Whole sign-off, section Release 1.0). The verdict is the
@@ -364,14 +364,14 @@ The 1.1 partitions were judged by whole recorded runs on the sources of dc8385b,
 the release bars in ``make release`` at 259e394, with the same verdicts and figures (runs, Whole
 sign-off, sections Release 1.1 and Release run of 1.1):
 
-=========================  =======================  ============  =====================================
+=========================  =======================  ============  ======================================
 Level                      Run                      Verdict       Figures
-=========================  =======================  ============  =====================================
+=========================  =======================  ============  ======================================
 ``ncc_lane_maxnum``        ``--record`` run         SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
                                                                   0.72%, power 42.09 mW
 ``ncc_lane_eco_maxnum``    ``--record`` run         SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
                                                                   0.75%, power 43.33 mW
-=========================  =======================  ============  =====================================
+=========================  =======================  ============  ======================================
 
 Timing, IR drop and power of both 1.1 partitions equal those of the partitions they replace. The
 1.1 tops passed every check but ``frozen``, which cannot judge a layout equal to its start; their

@@ -53,19 +53,19 @@ the round then sizes, with ``dont_touch`` on every other cell, only the cells th
 changed registers alone (71, 49, 73 and 46 cells in the four adders), up to the base's worst
 slack or 15 ps, whichever is larger.
 
-=========================  ==================  ==================
-Figure                     ``ncc_lane_maxnum``  ``ncc_lane_eco_maxnum``
-=========================  ==================  ==================
-Base                       routed ``ncc_lane``  routed ``ncc_lane_eco``
-Cells added                43                  43
-Cells resized              4                   8
-Cells removed, moved       0, 0                0, 0
-Pins moved to new nets     34                  34
-Nets rerouted              83                  83
+=========================  ====================  =======================
+Figure                     ``ncc_lane_maxnum``   ``ncc_lane_eco_maxnum``
+=========================  ====================  =======================
+Base                       routed ``ncc_lane``   routed ``ncc_lane_eco``
+Cells added                43                    43
+Cells resized              4                     8
+Cells removed, moved       0, 0                  0, 0
+Pins moved to new nets     34                    34
+Nets rerouted              83                    83
 Standard cells             27,420 (base 27,377)  27,542 (base 27,499)
-SLVT share                 9.8% (base 9.9%)    9.8% (base 9.8%)
-Router DRC markers         0                   0
-=========================  ==================  ==================
+SLVT share                 9.8% (base 9.9%)      9.8% (base 9.8%)
+Router DRC markers         0                     0
+=========================  ====================  =======================
 
 The top levels keep their released layout and logic (``flow/saimaa_ncc/maxnum.tcl``): their
 final DEF equals the released one, and they read the new partition views.
@@ -77,15 +77,15 @@ The flow's own analysis after extraction, at SS for setup and at FF for hold. "C
 the worst through the replaced nets before the patch and through the new gates after it
 (``changed_before.rpt``, ``changed_after.rpt``).
 
-=============================  ===================  ===================
-Figure                         ``ncc_lane_maxnum``   ``ncc_lane_eco_maxnum``
-=============================  ===================  ===================
+=============================  ===================  =======================
+Figure                         ``ncc_lane_maxnum``  ``ncc_lane_eco_maxnum``
+=============================  ===================  =======================
 Period                         0.925 ns             0.888 ns
 Level setup, before / after    +46.7 / +42.4 ps     +14.9 / +14.9 ps
 Level hold FF, before / after  +10.1 / +10.1 ps     +13.8 / +13.8 ps
 Changed paths setup            +91.6 / +42.4 ps     +54.6 / +15.0 ps
 Changed paths hold FF          +51.4 / +63.0 ps     +51.4 / +62.2 ps
-=============================  ===================  ===================
+=============================  ===================  =======================
 
 The base revision's worst path is now a changed one, ``u_fp_unit.lane_upper[0]`` to
 ``u_fp_unit.g_lane[0].u_lane.u_low.special_value_q[5]`` through the new pick; sizing within the

@@ -230,19 +230,19 @@ patched bench's NaN check bound into the design, which the ``design`` check refu
 (``bench/inside``), and the second with the bench that the simulator of ``bench`` expanded to 134 MB
 of C++, whose builds took 10 to 17 minutes each.
 
-==========================  ======================  ======================  ======================  ======================
+==========================  ======================  ======================  =======================  ======================
 Figure                      ``ncc_lane_maxnum``     ``ncc_lane`` (1.0)      ``ncc_lane_eco_maxnum``  ``ncc_lane_eco`` (1.0)
-==========================  ======================  ======================  ======================  ======================
-Period                      0.925 ns                0.925 ns                0.888 ns                0.888 ns
-Setup slack, SS             +53.1 ps                +53.1 ps                +22.1 ps                +22.1 ps
-Hold slack, FF              +9.7 ps                 +9.7 ps                 +13.7 ps                +13.7 ps
-Static IR drop              0.72%                   0.72%                   0.75%                   0.75%
-Power on the workload       42.09 mW                42.09 mW                43.33 mW                43.33 mW
-Lines, branches covered     100%, 100%              100%, 100%              100%, 100%              99.6%, 99.4%
-Mutants, all and control    100%, 95%               93%, 95%                100%, 95%               93%, 95%
+==========================  ======================  ======================  =======================  ======================
+Period                      0.925 ns                0.925 ns                0.888 ns                 0.888 ns
+Setup slack, SS             +53.1 ps                +53.1 ps                +22.1 ps                 +22.1 ps
+Hold slack, FF              +9.7 ps                 +9.7 ps                 +13.7 ps                 +13.7 ps
+Static IR drop              0.72%                   0.72%                   0.75%                    0.75%
+Power on the workload       42.09 mW                42.09 mW                43.33 mW                 43.33 mW
+Lines, branches covered     100%, 100%              100%, 100%              100%, 100%               99.6%, 99.4%
+Mutants, all and control    100%, 95%               93%, 95%                100%, 95%                93%, 95%
 Cells added, resized        43, 4                                           43, 8
 Wire length                 164,980 um                                      165,065 um
-==========================  ======================  ======================  ======================  ======================
+==========================  ======================  ======================  =======================  ======================
 
 The 1.0 columns are the release run of b1d7a8a with the bench of that commit. Sign-off's worst
 setup paths are the revisions' own, so its setup slack is that of 1.0, whereas the flow's analysis
@@ -273,16 +273,16 @@ alone (30 passed); its second run, with the row, gave the same figures::
 
     SIGNOFF OPEN saimaa_ncc_eco_maxnum (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
 
-========================  ======================  ======================  ========================  ========================
+========================  ======================  ======================  =========================  ========================
 Figure                    ``saimaa_ncc_maxnum``   ``saimaa_ncc`` (1.0)    ``saimaa_ncc_eco_maxnum``  ``saimaa_ncc_eco`` (1.0)
-========================  ======================  ======================  ========================  ========================
-Setup slack, SS           +56.4 ps                +56.4 ps                +20.7 ps                  +20.7 ps
-Hold slack, FF            +7.1 ps                 +7.1 ps                 +11.1 ps                  +11.1 ps
-Static IR drop            1.53%                   1.53%                   1.57%                     1.57%
-Power on the workload     208.38 mW               208.36 mW               214.27 mW                 214.25 mW
-Lines, branches covered   100%, 99.8%             100%, 99.8%             100%, 99.8%               99.8%, 99.6%
-Mutants, all and control  100%, 95%               100%, 95%               100%, 95%                 100%, 95%
-========================  ======================  ======================  ========================  ========================
+========================  ======================  ======================  =========================  ========================
+Setup slack, SS           +56.4 ps                +56.4 ps                +20.7 ps                   +20.7 ps
+Hold slack, FF            +7.1 ps                 +7.1 ps                 +11.1 ps                   +11.1 ps
+Static IR drop            1.53%                   1.53%                   1.57%                      1.57%
+Power on the workload     208.38 mW               208.36 mW               214.27 mW                  214.25 mW
+Lines, branches covered   100%, 99.8%             100%, 99.8%             100%, 99.8%                99.8%, 99.6%
+Mutants, all and control  100%, 95%               100%, 95%               100%, 95%                  100%, 95%
+========================  ======================  ======================  =========================  ========================
 
 The tops took about 40 minutes each; the ECO top's first run went side by side with the base top's
 last checks, and neither used more than 18 GB. Not checked: the DRC deck ran on 191 of the 952
