@@ -122,10 +122,69 @@ the coverage build and the mutant check's unmutated build both stopped the mesh_
     FAIL  read of line 5a1730001b, but command 108 (op2 INT16 op 3, 4 lines, a 5a17302050) still owes: A 0/4, B 0/0, writes 0/0
 
 The scalar is drawn where the released bench drew it again (6bfbf1d), and the mesh_reset run gives
-the release's 286 commands, 151 responses and 135 discarded in Verilator. The failure itself is
-not explained. It comes in a mesh reset in mid-traffic, in two of the three Verilator builds of the
-same stimulus and not in the plain one or in the simulator, so it is either a race of the bench's
-reset bookkeeping or a command that the design drops after a mesh reset. It stays open.
+the release's 286 commands, 151 responses and 135 discarded in Verilator.
+
+Cause of the mesh_reset failure
+-------------------------------
+
+The failure was reproduced on 0e1346f with ``signoff run --only coverage`` and then by hand from
+that build, with a waveform. It is a fault of the bench's scoreboard, and the design was right
+throughout. Core cycles below are the time over 0.925 ns.
+
+- Command 107 is a ``MAP`` whose destination is read-only. The design accepted it at cycle 11139
+  and answered with a permission fault at line 0 at cycle 11149, without a read. Command 108 is a
+  ``REDUCE`` INT16 MAX of four lines from 5a17302050, the same address as 107's source, accepted
+  at cycle 11148. The design read its four lines at cycles 11154 to 11160, then the first line of
+  command 109.
+- The scoreboard lets a command that faults read ahead of its fault, and it tried a read against
+  the head of its queue before it retired a head that was already complete. 108's four reads
+  therefore fitted 107's read-ahead and were counted as 107's, and the read for 109 found 108
+  still owing all four.
+- With that fixed, a second case of the same kind came up at 10549 ns. Commands 112 to 121 were
+  taken before a mesh reset and dropped by the design, as the interface allows. The first command
+  after the reset, 122, started at 112's address, and the scoreboard gave that read to 112.
+
+Only some builds failed because one random generator serves the test sequence and the clocked
+models of the mesh agent, the data array and the LLC. Processes woken on one clock edge draw in
+the order that the build schedules them, so each Verilator build gets its own stimulus from a
+seed. From the same sources, the plain build's mesh_reset run gave 296 commands, 151 responses and
+15 faults and passed, and the coverage build's gave 296, 155 and 16 and failed.
+
+The scoreboard now moves such reads (0107f90). When a request fits neither the head nor the next
+command, the reads given to a complete, faulted head beyond its required traffic, or all reads of
+a head taken before a mesh reset that has not written, move to the next command that can run,
+provided they are exactly its first A reads and the request then fits it or it has nothing left
+to read. The bench draws no new random number, so the released stimulus is unchanged, and no move
+happened in the simulator's eight runs. The testbench notes, Limits, give the rule.
+
+==========================================================  ================  ===============
+Run                                                         Before the fix    After the fix
+==========================================================  ================  ===============
+Coverage build, 0e1346f draw on main, mesh_reset            fail, 10325 ns    pass
+Coverage build, the other seven runs                        pass              pass
+Simulator, eight runs (``make bench-runs``)                 pass              pass, same
+                                                                              summaries
+Patched 1.1 bench, eight runs (``make maxnum-bench``)       not run           pass
+``--only lock,design,bench,coverage,mutants``, partition                      pass: 11 of 11,
+                                                                              100%, 100%;
+                                                                              mutants 100%, 95%
+``--only lock,design,bench,coverage,mutants``, top                            pass: 12 of 12,
+                                                                              100%, 99.8%;
+                                                                              mutants 100%, 95%
+==========================================================  ================  ===============
+
+The new rule was seen not to hide a dropped command: on a copy of the RTL, not committed, that
+silently drops the first command after every mesh reset, the fixed bench fails with
+``command 14 ... never finished its data-array traffic: A 0/1``.
+
+Still not told apart by the bench: a design that issued the first reads of a command and then
+dropped it, against one that dropped it whole, when the next command starts on the same lines (no
+port shows the difference). B reads ahead of a fault are never moved, and a ``MAP`` takes at most
+one moved A read, so a design that does either could still be misjudged. Each Verilator build
+still draws its own stimulus. The mutant check's unmutated build was not rerun on the 0e1346f
+draw; it failed with the same line and is taken to have the same cause. Gate-level simulation and
+the whole runs were not repeated with the fixed bench; the release runs at 259e394 used the bench
+before the fix.
 
 What did not run or is not checked
 ----------------------------------

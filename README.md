@@ -157,9 +157,12 @@ Open:
   its start, so both end `SIGNOFF FAIL` with the release bars and `SIGNOFF OPEN` without them (two
   `tool:` rows in `signoff/pending`, with `make check-maxnum-tops` in their place). Every other
   check of both passed in the release run at 259e394.
-- A `mesh_reset` run failed in two of the simulator's builds on one commit whose random stimulus had
-  drifted, and passed in the others; the cause is not known (runs, Special values in the released
-  bench).
+- The bench's scoreboard cannot tell a design that issued the first reads of a command and then
+  dropped it in a mesh reset from one that dropped it whole, when the next command starts on the
+  same lines, and it moves no B read ahead of a fault (testbench notes, Limits). The `mesh_reset`
+  failure on drifted stimulus was such a scoreboard fault and is fixed since 0107f90 (runs,
+  Special values in the released bench). The release runs at 259e394 used the bench before the
+  fix.
 - In the flow's own analysis the base revision's partition gives up 4.3 ps of setup to the new
   max pick (+42.4 against +46.7 ps), and flat timing reads +42.5 against +46.8 ps. Sign-off's
   setup of both partitions is that of release 1.0.
