@@ -102,7 +102,7 @@ global_connect
 set_opt_config -keep_sizing_vt 0
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells [concat $new_cells $maxnum_sizable]]
-repair_eco_sizes [expr {max($maxnum_setup_margin, $base_setup)}]
+repair_eco_sizes [expr {max($maxnum_setup_margin, $base_setup + $maxnum_route_allowance)}]
 unset_dont_touch [get_cells *]
 
 # INCREMENTAL PLACEMENT

@@ -10,6 +10,10 @@ source flow/ncc_lane/setup.tcl
 set eco_move_limit 3
 set maxnum_setup_margin 15
 
+# The sizing sees the new wires as estimates. In the first base round the changed
+# paths lost 4.3 ps from the estimate to extraction, so they are sized with room.
+set maxnum_route_allowance 6
+
 read_db $::env(BUILD_DIR)/base.odb
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD_DIR)/base.$corner.spef
