@@ -38,9 +38,11 @@ start = "build/ncc_lane_eco_maxnum/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "netlist"]
 except = [
   "_39277_",
-  "_40409_",
+  "_39291_",
+  "_39294_",
+  "_39516_",
+  "_39517_",
   "_40414_",
-  "_40492_",
   "_40498_",
   "_40620_",
   "remap6047",

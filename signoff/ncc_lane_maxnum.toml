@@ -36,8 +36,11 @@ sdc = ["constraints/ncc_lane.shift.sdc"]
 start = "build/ncc_lane_maxnum/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "netlist"]
 except = [
+  "_39277_",
+  "_39517_",
+  "_40049_",
+  "_40067_",
   "_40414_",
-  "_40492_",
   "_40498_",
   "remap6047",
   "maxnum_*",
