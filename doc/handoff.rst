@@ -224,22 +224,21 @@ Release 1.1):
 ==========================  ===========================  ===========================
 Figure                      ``ncc_lane_maxnum``          ``ncc_lane_eco_maxnum``
 ==========================  ===========================  ===========================
-Cells added / resized       43 / 4                       43 / 8
+Cells added / resized       43 / 8                       43 / 10
 Cells removed / moved       0 / 0                        0 / 0
 Standard cells              27,420 (base 27,377)         27,542 (base 27,499)
 SLVT share                  9.8%                         9.8%
-Setup at SS, flow           +42.4 ps (base +46.7 ps)     +14.9 ps (base +14.9 ps)
+Setup at SS, flow           +46.7 ps (base +46.7 ps)     +14.9 ps (base +14.9 ps)
 Hold at FF, flow            +10.1 ps (base +10.1 ps)     +13.8 ps (base +13.8 ps)
-Flat timing, setup SS       +42.5 ps (1.0: +46.8 ps)     +15.0 ps (1.0: +15.0 ps)
+Flat timing, setup SS       +46.8 ps (1.0: +46.8 ps)     +15.0 ps (1.0: +15.0 ps)
 Flat timing, hold SS / FF   +31.0 / +7.5 ps (1.0 same)   +34.2 / +11.4 ps (1.0 same)
 ==========================  ===========================  ===========================
 
 The flow figures are the ECO round's (``eco.figures``), and flat timing is ``make checks-maxnum``
-and ``make checks-eco-maxnum`` on the 1.1 layouts of both levels. The base revision gives up 4.3 ps
-of setup in the partition: its worst path is now a changed one through the new max pick. The
-1.125 GHz revision keeps its margin, because the round sized cells on the changed paths (8 cells in
-that revision) up to the base's worst slack. Timing and power at sign-off are in Sign-off runs,
-below.
+and ``make checks-eco-maxnum`` on the 1.1 layouts of both levels. Both revisions keep their
+margin, because the round sized cells on the changed paths, by threshold swaps alone, to 6 ps over
+the base's worst slack, so that the worst path of each level is its base's. Timing and power at
+sign-off are in Sign-off runs, below.
 
 The layouts of both releases carry no spare cells. Release 1.1 was made on the routed databases
 before any masks; a functional change after masks would need every layer.

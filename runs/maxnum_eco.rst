@@ -50,15 +50,16 @@ the load of the new gates on the exponent, mantissa, sign and ``lane_max`` terms
 The compare's late mantissa terms come last into each new gate. A first version with the NaN
 flags as separate AND gates missed 0.888 ns by 45.7 ps; ordered so, it missed by 7.7 ps, and
 the round then sizes, with ``dont_touch`` on every other cell, only the cells that feed the
-changed registers alone (71, 49, 73 and 46 cells in the four adders), up to the base's worst
-slack or 15 ps, whichever is larger.
+changed registers alone (71, 49, 73 and 46 cells in the four adders), up to 6 ps over the base's
+worst slack, or to 15 ps, whichever is larger. The 6 ps are an allowance for the new wires, which
+the sizing sees as estimates (below).
 
 =========================  ====================  =======================
 Figure                     ``ncc_lane_maxnum``   ``ncc_lane_eco_maxnum``
 =========================  ====================  =======================
 Base                       routed ``ncc_lane``   routed ``ncc_lane_eco``
 Cells added                43                    43
-Cells resized              4                     8
+Cells resized              8 (first round 4)      10 (first round 8)
 Cells removed, moved       0, 0                  0, 0
 Pins moved to new nets     34                    34
 Nets rerouted              83                    83
@@ -81,16 +82,35 @@ the worst through the replaced nets before the patch and through the new gates a
 Figure                         ``ncc_lane_maxnum``  ``ncc_lane_eco_maxnum``
 =============================  ===================  =======================
 Period                         0.925 ns             0.888 ns
-Level setup, before / after    +46.7 / +42.4 ps     +14.9 / +14.9 ps
+Level setup, before / after    +46.7 / +46.7 ps     +14.9 / +14.9 ps
 Level hold FF, before / after  +10.1 / +10.1 ps     +13.8 / +13.8 ps
-Changed paths setup            +91.6 / +42.4 ps     +54.6 / +15.0 ps
-Changed paths hold FF          +51.4 / +63.0 ps     +51.4 / +62.2 ps
+Changed paths setup            +91.6 / +50.3 ps     +54.6 / +25.1 ps
+Changed paths hold FF          +51.4 / +62.9 ps     +51.4 / +57.3 ps
 =============================  ===================  =======================
 
-The base revision's worst path is now a changed one, ``u_fp_unit.lane_upper[0]`` to
-``u_fp_unit.g_lane[0].u_lane.u_low.special_value_q[5]`` through the new pick; sizing within the
-changed cone did not bring it back to the base's +46.7 ps. At 0.888 ns the worst path is the
-revision's own, and the changed paths end at +15.0 ps.
+Both revisions keep their base's worst path and slack. In the first round the sizing aimed at the
+base's worst slack itself, and its estimate reached +46.7 ps with four threshold swaps, but after
+routing and extraction the base revision's worst path was a changed one at +42.4 ps
+(``u_fp_unit.lane_pick_acc[0][7]`` to ``u_fp_unit.g_lane[0].u_lane.u_low.special_value_q[5]``
+through the new pick), and flat timing read +42.5 against the release's +46.8 ps. Between the
+estimate and the extraction only the new wires differ, since every other net keeps its extracted
+parasitics. On that path the new pick gate drives, through an inverter, a NAND2 with twelve loads
+and a slew of 125 ps. The round now sizes with 6 ps of room over the base's worst slack. It stops at the base's
+own worst path, which no allowed cell can improve (``RSZ-0062``), after eight threshold swaps in
+the base revision and ten at 0.888 ns, none of them a move:
+
+==========================  =====================  =====================  =======================  =======================
+Figure                      base, first round      base, now              0.888 ns, first round    0.888 ns, now
+==========================  =====================  =====================  =======================  =======================
+Level setup after the ECO   +42.4 ps               +46.7 ps               +14.9 ps                 +14.9 ps
+Changed paths setup         +42.4 ps               +50.3 ps               +15.0 ps                 +25.1 ps
+Flat setup at SS            +42.5 ps               +46.8 ps               +15.0 ps                 +15.0 ps
+Cells resized               4                      8                      8                        10
+SLVT share                  9.8%                   9.8%                   9.8%                     9.8%
+==========================  =====================  =====================  =======================  =======================
+
+Flat timing is that of ``make checks-maxnum`` and ``make checks-eco-maxnum`` (hold at FF +7.5 and
++11.4 ps in both rounds). The proofs below passed again on the new netlists.
 
 Proofs
 ------

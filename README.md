@@ -102,10 +102,10 @@ ECO).
 |---|---|---|---|---|---|---|
 | Setup at SS | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | +20.7 ps | sign-off |
 | Hold at FF | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | +11.1 ps | sign-off |
-| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +42.5 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
-| Setup at SS in the ECO round, against its base | | +42.4 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
-| ECO cells added, resized, moved | moved <= 3% | 43, 4, 0 | 0, 0, 0 | 43, 8, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` (partitions) |
-| ECO layout against its base (ports, pins, pin order, outline, clock tree; logic at the tops) | unchanged | pass (except allows 79 changes) | not judged (`tool:` row); DEF equal byte for byte | pass (except allows 82 changes) | not judged (`tool:` row); DEF equal byte for byte | sign-off `frozen`, `make check-maxnum-tops` |
+| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +46.8 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
+| Setup at SS in the ECO round, against its base | | +46.7 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
+| ECO cells added, resized, moved | moved <= 3% | 43, 8, 0 | 0, 0, 0 | 43, 10, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` (partitions) |
+| ECO layout against its base (ports, pins, pin order, outline, clock tree; logic at the tops) | unchanged | pass (except allows 82 changes) | not judged (`tool:` row); DEF equal byte for byte | pass (except allows 84 changes) | not judged (`tool:` row); DEF equal byte for byte | sign-off `frozen`, `make check-maxnum-tops` |
 | SLVT share | <= 25% | 9.8% | 5.3% | 9.8% | 5.2% | own checks |
 | ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
 | Registers and outputs outside the changed cones equal to the released netlist | proved | proved | layout unchanged | proved | layout unchanged | `make maxnum-cones-*`, `make check-maxnum-tops` |
@@ -163,9 +163,6 @@ Open:
   failure on drifted stimulus was such a scoreboard fault and is fixed since 0107f90 (runs,
   Special values in the released bench). The release runs at 259e394 used the bench before the
   fix.
-- In the flow's own analysis the base revision's partition gives up 4.3 ps of setup to the new
-  max pick (+42.4 against +46.7 ps), and flat timing reads +42.5 against +46.8 ps. Sign-off's
-  setup of both partitions is that of release 1.0.
 - Neither release carries spare cells, so a functional change after masks needs every layer
   (review finding RV-1).
 - The SRAMs have typical-only views, so figures through them are estimates.
