@@ -39,11 +39,11 @@ ncc_lane_eco_maxnum,excepted_endpoints,0
 ncc_lane_eco_maxnum,exceptions,2
 ncc_lane_eco_maxnum,hold_slack_ns,0.01365
 ncc_lane_eco_maxnum,period_ns,0.888
-ncc_lane_eco_maxnum,power_mw,43.3348
+ncc_lane_eco_maxnum,power_mw,43.335
 ncc_lane_eco_maxnum,setup_slack_ns,0.022149
 ncc_lane_eco_maxnum,synth_cells,24036
 ncc_lane_eco_maxnum,timed_endpoints,19340
-ncc_lane_eco_maxnum,wire_length_um,165065
+ncc_lane_eco_maxnum,wire_length_um,165067
 ncc_lane_maxnum,bench_fp_cycles_per_line,2
 ncc_lane_maxnum,bench_fp_lines_per_kcycle,500
 ncc_lane_maxnum,bench_int_lines_per_kcycle,1000
@@ -54,11 +54,11 @@ ncc_lane_maxnum,excepted_endpoints,0
 ncc_lane_maxnum,exceptions,2
 ncc_lane_maxnum,hold_slack_ns,0.009741
 ncc_lane_maxnum,period_ns,0.925
-ncc_lane_maxnum,power_mw,42.0947
+ncc_lane_maxnum,power_mw,42.0948
 ncc_lane_maxnum,setup_slack_ns,0.053061
 ncc_lane_maxnum,synth_cells,24036
 ncc_lane_maxnum,timed_endpoints,19340
-ncc_lane_maxnum,wire_length_um,164980
+ncc_lane_maxnum,wire_length_um,164983
 saimaa_ncc,bench_fp_cycles_per_line,2
 saimaa_ncc,bench_fp_lines_per_kcycle,500
 saimaa_ncc,bench_int_lines_per_kcycle,1000
@@ -105,7 +105,7 @@ saimaa_ncc_eco_maxnum,fp_line_rate_per_kcycle,1000
 saimaa_ncc_eco_maxnum,hold_slack_ns,0.011059
 saimaa_ncc_eco_maxnum,max_delays_ns,5.888
 saimaa_ncc_eco_maxnum,period_ns,0.888
-saimaa_ncc_eco_maxnum,power_mw,214.272
+saimaa_ncc_eco_maxnum,power_mw,214.273
 saimaa_ncc_eco_maxnum,setup_slack_ns,0.02074
 saimaa_ncc_eco_maxnum,synth_cells,27022
 saimaa_ncc_eco_maxnum,timed_endpoints,38866
@@ -122,7 +122,7 @@ saimaa_ncc_maxnum,fp_line_rate_per_kcycle,1000
 saimaa_ncc_maxnum,hold_slack_ns,0.00713
 saimaa_ncc_maxnum,max_delays_ns,5.925
 saimaa_ncc_maxnum,period_ns,0.925
-saimaa_ncc_maxnum,power_mw,208.381
+saimaa_ncc_maxnum,power_mw,208.382
 saimaa_ncc_maxnum,setup_slack_ns,0.056439
 saimaa_ncc_maxnum,synth_cells,27022
 saimaa_ncc_maxnum,timed_endpoints,38866

@@ -288,6 +288,25 @@ The tops took about 40 minutes each; the ECO top's first run went side by side w
 last checks, and neither used more than 18 GB. Not checked: the DRC deck ran on 191 of the 952
 windows of each top.
 
+Sized round
+~~~~~~~~~~~
+
+After the first release run below, the ECO round of both partitions was made again with the
+changed paths sized 6 ps over the base's worst slack (runs, Release 1.1 ECO), so that the base
+partition keeps its base's flow and flat setup. Only threshold swaps changed (8 and 10 cells
+resized, none moved), and the ``frozen`` except lists name them. All four levels were judged
+again with ``--record`` on the sources of caf5070, each revision's partition before its top, the
+two revisions side by side::
+
+    SIGNOFF PASS ncc_lane_maxnum: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS ncc_lane_eco_maxnum: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN saimaa_ncc_maxnum (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
+    SIGNOFF OPEN saimaa_ncc_eco_maxnum (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
+
+Setup, hold, IR drop, coverage and mutant figures equal those of the first round in every level.
+Power rose by 0.1 uW to 1 uW a level and wire length by 3 um in each partition (``signoff.csv``).
+``frozen`` allowed 82 and 84 listed changes in the partitions and found no other.
+
 Release run of 1.1
 ~~~~~~~~~~~~~~~~~~
 
