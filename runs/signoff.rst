@@ -370,5 +370,13 @@ seed 5, in both partitions::
     changed instances: 93 in 3 windows, 3 drawn PASS        (ncc_lane_maxnum)
     changed instances: 102 in 3 windows, 3 drawn PASS       (ncc_lane_eco_maxnum)
 
+Those draws were made on the layouts of the first round. The sized round changed the threshold
+of a few cells in the same windows, so seeds 2 to 5 were drawn again on its layouts, one run at a
+time, and passed, with every window that holds a changed instance among those drawn::
+
+    changed instances: 100 in 3 windows, 3 drawn PASS       (ncc_lane_maxnum)
+    changed instances: 105 in 3 windows, 3 drawn PASS       (ncc_lane_eco_maxnum)
+    windows drawn: at least 74 of 104 in 5 runs             (each)
+
 The tops' layouts are those of release 1.0, whose draws are above. A window is placed by the
 median of its shapes, so the counts are lower bounds, as for release 1.0.

@@ -182,9 +182,11 @@ dropped it, against one that dropped it whole, when the next command starts on t
 port shows the difference). B reads ahead of a fault are never moved, and a ``MAP`` takes at most
 one moved A read, so a design that does either could still be misjudged. Each Verilator build
 still draws its own stimulus. The mutant check's unmutated build was not rerun on the 0e1346f
-draw; it failed with the same line and is taken to have the same cause. Gate-level simulation and
-the whole runs were not repeated with the fixed bench; the release runs at 259e394 used the bench
-before the fix.
+draw; it failed with the same line and is taken to have the same cause. The whole runs of the four
+1.1 levels on the sources of caf5070, gate-level simulation included, ran with the fixed bench and
+passed every bench, coverage, mutant and gate simulation check (runs, Whole sign-off, section Sized
+round). The first release run of 1.1, at 259e394, used the bench before the fix. The 1.0 levels
+were not judged again with it.
 
 What did not run or is not checked
 ----------------------------------
