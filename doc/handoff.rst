@@ -359,9 +359,9 @@ the ECO revision. They equal those of the whole runs at 27e0387, whose layouts w
 for byte. The top's run at 46be4c7 had failed ``ir`` alone (2.09% against 2%), which led to the
 new grid.
 
-The 1.1 partitions were judged by whole recorded runs on the sources of dc8385b, and again with
-the release bars in ``make release`` at 259e394, with the same verdicts and figures (runs, Whole
-sign-off, sections Release 1.1 and Release run of 1.1):
+The 1.1 partitions were judged by whole recorded runs on the sources of caf5070, after the sized
+ECO round, and again with the release bars in ``make release`` at 3a9cb21, with the same verdicts and
+figures (runs, Whole sign-off, sections Sized round and Release run of 1.1):
 
 =========================  =======================  ============  ======================================
 Level                      Run                      Verdict       Figures
@@ -377,20 +377,22 @@ Timing, IR drop and power of both 1.1 partitions equal those of the partitions t
 final DEF equals the released one byte for byte (``make check-maxnum-tops``). ``saimaa_ncc_maxnum``
 ended ``SIGNOFF OPEN`` with setup +56.4 ps, hold +7.1 ps, IR drop 1.53% and 208.38 mW, and
 ``saimaa_ncc_eco_maxnum`` ended ``SIGNOFF OPEN`` the same way, with setup +20.7 ps, hold +11.1 ps, IR drop
-1.57% and 214.27 mW (runs, Whole sign-off, section Release 1.1). The release run at 259e394 gave
+1.57% and 214.27 mW (runs, Whole sign-off, section Sized round). The release run at 3a9cb21 gave
 the same figures for all four levels.
 
 Not checked: the DRC deck ran on a sample of windows in each run (191 of 952 at the top, 36 of 104
 in the partition), as the command draws them, and markers in the rules that stock blocks also break
 are not judged. Further draws on the release build passed and covered at least 86 of the
-partition's 104 windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0).
+partition's 104 windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0). In
+the 1.1 partitions the draws covered every window that holds an ECO cell (runs, Whole sign-off,
+section DRC of the ECO cells).
 
 Known limits and open items
 ---------------------------
 
 - The ECO revision passed sign-off but waits for the package team's power approval (integration
   notes).
-- Release 1.1 is commit 259e394. Its partitions passed sign-off with the release bars. Its tops
+- Release 1.1 is commit 3a9cb21. Its partitions passed sign-off with the release bars. Its tops
   passed every check but ``frozen``, which cannot judge a layout equal to its start, so they are
   not signed off (two ``tool:`` rows; ``make check-maxnum-tops`` compares each top's final DEF
   with its released one byte for byte in their place).

@@ -75,7 +75,7 @@ Records:
   top, and the hold repair.
 
 - ``signoff.rst``: the whole sign-off runs of both levels and both revisions, the release runs of
-  ``make release`` at b1d7a8a (release 1.0) and 259e394 (release 1.1), the further DRC draws, and
+  ``make release`` at b1d7a8a (release 1.0) and 3a9cb21 (release 1.1), the further DRC draws, and
   ``signoff.csv``, the figures that the recorded runs wrote.
 - ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
   top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.

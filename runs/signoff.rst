@@ -310,32 +310,31 @@ Power rose by 0.1 uW to 1 uW a level and wire length by 3 um in each partition (
 Release run of 1.1
 ~~~~~~~~~~~~~~~~~~
 
-``make -j3 release`` ran on a clean checkout of 259e394 with an empty HOME and a new build folder.
+``make -j3 release`` ran on a clean checkout of 3a9cb21 with an empty HOME and a new build folder.
 It built every level of both releases from the committed files, compared the 1.0 layouts with
 ``runs/release-1.0-layouts.sha256``, judged the four 1.1 levels with ``signoff run -j 4
 --release``, the two revisions side by side and each partition before its top, and ran the own
-checks of both 1.1 revisions. It took 69 minutes, of which the layouts took 5 and sign-off 62.
-The first attempt stopped at once, because the ECO round of each level did not wait for its base
-under ``make -j``. The dependencies were added in 259e394, and the run was started again.
+checks of both 1.1 revisions. It took 68 minutes (06:22 to 07:30 UTC), of which the layouts took
+5 and sign-off about 62.
 
-The 1.0 layouts were equal to those of release 1.0, and both partitions passed the release bars::
+The 1.0 layouts were equal to those of release 1.0 (eight files ``OK``), and both partitions
+passed the release bars::
 
-    build/ncc_lane/final.def: OK          (and the GDS and both files of the other three 1.0 levels)
-    SIGNOFF PASS ncc_lane_maxnum: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS ncc_lane_eco_maxnum: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ncc_lane_maxnum: 31 passed; not applicable: antenna, levels, faults
 
 The release bars let no pending row stand, so each top failed on ``frozen`` alone, with the same
-error as before, while its other 31 checks passed::
+error as in every earlier run, while its other 31 checks passed::
 
     ERROR frozen       0 of 1 items passed, 8 s
             error run: frozen.start is the final layout itself [open: tool: ...]
-    SIGNOFF FAIL saimaa_ncc_maxnum (not signed off): 31 passed; failed: frozen; not applicable: antenna, faults
     SIGNOFF FAIL saimaa_ncc_eco_maxnum (not signed off): 31 passed; failed: frozen; not applicable: antenna, faults
+    SIGNOFF FAIL saimaa_ncc_maxnum (not signed off): 31 passed; failed: frozen; not applicable: antenna, faults
 
-Every figure equalled the recorded runs above (the ``record`` check, 17 and 19 items in each run),
-and every own check passed::
+Every figure equalled the recorded runs of the sized round (the ``record`` check passed in all
+four), and every own check passed::
 
-    flat setup ss: WNS 42.5 ps TNS 0.0 ps PASS          (base; 15.0 ps at 0.888 ns)
+    flat setup ss: WNS 46.8 ps TNS 0.0 ps PASS          (base; 15.0 ps at 0.888 ns)
     flat hold ff: WNS 7.5 ps TNS 0.0 ps PASS            (base; 11.4 ps at 0.888 ns)
     saimaa_ncc_maxnum: final DEF equals its start PASS
     saimaa_ncc_eco_maxnum: final DEF equals its start PASS
@@ -345,7 +344,13 @@ released top's routed database as the start. The DEF start gave the same error, 
 start could not be read (``incompatible database schema revision 0.139 > 0.129``), because the
 router writes a newer database than sign-off's OpenROAD reads. The ``tool:`` rows stand.
 
-Not checked in the release run: the DRC deck ran on 36 of the 104 windows of each partition and
+A first release run, at 259e394, came before the sized round and the scoreboard fix, and ended the
+same way in 69 minutes: both partitions ``SIGNOFF PASS``, both tops ``SIGNOFF FAIL`` on ``frozen``
+alone, the 1.0 layouts equal, every own check passing, but with flat setup at +42.5 ps in the base
+revision. Its first attempt had stopped at once, because the ECO round of each level did not wait
+for its base under ``make -j``; the dependencies were added in 259e394.
+
+Not checked in the release runs: the DRC deck ran on 36 of the 104 windows of each partition and
 191 of the 952 of each top, as the command draws them.
 
 DRC of the ECO cells

@@ -185,8 +185,8 @@ still draws its own stimulus. The mutant check's unmutated build was not rerun o
 draw; it failed with the same line and is taken to have the same cause. The whole runs of the four
 1.1 levels on the sources of caf5070, gate-level simulation included, ran with the fixed bench and
 passed every bench, coverage, mutant and gate simulation check (runs, Whole sign-off, section Sized
-round). The first release run of 1.1, at 259e394, used the bench before the fix. The 1.0 levels
-were not judged again with it.
+round). The first release run of 1.1, at 259e394, used the bench before the fix, and the release
+run at 3a9cb21 the fixed one. The 1.0 levels were not judged again with it.
 
 What did not run or is not checked
 ----------------------------------

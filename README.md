@@ -10,20 +10,20 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: release 1.1 is commit 259e394, with its two tops open on one sign-off check; release
+**Status: release 1.1 is commit 3a9cb21, with its two tops open on one sign-off check; release
 1.0 is commit b1d7a8a.** Release 1.1 makes FP MAX follow maximumNumber (a NaN element drops out of
 a maximum) by a functional ECO on the routed layouts of both revisions, giving four new levels.
-`make release` ran whole on a clean checkout of 259e394: it built every level of both releases from
+`make release` ran whole on a clean checkout of 3a9cb21: it built every level of both releases from
 the committed files, found the 1.0 layouts equal to those of release 1.0, judged the four 1.1
 levels with `signoff run --release`, and ran the own checks of both 1.1 revisions, all of which
 passed (runs, Whole sign-off, section Release run of 1.1).
 
 | Level | Built on | Period | Verdict with the release bars | Run |
 |---|---|---|---|---|
-| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 259e394 |
-| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 259e394 |
-| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 259e394 |
-| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 259e394 |
+| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 3a9cb21 |
+| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 3a9cb21 |
+| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 3a9cb21 |
+| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 3a9cb21 |
 
 Both partitions are signed off. The tops are not: each passed every check but `frozen`, which
 stops with "frozen.start is the final layout itself". A 1.1 top keeps its revision's routed
@@ -32,8 +32,9 @@ with itself. Each top has a row in `signoff/pending` whose reason starts with `t
 `make check-maxnum-tops` compares the two DEFs in its place. With the rows, a whole run ends
 `SIGNOFF OPEN` (the `--record` runs); the release bars let no row stand, so it ends `SIGNOFF
 FAIL`. The check was tried again with sign-off 1.6d before the release run, with the same result.
-The frozen RTL, model and bench stay as released; the change is three patches under
-`eco/maxnum/` that make applies to a copy in `build/maxnum/`.
+The frozen RTL and model stay as released, and the released bench gained only the special
+values and a scoreboard fix (runs, Special values in the released bench). The change is three
+patches under `eco/maxnum/` that make applies to a copy in `build/maxnum/`.
 
 Release 1.0 stays as it was declared. Both revisions are laid out on the 54% outline (partition
 130 x 73.98 um, top 280 x 333.18 um) from the frozen RTL. `make release` at b1d7a8a, which was
@@ -92,11 +93,11 @@ every figure through them (timing, power, IR drop) is an estimate.
 
 ### Release 1.1
 
-Figures of the 1.1 levels come from the release run at 259e394: sign-off's from its four runs with
+Figures of the 1.1 levels come from the release run at 3a9cb21: sign-off's from its four runs with
 the release bars, which equal the recorded whole runs (`runs/signoff.csv`), the ECO round's from
 its `eco.figures`, and the own checks' from `make checks-maxnum`, `make checks-eco-maxnum` and
-`make check-maxnum-tops` in that run. They equal those of the build of 927d861 (runs, Release 1.1
-ECO).
+`make check-maxnum-tops` in that run (runs, Release 1.1 ECO, and Whole sign-off, section
+Release run of 1.1).
 
 | Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
 |---|---|---|---|---|---|---|
@@ -119,7 +120,7 @@ ECO).
 
 Closed:
 
-- Release 1.1 at 259e394: `make release` from a clean checkout, with `SIGNOFF PASS` under
+- Release 1.1 at 3a9cb21: `make release` from a clean checkout, with `SIGNOFF PASS` under
   `--release` for both 1.1 partitions, every other check of both 1.1 tops passing, the 1.0 layouts
   rebuilt byte for byte, and every own check of both 1.1 revisions passing (runs, Whole sign-off,
   section Release run of 1.1).
@@ -156,13 +157,12 @@ Open:
 - The 1.1 tops are not signed off: sign-off's `frozen` check cannot judge a layout that equals
   its start, so both end `SIGNOFF FAIL` with the release bars and `SIGNOFF OPEN` without them (two
   `tool:` rows in `signoff/pending`, with `make check-maxnum-tops` in their place). Every other
-  check of both passed in the release run at 259e394.
+  check of both passed in the release run at 3a9cb21.
 - The bench's scoreboard cannot tell a design that issued the first reads of a command and then
   dropped it in a mesh reset from one that dropped it whole, when the next command starts on the
   same lines, and it moves no B read ahead of a fault (testbench notes, Limits). The `mesh_reset`
   failure on drifted stimulus was such a scoreboard fault and is fixed since 0107f90 (runs,
-  Special values in the released bench). The release runs at 259e394 used the bench before the
-  fix.
+  Special values in the released bench). The release run at 3a9cb21 used the fixed bench.
 - Neither release carries spare cells, so a functional change after masks needs every layer
   (review finding RV-1).
 - The SRAMs have typical-only views, so figures through them are estimates.
