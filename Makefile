@@ -573,10 +573,17 @@ TOP_ECO_MAXNUM_ENV := BUILD_DIR=$(TOP_ECO_MAXNUM) SDC=$(TOP_ECO_SDC) \
   MACRO_FF_LIBS="$(call top_maxnum_libs,$(LANE_ECO_MAXNUM),$(TOP_MACRO_FF_LIBS))" \
   MACRO_LEFS="$(call top_maxnum_libs,$(LANE_ECO_MAXNUM),$(TOP_MACRO_LEFS))"
 
-# $(call maxnum_top,LEVEL FOLDER,BASE FOLDER,ENV,PARTITION FOLDER)
+# The start of a 1.1 top's frozen check: its revision's routed layout, as a database that
+# sign-off's OpenROAD reads, written from the DEF with the revision's partition LEF.
+START_ODB = openroad -no_splash -exit -threads 1 scripts/def_to_odb.tcl
+
+# $(call maxnum_top,LEVEL FOLDER,BASE FOLDER,ENV,PARTITION FOLDER,BASE PARTITION FOLDER)
 define maxnum_top
 	$(call maxnum_base,$(2),$(1))
 	@cmp -s $(2)/synth.v $(1)/synth.v || cp $(2)/synth.v $(1)/synth.v
+	$(call stage,$(1)/start.hash,$(1)/base.def $(5)/ncc_lane.lef scripts/def_to_odb.tcl,,\
+	  START_LEFS="$(TECH_LEF) $(CELL_LEFS) $(subst $(LANE)/,$(5)/,$(TOP_MACRO_LEFS))" START_DEF=$(1)/base.def \
+	  START_ODB=$(1)/start.odb $(START_ODB) > $(1)/start.log 2>&1 || { tail -30 $(1)/start.log; false; })
 	$(call stage,$(1)/eco.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(4)/views.hash flow/common/corners.tcl \
 	  flow/common/checks.tcl flow/common/parasitics.tcl flow/saimaa_ncc/setup.tcl flow/saimaa_ncc/maxnum.tcl,$(3),\
 	  $(3) $(PNR) -log $(1)/eco.log flow/saimaa_ncc/maxnum.tcl > /dev/null || { tail -30 $(1)/eco.log; false; })
@@ -599,10 +606,10 @@ maxnum_top_view = $(2) VIEW_CORNER=$(3) VIEW_LIBS="$(4)" MACRO_VIEW_LIBS="$(5)" 
 
 .PHONY: maxnum-saimaa_ncc maxnum-saimaa_ncc_eco maxnum
 maxnum-saimaa_ncc: maxnum-ncc_lane final-saimaa_ncc
-	$(call maxnum_top,$(TOP_MAXNUM),$(TOP),$(TOP_MAXNUM_ENV),$(LANE_MAXNUM))
+	$(call maxnum_top,$(TOP_MAXNUM),$(TOP),$(TOP_MAXNUM_ENV),$(LANE_MAXNUM),$(LANE))
 
 maxnum-saimaa_ncc_eco: maxnum-ncc_lane_eco final-saimaa_ncc_eco
-	$(call maxnum_top,$(TOP_ECO_MAXNUM),$(TOP_ECO),$(TOP_ECO_MAXNUM_ENV),$(LANE_ECO_MAXNUM))
+	$(call maxnum_top,$(TOP_ECO_MAXNUM),$(TOP_ECO),$(TOP_ECO_MAXNUM_ENV),$(LANE_ECO_MAXNUM),$(LANE_ECO))
 
 maxnum: maxnum-saimaa_ncc maxnum-saimaa_ncc_eco equivalence-ncc_lane_maxnum equivalence-ncc_lane_eco_maxnum
 
@@ -654,23 +661,6 @@ checks-eco-maxnum:
 	$(MAKE) checks LANE=$(LANE_ECO_MAXNUM) TOP=$(TOP_ECO_MAXNUM) TOP_SDC=$(TOP_ECO_SDC) CHECKS=$(BUILD)/checks-eco-maxnum \
 	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log RESET_X_ROOT=$(MAXNUM_SRC)
 
-# THE 1.1 TOPS AGAINST THEIR START
-# Sign-off's frozen check refuses a start that equals the final layout, which is what a 1.1
-# top is: it keeps its revision's routed layout. The final DEF of each 1.1 top must equal its
-# start byte for byte, so ports, pins, pin order, outline, clock tree and logic are kept.
-# The case moves one placed instance of a copy, which must fail.
-.PHONY: check-maxnum-tops case-maxnum-tops
-check-maxnum-tops:
-	@for level in saimaa_ncc_maxnum saimaa_ncc_eco_maxnum; do \
-	  cmp $(BUILD)/$$level/base.def $(BUILD)/$$level/final.def \
-	    && echo "$$level: final DEF equals its start PASS" || { echo "$$level: final DEF differs from its start FAIL"; exit 1; }; \
-	done
-
-case-maxnum-tops:
-	@mkdir -p $(BUILD)/case-maxnum-tops
-	sed '0,/PLACED ( \([0-9]*\) /s//PLACED ( 1\1 /' $(TOP_MAXNUM)/final.def > $(BUILD)/case-maxnum-tops/final.def
-	scripts/expect_failure.sh maxnum-tops 'differ' cmp $(TOP_MAXNUM)/base.def $(BUILD)/case-maxnum-tops/final.def
-
 # RELEASE 1.0 LAYOUTS
 # runs/release-1.0-layouts.sha256 holds the final DEF and GDS of the four 1.0 levels
 # as the build of release 1.0 made them, written by make layouts-1.0-record there.
@@ -700,7 +690,7 @@ signoff: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
 	for level in $(LEVELS_1_0) $(LEVELS_1_1); do \
 	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for checks in checks checks-eco checks-maxnum checks-eco-maxnum check-maxnum-tops; do \
+	for checks in checks checks-eco checks-maxnum checks-eco-maxnum; do \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status
@@ -737,7 +727,7 @@ release: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
 	@status=0; \
 	$(MAKE) layouts-1.0 || status=1; \
 	$(MAKE) -j2 -k release-signoff-base release-signoff-eco || status=1; \
-	for checks in checks-maxnum checks-eco-maxnum check-maxnum-tops; do \
+	for checks in checks-maxnum checks-eco-maxnum; do \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status

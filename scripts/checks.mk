@@ -24,7 +24,7 @@ checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilizatio
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
   case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows \
-  case-maxnum-released case-maxnum-cones case-maxnum-tops
+  case-maxnum-released case-maxnum-cones
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds

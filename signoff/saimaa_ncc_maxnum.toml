@@ -34,9 +34,13 @@ sdc = ["constraints/saimaa_ncc.shift.sdc"]
 
 # FUNCTIONAL ECO
 # The top's logic and layout stay as released; only the partition views under it change.
+# The start is the revision's routed top, which make writes as start.odb from its DEF,
+# since sign-off can't read the router's database and stops on a DEF start that equals
+# the final layout. Placement, cells and every layer's wires are kept as well.
 [frozen]
-start = "build/saimaa_ncc_maxnum/base.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+start = "build/saimaa_ncc_maxnum/start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement", "base_layers"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[inserted]]
 hold = { scan_en = 0 }
