@@ -341,10 +341,9 @@ run yet says so.
        their ``[frozen]`` tables.
      - The patched bench's check that no ``REDUCE`` MAX answers a NaN, which any NaN in a MAX of the
        fold or the top would cause, since they keep the released rule (in every run of
-       ``make maxnum-bench``). Sign-off's ``frozen`` check, which would compare each 1.1 top's logic
-       with its released netlist, stops on a start equal to the final layout, so
-       ``make check-maxnum-tops`` compares each top's final DEF with its released start byte for
-       byte in its place (a ``tool:`` row, open).
+       ``make maxnum-bench``). Sign-off's ``frozen`` check, which compares
+       each 1.1 top's logic, placement and wires with its released routed top (28 of 28 items
+       passed on both tops, no cell added, removed, resized or moved).
    * - CR-3
      - Only the register that holds the special value (``special_value_q``) gets a new next
        state. Its cone runs through the magnitude compare, which also starts the alignment and

@@ -125,7 +125,10 @@ Proofs
   ``u_fp_unit.g_lane[0].u_lane.u_wide.sum_q[5]``) moved to another net fails that proof
   (NOT-EQUIVALENT).
 
-- ``make check-maxnum-tops``: the final DEF of each 1.1 top equals its start, the released top,
-  byte for byte; ``make case-maxnum-tops`` moves one placed instance of a copy and fails. Sign-off's
-  ``frozen`` refuses to judge a layout equal to its start (runs, Whole sign-off, section Release
-  1.1), so this comparison stands in for it at the tops.
+- Sign-off's ``frozen`` check of each 1.1 top, which starts at the revision's routed top (written
+  by make as ``start.odb`` from its DEF) and keeps ports, pins, pin order, outline, clock tree,
+  logic, placement and the wires and vias of every layer: 28 of 28 items passed on both tops, with
+  no cell added, removed, resized or moved and no net rerouted (``signoff run --only lock,frozen``
+  at eec3c65). Until then the check stopped on a DEF start equal to the final layout, and a byte
+  comparison of the two DEFs stood in for it (runs, Whole sign-off, section Frozen start of the
+  tops).

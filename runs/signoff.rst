@@ -353,6 +353,32 @@ for its base under ``make -j``; the dependencies were added in 259e394.
 Not checked in the release runs: the DRC deck ran on 36 of the 104 windows of each partition and
 191 of the 952 of each top, as the command draws them.
 
+Frozen start of the tops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``frozen`` was tried again at the start of the next session, with sign-off 1.6d. The DEF start
+still stopped with "frozen.start is the final layout itself". The released top's layout was then
+written by OpenROAD from its routed DEF as a database that sign-off reads (``scripts/def_to_odb.tcl``;
+make writes it as ``start.odb`` of each 1.1 top), and the check ran on that start and passed. Each
+top's ``[frozen]`` now starts there and keeps placement and the wires and vias of every layer as
+well as ports, pins, pin order, outline, clock tree and logic. ``signoff run --only lock,frozen``
+at eec3c65 passed on both tops::
+
+    PASS  frozen       28 of 28 items passed, 61 s
+
+with 0 cells added, removed, resized or moved and 0 nets rerouted in each. The ``tool:`` rows were
+taken out of ``signoff/pending``, and the byte comparison of the two DEFs that stood in for the
+check was removed. Both tops were then judged whole with ``signoff run signoff/LEVEL.toml -j 4
+--record`` on the build of eec3c65, side by side (08:00 to 08:40 UTC), after the partitions'
+whole runs of the sized round on the same GDS and RTL::
+
+    SIGNOFF PASS saimaa_ncc_maxnum: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS saimaa_ncc_eco_maxnum: 31 passed; not applicable: antenna, faults, record
+
+Every figure written to ``signoff.csv`` equals the sized round's (setup +56.4 and +20.7 ps, hold
++7.1 and +11.1 ps, 208.38 and 214.27 mW), so the file did not change. Not checked: the DRC deck
+ran on a sample of each top's windows, as the command draws them.
+
 DRC of the ECO cells
 ~~~~~~~~~~~~~~~~~~~~
 
