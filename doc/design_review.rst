@@ -327,7 +327,7 @@ run yet says so.
      - ``make maxnum-bench``, every run passing on the patched RTL, and
        ``make case-maxnum-released``, failing on the released RTL (runs, Bench of release 1.1: FP MAX
        as maximumNumber), and sign-off's gate simulation of all four 1.1 levels with the patched
-       bench, 16 of 16 in each release run at 3a9cb21.
+       bench, 16 of 16 in each release run (3a9cb21, 65ec47c).
    * - CR-2
      - Of the sixteen FP adders of one partition and the top at ``FP_LANES`` = 2 (four in
        ``lane_fp_unit``, nine in the fold and three in the top reduction), twelve only combine
@@ -364,9 +364,10 @@ run yet says so.
      - medium
      - The 1.0 levels are rebuilt and judged from the 1.1 commit, whose 1.0 configurations and
        limits are those of release 1.0. The README's rebuild section says so.
-     - ``make release`` at 3a9cb21 from a clean checkout rebuilt the 1.0 layouts, and
-       ``make layouts-1.0`` found their final DEF and GDS equal to those of the release 1.0 build
-       (runs, Whole sign-off, section Release run of 1.1).
+     - ``make release`` at 3a9cb21 and at 65ec47c from a clean checkout rebuilt the 1.0 layouts,
+       and ``make layouts-1.0`` found their final DEF and GDS equal to those of the release 1.0
+       build (runs, Whole sign-off, sections Release run of 1.1 and Release run of 1.1 at
+       65ec47c).
 
 Review of release 1.0
 ---------------------

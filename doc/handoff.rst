@@ -359,26 +359,29 @@ the ECO revision. They equal those of the whole runs at 27e0387, whose layouts w
 for byte. The top's run at 46be4c7 had failed ``ir`` alone (2.09% against 2%), which led to the
 new grid.
 
-The 1.1 partitions were judged by whole recorded runs on the sources of caf5070, after the sized
-ECO round, and again with the release bars in ``make release`` at 3a9cb21, with the same verdicts and
-figures (runs, Whole sign-off, sections Sized round and Release run of 1.1):
+The 1.1 levels were judged by whole recorded runs, the partitions on the sources of caf5070 after
+the sized ECO round and the tops on those of eec3c65, whose ``frozen`` check starts at the released
+top, and again with the release bars in ``make release`` at 65ec47c, with the same verdicts and
+figures (runs, Whole sign-off, sections Sized round, Frozen start of the tops and Release run of 1.1
+at 65ec47c):
 
 =========================  =======================  ============  ======================================
 Level                      Run                      Verdict       Figures
 =========================  =======================  ============  ======================================
-``ncc_lane_maxnum``        ``--record`` run         SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
+``ncc_lane_maxnum``        release run at 65ec47c   SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
                                                                   0.72%, power 42.09 mW
-``ncc_lane_eco_maxnum``    ``--record`` run         SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
+``saimaa_ncc_maxnum``      release run at 65ec47c   SIGNOFF PASS  setup +56.4 ps, hold +7.1 ps, IR drop
+                                                                  1.53%, power 208.38 mW
+``ncc_lane_eco_maxnum``    release run at 65ec47c   SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
                                                                   0.75%, power 43.33 mW
+``saimaa_ncc_eco_maxnum``  release run at 65ec47c   SIGNOFF PASS  setup +20.7 ps, hold +11.1 ps, IR drop
+                                                                  1.57%, power 214.27 mW
 =========================  =======================  ============  ======================================
 
-Timing, IR drop and power of both 1.1 partitions equal those of the partitions they replace. The
-1.1 tops passed every check but ``frozen``, which cannot judge a layout equal to its start; their
-final DEF equals the released one byte for byte (``make check-maxnum-tops``). ``saimaa_ncc_maxnum``
-ended ``SIGNOFF OPEN`` with setup +56.4 ps, hold +7.1 ps, IR drop 1.53% and 208.38 mW, and
-``saimaa_ncc_eco_maxnum`` ended ``SIGNOFF OPEN`` the same way, with setup +20.7 ps, hold +11.1 ps, IR drop
-1.57% and 214.27 mW (runs, Whole sign-off, section Sized round). The release run at 3a9cb21 gave
-the same figures for all four levels.
+Timing, IR drop and power of the 1.1 levels equal those of the levels they replace; the tops'
+workload power rose by 0.02 mW with the changed partitions. Each top's ``frozen`` check found its
+released layout unchanged: no cell added, removed, resized or moved, no net rerouted, and every
+layer's wires and vias the same.
 
 Not checked: the DRC deck ran on a sample of windows in each run (191 of 952 at the top, 36 of 104
 in the partition), as the command draws them, and markers in the rules that stock blocks also break
@@ -392,10 +395,6 @@ Known limits and open items
 
 - The ECO revision passed sign-off but waits for the package team's power approval (integration
   notes).
-- Release 1.1 is commit 3a9cb21. Its partitions passed sign-off with the release bars. Its tops
-  passed every check but ``frozen``, which cannot judge a layout equal to its start, so they are
-  not signed off (two ``tool:`` rows; ``make check-maxnum-tops`` compares each top's final DEF
-  with its released one byte for byte in their place).
 - Neither release carries spare cells (review finding RV-1).
 - The SRAM views are typical only, so timing, power and IR drop through them are estimates.
 - The top's ``core_clk`` tree is long (insertion about 247 to 299 ps at SS), and the top holds

@@ -75,8 +75,9 @@ Records:
   top, and the hold repair.
 
 - ``signoff.rst``: the whole sign-off runs of both levels and both revisions, the release runs of
-  ``make release`` at b1d7a8a (release 1.0) and 3a9cb21 (release 1.1), the further DRC draws, and
-  ``signoff.csv``, the figures that the recorded runs wrote.
+  ``make release`` at b1d7a8a (release 1.0), 3a9cb21 (the 1.1 tops open on ``frozen``) and
+  65ec47c (release 1.1), the 1.1 tops' frozen check on the released top as a database start, the
+  further DRC draws, and ``signoff.csv``, the figures that the recorded runs wrote.
 - ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
   top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.
 - ``maxnum_eco.rst``: lane-maxnum and lane-eco-maxnum, and the rounds with sized changed paths

@@ -262,8 +262,8 @@ with an error, not a finding::
             error run: frozen.start is the final layout itself
 
 A 1.1 top keeps its revision's routed layout, so its final DEF is its start byte for byte
-(``make check-maxnum-tops``), and the command refuses to compare a layout with itself. Each top
-now has a row in ``signoff/pending`` whose reason starts with ``tool:``, and the byte comparison
+(``make check-maxnum-tops``, removed since), and the command refuses to compare a layout with
+itself. Each top now has a row in ``signoff/pending`` whose reason starts with ``tool:``, and the byte comparison
 stands in. ``saimaa_ncc_maxnum`` was run again with the row in place::
 
     SIGNOFF OPEN saimaa_ncc_maxnum (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
@@ -378,6 +378,34 @@ whole runs of the sized round on the same GDS and RTL::
 Every figure written to ``signoff.csv`` equals the sized round's (setup +56.4 and +20.7 ps, hold
 +7.1 and +11.1 ps, 208.38 and 214.27 mW), so the file did not change. Not checked: the DRC deck
 ran on a sample of each top's windows, as the command draws them.
+
+Release run of 1.1 at 65ec47c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j3 release`` ran again on a clean checkout of 65ec47c, with an empty HOME and a new build
+folder, after the tops' frozen start was changed. It took 68 minutes (08:40 to 09:48 UTC) and
+exited 0. The 1.0 layouts were equal to those of release 1.0 (eight files ``OK``), and all four
+1.1 levels passed the release bars, each ``record`` check matching ``signoff.csv``::
+
+    PASS  frozen       28 of 28 items passed, 91 s                 (saimaa_ncc_maxnum)
+    PASS  frozen       28 of 28 items passed, 82 s                 (saimaa_ncc_eco_maxnum)
+    SIGNOFF PASS ncc_lane_maxnum: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ncc_lane_eco_maxnum: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS saimaa_ncc_maxnum: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS saimaa_ncc_eco_maxnum: 32 passed; not applicable: antenna, faults
+
+Every own check of both 1.1 revisions passed, with the same figures as the run at 3a9cb21::
+
+    flat setup ss: WNS 46.8 ps TNS 0.0 ps PASS          (base; 15.0 ps at 0.888 ns)
+    flat hold ss: WNS 31.0 ps TNS 0.0 ps PASS           (base; 34.2 ps at 0.888 ns)
+    flat hold ff: WNS 7.5 ps TNS 0.0 ps PASS            (base; 11.4 ps at 0.888 ns)
+    slvt ncc_lane: 9.8% = 2699 of 27420 cells, limit 25% PASS
+    utilization ncc_lane: 53.3% ... target 54% within 1 point PASS
+
+with every chain shifted (909 cycles in the partition, 1,349 to 1,355 at the top), no X on a
+control output after reset, and every channel within 12 um. Not checked: the DRC deck ran on 36 of
+the 104 windows of each partition and 191 of the 952 of each top, as the command draws them; the
+partitions' ECO windows were drawn in the runs below.
 
 DRC of the ECO cells
 ~~~~~~~~~~~~~~~~~~~~

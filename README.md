@@ -10,31 +10,31 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: release 1.1 is commit 3a9cb21, with its two tops open on one sign-off check; release
-1.0 is commit b1d7a8a.** Release 1.1 makes FP MAX follow maximumNumber (a NaN element drops out of
-a maximum) by a functional ECO on the routed layouts of both revisions, giving four new levels.
-`make release` ran whole on a clean checkout of 3a9cb21: it built every level of both releases from
-the committed files, found the 1.0 layouts equal to those of release 1.0, judged the four 1.1
-levels with `signoff run --release`, and ran the own checks of both 1.1 revisions, all of which
-passed (runs, Whole sign-off, section Release run of 1.1).
+**Status: release 1.1 is commit 65ec47c; release 1.0 is commit b1d7a8a.** Release 1.1 makes FP MAX
+follow maximumNumber (a NaN element drops out of a maximum) by a functional ECO on the routed
+layouts of both revisions, giving four new levels. `make release` ran whole on a clean checkout of
+65ec47c: it built every level of both releases from the committed files, found the 1.0 layouts equal
+to those of release 1.0, judged the four 1.1 levels with `signoff run --release`, and ran the own
+checks of both 1.1 revisions. Every level passed, and so did every own check (runs, Whole
+sign-off, section Release run of 1.1 at 65ec47c).
 
 | Level | Built on | Period | Verdict with the release bars | Run |
 |---|---|---|---|---|
-| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 3a9cb21 |
-| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 3a9cb21 |
-| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 3a9cb21 |
-| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF FAIL`: 31 passed, `frozen` failed (`tool:` row) | `signoff run --release` in `make release` at 3a9cb21 |
+| `ncc_lane_maxnum` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 65ec47c |
+| `saimaa_ncc_maxnum` | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 65ec47c |
+| `ncc_lane_eco_maxnum` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 65ec47c |
+| `saimaa_ncc_eco_maxnum` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF PASS` | `signoff run --release` in `make release` at 65ec47c |
 
-Both partitions are signed off. The tops are not: each passed every check but `frozen`, which
-stops with "frozen.start is the final layout itself". A 1.1 top keeps its revision's routed
-layout, so its final DEF is its start byte for byte, and the check refuses to compare a layout
-with itself. Each top has a row in `signoff/pending` whose reason starts with `tool:`, and
-`make check-maxnum-tops` compares the two DEFs in its place. With the rows, a whole run ends
-`SIGNOFF OPEN` (the `--record` runs); the release bars let no row stand, so it ends `SIGNOFF
-FAIL`. The check was tried again with sign-off 1.6d before the release run, with the same result.
-The frozen RTL and model stay as released, and the released bench gained only the special
-values and a scoreboard fix (runs, Special values in the released bench). The change is three
-patches under `eco/maxnum/` that make applies to a copy in `build/maxnum/`.
+A 1.1 top keeps its revision's routed layout; only the partition under it changes. Sign-off's
+`frozen` check of each top starts at that released layout, written by make as an OpenROAD
+database (`start.odb`), and finds no cell added, removed, resized or moved and no net rerouted.
+It cannot start at the DEF, since it stops on a DEF start that equals the final layout, nor at the
+router's own database, which sign-off's OpenROAD cannot read; until that start was made, the tops
+stood open on a `tool:` row each (runs, Whole sign-off, section Frozen start of the tops). The
+frozen RTL and model stay as released, and the released bench gained only the special values and
+a scoreboard fix (runs, Special values in the released bench). The change is three patches under
+`eco/maxnum/` that make applies to a copy in `build/maxnum/`. An earlier release run at 3a9cb21
+built the same layouts and ended with both tops failing `frozen` alone.
 
 Release 1.0 stays as it was declared. Both revisions are laid out on the 54% outline (partition
 130 x 73.98 um, top 280 x 333.18 um) from the frozen RTL. `make release` at b1d7a8a, which was
@@ -93,11 +93,10 @@ every figure through them (timing, power, IR drop) is an estimate.
 
 ### Release 1.1
 
-Figures of the 1.1 levels come from the release run at 3a9cb21: sign-off's from its four runs with
+Figures of the 1.1 levels come from the release run at 65ec47c: sign-off's from its four runs with
 the release bars, which equal the recorded whole runs (`runs/signoff.csv`), the ECO round's from
-its `eco.figures`, and the own checks' from `make checks-maxnum`, `make checks-eco-maxnum` and
-`make check-maxnum-tops` in that run (runs, Release 1.1 ECO, and Whole sign-off, section
-Release run of 1.1).
+its `eco.figures`, and the own checks' from `make checks-maxnum` and `make checks-eco-maxnum` in
+that run (runs, Release 1.1 ECO, and Whole sign-off, section Release run of 1.1 at 65ec47c).
 
 | Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
 |---|---|---|---|---|---|---|
@@ -106,10 +105,10 @@ Release run of 1.1).
 | Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +46.8 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
 | Setup at SS in the ECO round, against its base | | +46.7 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
 | ECO cells added, resized, moved | moved <= 3% | 43, 8, 0 | 0, 0, 0 | 43, 10, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` (partitions) |
-| ECO layout against its base (ports, pins, pin order, outline, clock tree; logic at the tops) | unchanged | pass (except allows 82 changes) | not judged (`tool:` row); DEF equal byte for byte | pass (except allows 84 changes) | not judged (`tool:` row); DEF equal byte for byte | sign-off `frozen`, `make check-maxnum-tops` |
+| ECO layout against its base (ports, pins, pin order, outline, clock tree; at the tops also logic, placement and every layer) | unchanged | pass (except allows 82 changes) | pass, 0 changes | pass (except allows 84 changes) | pass, 0 changes | sign-off `frozen` |
 | SLVT share | <= 25% | 9.8% | 5.3% | 9.8% | 5.2% | own checks |
 | ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
-| Registers and outputs outside the changed cones equal to the released netlist | proved | proved | layout unchanged | proved | layout unchanged | `make maxnum-cones-*`, `make check-maxnum-tops` |
+| Registers and outputs outside the changed cones equal to the released netlist | proved | proved | layout unchanged | proved | layout unchanged | `make maxnum-cones-*`, sign-off `frozen` (tops) |
 | Scan shift of all 18 chains, no X after reset, utilization, channels | pass | pass | pass | pass | pass | own checks |
 | Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | 1.57% | sign-off (estimate) |
 | Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.3 mW | sign-off (estimate) |
@@ -120,10 +119,9 @@ Release run of 1.1).
 
 Closed:
 
-- Release 1.1 at 3a9cb21: `make release` from a clean checkout, with `SIGNOFF PASS` under
-  `--release` for both 1.1 partitions, every other check of both 1.1 tops passing, the 1.0 layouts
-  rebuilt byte for byte, and every own check of both 1.1 revisions passing (runs, Whole sign-off,
-  section Release run of 1.1).
+- Release 1.1 at 65ec47c: `make release` from a clean checkout, with `SIGNOFF PASS` under
+  `--release` for all four 1.1 levels, the 1.0 layouts rebuilt byte for byte, and every own check
+  of both 1.1 revisions passing (runs, Whole sign-off, section Release run of 1.1 at 65ec47c).
 - Release 1.1, special values: the released bench checks every rule of the interface
   specification's Floating point section by known answers and random special operands, and every
   rule holds on the 1.0 RTL and on the 1.0 netlists of both levels, in sign-off's gate simulation
@@ -154,18 +152,19 @@ Closed:
 
 Open:
 
-- The 1.1 tops are not signed off: sign-off's `frozen` check cannot judge a layout that equals
-  its start, so both end `SIGNOFF FAIL` with the release bars and `SIGNOFF OPEN` without them (two
-  `tool:` rows in `signoff/pending`, with `make check-maxnum-tops` in their place). Every other
-  check of both passed in the release run at 3a9cb21.
 - The bench's scoreboard cannot tell a design that issued the first reads of a command and then
   dropped it in a mesh reset from one that dropped it whole, when the next command starts on the
   same lines, and it moves no B read ahead of a fault (testbench notes, Limits). The `mesh_reset`
   failure on drifted stimulus was such a scoreboard fault and is fixed since 0107f90 (runs,
-  Special values in the released bench). The release run at 3a9cb21 used the fixed bench.
+  Special values in the released bench). The release runs at 3a9cb21 and 65ec47c used the fixed
+  bench.
 - Neither release carries spare cells, so a functional change after masks needs every layer
   (review finding RV-1).
 - The SRAMs have typical-only views, so figures through them are estimates.
+- The 1.125 GHz revision and its 1.1 level wait for the package team's power approval
+  (integration notes).
+- Static IR drop was computed with an ideal supply on every top strap; it must be repeated with
+  the chip's bump map (integration notes, section Power).
 - The top's hub is still clocked up to 308 ps after the pin, because the partitions' trunk needs
   four buffer levels (129 to 143 ps) to reach `u_lane3`; the targets of 100 ps and 280 ps were
   missed (runs, Closure on the 54% outline).
