@@ -388,7 +388,8 @@ in the partition), as the command draws them, and markers in the rules that stoc
 are not judged. Further draws on the release build passed and covered at least 86 of the
 partition's 104 windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0). In
 the 1.1 partitions the draws covered every window that holds an ECO cell (runs, Whole sign-off,
-section DRC of the ECO cells).
+section DRC of the ECO cells), and 21 runs at ``saimaa_ncc_maxnum`` covered at least 509 of the
+top's 952 windows, about a third of which lie in the notch (section Draws at the 1.1 top).
 
 Known limits and open items
 ---------------------------

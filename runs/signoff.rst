@@ -439,3 +439,27 @@ time, and passed, with every window that holds a changed instance among those dr
 
 The tops' layouts are those of release 1.0, whose draws are above. A window is placed by the
 median of its shapes, so the counts are lower bounds, as for release 1.0.
+
+Draws at the 1.1 top
+~~~~~~~~~~~~~~~~~~~~
+
+After the release run at 65ec47c, ``signoff run signoff/saimaa_ncc_maxnum.toml --only drc --seed N
+-j 4`` ran for seeds 2 to 21 (as ``make drc-draws`` runs them), three at a time, about 21 minutes
+each, on the build of this checkout, whose final DEF and GDS of ``saimaa_ncc_maxnum`` equal those of
+the release build byte for byte. Every draw passed, with 75,595 to 79,280 markers in the 16 rules
+that stock blocks also break and none in another rule. ``make drc-windows
+DRC_LEVEL=saimaa_ncc_maxnum`` counted the windows drawn with the whole run's::
+
+    build/signoff/saimaa_ncc_maxnum-drc-2: 191 windows at 175 places, 56 not drawn before
+    build/signoff/saimaa_ncc_maxnum-drc-3: 191 windows at 171 places, 29 not drawn before
+    ...
+    build/signoff/saimaa_ncc_maxnum-drc-20: 191 windows at 179 places, 5 not drawn before
+    build/signoff/saimaa_ncc_maxnum-drc-21: 191 windows at 180 places, 11 not drawn before
+    windows drawn: at least 509 of 952 in 21 runs
+
+The last ten draws added 3 to 20 windows each. About a third of the 952 windows lie in the notch,
+outside the L, and hold no layout; others lie over the black-box SRAMs. The count is a lower
+bound, and the windows with layout that no draw reached were not listed, so part of the top is
+still unchecked by the deck. The
+1.125 GHz top (``saimaa_ncc_eco_maxnum``) was not drawn again. Its layout differs from this top's
+only by the ECO cells of release 1.0's 1.125 GHz round and by its partitions.

@@ -179,7 +179,8 @@ Open:
   windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0), so most of the top has
   not been through the deck. In release 1.1 the draws of both partitions covered at least 80 of
   the 104 windows, every window with an ECO cell among them (runs, Whole sign-off, section DRC of
-  the ECO cells).
+  the ECO cells), and 21 runs at the base 1.1 top covered at least 509 of its 952, about a third
+  of which lie in the notch (section Draws at the 1.1 top). All of these draws passed.
 - Sign-off's own bench has run at `FP_LANES = 2` only; the value 4 is run in the simulator alone.
 
 ## Repository
