@@ -427,7 +427,7 @@ define handoff_level
 endef
 
 .PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco handoff-maxnum
+handoff: handoff-base handoff-eco handoff-maxnum handoff-spare
 
 handoff-base: views-ncc_lane views-saimaa_ncc
 	$(call handoff_level,ncc_lane,ncc_lane,$(LANE_ENV),$(call BASE_MODES,ncc_lane),\
@@ -462,11 +462,27 @@ handoff-maxnum: maxnum
 	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log)
 	@ls -l $(addprefix $(HANDOFF)/,ncc_lane_maxnum saimaa_ncc_maxnum ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum)
 
+# The spare levels keep the chains of their revisions, so the base's stitching logs
+# serve; the spare flops are on no chain.
+.PHONY: handoff-spare
+handoff-spare: spare
+	$(call handoff_level,ncc_lane_spare,ncc_lane,$(LANE_SPARE_ENV),$(call BASE_MODES,ncc_lane),\
+	  --netlist $(LANE_SPARE)/final.v --top ncc_lane --stitching ncc_lane=$(LANE)/cts.log)
+	$(call handoff_level,saimaa_ncc_spare,saimaa_ncc,$(TOP_SPARE_ENV),$(call BASE_MODES,saimaa_ncc),\
+	  --netlist $(LANE_SPARE)/final.v --netlist $(TOP_SPARE)/final.v --top saimaa_ncc \
+	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log)
+	$(call handoff_level,ncc_lane_eco_spare,ncc_lane,$(LANE_ECO_SPARE_ENV),$(call ECO_MODES,ncc_lane),\
+	  --netlist $(LANE_ECO_SPARE)/final.v --top ncc_lane --stitching ncc_lane=$(LANE)/cts.log)
+	$(call handoff_level,saimaa_ncc_eco_spare,saimaa_ncc,$(TOP_ECO_SPARE_ENV),$(call ECO_MODES,saimaa_ncc),\
+	  --netlist $(LANE_ECO_SPARE)/final.v --netlist $(TOP_ECO_SPARE)/final.v --top saimaa_ncc \
+	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log)
+	@ls -l $(addprefix $(HANDOFF)/,ncc_lane_spare saimaa_ncc_spare ncc_lane_eco_spare saimaa_ncc_eco_spare)
+
 # COMMITTED VIEWS
 # The small views of every level, copied from the hand-off for integration and for
 # sign-off's comparison with the views just built. Commit views/ after this target.
 VIEW_LEVELS := ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco ncc_lane_maxnum saimaa_ncc_maxnum \
-  ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum
+  ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum ncc_lane_spare saimaa_ncc_spare ncc_lane_eco_spare saimaa_ncc_eco_spare
 VIEW_FILES = $(1).lef $(1).func.sdc $(1).shift.sdc $(1).scan $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib
 
 .PHONY: views-commit
@@ -660,6 +676,84 @@ checks-maxnum:
 checks-eco-maxnum:
 	$(MAKE) checks LANE=$(LANE_ECO_MAXNUM) TOP=$(TOP_ECO_MAXNUM) TOP_SDC=$(TOP_ECO_SDC) CHECKS=$(BUILD)/checks-eco-maxnum \
 	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log RESET_X_ROOT=$(MAXNUM_SRC)
+
+# RELEASE 1.2: SPARE CELLS
+# Spare groups put into the routed layout of each revision, on the revision's logic.
+# Each level's base database, DEF, SPEF and netlist are copied beside its layout, and
+# base.commit names the commit that the base was built from.
+SPARE_FLOW := flow/common/spare.tcl flow/common/clocks.tcl flow/common/corners.tcl flow/common/checks.tcl \
+  flow/common/parasitics.tcl $(LAYOUT_HOOKS)
+LANE_SPARE := $(BUILD)/ncc_lane_spare
+LANE_ECO_SPARE := $(BUILD)/ncc_lane_eco_spare
+LANE_SPARE_ENV := $(subst $(LANE_MAXNUM),$(LANE_SPARE),$(LANE_MAXNUM_ENV))
+LANE_ECO_SPARE_ENV := $(subst $(LANE_ECO_MAXNUM),$(LANE_ECO_SPARE),$(LANE_ECO_MAXNUM_ENV))
+
+# $(call spare_base,BASE FOLDER,LEVEL FOLDER)
+define spare_base
+	$(call maxnum_base,$(1),$(2))
+	@cmp -s $(1)/synth.v $(2)/synth.v || cp $(1)/synth.v $(2)/synth.v
+	@echo $(BASE_COMMIT) > $(2)/base.commit
+endef
+
+# $(call spare_lane,LEVEL FOLDER,BASE FOLDER,SDC,ENV)
+define spare_lane
+	$(call spare_base,$(2),$(1))
+	$(call stage,$(1)/spare.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(SPARE_FLOW) \
+	  $(3) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/spare.tcl,$(3),\
+	  $(4) $(PNR) -log $(1)/spare.log flow/ncc_lane/spare.tcl > /dev/null \
+	  || { tail -30 $(1)/spare.log; false; })
+	$(call stage,$(1)/final.hash,$(1)/spare.hash flow/common/final.tcl flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
+	  $(4) $(PNR) -log $(1)/final.log flow/ncc_lane/final.tcl > /dev/null \
+	  || { tail -30 $(1)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(1)/final.def -rd out=$(1)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fakeregfile_.*' > $(1)/gds.log 2>&1 || { tail -30 $(1)/gds.log; false; })
+	$(call stage,$(1)/views.hash,$(1)/final.hash flow/ncc_lane/views.tcl,,\
+	  { $(call maxnum_view,$(1),$(4),ss,$(SS_LIBS)); } && { $(call maxnum_view,$(1),$(4),tt,$(TT_LIBS)); } && \
+	  { $(call maxnum_view,$(1),$(4),ff,$(FF_LIBS)); })
+endef
+
+.PHONY: spare-ncc_lane spare-ncc_lane_eco
+spare-ncc_lane: final-ncc_lane
+	$(call spare_lane,$(LANE_SPARE),$(LANE),$(LANE_SDC),$(LANE_SPARE_ENV))
+
+spare-ncc_lane_eco: final-ncc_lane_eco
+	$(call spare_lane,$(LANE_ECO_SPARE),$(LANE_ECO),$(LANE_ECO_SDC),$(LANE_ECO_SPARE_ENV))
+
+# The top's spare stage runs on its revision's routed top, timed with the spare
+# partition's views, whose GDS its own takes in.
+TOP_SPARE := $(BUILD)/saimaa_ncc_spare
+TOP_ECO_SPARE := $(BUILD)/saimaa_ncc_eco_spare
+TOP_SPARE_ENV := $(subst $(TOP_MAXNUM),$(TOP_SPARE),$(subst $(LANE_MAXNUM)/,$(LANE_SPARE)/,$(TOP_MAXNUM_ENV)))
+TOP_ECO_SPARE_ENV := $(subst $(TOP_ECO_MAXNUM),$(TOP_ECO_SPARE),$(subst $(LANE_ECO_MAXNUM)/,$(LANE_ECO_SPARE)/,$(TOP_ECO_MAXNUM_ENV)))
+
+# $(call spare_top,LEVEL FOLDER,BASE FOLDER,ENV,PARTITION FOLDER,SDC)
+define spare_top
+	$(call spare_base,$(2),$(1))
+	$(call stage,$(1)/spare.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(4)/views.hash $(SPARE_FLOW) \
+	  $(5) constraints/common.sdc flow/saimaa_ncc/setup.tcl flow/saimaa_ncc/spare.tcl,$(3),\
+	  $(3) $(PNR) -log $(1)/spare.log flow/saimaa_ncc/spare.tcl > /dev/null || { tail -30 $(1)/spare.log; false; })
+	$(call stage,$(1)/final.hash,$(1)/spare.hash $(4)/final.hash flow/common/final.tcl flow/saimaa_ncc/final.tcl \
+	  scripts/gds_merge.py,,\
+	  $(3) $(PNR) -log $(1)/final.log flow/saimaa_ncc/final.tcl > /dev/null || { tail -30 $(1)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(1)/final.def -rd out=$(1)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call top_maxnum_libs,$(4),$(TOP_MACRO_LEFS))" \
+	  -rd gds="$(CELL_GDS) $(4)/final.gds" \
+	  -rd allow_empty='fake(regfile|ram7)_.*' > $(1)/gds.log 2>&1 || { tail -30 $(1)/gds.log; false; })
+	$(call stage,$(1)/views.hash,$(1)/final.hash flow/saimaa_ncc/views.tcl,,\
+	  { $(call maxnum_top_view,$(1),$(3),ss,$(SS_LIBS),$(call top_maxnum_libs,$(4),$(TOP_MACRO_LIBS))); } && \
+	  { $(call maxnum_top_view,$(1),$(3),tt,$(TT_LIBS),$(call top_maxnum_libs,$(4),$(TOP_MACRO_TT_LIBS))); } && \
+	  { $(call maxnum_top_view,$(1),$(3),ff,$(FF_LIBS),$(call top_maxnum_libs,$(4),$(TOP_MACRO_FF_LIBS))); })
+endef
+
+.PHONY: spare-saimaa_ncc spare-saimaa_ncc_eco spare
+spare-saimaa_ncc: spare-ncc_lane final-saimaa_ncc
+	$(call spare_top,$(TOP_SPARE),$(TOP),$(TOP_SPARE_ENV),$(LANE_SPARE),$(TOP_SDC))
+
+spare-saimaa_ncc_eco: spare-ncc_lane_eco final-saimaa_ncc_eco
+	$(call spare_top,$(TOP_ECO_SPARE),$(TOP_ECO),$(TOP_ECO_SPARE_ENV),$(LANE_ECO_SPARE),$(TOP_ECO_SDC))
+
+spare: spare-saimaa_ncc spare-saimaa_ncc_eco
 
 # RELEASE 1.0 LAYOUTS
 # runs/release-1.0-layouts.sha256 holds the final DEF and GDS of the four 1.0 levels

@@ -1,0 +1,89 @@
+include = "signoff/ncc_lane_eco_spare.limits.toml"
+design = "designs/ncc_lane_eco_spare.json"
+
+[files]
+synth = "build/ncc_lane_eco_spare/synth.v"
+def = "build/ncc_lane_eco_spare/final.def"
+gds = "build/ncc_lane_eco_spare/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Macros of the top level, which the top's bench also simulates
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# The shift mode is the base revision's.
+[[mode]]
+name = "func"
+sdc = ["constraints/ncc_lane_eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncc_lane.shift.sdc"]
+
+# SPARE CELLS
+# The spare stage starts from the revision's routed partition, which make copies to
+# base.def beside the layout. It adds the spare groups and their tie and clock nets
+# and moves or resizes no cell of the revision.
+[frozen]
+start = "build/ncc_lane_eco_spare/base.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = ["spare_*"]
+reason = "the spare groups (logic spares, a scan flop and tie cells each) and the clock buffer that feeds each spare flop from its leaf, all named spare_*; the spare flops are the clock tree's only new sinks"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronous from the top, so it has no reset synchronizer or test mux of its own; the pin stays on the planned pin list for the test controls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PARTITION PORT BUDGETS
+# The project's own, derived at 0.888 ns from the routed top's wires in the
+# specification (Port budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# COMMITTED VIEWS
+# views/ is copied from the hand-off by make views-commit. The hand-off also holds the
+# GDS, netlist and SPEF, which are not committed, so each kind of view is named alone.
+[[rebuilt]]
+committed = "views/ncc_lane_eco_spare/*.lef"
+built = "build/handoff/ncc_lane_eco_spare/*.lef"
+
+[[rebuilt]]
+committed = "views/ncc_lane_eco_spare/*.lib"
+built = "build/handoff/ncc_lane_eco_spare/*.lib"
+
+[[rebuilt]]
+committed = "views/ncc_lane_eco_spare/*.sdc"
+built = "build/handoff/ncc_lane_eco_spare/*.sdc"
+
+[[rebuilt]]
+committed = "views/ncc_lane_eco_spare/*.scan"
+built = "build/handoff/ncc_lane_eco_spare/*.scan"

@@ -1,0 +1,88 @@
+include = "signoff/ncc_lane_spare.limits.toml"
+design = "designs/ncc_lane_spare.json"
+
+[files]
+synth = "build/ncc_lane_spare/synth.v"
+def = "build/ncc_lane_spare/final.def"
+gds = "build/ncc_lane_spare/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Macros of the top level, which the top's bench also simulates
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncc_lane.shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronous from the top, so it has no reset synchronizer or test mux of its own; the pin stays on the planned pin list for the test controls"
+
+# SPARE CELLS
+# The spare stage starts from the revision's routed partition, which make copies to
+# base.def beside the layout. It adds the spare groups and their tie and clock nets
+# and moves or resizes no cell of the revision.
+[frozen]
+start = "build/ncc_lane_spare/base.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = ["spare_*"]
+reason = "the spare groups (logic spares, a scan flop and tie cells each) and the clock buffer that feeds each spare flop from its leaf, all named spare_*; the spare flops are the clock tree's only new sinks"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PARTITION PORT BUDGETS
+# The project's own, derived in the specification (Partition port budgets): inputs
+# arrive by 55% of the period and outputs leave within 35%.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5088]
+output_ns = [0.0, 0.6012]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# COMMITTED VIEWS
+# views/ is copied from the hand-off by make views-commit. The hand-off also holds the
+# GDS, netlist and SPEF, which are not committed, so each kind of view is named alone.
+[[rebuilt]]
+committed = "views/ncc_lane_spare/*.lef"
+built = "build/handoff/ncc_lane_spare/*.lef"
+
+[[rebuilt]]
+committed = "views/ncc_lane_spare/*.lib"
+built = "build/handoff/ncc_lane_spare/*.lib"
+
+[[rebuilt]]
+committed = "views/ncc_lane_spare/*.sdc"
+built = "build/handoff/ncc_lane_spare/*.sdc"
+
+[[rebuilt]]
+committed = "views/ncc_lane_spare/*.scan"
+built = "build/handoff/ncc_lane_spare/*.scan"
