@@ -724,6 +724,100 @@ The 1.0 levels stay buildable and unchanged. They are rebuilt and judged from th
 Neither revision's layouts carry spare cells. Release 1.1 is made on the routed databases before
 any masks, and a functional change after masks would need every layer.
 
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 adds spare cells to the routed layouts of both revisions, on the logic of release 1.0,
+and proves them by making release 1.1's change again with spares and metal alone. The spare levels
+keep every cell of their revision where it stands, so their base layers are the revision's plus the
+spares.
+
+Spare group
+~~~~~~~~~~~
+
+Each group holds 16 logic cells, one scan flop and a tie cell of each polarity. The logic cells are
+the small RVT gates that a late fix most often needs, plus LVT copies of a NAND2 and an AO21 for
+inputs that arrive late. The mix was set by mapping release 1.1's patch gate by gate. Its 43 gates
+use AND2, NAND3, NAND2, AND3, OA22, AO32, OA21, AO21, AO31 and INV. AO31, AO32 and OA22 are made
+from an AND2, an AND3 or an AO21 wired as an OR2 in front of an AO21 or OA21, so one adder's three
+points take about 13 spares, mostly AO21 and AND2. Against a plain mix of two NAND2, two NOR2, an
+AND2, an AO21 and an AOI21 with the rest below, the group trades the second RVT NAND2, the second
+NOR2 and the AOI21 for a second AND2, an AND3 and a second RVT AO21.
+
+=========  ========================  =====  ======
+Cell       Type                      Count  Inputs
+=========  ========================  =====  ======
+inverter   ``INVx2`` RVT             2      TIELO
+buffer     ``BUFx2`` RVT             1      TIELO
+NAND2      ``NAND2x1`` RVT, LVT      1, 1   TIELO
+NAND3      ``NAND3x1`` RVT           1      TIELO
+NOR2       ``NOR2x1`` RVT            1      TIEHI
+AND2       ``AND2x2`` RVT            2      TIELO
+AND3       ``AND3x1`` RVT            1      TIELO
+AO21       ``AO21x1`` RVT, LVT       2, 1   TIEHI
+OA21       ``OA21x2`` RVT            1      TIEHI
+AOI22      ``AOI22x1`` RVT           1      TIEHI
+XOR2       ``XOR2x1`` RVT            1      TIELO
+scan flop  ``SDFHx1`` LVT            1      TIELO
+tie cells  ``TIELOx1``, ``TIEHIx1``  1, 1   none
+=========  ========================  =====  ======
+
+- The inverters and the buffer are x2, so that one can drive a split load over a few tens of µm.
+  The other gates have the smallest drive of their type that the flow may use.
+- OR-type gates rest on TIEHI, so an AO21 can serve as an OR2 with its A2 left where it is.
+- Outputs are open, and every spare is ``dont_touch`` and named ``spare_<group>_<cell>``.
+- The flop is the type that scan insertion uses, with data, scan data and scan enable on TIELO. It
+  is on no scan chain. Its clock comes from the nearest ungated ``core_clk`` leaf through a
+  ``BUFx2`` SLVT of its own (``spare_<group>_clktap``) placed beside that leaf's nearest clock
+  pin. Wired straight to the leaf, up to 60 µm away, the flops cost the partition 3.8 ps of hold at
+  FF in the first trial. Leaves that launch paths within 12 ps of the level's worst setup slack
+  take no spare flop, and each further flop on a leaf counts as 40 µm farther.
+
+Grid
+~~~~
+
+One group stands at each point of a uniform grid of about 15 x 15 µm over the standard-cell rows,
+and is legalized into free sites around the point with every existing cell locked. A point inside
+a macro or partition, or within its 1.08 µm halo, takes no group.
+
+=========  ===================================================  ======  =====  =========
+Level      Regions                                              Grid    Cells  Area
+=========  ===================================================  ======  =====  =========
+partition  datapath between the buffer macros, 106.5 x 71.8 µm  7 x 5   700    73.0 µm2
+top        hub (two boxes) and the three 12 µm channels         73 pts  1,460  152.2 µm2
+=========  ===================================================  ======  =====  =========
+
+The partition has 35 groups, 2.6% of its standard cells, and its utilization rises from 53.3% to
+54.1%. The top has 73 groups (45 points in the west hub less its macros, 18 in the east hub, 5 in
+the channel west of ``u_lane1`` and 9 in each channel between stacked partitions), 3.3% of its own
+standard cells. Counts include the clock buffers of the spare flops. In the partition three cells of
+one group (g14) landed 5.1 to 5.3 µm from their grid point, the rest within 5 µm.
+
+Levels of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ======================================================================  ====  ========
+Level                            Start                                                                   Func  Period
+===============================  ======================================================================  ====  ========
+``ncc_lane_spare``               routed ``ncc_lane``                                                     1.0   0.925 ns
+``saimaa_ncc_spare``             routed ``saimaa_ncc``, reading ``ncc_lane_spare``                       1.0   0.925 ns
+``ncc_lane_eco_spare``           routed ``ncc_lane_eco``                                                 1.0   0.888 ns
+``saimaa_ncc_eco_spare``         routed ``saimaa_ncc_eco``, reading ``ncc_lane_eco_spare``               1.0   0.888 ns
+``ncc_lane_spare_maxnum``        routed ``ncc_lane_spare``, metal only                                   1.1   0.925 ns
+``saimaa_ncc_spare_maxnum``      routed ``saimaa_ncc_spare``, reading ``ncc_lane_spare_maxnum``          1.1   0.925 ns
+``ncc_lane_eco_spare_maxnum``    routed ``ncc_lane_eco_spare``, metal only                               1.1   0.888 ns
+``saimaa_ncc_eco_spare_maxnum``  routed ``saimaa_ncc_eco_spare``, reading ``ncc_lane_eco_spare_maxnum``  1.1   0.888 ns
+===============================  ======================================================================  ====  ========
+
+- Each level carries its revision's locked limits under its own name.
+- A spare level's ``[frozen]`` table starts at the revision's routed layout and keeps ports, pins,
+  pin order, outline, clock tree, logic and placement, with ``spare_*`` under ``except``. The
+  partition's abstract equals its revision's, and setup and hold at every corner stay within 1 ps
+  of the revision's unless the record names the path and its cause.
+- A metal-only level adds, removes, resizes and moves no cell. Its ``[frozen]`` table starts at the
+  spare level's routed layout and also keeps ``base_layers``, and lists under ``layers`` the masks
+  that the change must not touch.
+
 Verification
 ------------
 

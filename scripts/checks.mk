@@ -24,7 +24,7 @@ checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilizatio
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
   case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows \
-  case-maxnum-released case-maxnum-cones
+  case-maxnum-released case-maxnum-cones case-spare-map
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
@@ -190,3 +190,18 @@ case-drc-windows:
 	@rm -rf $(CHECKS)/case-drc-windows && mkdir -p $(CHECKS)/case-drc-windows/drc
 	scripts/expect_failure.sh drc-windows ': no DRC windows FAIL$$' \
 	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(CHECKS)/case-drc-windows
+
+# SPARE MAP
+# A spare input that is not on the tie net the inventory gives, and a gate type that no
+# spare or decomposition makes, must each stop the map.
+.PHONY: case-spare-map
+case-spare-map:
+	@mkdir -p $(CHECKS)/case-spare-map
+	scripts/expect_failure.sh spare-map-tie 'spare_g00_and2_0/B is on spare_g00_lo, the inventory gives spare_g00_hi FAIL$$' \
+	  $(PYTHON) scripts/spare_map.py --plan tests/cases/spare_map_case.tcl --spares tests/cases/spare_map_tie.json \
+	  --def tests/cases/spare_map_case.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --out-change $(CHECKS)/case-spare-map/change.json --out-record $(CHECKS)/case-spare-map/record.json
+	scripts/expect_failure.sh spare-map-type 'no realisation from spares for XNOR2x1 .* FAIL$$' \
+	  $(PYTHON) scripts/spare_map.py --plan tests/cases/spare_map_xnor.tcl --spares tests/cases/spare_map_case.json \
+	  --def tests/cases/spare_map_case.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --out-change $(CHECKS)/case-spare-map/change.json --out-record $(CHECKS)/case-spare-map/record.json
