@@ -681,12 +681,31 @@ checks-eco-maxnum:
 # Spare groups put into the routed layout of each revision, on the revision's logic.
 # Each level's base database, DEF, SPEF and netlist are copied beside its layout, and
 # base.commit names the commit that the base was built from.
-SPARE_FLOW := flow/common/spare.tcl flow/common/clocks.tcl flow/common/corners.tcl flow/common/checks.tcl \
+SPARE_FLOW := flow/common/spare.tcl flow/common/spare_common.tcl flow/common/spare_finish.tcl flow/common/clocks.tcl flow/common/corners.tcl flow/common/checks.tcl \
   flow/common/parasitics.tcl $(LAYOUT_HOOKS)
 LANE_SPARE := $(BUILD)/ncc_lane_spare
 LANE_ECO_SPARE := $(BUILD)/ncc_lane_eco_spare
 LANE_SPARE_ENV := $(subst $(LANE_MAXNUM),$(LANE_SPARE),$(LANE_MAXNUM_ENV))
 LANE_ECO_SPARE_ENV := $(subst $(LANE_ECO_MAXNUM),$(LANE_ECO_SPARE),$(LANE_ECO_MAXNUM_ENV))
+
+# The held-net route of the metal-only change, also used for the spare levels' tie nets:
+# scripts/metal_eco.py patches the DEF, the layout tool routes the changed nets with
+# every other wire held, and the result is spliced and checked.
+METAL_FLOW := scripts/metal_eco.py flow/common/metal_route.tcl flow/common/physical.tcl
+# $(call metal_route,WORK FOLDER,BASE DEF,CHANGE,LAYERS,MACRO LEFS)
+define metal_route
+	$(PYTHON) scripts/metal_eco.py validate --def $(2) --change $(3) && \
+	BUILD_DIR=$(1) MACRO_LEFS="$(5)" METAL_STEP=pins METAL_BASE_DEF=$(2) \
+	  $(PNR) -log $(1)/pins.log flow/common/metal_route.tcl > /dev/null || { tail -30 $(1)/pins.log; false; } && \
+	$(PYTHON) scripts/metal_eco.py patch --def $(2) --change $(3) --pins $(1)/pins.json --layers "$(4)" --out $(1) && \
+	BUILD_DIR=$(1) MACRO_LEFS="$(5)" METAL_STEP=route METAL_LAYERS="$(4)" \
+	  $(PNR) -log $(1)/route.log flow/common/metal_route.tcl > /dev/null || { tail -30 $(1)/route.log; false; } && \
+	$(PYTHON) scripts/metal_eco.py splice --out $(1) && \
+	BUILD_DIR=$(1) MACRO_LEFS="$(5)" METAL_STEP=check \
+	  $(PNR) -log $(1)/check.log flow/common/metal_route.tcl > /dev/null || { tail -30 $(1)/check.log; false; } && \
+	$(PYTHON) scripts/metal_eco.py check --def $(2) --change $(3) --pins $(1)/pins.json --layers "$(4)" \
+	  --result $(1)/final.def --figures $(1)/check.figures --report $(1)/metal.rpt --record $(1)/patch.json
+endef
 
 # $(call spare_base,BASE FOLDER,LEVEL FOLDER)
 define spare_base
@@ -698,10 +717,15 @@ endef
 # $(call spare_lane,LEVEL FOLDER,BASE FOLDER,SDC,ENV)
 define spare_lane
 	$(call spare_base,$(2),$(1))
-	$(call stage,$(1)/spare.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(SPARE_FLOW) \
-	  $(3) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/spare.tcl,$(3),\
+	@mkdir -p $(1)/ties
+	$(call stage,$(1)/spare.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(SPARE_FLOW) $(METAL_FLOW) \
+	  $(3) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/spare.tcl flow/ncc_lane/spare_finish.tcl,$(3),\
 	  $(4) $(PNR) -log $(1)/spare.log flow/ncc_lane/spare.tcl > /dev/null \
-	  || { tail -30 $(1)/spare.log; false; })
+	  || { tail -30 $(1)/spare.log; false; } && \
+	  { $(call metal_route,$(1)/ties,$(1)/spare_placed.def,$(1)/ties.json,M2 M3,$(LANE_MACRO_LEFS)); } \
+	  > $(1)/ties.log 2>&1 || { tail -20 $(1)/ties.log; false; } && \
+	  $(4) $(PNR) -log $(1)/spare_finish.log flow/ncc_lane/spare_finish.tcl > /dev/null \
+	  || { tail -30 $(1)/spare_finish.log; false; })
 	$(call stage,$(1)/final.hash,$(1)/spare.hash flow/common/final.tcl flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
 	  $(4) $(PNR) -log $(1)/final.log flow/ncc_lane/final.tcl > /dev/null \
 	  || { tail -30 $(1)/final.log; false; }; \
@@ -730,9 +754,14 @@ TOP_ECO_SPARE_ENV := $(subst $(TOP_ECO_MAXNUM),$(TOP_ECO_SPARE),$(subst $(LANE_E
 # $(call spare_top,LEVEL FOLDER,BASE FOLDER,ENV,PARTITION FOLDER,SDC)
 define spare_top
 	$(call spare_base,$(2),$(1))
-	$(call stage,$(1)/spare.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(4)/views.hash $(SPARE_FLOW) \
-	  $(5) constraints/common.sdc flow/saimaa_ncc/setup.tcl flow/saimaa_ncc/spare.tcl,$(3),\
-	  $(3) $(PNR) -log $(1)/spare.log flow/saimaa_ncc/spare.tcl > /dev/null || { tail -30 $(1)/spare.log; false; })
+	@mkdir -p $(1)/ties
+	$(call stage,$(1)/spare.hash,$(addprefix $(1)/base.,odb ss.spef ff.spef) $(4)/views.hash $(SPARE_FLOW) $(METAL_FLOW) \
+	  $(5) constraints/common.sdc flow/saimaa_ncc/setup.tcl flow/saimaa_ncc/spare.tcl flow/saimaa_ncc/spare_finish.tcl,$(3),\
+	  $(3) $(PNR) -log $(1)/spare.log flow/saimaa_ncc/spare.tcl > /dev/null || { tail -30 $(1)/spare.log; false; } && \
+	  { $(call metal_route,$(1)/ties,$(1)/spare_placed.def,$(1)/ties.json,M2 M3,$(call top_maxnum_libs,$(4),$(TOP_MACRO_LEFS))); } \
+	  > $(1)/ties.log 2>&1 || { tail -20 $(1)/ties.log; false; } && \
+	  $(3) $(PNR) -log $(1)/spare_finish.log flow/saimaa_ncc/spare_finish.tcl > /dev/null \
+	  || { tail -30 $(1)/spare_finish.log; false; })
 	$(call stage,$(1)/final.hash,$(1)/spare.hash $(4)/final.hash flow/common/final.tcl flow/saimaa_ncc/final.tcl \
 	  scripts/gds_merge.py,,\
 	  $(3) $(PNR) -log $(1)/final.log flow/saimaa_ncc/final.tcl > /dev/null || { tail -30 $(1)/final.log; false; }; \
@@ -754,6 +783,72 @@ spare-saimaa_ncc_eco: spare-ncc_lane_eco final-saimaa_ncc_eco
 	$(call spare_top,$(TOP_ECO_SPARE),$(TOP_ECO),$(TOP_ECO_SPARE_ENV),$(LANE_ECO_SPARE),$(TOP_ECO_SDC))
 
 spare: spare-saimaa_ncc spare-saimaa_ncc_eco
+
+# RELEASE 1.2: RELEASE 1.1'S CHANGE IN METAL LAYERS ONLY
+# The patch that scripts/eco_nets.py plans for release 1.1, mapped onto free spares of the
+# spare partition by scripts/spare_map.py and routed on the allowed layers alone, with
+# every other wire held. METAL_LAYERS lists the routing layers that the change may use.
+METAL_LAYERS ?= M2 M3
+LANE_SPARE_MAXNUM := $(BUILD)/ncc_lane_spare_maxnum
+LANE_ECO_SPARE_MAXNUM := $(BUILD)/ncc_lane_eco_spare_maxnum
+LANE_SPARE_MAXNUM_ENV := $(subst $(LANE_MAXNUM),$(LANE_SPARE_MAXNUM),$(LANE_MAXNUM_ENV))
+LANE_ECO_SPARE_MAXNUM_ENV := $(subst $(LANE_ECO_MAXNUM),$(LANE_ECO_SPARE_MAXNUM),$(LANE_ECO_MAXNUM_ENV))
+
+
+# $(call metal_lane,LEVEL FOLDER,SPARE FOLDER,ENV,RELEASE 1.1 FOLDER,SDC)
+# The map weighs each net's wire by the slack that the same net had in release 1.1's
+# functional ECO of the revision.
+define metal_lane
+	$(call maxnum_base,$(2),$(1))
+	@cmp -s $(LANE_MAXNUM)/synth.v $(1)/synth.v || cp $(LANE_MAXNUM)/synth.v $(1)/synth.v
+	$(call stage,$(1)/plan.hash,$(1)/base.v $(LANE)/stages/read.v scripts/eco_nets.py,$(MAXNUM_SIGNALS) $(MAXNUM_REDUCED) $(MAXNUM_ADDERS),\
+	  $(call maxnum_plan,$(1)))
+	$(call stage,$(1)/slacks.hash,$(1)/plan.hash $(4)/final.hash scripts/net_slack.tcl $(5),,\
+	  sed -n 's/^maxnum_cell [^ ]* [^ ]* {\([^}]*\)} \([^ ]*\) .*/\1 \2/p; s/^maxnum_rewire {[^}]*} [^ ]* \([^ ]*\) \([^ ]*\)$$/\1 \2/p' \
+	  $(1)/plan.tcl | tr ' ' '\n' | grep -E '^(_|net|maxnum|remap|rebuffer)' | sort -u > $(1)/slack_nets.txt && \
+	  LIBS="$(SS_LIBS) $(LANE_MACRO_LIBS)" NETLIST=$(4)/final.v SPEF=$(4)/final.ss.spef SDC="$(5)" \
+	  NETS=$(1)/slack_nets.txt OUT=$(1)/slacks.txt sta -no_init -no_splash -exit scripts/net_slack.tcl > $(1)/slacks.log 2>&1 \
+	  && grep -q "^NET SLACK END" $(1)/slacks.log || { tail -20 $(1)/slacks.log; false; })
+	$(call stage,$(1)/map.hash,$(1)/plan.hash $(1)/slacks.hash $(1)/base.def $(2)/spares.json scripts/spare_map.py,,\
+	  $(PYTHON) scripts/spare_map.py --plan $(1)/plan.tcl --spares $(2)/spares.json --def $(1)/base.def \
+	  --slacks $(1)/slacks.txt --out-change $(1)/change.json --out-record $(1)/record.json --report $(1)/map.txt \
+	  > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; false; })
+	@mkdir -p $(1)/metal
+	$(call stage,$(1)/metal.hash,$(1)/map.hash $(METAL_FLOW),$(METAL_LAYERS),\
+	  { $(call metal_route,$(1)/metal,$(1)/base.def,$(1)/change.json,$(METAL_LAYERS),$(LANE_MACRO_LEFS)); } > $(1)/metal.log 2>&1 \
+	  || { tail -20 $(1)/metal.log; false; })
+	$(call stage,$(1)/eco.hash,$(1)/metal.hash flow/ncc_lane/metal.tcl flow/common/corners.tcl flow/ncc_lane/setup.tcl,$(3),\
+	  $(3) METAL_DEF=$(1)/metal/final.def $(PNR) -log $(1)/eco.log flow/ncc_lane/metal.tcl > /dev/null \
+	  || { tail -30 $(1)/eco.log; false; })
+	$(call stage,$(1)/final.hash,$(1)/eco.hash flow/common/final.tcl flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
+	  $(3) $(PNR) -log $(1)/final.log flow/ncc_lane/final.tcl > /dev/null \
+	  || { tail -30 $(1)/final.log; false; }; \
+	  $(GDS_MERGE) -rd def=$(1)/final.def -rd out=$(1)/final.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fakeregfile_.*' > $(1)/gds.log 2>&1 || { tail -30 $(1)/gds.log; false; })
+	$(call stage,$(1)/views.hash,$(1)/final.hash flow/ncc_lane/views.tcl,,\
+	  { $(call maxnum_view,$(1),$(3),ss,$(SS_LIBS)); } && { $(call maxnum_view,$(1),$(3),tt,$(TT_LIBS)); } && \
+	  { $(call maxnum_view,$(1),$(3),ff,$(FF_LIBS)); })
+endef
+
+.PHONY: metal-ncc_lane metal-ncc_lane_eco
+metal-ncc_lane: spare-ncc_lane maxnum-ncc_lane
+	$(call metal_lane,$(LANE_SPARE_MAXNUM),$(LANE_SPARE),$(LANE_SPARE_MAXNUM_ENV),$(LANE_MAXNUM),$(LANE_SDC))
+
+metal-ncc_lane_eco: spare-ncc_lane_eco maxnum-ncc_lane_eco
+	$(call metal_lane,$(LANE_ECO_SPARE_MAXNUM),$(LANE_ECO_SPARE),$(LANE_ECO_SPARE_MAXNUM_ENV),$(LANE_ECO_MAXNUM),$(LANE_ECO_SDC))
+
+# OWN CHECKS OF THE SPARE LEVELS
+# The spare levels keep the chains of their revisions, whose stitching the base's
+# clock-tree logs hold.
+.PHONY: checks-spare checks-eco-spare
+checks-spare:
+	$(MAKE) checks LANE=$(LANE_SPARE) TOP=$(TOP_SPARE) CHECKS=$(BUILD)/checks-spare \
+	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log
+
+checks-eco-spare:
+	$(MAKE) checks LANE=$(LANE_ECO_SPARE) TOP=$(TOP_ECO_SPARE) TOP_SDC=$(TOP_ECO_SDC) CHECKS=$(BUILD)/checks-eco-spare \
+	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log
 
 # RELEASE 1.0 LAYOUTS
 # runs/release-1.0-layouts.sha256 holds the final DEF and GDS of the four 1.0 levels

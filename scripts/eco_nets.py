@@ -240,8 +240,10 @@ def netlist_circuit(path, functions):
             continue
         base = re.sub(r'_ASAP7_75t_\w+$', '', cell)
         if base.startswith('SDFH') or base.startswith('DFF'):
+            # A spare flop's output is open.
             output = 'QN' if 'QN' in pins else 'Q'
-            circuit.leaves[pins[output][0]] = (register_name(name), output == 'QN')
+            if output in pins:
+                circuit.leaves[pins[output][0]] = (register_name(name), output == 'QN')
             continue
         if base.startswith('TIEHI') or base.startswith('TIELO'):
             for net in pins.values():

@@ -1,4 +1,5 @@
 import argparse
+import copy
 import itertools
 import json
 import os
@@ -557,22 +558,64 @@ def build_edges(gates, by_output):
     return fixed, variable
 
 
+# TIMING WEIGHTS
+# Each net's wire counts in the objective by how little slack the same net had in the
+# functional ECO of release 1.1, where the patch stood at its drivers. A net with the
+# floor or more counts once; one with no slack counts 1 + scale times.
+def read_slacks(path):
+    slacks = {}
+    if path is None:
+        return slacks
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[0] != "NET":
+                raise MapError(f"{path}:{number}: unparsed line: {line.strip()}")
+            try:
+                slacks[fields[1]] = float(fields[2])
+            except ValueError:
+                raise MapError(f"{path}:{number}: slack is not a number: {line.strip()}")
+    return slacks
+
+
+def edge_net(label):
+    """The net of an edge label: 'NET from DRIVER', 'NET to GATE or INSTANCE', or
+    'GATE@k' for a net inside a decomposition, which takes the gate output's slack."""
+    if "@" in label and " " not in label:
+        return label.split("@")[0] + "_y"
+    return label.split()[0]
+
+
+def net_weights(slacks, floor, scale):
+    def weight(label):
+        net = edge_net(label)
+        if re.fullmatch(r".*_\d+", net) and net not in slacks:
+            net = re.sub(r"_\d+$", "_y", net)
+        slack = slacks.get(net)
+        if slack is None:
+            return 1.0
+        return 1.0 + scale * max(0.0, (floor - slack) / floor)
+    return weight
+
+
 # MODEL
-def write_model(path, gates, roles, fixed, variable):
+def write_model(path, gates, roles, fixed, variable, weight):
     names, cost = {}, {}
     for key, role in roles.items():
         for spare in role["candidates"]:
             variable_name = f"x{len(names)}"
             names[(key, spare["name"])] = variable_name
             cost[variable_name] = penalty(role, spare)
-    for key, place, _ in fixed:
+    for key, place, label in fixed:
         for spare in roles[key]["candidates"]:
-            cost[names[(key, spare["name"])]] += distance(place, (spare["x"], spare["y"]))
+            cost[names[(key, spare["name"])]] += weight(label) * distance(place, (spare["x"], spare["y"]))
 
     choices = {}
     lines = ["Minimize", " wire:"]
     terms = [f"{value:.6f} {name}" for name, value in cost.items() if value]
-    terms += [f"d{axis}{index}" for index in range(len(variable)) for axis in "xy"]
+    terms += [f"{weight(variable[index][2]):.6f} d{axis}{index}" for index in range(len(variable)) for axis in "xy"]
     lines += [" + " + " + ".join(terms[start:start + 8]) for start in range(0, len(terms), 8)]
     lines.append("Subject To")
     for gate in gates:
@@ -676,14 +719,14 @@ def read_assignment(result, gates, roles, names, choices):
     return spare_of
 
 
-def model_cost(roles, fixed, variable, spare_of):
+def model_cost(roles, fixed, variable, spare_of, weight):
     total = 0.0
     for key, spare in spare_of.items():
         total += penalty(roles[key], spare)
-    for key, place, _ in fixed:
+    for key, place, label in fixed:
         if key in spare_of:
-            total += distance(place, (spare_of[key]["x"], spare_of[key]["y"]))
-    for first, second, _ in variable:
+            total += weight(label) * distance(place, (spare_of[key]["x"], spare_of[key]["y"]))
+    for first, second, label in variable:
         ends = []
         for keys in (first, second):
             chosen = [spare_of[key] for key in keys if key in spare_of]
@@ -691,7 +734,7 @@ def model_cost(roles, fixed, variable, spare_of):
                 raise MapError(f"edge end {keys} has {len(chosen)} spares")
             ends.append(chosen)
         if ends[0] and ends[1]:
-            total += distance((ends[0][0]["x"], ends[0][0]["y"]), (ends[1][0]["x"], ends[1][0]["y"]))
+            total += weight(label) * distance((ends[0][0]["x"], ends[0][0]["y"]), (ends[1][0]["x"], ends[1][0]["y"]))
         elif ends[0] or ends[1]:
             raise MapError("an edge of the model has one end only")
     return total
@@ -718,6 +761,69 @@ def build_change(gates, rewires, spare_of, level):
     for rewire in rewires:
         connections.append({key: rewire[key] for key in ("inst", "pin", "from", "to")})
     return {"level": level, "new_nets": new_nets, "connections": connections, "gates": used}
+
+
+# DRIVER SWAP
+# Where every sink of an old net moves to one patch output, the old wire is kept for
+# the patch output and only the old driver is cut off it: the driver gets a short new
+# net to the spares that read the old function. The wire to the sinks then stays as it
+# is, on whatever layers it uses, and no branch of it needs pruning. The net names
+# follow the wires, so the old net's name carries the patch output.
+def swap_drivers(change, layout):
+    moved = {}
+    for connection in change["connections"]:
+        if connection["from"] and connection["to"] in change["new_nets"] and \
+                not connection["inst"].startswith("spare_"):
+            moved.setdefault(connection["from"], []).append(connection)
+    swaps = []
+    for old, rewires in sorted(moved.items()):
+        targets = {connection["to"] for connection in rewires}
+        if len(targets) != 1:
+            continue
+        target = targets.pop()
+        label, _ = layout.driver(old)
+        if label.startswith("PIN "):
+            continue
+        driver = tuple(label.rsplit("/", 1))
+        sinks = {pin for pin in layout.design["nets"][old] if pin != driver}
+        if sinks != {(connection["inst"], connection["pin"]) for connection in rewires}:
+            continue
+        source = target[:-2] + "_old" if target.endswith("_y") else target + "_old"
+        if source in layout.design["nets"] or source in change["new_nets"]:
+            raise MapError(f"driver swap: net {source} already exists")
+        rename = {old: source, target: old}
+        connections = []
+        for connection in change["connections"]:
+            if connection in rewires:
+                continue
+            connections.append(dict(connection, to=rename.get(connection["to"], connection["to"])))
+        connections.append({"inst": driver[0], "pin": driver[1], "from": old, "to": source})
+        change["connections"] = connections
+        change["new_nets"] = [source if net == target else net for net in change["new_nets"]]
+        swaps.append({"old_net": old, "patch_output": target, "carried_by": old, "old_function_on": source,
+                      "driver": label, "sinks_kept_on_wire": len(sinks)})
+    change["swaps"] = swaps
+    return swaps
+
+
+# Pins of every net before and after, with the swaps undone by name, must match the
+# change as mapped, so the swaps alter names and wires only.
+def check_swaps(plain, swapped, layout):
+    def nets_after(change):
+        pins = {name: set(connections) for name, connections in layout.design["nets"].items()}
+        for connection in change["connections"]:
+            key = (connection["inst"], connection["pin"])
+            if connection["from"]:
+                pins[connection["from"]].discard(key)
+            pins.setdefault(connection["to"], set()).add(key)
+        return {name: frozenset(keys) for name, keys in pins.items() if keys}
+    names = {}
+    for swap in swapped["swaps"]:
+        names[swap["carried_by"]] = swap["patch_output"]
+        names[swap["old_function_on"]] = swap["old_net"]
+    after = {names.get(name, name): keys for name, keys in nets_after(swapped).items()}
+    if after != nets_after(plain):
+        raise MapError("driver swap: the swapped change does not connect the same pins")
 
 
 # CHANGE CHECK
@@ -948,6 +1054,7 @@ def run(arguments):
     layout = Layout(read_def(arguments.layout), read_lefs(arguments.lef or default_lefs()), arguments.layout)
     inventory = read_inventory(arguments.spares, layout)
     by_output, points = build_patch(gates, rewires, layout)
+    weight = net_weights(read_slacks(arguments.slacks), arguments.slack_floor, arguments.slack_scale)
     if not os.path.exists(arguments.solver):
         raise MapError(f"no solver at {arguments.solver}")
 
@@ -959,7 +1066,7 @@ def run(arguments):
             roles, stuck = build_roles(gates, inventory, count)
             if roles is not None:
                 fixed, variable = build_edges(gates, by_output)
-                names, choices = write_model(os.path.join(scratch, "model.lp"), gates, roles, fixed, variable)
+                names, choices = write_model(os.path.join(scratch, "model.lp"), gates, roles, fixed, variable, weight)
                 result = solve(arguments.solver, scratch, arguments.time_limit)
                 if result["values"] is not None:
                     break
@@ -973,7 +1080,7 @@ def run(arguments):
             count = min(2 * count, len(inventory["groups"]))
 
     spare_of = read_assignment(result, gates, roles, names, choices)
-    cost = model_cost(roles, fixed, variable, spare_of)
+    cost = model_cost(roles, fixed, variable, spare_of, weight)
     tolerance = 1e-3 * max(1.0, cost)
     if cost > result["objective"] + tolerance or (
             result["status"].endswith("[optimal solution found]") and result["objective"] > cost + tolerance):
@@ -983,14 +1090,20 @@ def run(arguments):
     state, drivers = check_change(change, gates, inventory, layout)
     nets = patch_nets(change, state, drivers, inventory, layout)
     wire = sum(distance(entry["driver"][1], place) for entry in nets.values() for _, place in entry["sinks"].values())
+    weighted = sum(weight(net) * distance(entry["driver"][1], place)
+                   for net, entry in nets.items() for _, place in entry["sinks"].values())
     penalties = sum(penalty(roles[key], spare) for key, spare in spare_of.items())
-    if abs(wire + penalties - cost) > tolerance:
-        raise MapError(f"wire of the change {wire:.3f} um, the model gave {cost - penalties:.3f} um")
+    if abs(weighted + penalties - cost) > tolerance:
+        raise MapError(f"weighted wire of the change {weighted:.3f} um, the model gave {cost - penalties:.3f} um")
 
     solver = {"path": arguments.solver, "status": result["status"], "objective": rounded(result["objective"]),
               "gap_percent": result["gap_percent"], "seconds": result["seconds"], "groups_per_gate": count,
               "penalty_um": rounded(penalties)}
     record = build_record(arguments, gates, points, inventory, spare_of, roles, state, nets, solver)
+    if arguments.swap_drivers:
+        plain = copy.deepcopy(change)
+        record["swaps"] = swap_drivers(change, layout)
+        check_swaps(plain, change, layout)
     with open(arguments.out_change, "w") as handle:
         json.dump(change, handle, indent=1)
         handle.write("\n")
@@ -1011,8 +1124,13 @@ def main():
     parser.add_argument("--out-record", required=True)
     parser.add_argument("--report")
     parser.add_argument("--lef", action="append", help="cell and block LEF, repeated; the kit's by default")
+    parser.add_argument("--slacks", help="NET name slack_ps lines that weight each net's wire")
+    parser.add_argument("--slack-floor", type=float, default=100.0, help="ps of slack from which a net counts once")
+    parser.add_argument("--slack-scale", type=float, default=9.0, help="extra weight of a net with no slack")
     parser.add_argument("--groups", type=int, default=6, help="candidate groups a gate, nearest first")
     parser.add_argument("--time-limit", type=int, default=300, help="solver limit in seconds")
+    parser.add_argument("--no-swap-drivers", dest="swap_drivers", action="store_false",
+                        help="move every sink to the patch output instead of cutting the old driver off its wire")
     parser.add_argument("--solver", default=shutil.which("scip") or "/opt/or-tools/bin/scip")
     arguments = parser.parse_args()
     try:

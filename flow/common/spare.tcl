@@ -10,77 +10,24 @@ set spare_mix {
   buf_0     BUFx2_ASAP7_75t_R    lo
   nand2_0   NAND2x1_ASAP7_75t_R  lo
   nand2_lvt NAND2x1_ASAP7_75t_L  lo
-  nand3_0   NAND3x1_ASAP7_75t_R  lo
+  nand3_0   NAND3x1_ASAP7_75t_L  lo
   nor2_0    NOR2x1_ASAP7_75t_R   hi
   and2_0    AND2x2_ASAP7_75t_R   lo
-  and2_1    AND2x2_ASAP7_75t_R   lo
-  and3_0    AND3x1_ASAP7_75t_R   lo
+  and2_lvt  AND2x2_ASAP7_75t_L   lo
+  and3_lvt  AND3x1_ASAP7_75t_L   lo
   ao21_0    AO21x1_ASAP7_75t_R   hi
   ao21_1    AO21x1_ASAP7_75t_R   hi
-  ao21_lvt  AO21x1_ASAP7_75t_L   hi
-  oa21_0    OA21x2_ASAP7_75t_R   hi
+  ao21_lvt  AO21x2_ASAP7_75t_L   hi
+  oa21_lvt  OA21x2_ASAP7_75t_L   hi
   aoi22_0   AOI22x1_ASAP7_75t_R  hi
   xor2_0    XOR2x1_ASAP7_75t_R   lo
   flop      SDFHx1_ASAP7_75t_L   lo
   tielo     TIELOx1_ASAP7_75t_R  {}
   tiehi     TIEHIx1_ASAP7_75t_R  {}
 }
-set spare_reach 5.0
 set spare_clock_buffer BUFx2_ASAP7_75t_SL
 
-proc dbu {microns} {
-  ord::microns_to_dbu $microns
-}
-
-proc microns {dbu} {
-  expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
-proc standard_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
-  }
-  return $cells
-}
-
-proc cell_area {names} {
-  set area 0
-  foreach name $names {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  return $area
-}
-
-# Placed area of cells and macros over the core, taps counted, fill not.
-proc utilization {} {
-  set block [ord::get_db_block]
-  set used 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-  }
-  set core 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set core [expr {$core + double([$box dx]) * [$box dy]}]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set core [expr {$core + double([[$inst getBBox] dx]) * [[$inst getBBox] dy]}]
-    }
-  }
-  expr {100.0 * $used / $core}
-}
-
-proc timing_figures {label} {
-  format "%s setup_ss %.1f ps hold_ss %.1f ps hold_ff %.1f ps" $label \
-    [worst_slack -corner ss -max] [worst_slack -corner ss -min] [worst_slack -corner ff -min]
-}
+source flow/common/spare_common.tcl
 
 # Each region's box gets a uniform grid near the pitch. A point takes a group if it
 # lies on a row and clear of every macro and partition by the halo.
@@ -161,12 +108,14 @@ set points [grid_points $spare_regions $spare_pitch $macro_halo]
 puts "spare: [llength $points] grid points"
 set groups {}
 set index 0
+set tie_pins {}
+set cleared {}
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach point $points {
   lassign $point grid_x grid_y region
   set group [format g%02d $index]
-  set lo [odb::dbNet_create $block spare_${group}_lo]
-  set hi [odb::dbNet_create $block spare_${group}_hi]
+  set lo spare_${group}_lo
+  set hi spare_${group}_hi
   set names {}
 
   # Six short rows centred on the point, which the legalizer then spreads into free sites.
@@ -184,15 +133,16 @@ foreach point $points {
     $inst setPlacementStatus PLACED
     incr slot
     lappend names $name
+    lappend cleared $inst
 
     switch -- $role {
-      tielo { [$inst findITerm L] connect $lo }
-      tiehi { [$inst findITerm H] connect $hi }
+      tielo { lappend tie_pins [$inst findITerm L] $lo }
+      tiehi { lappend tie_pins [$inst findITerm H] $hi }
       default {
         set net [expr {$tie eq "lo" ? $lo : $hi}]
         foreach iterm [$inst getITerms] {
           if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
-          $iterm connect $net
+          lappend tie_pins $iterm $net
         }
       }
     }
@@ -307,7 +257,6 @@ dict for {name status} $statuses {
 }
 
 set clock_nets [lsort -unique $clock_nets]
-set_dont_touch [get_cells spare_*]
 
 # CHANGES
 set spare_cells [standard_cells]
@@ -329,69 +278,141 @@ dict for {name entry} $base_cells {
 }
 
 # ROUTE
-# The tie nets are new; each leaf net with a spare flop is routed again.
+# A first route keeps M2 clear over the logic spares, so that a later change can reach
+# their pins there: every M2 track over the spares in the FP unit was taken when the
+# level was routed in one pass, and seven pins of the metal-only trial had no access.
+# A second pass mends what the blockages left. Each leaf net with a spare flop's clock
+# buffer is routed again.
 foreach name $clock_nets {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Every cell of a group gets a blockage, the tie cells too, whose outputs were found
+# sealed as well. The blockages stop short of the M2 rails, and every net with M2 over
+# them is routed again.
+set clearance_layer [[ord::get_db_tech] findLayer M2]
+set rail_margin 27
+set clearances {}
+set boxes {}
+foreach inst $cleared {
+  set box [$inst getBBox]
+  set y1 [expr {[$box yMin] + $rail_margin}]
+  set y2 [expr {[$box yMax] - $rail_margin}]
+  lappend clearances [odb::dbObstruction_create $block $clearance_layer [$box xMin] $y1 [$box xMax] $y2]
+  lappend boxes [list [$box xMin] $y1 [$box xMax] $y2]
+}
+set area [odb::Rect]
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  if {[$area xMin] == [$area xMax]} {
+    set area [odb::Rect $x1 $y1 $x2 $y2]
+  } else {
+    set area [odb::Rect [expr {min([$area xMin], $x1)}] [expr {min([$area yMin], $y1)}] \
+      [expr {max([$area xMax], $x2)}] [expr {max([$area yMax], $y2)}]]
+  }
+}
+set crossing {}
+set kept 0
+set setup_keep [expr {[worst_slack -corner ss -max] + 10.0}]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set hit 0
+  while {!$hit && [$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set rects {}
+      foreach via_box [$via getBoxes] {
+        if {[[$via_box getTechLayer] getName] ne "M2"} continue
+        lappend rects [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+          [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+      }
+    } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+      set rects [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    } else {
+      continue
+    }
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+  }
+  if {!$hit} continue
+
+  # Clock nets, and nets within 10 ps of the level's worst setup slack, keep their
+  # wires: a new route of such nets cost 1.5 ps of setup.
+  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $clock_nets [$net getName]] < 0} {
+    incr kept
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $pin slack_max] < $setup_keep} {
+      incr kept
+      continue
+    }
+  }
+  lappend crossing $net
+}
+puts "spare: [llength $crossing] nets with M2 over the spares routed again, $kept near-critical ones kept"
+foreach net $crossing {
+  odb::dbWire_destroy [$net getWire]
+}
 global_route -end_incremental
 global_connect
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+foreach obstruction $clearances {
+  odb::dbObstruction_destroy $obstruction
+}
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_eco_route $::env(BUILD_DIR)/route_drc.rpt
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
-check_macros
-check_supplies
-
-# RECORD
-# Distance from the grid point to each cell's centre; a group is kept where its
-# cells landed, and any cell beyond reach is named.
-set out [open $::env(BUILD_DIR)/spares.json w]
-puts $out "\{\"level\": \"[file tail $::env(BUILD_DIR)]\", \"units\": \"um\", \"groups\": \["
-set first_group 1
-set far {}
-set worst 0.0
-dict for {group entry} $groups {
-  lassign $entry grid_x grid_y names region
-  set cells {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set distance [expr {hypot($x - $grid_x, $y - $grid_y)}]
-    set worst [expr {max($worst, $distance)}]
-    if {$distance > $spare_reach} {
-      lappend far [format "%s %.2f um" $name $distance]
-    }
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      lappend pins [format "\"%s\": \"%s\"" [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [[$iterm getMTerm] getName]
-      }
-    }
-    lappend cells [format "    \{\"name\": \"%s\", \"master\": \"%s\", \"x\": %.3f, \"y\": %.3f, \"pins\": \{%s\}, \"output\": \"%s\"\}" \
-      $name [[$inst getMaster] getName] $x $y [join $pins ", "] $output]
-  }
-  puts -nonewline $out [expr {$first_group ? "" : ",\n"}]
-  set first_group 0
-  puts $out [format "  \{\"group\": \"%s\", \"grid\": \[%.3f, %.3f\], \"region\": \"%s\", \"lo\": \"spare_%s_lo\", \"hi\": \"spare_%s_hi\", \"cells\": \[" \
-    $group $grid_x $grid_y $region $group $group]
-  puts $out [join $cells ",\n"]
-  puts -nonewline $out "  \]\}"
+# TIE NETS
+# The tie nets are routed on M2 and M3 alone by the held-net route, with every other
+# wire held, so that a later change can cut a spare off its tie without touching M4.
+# In one route with the rest, 25 of 70 tie nets climbed to M4.
+set out [open $::env(BUILD_DIR)/ties.json w]
+puts $out "\{\"new_nets\": \[[join [lmap group [dict keys $groups] { format {"spare_%s_lo", "spare_%s_hi"} $group $group }] {, }]\],"
+puts $out " \"connections\": \["
+set lines {}
+foreach {iterm net} $tie_pins {
+  lappend lines [format {  {"inst": "%s", "pin": "%s", "from": "", "to": "%s"}} \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net]
 }
-puts $out "\n\]\}"
+puts $out [join $lines ",\n"]
+puts $out " \]\}"
+close $out
+
+set out [open $::env(BUILD_DIR)/spare_groups.tcl w]
+puts $out "# Written by the spare stage: each group's grid point, cells and region"
+dict for {group entry} $groups {
+  puts $out [list dict set groups $group $entry]
+}
+puts $out [list set before $before]
+puts $out [list set base_utilization $base_utilization]
+puts $out [list set base_cell_count [dict size $base_cells]]
+puts $out [list set cell_changes [list $removed $resized $moved]]
+puts $out [list set clock_nets $clock_nets]
 close $out
 
 set out [open $::env(BUILD_DIR)/spare_clocks.txt w]
@@ -404,38 +425,7 @@ foreach entry $leaf_record {
 }
 close $out
 
-# FIGURES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/spare.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(BUILD_DIR)/spare.spef
-}
-set after [timing_figures after]
-report_clock_skew -setup -corner ss > $::env(BUILD_DIR)/skew_after.rpt
-report_clock_skew -hold -corner ff >> $::env(BUILD_DIR)/skew_after.rpt
-set spare_names [lsearch -all -inline [dict keys $spare_cells] spare_*]
-set changes [format "groups %d cells %d area %.2f um2 utilization %.2f%% (base %.2f%%) worst_distance %.2f um far %d" \
-  [dict size $groups] [llength $spare_names] [cell_area $spare_names] [utilization] $base_utilization \
-  $worst [llength $far]]
-append changes [format " base_cells %d removed %d resized %d moved %d clock_nets %d" \
-  [dict size $base_cells] $removed $resized $moved [llength $clock_nets]]
-puts "spare: $after"
-puts "spare: $changes"
-foreach line $far {
-  puts "spare: beyond reach $line"
-}
-set out [open $::env(BUILD_DIR)/spare.figures w]
-puts $out $before
-puts $out $after
-puts $out $changes
-foreach line $far {
-  puts $out "beyond reach $line"
-}
-close $out
-report_checks -corner ss -path_delay max -group_path_count 5 -sort_by_slack -format end > $::env(BUILD_DIR)/spare_after.rpt
-report_checks -corner ff -path_delay min -group_path_count 5 -sort_by_slack -format end >> $::env(BUILD_DIR)/spare_after.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD_DIR)/spare_after.rpt
-
 if {$moved || $resized || $removed} {
   error "spare: base cells changed (moved $moved resized $resized removed $removed)"
 }
+write_def $::env(BUILD_DIR)/spare_placed.def

@@ -18,4 +18,4 @@ set spare_pitch 15.0
 set spare_regions {datapath 11.6 1.08 118.136 72.9}
 source flow/common/spare.tcl
 
-write_db $::env(BUILD_DIR)/route.odb
+

@@ -25,4 +25,4 @@ set spare_regions {
 }
 source flow/common/spare.tcl
 
-write_db $::env(BUILD_DIR)/route.odb
+

@@ -1,0 +1,19 @@
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source $::env(LAYOUT_HOOKS)
+source flow/saimaa_ncc/setup.tcl
+source flow/common/physical.tcl
+
+# The spare level comes back as a DEF from the held-net route of its tie nets, and the
+# database is written from it here. A DEF carries no supply rules, so they are set again.
+read_def $::env(BUILD_DIR)/ties/final.def
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+
+source flow/common/spare_finish.tcl
+
+write_db $::env(BUILD_DIR)/route.odb
