@@ -681,7 +681,8 @@ checks-eco-maxnum:
 # Spare groups put into the routed layout of each revision, on the revision's logic.
 # Each level's base database, DEF, SPEF and netlist are copied beside its layout, and
 # base.commit names the commit that the base was built from.
-SPARE_FLOW := flow/common/spare.tcl flow/common/spare_common.tcl flow/common/spare_finish.tcl flow/common/clocks.tcl flow/common/corners.tcl flow/common/checks.tcl \
+SPARE_FLOW := flow/common/spare.tcl flow/common/spare_common.tcl flow/common/spare_finish.tcl flow/common/supply_pins.tcl \
+  flow/common/clocks.tcl flow/common/corners.tcl flow/common/checks.tcl \
   flow/common/parasitics.tcl $(LAYOUT_HOOKS)
 LANE_SPARE := $(BUILD)/ncc_lane_spare
 LANE_ECO_SPARE := $(BUILD)/ncc_lane_eco_spare
@@ -789,6 +790,7 @@ spare: spare-saimaa_ncc spare-saimaa_ncc_eco
 # spare partition by scripts/spare_map.py and routed on the allowed layers alone, with
 # every other wire held. METAL_LAYERS lists the routing layers that the change may use.
 METAL_LAYERS ?= M2 M3
+SPARE_MAP_ARGS ?=
 LANE_SPARE_MAXNUM := $(BUILD)/ncc_lane_spare_maxnum
 LANE_ECO_SPARE_MAXNUM := $(BUILD)/ncc_lane_eco_spare_maxnum
 LANE_SPARE_MAXNUM_ENV := $(subst $(LANE_MAXNUM),$(LANE_SPARE_MAXNUM),$(LANE_MAXNUM_ENV))
@@ -809,9 +811,9 @@ define metal_lane
 	  LIBS="$(SS_LIBS) $(LANE_MACRO_LIBS)" NETLIST=$(4)/final.v SPEF=$(4)/final.ss.spef SDC="$(5)" \
 	  NETS=$(1)/slack_nets.txt OUT=$(1)/slacks.txt sta -no_init -no_splash -exit scripts/net_slack.tcl > $(1)/slacks.log 2>&1 \
 	  && grep -q "^NET SLACK END" $(1)/slacks.log || { tail -20 $(1)/slacks.log; false; })
-	$(call stage,$(1)/map.hash,$(1)/plan.hash $(1)/slacks.hash $(1)/base.def $(2)/spares.json scripts/spare_map.py,,\
+	$(call stage,$(1)/map.hash,$(1)/plan.hash $(1)/slacks.hash $(1)/base.def $(2)/spares.json scripts/spare_map.py,$(SPARE_MAP_ARGS),\
 	  $(PYTHON) scripts/spare_map.py --plan $(1)/plan.tcl --spares $(2)/spares.json --def $(1)/base.def \
-	  --slacks $(1)/slacks.txt --out-change $(1)/change.json --out-record $(1)/record.json --report $(1)/map.txt \
+	  --slacks $(1)/slacks.txt $(SPARE_MAP_ARGS) --out-change $(1)/change.json --out-record $(1)/record.json --report $(1)/map.txt \
 	  > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; false; })
 	@mkdir -p $(1)/metal
 	$(call stage,$(1)/metal.hash,$(1)/map.hash $(METAL_FLOW),$(METAL_LAYERS),\

@@ -68,7 +68,7 @@ MAX_PICK = ("OA22", "AO32")
 # A late role pays 10 um for an RVT spare when an LVT copy is among its candidates, so
 # the LVT copy wins unless it is over 10 um further away. Other roles pay 2 um for an
 # LVT spare to keep those copies for the late roles.
-LATE_RVT_UM = 10.0
+LATE_RVT_UM = [10.0]
 EARLY_LVT_UM = 2.0
 
 POSITION_TOLERANCE_UM = 1.0
@@ -517,7 +517,7 @@ def build_roles(gates, inventory, group_count):
 def penalty(role, spare):
     if role["late"]:
         faster = any(candidate["flavour"] == "L" for candidate in role["candidates"])
-        return LATE_RVT_UM if faster and spare["flavour"] != "L" else 0.0
+        return LATE_RVT_UM[0] if faster and spare["flavour"] != "L" else 0.0
     return EARLY_LVT_UM if spare["flavour"] == "L" else 0.0
 
 
@@ -1055,6 +1055,7 @@ def run(arguments):
     inventory = read_inventory(arguments.spares, layout)
     by_output, points = build_patch(gates, rewires, layout)
     weight = net_weights(read_slacks(arguments.slacks), arguments.slack_floor, arguments.slack_scale)
+    LATE_RVT_UM[0] = arguments.late_rvt_um
     if not os.path.exists(arguments.solver):
         raise MapError(f"no solver at {arguments.solver}")
 
@@ -1127,6 +1128,8 @@ def main():
     parser.add_argument("--slacks", help="NET name slack_ps lines that weight each net's wire")
     parser.add_argument("--slack-floor", type=float, default=100.0, help="ps of slack from which a net counts once")
     parser.add_argument("--slack-scale", type=float, default=9.0, help="extra weight of a net with no slack")
+    parser.add_argument("--late-rvt-um", type=float, default=LATE_RVT_UM[0],
+                        help="cost of an RVT spare on a late role that has an LVT candidate")
     parser.add_argument("--groups", type=int, default=6, help="candidate groups a gate, nearest first")
     parser.add_argument("--time-limit", type=int, default=300, help="solver limit in seconds")
     parser.add_argument("--no-swap-drivers", dest="swap_drivers", action="store_false",

@@ -16,8 +16,8 @@ set spare_mix {
   and2_lvt  AND2x2_ASAP7_75t_L   lo
   and3_lvt  AND3x1_ASAP7_75t_L   lo
   ao21_0    AO21x1_ASAP7_75t_R   hi
-  ao21_1    AO21x1_ASAP7_75t_R   hi
-  ao21_lvt  AO21x2_ASAP7_75t_L   hi
+  ao21_lvt0 AO21x2_ASAP7_75t_L   hi
+  ao21_lvt1 AO21x2_ASAP7_75t_L   hi
   oa21_lvt  OA21x2_ASAP7_75t_L   hi
   aoi22_0   AOI22x1_ASAP7_75t_R  hi
   xor2_0    XOR2x1_ASAP7_75t_R   lo
@@ -429,3 +429,4 @@ if {$moved || $resized || $removed} {
   error "spare: base cells changed (moved $moved resized $resized removed $removed)"
 }
 write_def $::env(BUILD_DIR)/spare_placed.def
+
