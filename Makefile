@@ -427,7 +427,7 @@ define handoff_level
 endef
 
 .PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco handoff-maxnum handoff-spare
+handoff: handoff-base handoff-eco handoff-maxnum handoff-spare handoff-metal
 
 handoff-base: views-ncc_lane views-saimaa_ncc
 	$(call handoff_level,ncc_lane,ncc_lane,$(LANE_ENV),$(call BASE_MODES,ncc_lane),\
@@ -482,7 +482,8 @@ handoff-spare: spare
 # The small views of every level, copied from the hand-off for integration and for
 # sign-off's comparison with the views just built. Commit views/ after this target.
 VIEW_LEVELS := ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco ncc_lane_maxnum saimaa_ncc_maxnum \
-  ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum ncc_lane_spare saimaa_ncc_spare ncc_lane_eco_spare saimaa_ncc_eco_spare
+  ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum ncc_lane_spare saimaa_ncc_spare ncc_lane_eco_spare saimaa_ncc_eco_spare \
+  ncc_lane_spare_maxnum saimaa_ncc_spare_maxnum ncc_lane_eco_spare_maxnum saimaa_ncc_eco_spare_maxnum
 VIEW_FILES = $(1).lef $(1).func.sdc $(1).shift.sdc $(1).scan $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib
 
 .PHONY: views-commit
@@ -790,7 +791,10 @@ spare: spare-saimaa_ncc spare-saimaa_ncc_eco
 # spare partition by scripts/spare_map.py and routed on the allowed layers alone, with
 # every other wire held. METAL_LAYERS lists the routing layers that the change may use.
 METAL_LAYERS ?= M2 M3
-SPARE_MAP_ARGS ?=
+# Wire on a net with no slack in release 1.1 counts 101 times, falling to once at 200 ps,
+# and a late role pays 3000 um for an RVT spare where an LVT one is a candidate. Counted
+# plainly, the wire put the patch 118 ps short at 0.888 ns; so weighted, 68 ps.
+SPARE_MAP_ARGS ?= --slack-floor 200 --slack-scale 100 --late-rvt-um 3000
 LANE_SPARE_MAXNUM := $(BUILD)/ncc_lane_spare_maxnum
 LANE_ECO_SPARE_MAXNUM := $(BUILD)/ncc_lane_eco_spare_maxnum
 LANE_SPARE_MAXNUM_ENV := $(subst $(LANE_MAXNUM),$(LANE_SPARE_MAXNUM),$(LANE_MAXNUM_ENV))
@@ -839,6 +843,54 @@ metal-ncc_lane: spare-ncc_lane maxnum-ncc_lane
 
 metal-ncc_lane_eco: spare-ncc_lane_eco maxnum-ncc_lane_eco
 	$(call metal_lane,$(LANE_ECO_SPARE_MAXNUM),$(LANE_ECO_SPARE),$(LANE_ECO_SPARE_MAXNUM_ENV),$(LANE_ECO_MAXNUM),$(LANE_ECO_SDC))
+
+# The tops of the metal-only step keep their spare level's layout and logic, as the 1.1
+# tops did, and read the metal-only partition's views.
+TOP_SPARE_MAXNUM := $(BUILD)/saimaa_ncc_spare_maxnum
+TOP_ECO_SPARE_MAXNUM := $(BUILD)/saimaa_ncc_eco_spare_maxnum
+TOP_SPARE_MAXNUM_ENV := $(subst $(TOP_MAXNUM),$(TOP_SPARE_MAXNUM),$(subst $(LANE_MAXNUM)/,$(LANE_SPARE_MAXNUM)/,$(TOP_MAXNUM_ENV)))
+TOP_ECO_SPARE_MAXNUM_ENV := $(subst $(TOP_ECO_MAXNUM),$(TOP_ECO_SPARE_MAXNUM),$(subst $(LANE_ECO_MAXNUM)/,$(LANE_ECO_SPARE_MAXNUM)/,$(TOP_ECO_MAXNUM_ENV)))
+
+.PHONY: metal-saimaa_ncc metal-saimaa_ncc_eco metal
+metal-saimaa_ncc: metal-ncc_lane spare-saimaa_ncc
+	$(call maxnum_top,$(TOP_SPARE_MAXNUM),$(TOP_SPARE),$(TOP_SPARE_MAXNUM_ENV),$(LANE_SPARE_MAXNUM),$(LANE_SPARE))
+
+metal-saimaa_ncc_eco: metal-ncc_lane_eco spare-saimaa_ncc_eco
+	$(call maxnum_top,$(TOP_ECO_SPARE_MAXNUM),$(TOP_ECO_SPARE),$(TOP_ECO_SPARE_MAXNUM_ENV),$(LANE_ECO_SPARE_MAXNUM),$(LANE_ECO_SPARE))
+
+metal: metal-saimaa_ncc metal-saimaa_ncc_eco equivalence-ncc_lane_spare_maxnum equivalence-ncc_lane_eco_spare_maxnum
+
+# Each metal-only netlist proved equal to the patched RTL.
+.PHONY: equivalence-ncc_lane_spare_maxnum equivalence-ncc_lane_eco_spare_maxnum
+equivalence-ncc_lane_spare_maxnum equivalence-ncc_lane_eco_spare_maxnum: equivalence-%_spare_maxnum: metal-%
+	$(call stage,$(BUILD)/$*_spare_maxnum/equivalence.hash,$(BUILD)/$*_spare_maxnum/eco.hash $(LANE_MAXNUM)/synth.hash tools/equivalence.sh,,\
+	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) ncc_lane $(BUILD)/$*_spare_maxnum/eco.eq.v $(LANE_MAXNUM)/stages $(BUILD)/$*_spare_maxnum/equivalence \
+	  core_clk $(MAXNUM_RTL) > $(BUILD)/$*_spare_maxnum/equivalence.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*_spare_maxnum/equivalence.log; false; })
+
+# Every register and output outside the changed cones proved equal to the spare level's
+# netlist, which the metal-only level copies to base.v.
+.PHONY: metal-cones-ncc_lane metal-cones-ncc_lane_eco
+metal-cones-ncc_lane metal-cones-ncc_lane_eco: metal-cones-%: metal-%
+	$(call maxnum_cones,$(BUILD)/$*_spare_maxnum,$(BUILD)/$*_spare_maxnum/cones) > $(BUILD)/$*_spare_maxnum/cones.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*_spare_maxnum/cones.log; false; }
+	@grep -h "Verdict" $(BUILD)/$*_spare_maxnum/cones.log
+
+# The metal-only levels keep the chains of their revisions.
+.PHONY: handoff-metal
+handoff-metal: metal
+	$(call handoff_level,ncc_lane_spare_maxnum,ncc_lane,$(LANE_SPARE_MAXNUM_ENV),$(call BASE_MODES,ncc_lane),\
+	  --netlist $(LANE_SPARE_MAXNUM)/final.v --top ncc_lane --stitching ncc_lane=$(LANE)/cts.log)
+	$(call handoff_level,saimaa_ncc_spare_maxnum,saimaa_ncc,$(TOP_SPARE_MAXNUM_ENV),$(call BASE_MODES,saimaa_ncc),\
+	  --netlist $(LANE_SPARE_MAXNUM)/final.v --netlist $(TOP_SPARE_MAXNUM)/final.v --top saimaa_ncc \
+	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log)
+	$(call handoff_level,ncc_lane_eco_spare_maxnum,ncc_lane,$(LANE_ECO_SPARE_MAXNUM_ENV),$(call ECO_MODES,ncc_lane),\
+	  --netlist $(LANE_ECO_SPARE_MAXNUM)/final.v --top ncc_lane --stitching ncc_lane=$(LANE)/cts.log)
+	$(call handoff_level,saimaa_ncc_eco_spare_maxnum,saimaa_ncc,$(TOP_ECO_SPARE_MAXNUM_ENV),$(call ECO_MODES,saimaa_ncc),\
+	  --netlist $(LANE_ECO_SPARE_MAXNUM)/final.v --netlist $(TOP_ECO_SPARE_MAXNUM)/final.v --top saimaa_ncc \
+	  --stitching ncc_lane=$(LANE)/cts.log --stitching saimaa_ncc=$(TOP)/cts.log)
+	@ls -l $(addprefix $(HANDOFF)/,ncc_lane_spare_maxnum saimaa_ncc_spare_maxnum ncc_lane_eco_spare_maxnum saimaa_ncc_eco_spare_maxnum)
 
 # OWN CHECKS OF THE SPARE LEVELS
 # The spare levels keep the chains of their revisions, whose stitching the base's

@@ -1,0 +1,159 @@
+include = "signoff/ncc_lane_spare_maxnum.limits.toml"
+design = "designs/ncc_lane_spare_maxnum.json"
+
+[files]
+synth = "build/ncc_lane_spare_maxnum/synth.v"
+def = "build/ncc_lane_spare_maxnum/final.def"
+gds = "build/ncc_lane_spare_maxnum/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Macros of the top level, which the top's bench also simulates
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncc_lane.shift.sdc"]
+
+# METAL-ONLY CHANGE
+# Release 1.1's change made on the spare level's routed layout, which make copies to
+# base.def beside this one, with free spares and the wires of M1 to M3 alone. No cell
+# is added, removed, resized or moved. The except list names the spares that the change
+# uses and the cells whose pins moved to a new net, from the map's change file.
+[frozen]
+start = "build/ncc_lane_spare_maxnum/base.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["V3", "M4", "V4", "M5"]
+except = [
+  "_39253_",
+  "_39292_",
+  "_39319_",
+  "_39488_",
+  "_39544_",
+  "_39576_",
+  "_39589_",
+  "_40106_",
+  "_40136_",
+  "_40147_",
+  "_40150_",
+  "_40161_",
+  "_40589_",
+  "_40631_",
+  "rebuffer8632",
+  "remap4510",
+  "remap4600",
+  "spare_g07_and3_lvt",
+  "spare_g07_ao21_lvt0",
+  "spare_g08_and2_lvt",
+  "spare_g08_and3_lvt",
+  "spare_g08_ao21_0",
+  "spare_g08_ao21_lvt0",
+  "spare_g08_nand3_0",
+  "spare_g14_and2_lvt",
+  "spare_g14_and3_lvt",
+  "spare_g14_ao21_0",
+  "spare_g14_ao21_lvt0",
+  "spare_g14_ao21_lvt1",
+  "spare_g14_inv_1",
+  "spare_g14_nand2_lvt",
+  "spare_g14_nand3_0",
+  "spare_g14_oa21_lvt",
+  "spare_g15_and2_0",
+  "spare_g15_and2_lvt",
+  "spare_g15_and3_lvt",
+  "spare_g15_ao21_0",
+  "spare_g15_ao21_lvt0",
+  "spare_g15_ao21_lvt1",
+  "spare_g15_inv_1",
+  "spare_g15_nand3_0",
+  "spare_g15_oa21_lvt",
+  "spare_g21_and2_lvt",
+  "spare_g23_and2_lvt",
+  "spare_g23_and3_lvt",
+  "spare_g23_ao21_lvt0",
+  "spare_g23_ao21_lvt1",
+  "spare_g23_nand2_lvt",
+  "spare_g23_oa21_lvt",
+  "spare_g24_and2_lvt",
+  "spare_g24_and3_lvt",
+  "spare_g24_ao21_0",
+  "spare_g24_ao21_lvt0",
+  "spare_g24_nand3_0",
+  "spare_g30_and2_0",
+  "spare_g30_and2_lvt",
+  "spare_g30_and3_lvt",
+  "spare_g30_ao21_lvt1",
+  "spare_g30_nand3_0",
+  "spare_g30_oa21_lvt",
+  "spare_g31_and2_0",
+  "spare_g31_and2_lvt",
+  "spare_g31_and3_lvt",
+  "spare_g31_ao21_0",
+  "spare_g31_ao21_lvt0",
+  "spare_g31_ao21_lvt1",
+  "spare_g31_nand3_0",
+  "spare_g31_oa21_lvt"
+]
+reason = "the spares that make release 1.1's twelve points of the four FP adders, and the cells whose input moved to a patch output or whose output was cut off its old wire; their wires are on M1 to M3, with V1 and V2"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronous from the top, so it has no reset synchronizer or test mux of its own; the pin stays on the planned pin list for the test controls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PARTITION PORT BUDGETS
+# The project's own, derived in the specification (Partition port budgets): inputs
+# arrive by 55% of the period and outputs leave within 35%.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5088]
+output_ns = [0.0, 0.6012]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# COMMITTED VIEWS
+# views/ is copied from the hand-off by make views-commit. The hand-off also holds the
+# GDS, netlist and SPEF, which are not committed, so each kind of view is named alone.
+[[rebuilt]]
+committed = "views/ncc_lane_spare_maxnum/*.lef"
+built = "build/handoff/ncc_lane_spare_maxnum/*.lef"
+
+[[rebuilt]]
+committed = "views/ncc_lane_spare_maxnum/*.lib"
+built = "build/handoff/ncc_lane_spare_maxnum/*.lib"
+
+[[rebuilt]]
+committed = "views/ncc_lane_spare_maxnum/*.sdc"
+built = "build/handoff/ncc_lane_spare_maxnum/*.sdc"
+
+[[rebuilt]]
+committed = "views/ncc_lane_spare_maxnum/*.scan"
+built = "build/handoff/ncc_lane_spare_maxnum/*.scan"
