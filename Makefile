@@ -823,7 +823,8 @@ define metal_lane
 	$(call stage,$(1)/metal.hash,$(1)/map.hash $(METAL_FLOW),$(METAL_LAYERS),\
 	  { $(call metal_route,$(1)/metal,$(1)/base.def,$(1)/change.json,$(METAL_LAYERS),$(LANE_MACRO_LEFS)); } > $(1)/metal.log 2>&1 \
 	  || { tail -20 $(1)/metal.log; false; })
-	$(call stage,$(1)/eco.hash,$(1)/metal.hash flow/ncc_lane/metal.tcl flow/common/corners.tcl flow/ncc_lane/setup.tcl,$(3),\
+	$(call stage,$(1)/eco.hash,$(1)/metal.hash flow/ncc_lane/metal.tcl flow/common/supply_pins.tcl flow/common/corners.tcl \
+	  flow/ncc_lane/setup.tcl,$(3),\
 	  $(3) METAL_DEF=$(1)/metal/final.def $(PNR) -log $(1)/eco.log flow/ncc_lane/metal.tcl > /dev/null \
 	  || { tail -30 $(1)/eco.log; false; })
 	$(call stage,$(1)/final.hash,$(1)/eco.hash flow/common/final.tcl flow/ncc_lane/final.tcl scripts/gds_merge.py,,\
