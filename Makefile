@@ -836,7 +836,18 @@ define metal_lane
 	$(call stage,$(1)/views.hash,$(1)/final.hash flow/ncc_lane/views.tcl,,\
 	  { $(call maxnum_view,$(1),$(3),ss,$(SS_LIBS)); } && { $(call maxnum_view,$(1),$(3),tt,$(TT_LIBS)); } && \
 	  { $(call maxnum_view,$(1),$(3),ff,$(FF_LIBS)); })
+	$(call stage,$(1)/paths.hash,$(1)/final.hash $(2)/final.hash scripts/changed_cells.py scripts/changed_paths.tcl \
+	  scripts/changed_paths_compare.py $(5),,\
+	  $(PYTHON) scripts/changed_cells.py $(1)/change.json $(1)/final.def > $(1)/changed_cells.txt && \
+	  $(call changed_paths,$(2),$(1),$(5),before) && $(call changed_paths,$(1),$(1),$(5),after) && \
+	  $(PYTHON) scripts/changed_paths_compare.py $(1)/changed_before.log $(1)/changed_after.log)
 endef
+
+# $(call changed_paths,LAYOUT FOLDER,LEVEL FOLDER,SDC,before or after)
+changed_paths = LIBS_SS="$(SS_LIBS) $(LANE_MACRO_LIBS)" LIBS_FF="$(FF_LIBS) $(LANE_MACRO_LIBS)" NETLIST=$(1)/final.v \
+  SPEF=$(1)/final.ss.spef SDC="$(3)" CELLS=$(2)/changed_cells.txt OUT=$(2)/changed_$(4).rpt \
+  sta -no_init -no_splash -exit scripts/changed_paths.tcl > $(2)/changed_$(4).log 2>&1 \
+  && grep -q "^CHANGED PATHS END" $(2)/changed_$(4).log || { tail -20 $(2)/changed_$(4).log; false; }
 
 .PHONY: metal-ncc_lane metal-ncc_lane_eco
 metal-ncc_lane: spare-ncc_lane maxnum-ncc_lane
@@ -905,6 +916,18 @@ checks-eco-spare:
 	$(MAKE) checks LANE=$(LANE_ECO_SPARE) TOP=$(TOP_ECO_SPARE) TOP_SDC=$(TOP_ECO_SDC) CHECKS=$(BUILD)/checks-eco-spare \
 	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log
 
+# OWN CHECKS OF THE METAL-ONLY LEVELS
+# The reset check reads the patched RTL, as in release 1.1.
+.PHONY: checks-metal checks-eco-metal
+checks-metal:
+	$(MAKE) checks LANE=$(LANE_SPARE_MAXNUM) TOP=$(TOP_SPARE_MAXNUM) CHECKS=$(BUILD)/checks-metal \
+	  LANE_STITCHING=$(BUILD)/ncc_lane/cts.log TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log RESET_X_ROOT=$(MAXNUM_SRC)
+
+checks-eco-metal:
+	$(MAKE) checks LANE=$(LANE_ECO_SPARE_MAXNUM) TOP=$(TOP_ECO_SPARE_MAXNUM) TOP_SDC=$(TOP_ECO_SDC) \
+	  CHECKS=$(BUILD)/checks-eco-metal LANE_STITCHING=$(BUILD)/ncc_lane/cts.log \
+	  TOP_STITCHING=$(BUILD)/saimaa_ncc/cts.log RESET_X_ROOT=$(MAXNUM_SRC)
+
 # RELEASE 1.0 LAYOUTS
 # runs/release-1.0-layouts.sha256 holds the final DEF and GDS of the four 1.0 levels
 # as the build of release 1.0 made them, written by make layouts-1.0-record there.
@@ -917,6 +940,18 @@ layouts-1.0-record:
 	{ echo "# Written by make layouts-1.0-record from the build of release 1.0"; \
 	  sha256sum $(LAYOUTS_1_0) | sed 's# $(BUILD)/# build/#'; } > runs/release-1.0-layouts.sha256
 
+# RELEASE 1.1 LAYOUTS
+# runs/release-1.1-layouts.sha256 holds the final DEF and GDS of the four 1.1 levels as the
+# release run of release 1.1 made them, written by make layouts-1.1-record BUILD=<that build>.
+LAYOUTS_1_1 = $(foreach level,$(LEVELS_1_1),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+.PHONY: layouts-1.1 layouts-1.1-record
+layouts-1.1:
+	grep -v '^#' runs/release-1.1-layouts.sha256 | sed 's# build/# $(BUILD)/#' | sha256sum --check --strict -
+
+layouts-1.1-record:
+	{ echo "# Written by make layouts-1.1-record from the build of the release run of release 1.1"; \
+	  sha256sum $(LAYOUTS_1_1) | sed 's# $(BUILD)/# build/#'; } > runs/release-1.1-layouts.sha256
+
 # SIGN-OFF
 # Every level from its RTL to GDS, sign-off of the partition and then the top, then
 # the project's own checks. Stages whose inputs are unchanged are not run again.
@@ -924,17 +959,22 @@ layouts-1.0-record:
 # Every level is judged and every own check runs even when an earlier one fails, so that one
 # run shows all that is open; the target fails if any of them did.
 # Both revisions of release 1.0, the base levels and the ECO levels made on them, then
-# the four levels of release 1.1, each partition before its top. SIGNOFF_ARGS=--record
-# writes the figures into runs/signoff.csv.
+# the four levels of release 1.1 and the eight of release 1.2, each partition before its
+# top. SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 LEVELS_1_0 := ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco
 LEVELS_1_1 := ncc_lane_maxnum saimaa_ncc_maxnum ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum
-signoff: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
+LEVELS_1_2_BASE := ncc_lane_spare saimaa_ncc_spare ncc_lane_spare_maxnum saimaa_ncc_spare_maxnum
+LEVELS_1_2_ECO := ncc_lane_eco_spare saimaa_ncc_eco_spare ncc_lane_eco_spare_maxnum saimaa_ncc_eco_spare_maxnum
+CHECKS_1_2 := checks-spare checks-eco-spare checks-metal checks-eco-metal
+BUILT_1_2 := handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco metal metal-cones-ncc_lane \
+  metal-cones-ncc_lane_eco
+signoff: $(BUILT_1_2)
 	@status=0; \
-	for level in $(LEVELS_1_0) $(LEVELS_1_1); do \
+	for level in $(LEVELS_1_0) $(LEVELS_1_1) $(LEVELS_1_2_BASE) $(LEVELS_1_2_ECO); do \
 	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for checks in checks checks-eco checks-maxnum checks-eco-maxnum; do \
+	for checks in checks checks-eco checks-maxnum checks-eco-maxnum $(CHECKS_1_2); do \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status
@@ -960,29 +1000,30 @@ drc-windows:
 	  $(if $(filter ncc_lane%_maxnum,$(DRC_LEVEL)),--changed $(BUILD)/$(DRC_LEVEL)/base.def $(BUILD)/$(DRC_LEVEL)/final.def)
 
 # RELEASE
-# The release run of release 1.1 on a clean checkout: every level of both releases
-# built, the four 1.1 levels judged with the release bars (no open item, and each
-# level's main figures within 2% of runs/signoff.csv, so it cannot also record them),
-# the 1.0 layouts compared with the build of release 1.0, and the own checks of 1.1.
-# The two revisions are judged side by side (about 18 GB each), each partition before
-# its top, since the top's levels check reads the partition's whole run.
+# The release run of release 1.2 on a clean checkout: every level of the three releases
+# built, the eight 1.2 levels judged with the release bars (no open item, and each level's
+# main figures within 2% of runs/signoff.csv, so it cannot also record them), the 1.0 and
+# 1.1 layouts compared with their release builds, and the own checks of 1.2. The two
+# revisions are judged side by side, so at most two tops run at once (about 18 GB each),
+# each partition before its top, since the top's levels check reads the partition's run.
 .PHONY: release release-signoff-base release-signoff-eco
-release: handoff eco maxnum maxnum-cones-ncc_lane maxnum-cones-ncc_lane_eco
+release: $(BUILT_1_2)
 	@status=0; \
 	$(MAKE) layouts-1.0 || status=1; \
+	$(MAKE) layouts-1.1 || status=1; \
 	$(MAKE) -j2 -k release-signoff-base release-signoff-eco || status=1; \
-	for checks in checks-maxnum checks-eco-maxnum; do \
+	for checks in $(CHECKS_1_2); do \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status
 
 release-signoff-base:
-	@status=0; for level in ncc_lane_maxnum saimaa_ncc_maxnum; do \
+	@status=0; for level in $(LEVELS_1_2_BASE); do \
 	  signoff run signoff/$$level.toml -j 4 --release || status=1; \
 	done; exit $$status
 
 release-signoff-eco:
-	@status=0; for level in ncc_lane_eco_maxnum saimaa_ncc_eco_maxnum; do \
+	@status=0; for level in $(LEVELS_1_2_ECO); do \
 	  signoff run signoff/$$level.toml -j 4 --release || status=1; \
 	done; exit $$status
 

@@ -44,6 +44,21 @@ ncc_lane_eco_maxnum,setup_slack_ns,0.022149
 ncc_lane_eco_maxnum,synth_cells,24036
 ncc_lane_eco_maxnum,timed_endpoints,19340
 ncc_lane_eco_maxnum,wire_length_um,165067
+ncc_lane_eco_spare,bench_fp_cycles_per_line,2
+ncc_lane_eco_spare,bench_fp_lines_per_kcycle,500
+ncc_lane_eco_spare,bench_int_lines_per_kcycle,1000
+ncc_lane_eco_spare,cell_area_um2,3819.01
+ncc_lane_eco_spare,core_area_um2,9179.89
+ncc_lane_eco_spare,die_area_um2,9617.4
+ncc_lane_eco_spare,excepted_endpoints,0
+ncc_lane_eco_spare,exceptions,2
+ncc_lane_eco_spare,hold_slack_ns,0.013663
+ncc_lane_eco_spare,period_ns,0.888
+ncc_lane_eco_spare,power_mw,43.5185
+ncc_lane_eco_spare,setup_slack_ns,0.022184
+ncc_lane_eco_spare,synth_cells,23781
+ncc_lane_eco_spare,timed_endpoints,19340
+ncc_lane_eco_spare,wire_length_um,166308
 ncc_lane_maxnum,bench_fp_cycles_per_line,2
 ncc_lane_maxnum,bench_fp_lines_per_kcycle,500
 ncc_lane_maxnum,bench_int_lines_per_kcycle,1000
@@ -59,6 +74,21 @@ ncc_lane_maxnum,setup_slack_ns,0.053061
 ncc_lane_maxnum,synth_cells,24036
 ncc_lane_maxnum,timed_endpoints,19340
 ncc_lane_maxnum,wire_length_um,164983
+ncc_lane_spare,bench_fp_cycles_per_line,2
+ncc_lane_spare,bench_fp_lines_per_kcycle,500
+ncc_lane_spare,bench_int_lines_per_kcycle,1000
+ncc_lane_spare,cell_area_um2,3810.12
+ncc_lane_spare,core_area_um2,9179.89
+ncc_lane_spare,die_area_um2,9617.4
+ncc_lane_spare,excepted_endpoints,0
+ncc_lane_spare,exceptions,2
+ncc_lane_spare,hold_slack_ns,0.009557
+ncc_lane_spare,period_ns,0.925
+ncc_lane_spare,power_mw,42.2725
+ncc_lane_spare,setup_slack_ns,0.053084
+ncc_lane_spare,synth_cells,23781
+ncc_lane_spare,timed_endpoints,19340
+ncc_lane_spare,wire_length_um,166207
 saimaa_ncc,bench_fp_cycles_per_line,2
 saimaa_ncc,bench_fp_lines_per_kcycle,500
 saimaa_ncc,bench_int_lines_per_kcycle,1000
