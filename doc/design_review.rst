@@ -369,6 +369,66 @@ run yet says so.
        build (runs, Whole sign-off, sections Release run of 1.1 and Release run of 1.1 at
        65ec47c).
 
+Review of release 1.2
+---------------------
+
+The plan for spare cells and a metal-only change was reviewed before the spare stage was written,
+from the requirements, the plan, the released design and the records of release 1.1's functional
+ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SR-1
+     - One adder's three points took about ten cells in release 1.1. Rebuilt from NAND2, NOR2,
+       INV, AOI21, AOI22 and XOR2 they need 15 to 17 spares, and nearest-first assignment leaves
+       the last adder the farthest spares.
+     - high
+     - A group of 16 logic cells with NAND3, AND2, AND3, three AO21 and OA21, set from the patch
+       mapped gate by gate. All twelve points are assigned together by one integer program, and
+       groups stand where the grid puts them.
+     - The map records of both drills: 51 spares from 9 groups, each adder within two to four
+       groups around it, 26 groups untouched (runs, Release 1.2 spare cells and metal-only drill).
+   * - SR-2
+     - Without resizing, the 1.125 GHz drill may miss its period. Release 1.1's new gates, at
+       their drivers, missed 0.888 ns by 7.7 ps before threshold swaps.
+     - high
+     - LVT and x2 spares in the mix, a timed trial before the spare levels were frozen, and a map
+       that weighs wire by release 1.1's slack.
+     - Seven trials, from -118.4 ps to -68.2 ps at 0.888 ns, and -34.8 ps at 0.925 ns. Not met:
+       a spare stands 10 to 20 µm from the points, and a late signal goes out to it and back. Both
+       metal-only partitions stand in the pending list of sign-off.
+   * - SR-3
+     - A spare flop with a tied clock is an unclocked register in both modes, which fails the
+       constraint check at every level.
+     - high
+     - Each spare flop is clocked from its nearest ungated ``core_clk`` leaf through a buffer of
+       its own, with leaves near the worst setup slack kept free. The flops stay off the chains.
+     - Sign-off of the four spare levels (constraint and clock checks passed), leaf loads, skew
+       and hold before and after in the run record, and the spare flops in the testbench notes.
+   * - SR-4
+     - A layer list written after the result cannot fail, and the stock incremental route moves
+       neighbours and trunks on every layer.
+     - high
+     - The held-net route changes M1 to M3 with V1 and V2 only, and ``layers`` keeps V3, M4, V4
+       and M5, fixed from the trials before the final run. No trial needed a further layer.
+     - Sign-off ``frozen`` with ``base_layers`` and ``layers`` at both metal-only partitions, and
+       the route's own check of every shape against the spare level (``metal/metal.rpt``).
+   * - SR-5
+     - Sampled DRC draws about a third of a partition's windows, and the drill adds no instance,
+       so a count of windows with changed instances passes on zero.
+     - medium
+     - Draws continue until every window with a changed wire (metal-only partitions) or a spare
+       group (spare partitions) has been drawn, with the check failing otherwise; at a spare top
+       a planned budget, with undrawn groups listed.
+     - The DRC records of the eight levels (runs, Whole sign-off, section Release 1.2).
+
 Review of release 1.0
 ---------------------
 
@@ -388,8 +448,12 @@ worst paths), with one ``make signoff`` from a clean checkout of b1d7a8a.
      - Neither level carries spare cells, so a functional fix after the masks are made needs every
        layer.
      - medium
-     - None in release 1.1. Spare cells and a metal-only change are later work.
-     - Open, and listed as open in the README and the hand-off notes.
+     - Release 1.2 puts spare groups into both levels of both revisions and makes release 1.1's
+       change again with spares and M1 to M3 alone (review of release 1.2 below).
+     - Sign-off of the four spare levels (runs, Whole sign-off, section Release 1.2) and the spare
+       map and mix in the hand-off notes. The drill misses its period at both metal-only
+       partitions (SR-2), so a change after masks is shown to route on M1 to M3 but not yet to
+       time.
    * - RV-2
      - The released bench draws random FP operands with exponents 0 or 112 to 142, and its
        directed lines are finite. No NaN, infinity, overflow to infinity or inf + -inf reaches the

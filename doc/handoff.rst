@@ -240,8 +240,76 @@ margin, because the round sized cells on the changed paths, by threshold swaps a
 the base's worst slack, so that the worst path of each level is its base's. Timing and power at
 sign-off are in Sign-off runs, below.
 
-The layouts of both releases carry no spare cells. Release 1.1 was made on the routed databases
-before any masks; a functional change after masks would need every layer.
+The layouts of releases 1.0 and 1.1 carry no spare cells. Release 1.1 was made on the routed
+databases before any masks, and a functional change after masks would need every layer. Release
+1.2 adds spare cells.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both revisions, on the logic of release 1.0, and shows with a drill
+that release 1.1's change can be made on them in metal layers alone. The spare levels keep every
+cell of their revision in place, and their pins, pin order, outline, clock tree, scan chains, SDC
+and port timing are the revision's. The partition's LEF is the revision's byte for byte.
+
+===============================  ==============================  ============================================
+1.2 level                        Replaces                        Views
+===============================  ==============================  ============================================
+``saimaa_ncc_spare``             ``saimaa_ncc`` (0.925 ns)       ``build/handoff/saimaa_ncc_spare/``
+``saimaa_ncc_eco_spare``         ``saimaa_ncc_eco`` (0.888 ns)   ``build/handoff/saimaa_ncc_eco_spare/``
+``ncc_lane_spare``               ``ncc_lane``                    ``build/handoff/ncc_lane_spare/``
+``ncc_lane_eco_spare``           ``ncc_lane_eco``                ``build/handoff/ncc_lane_eco_spare/``
+``saimaa_ncc_spare_maxnum``      ``saimaa_ncc_maxnum``           ``build/handoff/saimaa_ncc_spare_maxnum/``
+``saimaa_ncc_eco_spare_maxnum``  ``saimaa_ncc_eco_maxnum``       ``build/handoff/saimaa_ncc_eco_spare_maxnum/``
+``ncc_lane_spare_maxnum``        ``ncc_lane_maxnum``             ``build/handoff/ncc_lane_spare_maxnum/``
+``ncc_lane_eco_spare_maxnum``    ``ncc_lane_eco_maxnum``         ``build/handoff/ncc_lane_eco_spare_maxnum/``
+===============================  ==============================  ============================================
+
+The metal-only levels (``*_spare_maxnum``) miss their period on the changed paths (below), so they
+do not replace the 1.1 levels in a product. They stand as the drill's record.
+
+Spare map and mix
+~~~~~~~~~~~~~~~~~
+
+Each group holds 16 logic spares, a scan flop, a TIELO and a TIEHI (specification, Release 1.2:
+spare cells). The groups stand on a grid of about 15 x 15 µm, 35 in each partition's datapath and
+73 at the top, 50 in the hub and 23 in the channels. Their places are in ``build/<level>/spares.json``
+(grid point, region and each cell's centre) and in the pictures ``doc/images/<level>.png``.
+Every cell of a group has M2 free above it, apart from its own tie wires, and the tie nets run on
+M2 and M3 alone.
+
+After the drill, 509 logic spares and all 35 spare flops of each partition are free: the change
+used 51 spares from groups g07, g08, g14, g15, g21, g23, g24, g30 and g31. The top's 1,168 logic
+spares and 73 flops are all free.
+
+Using a spare gate
+~~~~~~~~~~~~~~~~~~
+
+A gate is brought into use by moving its inputs from the group's tie net to their signals and its
+output onto the net that it drives, in metal alone. ``make metal-ncc_lane`` shows the procedure on
+release 1.1's change:
+
+1. ``scripts/eco_nets.py`` plans the change as gates on the level's nets (``plan.tcl``).
+2. ``scripts/spare_map.py`` maps the gates onto free spares and writes the pin moves
+   (``change.json``). It weighs wire by each net's slack and cuts an old driver off its wire where
+   every sink moves to the new function.
+3. ``scripts/metal_eco.py`` with ``flow/common/metal_route.tcl`` prunes the wire that served a lost
+   pin, holds every other net, routes the changed nets on the allowed layers (``METAL_LAYERS``,
+   M2 and M3) and splices them into the DEF, then checks the result as a whole.
+4. The ECO netlist is proved equal to the new RTL, and everything outside the changed cones to the
+   spare level (``make equivalence-ncc_lane_spare_maxnum``, ``metal-cones-ncc_lane``).
+
+The drill changed shapes on M1 (via enclosures), V1, M2, V2 and M3 and none on V3, M4, V4 or M5, in
+both partitions. A change that uses a spare flop needs its clock buffer's output as the flop's clock,
+which is already in place, and a plan for its test, since the flop is on no scan chain.
+
+Timing and power of the new levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare levels keep their revisions' timing within 1 ps in the flow's analysis and at sign-off,
+and add 0.18 to 0.19 mW to a partition (Sign-off runs, below). The metal-only partitions lose 82
+and 83 ps on the paths through the change and miss setup at SS by 34.8 ps (0.925 ns) and 68.2 ps
+(0.888 ns), with hold unchanged (runs, Release 1.2 spare cells and metal-only drill).
 
 Reset
 -----
@@ -319,7 +387,10 @@ Chains     Clock      Length       Contents
 17         mesh_clk   317          the mesh side of the front end
 =========  =========  ===========  ========================================================
 
-A load therefore takes 1,355 shift cycles (6.8 us at 5.0 ns). The ASAP7 scan flop has only an
+A load therefore takes 1,355 shift cycles (6.8 us at 5.0 ns). The spare flops of release 1.2 (35 in
+each partition, ``spare_g00_flop`` to ``spare_g34_flop``, and 73 at the top, ``spare_g00_flop`` to
+``spare_g72_flop``) are on no chain. Their data, scan data and scan enable are tied low and their
+output is open, so they hold 0 in both modes and are not tested. The ASAP7 scan flop has only an
 inverting output, and every chain of the base comes out inverted (``output`` line of each chain in
 ``saimaa_ncc.scan``). The four flops of the two reset synchronizers are not scanned. The ECO
 revision keeps the chains, and its scan descriptions, traced again in the ECO netlists, are the

@@ -736,13 +736,14 @@ Spare group
 ~~~~~~~~~~~
 
 Each group holds 16 logic cells, one scan flop and a tie cell of each polarity. The logic cells are
-the small RVT gates that a late fix most often needs, plus LVT copies of a NAND2 and an AO21 for
-inputs that arrive late. The mix was set by mapping release 1.1's patch gate by gate. Its 43 gates
-use AND2, NAND3, NAND2, AND3, OA22, AO32, OA21, AO21, AO31 and INV. AO31, AO32 and OA22 are made
-from an AND2, an AND3 or an AO21 wired as an OR2 in front of an AO21 or OA21, so one adder's three
-points take about 13 spares, mostly AO21 and AND2. Against a plain mix of two NAND2, two NOR2, an
-AND2, an AO21 and an AOI21 with the rest below, the group trades the second RVT NAND2, the second
-NOR2 and the AOI21 for a second AND2, an AND3 and a second RVT AO21.
+the small gates that a late fix most often needs. The mix was set by mapping release 1.1's patch
+gate by gate. Its 43 gates use AND2, NAND3, NAND2, AND3, OA22, AO32, OA21, AO21, AO31 and INV. AO31,
+AO32 and OA22 are made from an AND2, an AND3 or an AO21 wired as an OR2 in front of an AO21 or
+OA21, so one adder's three points take about 13 spares, mostly AO21 and AND2. Against a plain mix of
+two NAND2, two NOR2, an AND2, an AO21 and an AOI21 with the rest below, the group trades the second
+RVT NAND2, the second NOR2 and the AOI21 for a second AND2, an AND3 and a third AO21. The spare
+trials at 0.888 ns then moved the gates on late paths to LVT, and two AO21 to x2 drive (runs,
+Release 1.2 spare cells and metal-only drill).
 
 =========  ========================  =====  ======
 Cell       Type                      Count  Inputs
@@ -750,20 +751,22 @@ Cell       Type                      Count  Inputs
 inverter   ``INVx2`` RVT             2      TIELO
 buffer     ``BUFx2`` RVT             1      TIELO
 NAND2      ``NAND2x1`` RVT, LVT      1, 1   TIELO
-NAND3      ``NAND3x1`` RVT           1      TIELO
+NAND3      ``NAND3x1`` LVT           1      TIELO
 NOR2       ``NOR2x1`` RVT            1      TIEHI
-AND2       ``AND2x2`` RVT            2      TIELO
-AND3       ``AND3x1`` RVT            1      TIELO
-AO21       ``AO21x1`` RVT, LVT       2, 1   TIEHI
-OA21       ``OA21x2`` RVT            1      TIEHI
+AND2       ``AND2x2`` RVT, LVT       1, 1   TIELO
+AND3       ``AND3x1`` LVT            1      TIELO
+AO21       ``AO21x1`` RVT            1      TIEHI
+AO21       ``AO21x2`` LVT            2      TIEHI
+OA21       ``OA21x2`` LVT            1      TIEHI
 AOI22      ``AOI22x1`` RVT           1      TIEHI
 XOR2       ``XOR2x1`` RVT            1      TIELO
 scan flop  ``SDFHx1`` LVT            1      TIELO
 tie cells  ``TIELOx1``, ``TIEHIx1``  1, 1   none
 =========  ========================  =====  ======
 
-- The inverters and the buffer are x2, so that one can drive a split load over a few tens of µm.
-  The other gates have the smallest drive of their type that the flow may use.
+- Nine of the 16 logic cells are RVT. The inverters, the buffer and two AO21 are x2, so that they
+  can drive a split load or a long wire. The other gates have the smallest drive of their type
+  that the flow may use.
 - OR-type gates rest on TIEHI, so an AO21 can serve as an OR2 with its A2 left where it is.
 - Outputs are open, and every spare is ``dont_touch`` and named ``spare_<group>_<cell>``.
 - The flop is the type that scan insertion uses, with data, scan data and scan enable on TIELO. It
@@ -772,6 +775,10 @@ tie cells  ``TIELOx1``, ``TIEHIx1``  1, 1   none
   pin. Wired straight to the leaf, up to 60 µm away, the flops cost the partition 3.8 ps of hold at
   FF in the first trial. Leaves that launch paths within 12 ps of the level's worst setup slack
   take no spare flop, and each further flop on a leaf counts as 40 µm farther.
+- M2 is kept clear over every cell of a group when the level is routed again, and the tie nets run
+  on M2 and M3 alone. A change can then reach each spare pin on M2 and cut a spare off its tie
+  without touching M4. Routed in one pass, seven spare pins had no M2 track left and 25 of 70 tie
+  nets climbed to M4.
 
 Grid
 ~~~~
@@ -783,15 +790,15 @@ a macro or partition, or within its 1.08 µm halo, takes no group.
 =========  ===================================================  ======  =====  =========
 Level      Regions                                              Grid    Cells  Area
 =========  ===================================================  ======  =====  =========
-partition  datapath between the buffer macros, 106.5 x 71.8 µm  7 x 5   700    73.0 µm2
-top        hub (two boxes) and the three 12 µm channels         73 pts  1,460  152.2 µm2
+partition  datapath between the buffer macros, 106.5 x 71.8 µm  7 x 5   700    74.0 µm2
+top        hub (two boxes) and the three 12 µm channels         73 pts  1,460  154.3 µm2
 =========  ===================================================  ======  =====  =========
 
 The partition has 35 groups, 2.6% of its standard cells, and its utilization rises from 53.3% to
-54.1%. The top has 73 groups (45 points in the west hub less its macros, 18 in the east hub, 5 in
-the channel west of ``u_lane1`` and 9 in each channel between stacked partitions), 3.3% of its own
-standard cells. Counts include the clock buffers of the spare flops. In the partition three cells of
-one group (g14) landed 5.1 to 5.3 µm from their grid point, the rest within 5 µm.
+54.1%. The top has 73 groups (32 of the 45 points of the west hub, which holds the macros, 18 in the
+east hub, 5 in the channel west of ``u_lane1`` and 9 in each channel between stacked partitions),
+3.3% of its own standard cells. Counts include the clock buffers of the spare flops. Every cell
+landed within 5 µm of its grid point (4.84 µm at most in the partition, 3.57 µm at the top).
 
 Levels of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~

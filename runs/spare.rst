@@ -1,0 +1,175 @@
+Release 1.2 spare cells and metal-only drill
+============================================
+
+Release 1.2 puts spare groups into the routed layouts of both revisions and then makes release
+1.1's change again with free spares and the wires of M1 to M3 alone. The spare stage runs on each
+level's routed database (``make spare``), and the drill on each spare partition (``make metal``).
+The figures below come from the build of commit fa3c9c2 and were read from ``spare.figures``,
+``final.figures``, ``spare_clocks.txt``, ``skew_*.rpt``, ``map.txt``, ``metal/metal.rpt`` and
+``changed_*.rpt`` of each level, and from the whole sign-off runs named in the last section.
+
+Spare stage
+-----------
+
+The stage locks every cell of the level, removes the fill, drops one group at each point of the
+grid and legalizes the groups into free sites around their points. Every cell of a group gets an
+M2 blockage while the level is routed again, so that the nets which ran over the new cells move
+off them. The blockages then go, a second pass mends what they left, and the tie nets are routed
+on M2 and M3 alone by the held-net route of the drill, with every other wire held. The level is
+read back from that route, filled, checked and extracted.
+
+========================  ======  =====  =========  =============  ============  ==========
+Level                     Groups  Cells  Area       Utilization    Worst offset  Nets moved
+========================  ======  =====  =========  =============  ============  ==========
+``ncc_lane_spare``        35      700    74.0 µm2   53.3 to 54.1%  4.84 µm       664
+``ncc_lane_eco_spare``    35      700    74.0 µm2   54.2%          5.00 µm       649
+``saimaa_ncc_spare``      73      1,460  154.3 µm2  not banded     3.57 µm       873
+``saimaa_ncc_eco_spare``  73      1,460  154.3 µm2  not banded     3.57 µm       874
+========================  ======  =====  =========  =============  ============  ==========
+
+Cells include the clock buffer of each spare flop. Utilization is the project's own check
+(``make checks-spare``, ``checks-eco-spare``), which bands the partition at 54% plus or minus one
+point. No cell of any revision moved, was resized or was removed (``spare.figures``). Nets moved
+are those with M2 over a group. Nets within 10 ps of the level's worst setup slack, and clock
+nets, kept their wires, because a new route of such nets had cost 1.5 ps of setup.
+
+Timing of the spare levels against their revisions, in the flow's own analysis:
+
+========================  =============  =============  =============
+Level                     Setup SS       Hold SS        Hold FF
+========================  =============  =============  =============
+``ncc_lane_spare``        +46.7 (+46.7)  +31.9 (+32.6)  +10.1 (+10.1)
+``ncc_lane_eco_spare``    +14.7 (+14.9)  +38.8 (+38.4)  +13.8 (+13.8)
+``saimaa_ncc_spare``      +52.3 (+52.5)  +31.4 (+31.4)  +7.7 (+7.7)
+``saimaa_ncc_eco_spare``  +16.5 (+16.8)  +34.2 (+34.2)  +11.7 (+11.7)
+========================  =============  =============  =============
+
+Figures are in ps, the revision's in brackets. Every difference is within 1 ps. Sign-off's own
+figures are in the last section.
+
+Spare flop clocks (SR-3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is clocked from the nearest ungated ``core_clk`` leaf, measured to that leaf's
+nearest clock pin, through a ``BUFx2`` SLVT of its own (``spare_<group>_clktap``) placed beside
+that pin. The first trial wired the flops straight to the leaves: five flops on one leaf, the
+farthest 39 µm away, slowed its launch by 7 ps (setup +14.9 to +7.7 ps at 0.888 ns). Keeping the
+leaves within 12 ps of the worst setup slack free mended setup but cost 3.8 ps of hold at FF, from
+wires up to 60 µm on the leaves. With the buffers, each leaf sees one more pin and a short stub.
+
+============  ======  ======================  =====================  ================
+Level         Leaves  Buffers on a leaf       Flop to leaf pin       Skew SS setup
+============  ======  ======================  =====================  ================
+partition     21      8 with 1, 12 with 2,    24.5 µm mean,          108.4 to 108.6 ps
+                      1 with 3                63.4 µm at most
+top           73      1 each                  4.6 µm mean, 19.6 µm   189.1 to 189.6 ps
+============  ======  ======================  =====================  ================
+
+Hold skew moved by less than 0.4 ps at every level. Seven leaves of the partition and one of the
+top launch paths within 12 ps of the worst setup slack and take no spare flop.
+
+Trials (SR-1, SR-2)
+-------------------
+
+Each trial mapped all 43 gates of release 1.1's patch (12 points in four adders) onto the spare
+layout of the 1.125 GHz revision at once, routed it by the held-net method, extracted it and timed
+it at 0.888 ns. The spare levels were frozen after the last trial. Setup is the flow's worst slack
+of the drill level, whose spare level stands at +14.7 ps.
+
+=====  ================================================  =============================  ==========
+Trial  Mix, pitch and map                                Route                          Setup SS
+=====  ================================================  =============================  ==========
+1      first mix, 15 µm, shortest wire, one-pass spare   36 DRC markers, 7 pins         not timed
+       route                                             unreached, 5 dead ends
+2      as 1, M2 cleared over the spares, old drivers     clean                          -118.4 ps
+       cut off their wires where all sinks move
+3      LVT NAND3, AND2, AND3 and OA21 and an x2 LVT      clean                          -108.5 ps
+       AO21 in the mix
+4      as 3, tie nets on M2 and M3 by held route,        clean                          -100.6 ps
+       tie cells cleared as well
+5      as 4, pitch 12 µm                                 tie route left one short       not timed
+6      as 4, a second x2 LVT AO21 in the mix, wire       clean                          -70.7 ps
+       weighted by release 1.1's slack
+7      as 6, LVT taken on every late role that has one   clean                          -68.2 ps
+=====  ================================================  =============================  ==========
+
+The base revision's drill, at 0.925 ns, gave -65.2 ps at trial 4, -30.0 ps with the weights on the
+mix of trial 3, -31.4 ps at trial 6 and -34.8 ps at trial 7, whose settings the build keeps because
+they serve the 1.125 GHz revision best. The 12 µm pitch was given up after its tie route failed. It
+adds about half a point of utilization to a band of one, and shortens each hop by a fifth at most.
+
+Every trial misses at the same place. Release 1.1 put each new gate at the cell that drives the
+net it replaces, so its changed paths kept 25 to 64 ps of slack at 0.888 ns. A spare stands 10 to
+20 µm from its driver and from its sinks, and a late signal goes out to it and back: the sign of a
+max leaves ``_39589_`` (an AO32, which the drill may not resize) for the group 14.6 µm away and
+returns along the old wire to ``special_value_q[31]``. The worst path of trial 7 crosses two such
+hops, the OA21 of the NaN flag in group g15 and the AO21 of the sign in group g08, and loses 82 ps
+against the spare level. Spares, wire and layers within M1 to M3 cannot shorten a hop, and
+splitting a load does not shorten it either. Closing the drill needs spares within about 5 µm of
+the adders, which the grid and the utilization band do not give, or a patch whose late signals
+reach only one spare.
+
+Metal-only drill
+----------------
+
+``scripts/spare_map.py`` maps the patch that ``scripts/eco_nets.py`` plans on the spare netlist (the
+same 43 gates as release 1.1) onto free spares, all twelve points in one integer program solved by
+SCIP. Wire counts by the slack that each net had in release 1.1's ECO of the revision, and late
+roles take LVT spares. Where every sink of an old net moves to one patch output, the old driver is
+cut off its wire instead, which then carries the patch output (nine nets). ``scripts/metal_eco.py``
+and ``flow/common/metal_route.tcl`` then patch the DEF, prune the branches that served only a lost
+pin, hold every other net as special wiring, route the changed nets on M2 and M3, and splice the
+result into the layout, which is checked as a whole by the router's DRC.
+
+==============================  ===================  ==================================
+Figure                          Release 1.1 ECO      Metal-only drill
+==============================  ===================  ==================================
+cells added, removed, resized   43, 0, 8 or 10       0, 0, 0
+cells moved                     0                    0
+spares used                     none                 51 of 560 logic spares
+nets rerouted                   83                   108 (base), 107 (1.125 GHz)
+masks changed                   every layer          M1, V1, M2, V2, M3
+setup at SS against its base    0.0 ps, both         -81.6 ps (base), -82.9 ps (1.125 GHz)
+==============================  ===================  ==================================
+
+Spares used, by type, in ``ncc_lane_spare_maxnum``: 12 x2 LVT AO21, 5 RVT AO21, 8 LVT AND2, 3 RVT
+AND2, 8 LVT AND3, 6 NAND3, 5 OA21, 2 NAND2 and 2 INV. The adders took groups g07, g08, g14, g15
+and g21 (lane 0) and g23, g24, g30 and g31 (lane 1). The 1.125 GHz partition used the same types
+within one. Of the 35 groups, 26 were not touched, and 509 logic spares and every spare flop are
+free in the datapath region after the drill.
+
+The route changed 239 V1, 1,016 M2, 1,540 V2 and 858 M3 shapes of the base partition and removed
+191, 287, 208 and 152, and no shape on V3, M4, V4 or M5 (``metal/metal.rpt``). Its DRC check found
+no marker. The listed layers of the frozen check are V3, M4, V4 and M5, fixed from trial 4 before
+the final run. No trial needed a layer beyond M3.
+
+The ECO netlists were proved equal to the patched RTL (``make equivalence-ncc_lane_spare_maxnum``,
+``equivalence-ncc_lane_eco_spare_maxnum``), and every register and output outside the changed cones
+equal to the spare level's netlist (``make metal-cones-ncc_lane``, ``metal-cones-ncc_lane_eco``), all
+EQUIVALENT. The failing case of release 1.1's cone proof (``make case-maxnum-cones``) stands for the
+cone proof.
+
+Changed paths
+~~~~~~~~~~~~~
+
+``make metal-ncc_lane`` writes ``changed_before.rpt`` and ``changed_after.rpt``: the worst paths
+at SS setup and FF hold through the 276 to 288 cells on a changed net, on the spare level and on
+the drill level. Every setup miss of the drill lies on such a path
+(``scripts/changed_paths_compare.py``: 0 misses outside the change before and after). Hold is
+unchanged at both corners (base +32.0 / +10.1 ps, 1.125 GHz +38.8 / +13.8 ps).
+
+=============================  ============  ============  ==================================
+Level                          Spare level   Drill         Endpoints that miss
+=============================  ============  ============  ==================================
+``ncc_lane_spare_maxnum``      +46.8 ps      -34.3 ps      33 special value registers
+``ncc_lane_eco_spare_maxnum``  +14.8 ps      -67.8 ps      66 special value registers
+=============================  ============  ============  ==================================
+
+The loss stands as a miss in the pending list of sign-off and in the README.
+
+Not done
+~~~~~~~~
+
+- The drill misses its period at both revisions, so neither metal-only partition can pass sign-off
+  as it is, and the flat timing of both metal-only revisions misses with it.
+- The top's spare groups were not used, and no drill was made at a top.
