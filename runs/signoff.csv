@@ -140,6 +140,23 @@ saimaa_ncc_eco_maxnum,setup_slack_ns,0.02074
 saimaa_ncc_eco_maxnum,synth_cells,27022
 saimaa_ncc_eco_maxnum,timed_endpoints,38866
 saimaa_ncc_eco_maxnum,wire_length_um,470507
+saimaa_ncc_eco_spare,bench_fp_cycles_per_line,2
+saimaa_ncc_eco_spare,bench_fp_lines_per_kcycle,500
+saimaa_ncc_eco_spare,bench_int_lines_per_kcycle,1000
+saimaa_ncc_eco_spare,cell_area_um2,6908.73
+saimaa_ncc_eco_spare,core_area_um2,69295.2
+saimaa_ncc_eco_spare,die_area_um2,93290.4
+saimaa_ncc_eco_spare,excepted_endpoints,656
+saimaa_ncc_eco_spare,exceptions,16
+saimaa_ncc_eco_spare,fp_line_rate_per_kcycle,1000
+saimaa_ncc_eco_spare,hold_slack_ns,0.011061
+saimaa_ncc_eco_spare,max_delays_ns,5.888
+saimaa_ncc_eco_spare,period_ns,0.888
+saimaa_ncc_eco_spare,power_mw,215.294
+saimaa_ncc_eco_spare,setup_slack_ns,0.019935
+saimaa_ncc_eco_spare,synth_cells,27022
+saimaa_ncc_eco_spare,timed_endpoints,38866
+saimaa_ncc_eco_spare,wire_length_um,471832
 saimaa_ncc_maxnum,bench_fp_cycles_per_line,2
 saimaa_ncc_maxnum,bench_fp_lines_per_kcycle,500
 saimaa_ncc_maxnum,bench_int_lines_per_kcycle,1000
@@ -157,3 +174,20 @@ saimaa_ncc_maxnum,setup_slack_ns,0.056439
 saimaa_ncc_maxnum,synth_cells,27022
 saimaa_ncc_maxnum,timed_endpoints,38866
 saimaa_ncc_maxnum,wire_length_um,470480
+saimaa_ncc_spare,bench_fp_cycles_per_line,2
+saimaa_ncc_spare,bench_fp_lines_per_kcycle,500
+saimaa_ncc_spare,bench_int_lines_per_kcycle,1000
+saimaa_ncc_spare,cell_area_um2,6906.33
+saimaa_ncc_spare,core_area_um2,69295.2
+saimaa_ncc_spare,die_area_um2,93290.4
+saimaa_ncc_spare,excepted_endpoints,656
+saimaa_ncc_spare,exceptions,16
+saimaa_ncc_spare,fp_line_rate_per_kcycle,1000
+saimaa_ncc_spare,hold_slack_ns,0.007134
+saimaa_ncc_spare,max_delays_ns,5.925
+saimaa_ncc_spare,period_ns,0.925
+saimaa_ncc_spare,power_mw,209.367
+saimaa_ncc_spare,setup_slack_ns,0.055778
+saimaa_ncc_spare,synth_cells,27022
+saimaa_ncc_spare,timed_endpoints,38866
+saimaa_ncc_spare,wire_length_um,471813
