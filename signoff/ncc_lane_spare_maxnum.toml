@@ -30,83 +30,13 @@ sdc = ["constraints/ncc_lane.shift.sdc"]
 # METAL-ONLY CHANGE
 # Release 1.1's change made on the spare level's routed layout, which make copies to
 # base.def beside this one, with free spares and the wires of M1 to M3 alone. No cell
-# is added, removed, resized or moved. The except list names the spares that the change
-# uses and the cells whose pins moved to a new net, from the map's change file.
+# is added, removed, resized or moved, so nothing is excepted: sign-off refuses names
+# that match no change, and the spares that the change uses and the cells whose pins
+# moved change only in their wires.
 [frozen]
 start = "build/ncc_lane_spare_maxnum/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V3", "M4", "V4", "M5"]
-except = [
-  "_39253_",
-  "_39292_",
-  "_39319_",
-  "_39488_",
-  "_39544_",
-  "_39576_",
-  "_39589_",
-  "_40106_",
-  "_40136_",
-  "_40147_",
-  "_40150_",
-  "_40161_",
-  "_40589_",
-  "_40631_",
-  "rebuffer8632",
-  "remap4510",
-  "remap4600",
-  "spare_g07_and3_lvt",
-  "spare_g07_ao21_lvt0",
-  "spare_g08_and2_lvt",
-  "spare_g08_and3_lvt",
-  "spare_g08_ao21_0",
-  "spare_g08_ao21_lvt0",
-  "spare_g08_nand3_0",
-  "spare_g14_and2_lvt",
-  "spare_g14_and3_lvt",
-  "spare_g14_ao21_0",
-  "spare_g14_ao21_lvt0",
-  "spare_g14_ao21_lvt1",
-  "spare_g14_inv_1",
-  "spare_g14_nand2_lvt",
-  "spare_g14_nand3_0",
-  "spare_g14_oa21_lvt",
-  "spare_g15_and2_0",
-  "spare_g15_and2_lvt",
-  "spare_g15_and3_lvt",
-  "spare_g15_ao21_0",
-  "spare_g15_ao21_lvt0",
-  "spare_g15_ao21_lvt1",
-  "spare_g15_inv_1",
-  "spare_g15_nand3_0",
-  "spare_g15_oa21_lvt",
-  "spare_g21_and2_lvt",
-  "spare_g23_and2_lvt",
-  "spare_g23_and3_lvt",
-  "spare_g23_ao21_lvt0",
-  "spare_g23_ao21_lvt1",
-  "spare_g23_nand2_lvt",
-  "spare_g23_oa21_lvt",
-  "spare_g24_and2_lvt",
-  "spare_g24_and3_lvt",
-  "spare_g24_ao21_0",
-  "spare_g24_ao21_lvt0",
-  "spare_g24_nand3_0",
-  "spare_g30_and2_0",
-  "spare_g30_and2_lvt",
-  "spare_g30_and3_lvt",
-  "spare_g30_ao21_lvt1",
-  "spare_g30_nand3_0",
-  "spare_g30_oa21_lvt",
-  "spare_g31_and2_0",
-  "spare_g31_and2_lvt",
-  "spare_g31_and3_lvt",
-  "spare_g31_ao21_0",
-  "spare_g31_ao21_lvt0",
-  "spare_g31_ao21_lvt1",
-  "spare_g31_nand3_0",
-  "spare_g31_oa21_lvt"
-]
-reason = "the spares that make release 1.1's twelve points of the four FP adders, and the cells whose input moved to a patch output or whose output was cut off its old wire; their wires are on M1 to M3, with V1 and V2"
 
 [[allow]]
 what = "unread_input"
