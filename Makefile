@@ -994,10 +994,17 @@ drc-draws:
 	done; exit $$status
 	$(MAKE) drc-windows
 
-# At a 1.1 partition, every window that holds an ECO cell or its new fill must have been drawn.
+# At a 1.1 partition, every window that holds an ECO cell or its new fill must have been drawn;
+# at a metal-only partition, every window that holds a changed wire; at a spare partition,
+# every window that holds a spare. At a spare top the groups left undrawn are listed.
+DRC_LEFS = $(addprefix --lef ,$(CELL_LEFS))
+drc_mode = $(strip \
+  $(if $(filter ncc_lane%_spare_maxnum,$(1)),--changed-wires $(BUILD)/$(1)/base.def $(BUILD)/$(1)/final.def,\
+  $(if $(filter ncc_lane%_maxnum,$(1)),--changed $(BUILD)/$(1)/base.def $(BUILD)/$(1)/final.def,\
+  $(if $(filter ncc_lane%_spare,$(1)),--spares $(BUILD)/$(1)/final.def $(DRC_LEFS),\
+  $(if $(filter saimaa_ncc%_spare saimaa_ncc%_spare_maxnum,$(1)),--spares-report $(BUILD)/$(1)/final.def $(DRC_LEFS))))))
 drc-windows:
-	$(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_RUNS) \
-	  $(if $(filter ncc_lane%_maxnum,$(DRC_LEVEL)),--changed $(BUILD)/$(DRC_LEVEL)/base.def $(BUILD)/$(DRC_LEVEL)/final.def)
+	$(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_RUNS) $(call drc_mode,$(DRC_LEVEL))
 
 # RELEASE
 # The release run of release 1.2 on a clean checkout: every level of the three releases
@@ -1040,6 +1047,18 @@ doc/images/ncc_lane.png: $(LANE)/final.def
 doc/images/saimaa_ncc.png: $(TOP)/final.def
 	@mkdir -p $(dir $@)
 	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) > $(TOP)/image.log 2>&1
+
+# A picture of each spare level with its groups marked, for the README and hand-off notes.
+SPARE_LEVELS := ncc_lane_spare ncc_lane_eco_spare saimaa_ncc_spare saimaa_ncc_eco_spare
+.PHONY: spare-images
+spare-images:
+	@for level in $(SPARE_LEVELS); do \
+	  case $$level in ncc_lane*) lefs="$(LANE_MACRO_LEFS)"; width=900;; \
+	    *) lefs="$(filter-out $(LANE)/%,$(TOP_MACRO_LEFS)) $(BUILD)/ncc_lane$${level#saimaa_ncc}/ncc_lane.lef"; width=700;; esac; \
+	  $(PYTHON) scripts/spare_image.py --def $(BUILD)/$$level/final.def --spares $(BUILD)/$$level/spares.json \
+	    $(addprefix --lef ,$(CELL_LEFS)) $$(for lef in $$lefs; do echo --lef $$lef; done) --name $$level \
+	    --width $$width --png doc/images/$$level.png || exit 1; \
+	done
 
 # FLOORPLAN AND SCAN CHECK
 .PHONY: check-floorplan-ncc_lane check-floorplan-saimaa_ncc

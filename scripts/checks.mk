@@ -24,7 +24,8 @@ checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilizatio
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
   case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows \
-  case-maxnum-released case-maxnum-cones case-spare-map
+  case-maxnum-released case-maxnum-cones case-spare-map case-drc-windows-wires case-drc-windows-spares \
+  case-metal-eco case-changed-paths
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
@@ -205,3 +206,77 @@ case-spare-map:
 	  $(PYTHON) scripts/spare_map.py --plan tests/cases/spare_map_xnor.tcl --spares tests/cases/spare_map_case.json \
 	  --def tests/cases/spare_map_case.def $(addprefix --lef ,$(CELL_LEFS)) \
 	  --out-change $(CHECKS)/case-spare-map/change.json --out-record $(CHECKS)/case-spare-map/record.json
+
+# The moved DEF shortens one wire inside drawn windows and gives another a branch into
+# window (2, 1), which the run does not draw. The unread DEF holds a point with no y, and
+# the second run's record names another layout than the first.
+.PHONY: case-drc-windows-wires case-drc-windows-spares
+DRC_CASE_DRAWS = $(KLAYOUT_PYTHON) -B tests/cases/drc_windows_draws.py
+DRC_CASE_RUN = $(CHECKS)/case-drc-windows-wires
+case-drc-windows-wires:
+	@rm -rf $(DRC_CASE_RUN) $(DRC_CASE_RUN)-rebuilt
+	$(DRC_CASE_DRAWS) $(DRC_CASE_RUN) --die 30 20 --layout first \
+	  --input tests/cases/drc_windows_moved.def --input tests/cases/drc_windows_unread.def \
+	  --centre 5 5 --centre 15 5 --centre 25 5 --centre 5 15 --centre 15 15
+	$(DRC_CASE_DRAWS) $(DRC_CASE_RUN)-rebuilt --die 30 20 --layout second \
+	  --input tests/cases/drc_windows_moved.def --centre 25 15
+	scripts/expect_failure.sh drc-windows-wires '^changed wires: 5 shapes of 2 nets in 4 windows, 3 drawn FAIL$$' \
+	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_CASE_RUN) \
+	  --changed-wires tests/cases/drc_windows_base.def tests/cases/drc_windows_moved.def
+	scripts/expect_failure.sh drc-windows-unread "net a: unread wiring 'M2 \( 12100 \)' FAIL$$" \
+	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_CASE_RUN) \
+	  --changed-wires tests/cases/drc_windows_base.def tests/cases/drc_windows_unread.def
+	scripts/expect_failure.sh drc-windows-rebuilt 'rebuilt: drawn from another layout than .*case/final.gds\) FAIL$$' \
+	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_CASE_RUN) $(DRC_CASE_RUN)-rebuilt \
+	  --changed-wires tests/cases/drc_windows_base.def tests/cases/drc_windows_moved.def
+
+# The spare flop is placed in a drawn window and reaches 0.58 um into window (1, 0), which
+# is not drawn. The report lists the same group without failing, and fails on a window
+# file that cannot be read and on a DEF that the run did not draw.
+DRC_CASE_SPARES = $(CHECKS)/case-drc-windows-spares
+case-drc-windows-spares:
+	@rm -rf $(DRC_CASE_SPARES) $(DRC_CASE_SPARES)-unread
+	$(DRC_CASE_DRAWS) $(DRC_CASE_SPARES) --die 30 20 --layout first --input tests/cases/drc_windows_spares.def \
+	  --centre 5 5 --centre 25 5 --centre 5 15 --centre 15 15 --centre 25 15
+	scripts/expect_failure.sh drc-windows-spares '^window \(1, 0\): 1 spare cell \(spare_g00_flop\), not drawn$$' \
+	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_CASE_SPARES) \
+	  --spares tests/cases/drc_windows_spares.def $(addprefix --lef ,$(CELL_LEFS))
+	$(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_CASE_SPARES) \
+	  --spares-report tests/cases/drc_windows_spares.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  | grep '^spare groups: 1 of 1 not checked by the deck'
+	$(DRC_CASE_DRAWS) $(DRC_CASE_SPARES)-unread --die 30 20 --layout first --input tests/cases/drc_windows_spares.def \
+	  --centre 15 5
+	printf 'not a layout\n' > $(DRC_CASE_SPARES)-unread/drc/window0.gds
+	scripts/expect_failure.sh drc-windows-report 'window0.gds in Layout.read FAIL$$' \
+	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_CASE_SPARES) $(DRC_CASE_SPARES)-unread \
+	  --spares-report tests/cases/drc_windows_spares.def $(addprefix --lef ,$(CELL_LEFS))
+	scripts/expect_failure.sh drc-windows-report-def 'drc_windows_moved.def \(sha256 [0-9a-f]+\) is not the DEF that the runs drew FAIL$$' \
+	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(DRC_CASE_SPARES) \
+	  --spares-report tests/cases/drc_windows_moved.def $(addprefix --lef ,$(CELL_LEFS))
+
+# METAL-ONLY ROUTE
+# A change that names a pin not on its net, a routed net left in two pieces, a shape
+# added on M4, and a missing DRC count must each stop the route's check.
+METAL_CASE = $(PYTHON) scripts/metal_eco.py check --def tests/cases/metal_eco_open_base.def \
+  --change tests/cases/metal_eco_open_change.json --pins tests/cases/metal_eco_open_pins.json
+.PHONY: case-metal-eco case-changed-paths
+case-metal-eco:
+	@mkdir -p $(CHECKS)/case-metal-eco && echo 'drc 0' > $(CHECKS)/case-metal-eco/drc0.figures
+	scripts/expect_failure.sh metal-eco-wrong-from '_26306_/A is on _05698_, not on _02934_' \
+	  $(PYTHON) scripts/metal_eco.py validate --def tests/cases/metal_eco_open_base.def \
+	  --change tests/cases/metal_eco_wrong_from.json
+	scripts/expect_failure.sh metal-eco-open '^metal eco: syn_n4: open, 2 groups of pins' \
+	  $(METAL_CASE) --result tests/cases/metal_eco_open.def --figures $(CHECKS)/case-metal-eco/drc0.figures \
+	  --report $(CHECKS)/case-metal-eco/open.rpt
+	scripts/expect_failure.sh metal-eco-m4 '^metal eco: syn_n4: shape added on M4' \
+	  $(METAL_CASE) --result tests/cases/metal_eco_m4.def --figures $(CHECKS)/case-metal-eco/drc0.figures \
+	  --report $(CHECKS)/case-metal-eco/m4.rpt
+	scripts/expect_failure.sh metal-eco-no-drc '^metal eco: no DRC count in' \
+	  $(METAL_CASE) --result tests/cases/metal_eco_open.def --figures $(CHECKS)/case-metal-eco/missing.figures \
+	  --report $(CHECKS)/case-metal-eco/no_drc.rpt
+
+# CHANGED PATHS
+# A setup miss after the change on a path that runs through no changed cell must fail.
+case-changed-paths:
+	scripts/expect_failure.sh changed-paths '^changed paths: 2 misses outside the change after, 1 before, 1 worse FAIL$$' \
+	  $(PYTHON) scripts/changed_paths_compare.py tests/cases/changed_paths_before.log tests/cases/changed_paths_after.log
