@@ -74,10 +74,11 @@ Records:
   outline, the shorter clock trees, the scan chains stitched after the tree and balanced at the
   top, and the hold repair.
 
-- ``signoff.rst``: the whole sign-off runs of both levels and both revisions, the release runs of
-  ``make release`` at b1d7a8a (release 1.0), 3a9cb21 (the 1.1 tops open on ``frozen``) and
-  65ec47c (release 1.1), the 1.1 tops' frozen check on the released top as a database start, the
-  further DRC draws, and ``signoff.csv``, the figures that the recorded runs wrote.
+- ``signoff.rst``: the whole sign-off runs of both levels and both revisions, those of release 1.2,
+  the release runs of ``make release`` at b1d7a8a (release 1.0), 3a9cb21 (the 1.1 tops open on
+  ``frozen``) and 65ec47c (release 1.1), the 1.1 tops' frozen check on the released top as a
+  database start, the further DRC draws, and ``signoff.csv``, the figures that the recorded runs
+  wrote.
 - ``eco_analysis.rst``: the base timed at 0.888 ns, by endpoint class, and lane-eco-1 and
   top-eco-1, the first ECO round of each level at 0.888 ns on the base built at 53d697f.
 - ``maxnum_eco.rst``: lane-maxnum and lane-eco-maxnum, and the rounds with sized changed paths
@@ -89,3 +90,6 @@ Records:
   It is a bench run, so it has no row in the table above.
 - ``maxnum_bench.rst``: the patched model and bench of release 1.1, failing on the released RTL and
   passing on the patched RTL.
+- ``spare.rst``: the spare stage of release 1.2 on the four levels, its seven trials at 0.888 ns,
+  and the metal-only drill of release 1.1's change on both spare partitions, against release 1.1's
+  functional ECO.

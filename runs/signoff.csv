@@ -59,6 +59,21 @@ ncc_lane_eco_spare,setup_slack_ns,0.022184
 ncc_lane_eco_spare,synth_cells,23781
 ncc_lane_eco_spare,timed_endpoints,19340
 ncc_lane_eco_spare,wire_length_um,166308
+ncc_lane_eco_spare_maxnum,bench_fp_cycles_per_line,2
+ncc_lane_eco_spare_maxnum,bench_fp_lines_per_kcycle,500
+ncc_lane_eco_spare_maxnum,bench_int_lines_per_kcycle,1000
+ncc_lane_eco_spare_maxnum,cell_area_um2,3819.01
+ncc_lane_eco_spare_maxnum,core_area_um2,9179.89
+ncc_lane_eco_spare_maxnum,die_area_um2,9617.4
+ncc_lane_eco_spare_maxnum,excepted_endpoints,0
+ncc_lane_eco_spare_maxnum,exceptions,2
+ncc_lane_eco_spare_maxnum,hold_slack_ns,0.01366
+ncc_lane_eco_spare_maxnum,period_ns,0.888
+ncc_lane_eco_spare_maxnum,power_mw,43.534
+ncc_lane_eco_spare_maxnum,setup_slack_ns,-0.04611
+ncc_lane_eco_spare_maxnum,synth_cells,24036
+ncc_lane_eco_spare_maxnum,timed_endpoints,19340
+ncc_lane_eco_spare_maxnum,wire_length_um,167338
 ncc_lane_maxnum,bench_fp_cycles_per_line,2
 ncc_lane_maxnum,bench_fp_lines_per_kcycle,500
 ncc_lane_maxnum,bench_int_lines_per_kcycle,1000
@@ -89,6 +104,21 @@ ncc_lane_spare,setup_slack_ns,0.053084
 ncc_lane_spare,synth_cells,23781
 ncc_lane_spare,timed_endpoints,19340
 ncc_lane_spare,wire_length_um,166207
+ncc_lane_spare_maxnum,bench_fp_cycles_per_line,2
+ncc_lane_spare_maxnum,bench_fp_lines_per_kcycle,500
+ncc_lane_spare_maxnum,bench_int_lines_per_kcycle,1000
+ncc_lane_spare_maxnum,cell_area_um2,3810.12
+ncc_lane_spare_maxnum,core_area_um2,9179.89
+ncc_lane_spare_maxnum,die_area_um2,9617.4
+ncc_lane_spare_maxnum,excepted_endpoints,0
+ncc_lane_spare_maxnum,exceptions,2
+ncc_lane_spare_maxnum,hold_slack_ns,0.009558
+ncc_lane_spare_maxnum,period_ns,0.925
+ncc_lane_spare_maxnum,power_mw,42.289
+ncc_lane_spare_maxnum,setup_slack_ns,-0.010516
+ncc_lane_spare_maxnum,synth_cells,24036
+ncc_lane_spare_maxnum,timed_endpoints,19340
+ncc_lane_spare_maxnum,wire_length_um,167383
 saimaa_ncc,bench_fp_cycles_per_line,2
 saimaa_ncc,bench_fp_lines_per_kcycle,500
 saimaa_ncc,bench_int_lines_per_kcycle,1000
