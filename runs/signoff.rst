@@ -463,3 +463,44 @@ bound, and the windows with layout that no draw reached were not listed, so part
 still unchecked by the deck. The
 1.125 GHz top (``saimaa_ncc_eco_maxnum``) was not drawn again. Its layout differs from this top's
 only by the ECO cells of release 1.0's 1.125 GHz round and by its partitions.
+
+Release 1.2
+-----------
+
+The eight levels of release 1.2 were judged by whole runs with ``--record``, each partition before
+its top and at most two at a time: the spare partitions on the sources of cefe4f9, their tops after
+them, and the metal-only levels on the sources of 95e5a29, whose layouts are those of fa3c9c2. The
+verdicts are the last lines of the runs' logs, and the figures come from their ``report.json``:
+
+===============================  ============  ===============  ===============  ======  =========
+Level                            Verdict       Setup SS         Hold FF          IR      Power
+===============================  ============  ===============  ===============  ======  =========
+``ncc_lane_spare``               SIGNOFF PASS  +53.1 (+53.1)    +9.6 (+9.7)      0.72%   42.27 mW
+``saimaa_ncc_spare``             SIGNOFF PASS  +55.8 (+56.4)    +7.1 (+7.1)      1.53%   209.37 mW
+``ncc_lane_eco_spare``           SIGNOFF PASS  +22.2 (+22.1)    +13.7 (+13.7)    0.75%   43.52 mW
+``saimaa_ncc_eco_spare``         SIGNOFF PASS  +19.9 (+20.7)    +11.1 (+11.1)    1.58%   215.29 mW
+``ncc_lane_spare_maxnum``        SIGNOFF OPEN  -10.5 (+53.1)    +9.6 (+9.6)      0.72%   42.29 mW
+``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  -46.1 (+22.2)    +13.7 (+13.7)    0.75%   43.53 mW
+===============================  ============  ===============  ===============  ======  =========
+
+Timing is in ps, with the revision's figure (for a spare level) or the spare level's (for a
+metal-only level) in brackets. The spare levels keep every figure within 1 ps of their revisions.
+Their ``frozen`` check passed every item, the clock tree among them, with ``spare_*`` excepted::
+
+    PASS  frozen       8 of 8 items passed, 55 s
+
+The metal-only partitions stand open on their pending rows alone. ``frozen`` passed with
+``base_layers`` and ``layers`` (V3, M4, V4 and M5), with no cell excepted, because no cell
+changed::
+
+    PASS  frozen       11 of 11 items passed, 55 s
+    OPEN  slack        35 of 36 items passed, 401 s
+            fail setup/func/SS: -0.010516 ns (at least 0), u_fp_unit.lane_upper[0]$_DFFE_PP_/QN to
+            u_fp_unit.g_lane[0].u_lane.u_wide.special_value_q[31]$_DFF_P_/D; 7 of 11312 endpoints miss
+    OPEN  electrical   11 of 13 items passed, 401 s
+            fail slew/func/SS: 12 pins over; worst spare_g08_and3_lvt/A 0.3316 ns (at most 0.32)
+
+The 1.125 GHz metal-only partition misses setup at 47 endpoints, by 46.1 ps at worst, and meets the
+slew limits. A first pair of runs listed the used spares and the moved cells under ``except`` and
+failed ``frozen`` on the item ``listed``, since sign-off refuses names that match no change. Those
+runs were stopped and run again without the list.

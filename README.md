@@ -10,7 +10,29 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: release 1.1 is commit 65ec47c; release 1.0 is commit b1d7a8a.** Release 1.1 makes FP MAX
+**Status: release 1.2 is in progress and not declared; release 1.1 is commit 65ec47c and release
+1.0 is commit b1d7a8a.** Release 1.2 puts spare cells into both revisions and makes release 1.1's
+change again with spares and metal alone (specification, Release 1.2: spare cells). At this
+commit the four spare levels are built, and the two spare partitions and the two spare tops were
+signed off by whole recorded runs (figures below). The drill routes the change on M1 to M3 alone
+at both partitions, with no cell added, moved or resized and every layer above M3 unchanged, but
+misses the period on the changed paths by 34.8 ps at 0.925 ns and 68.2 ps at 0.888 ns, so the two
+metal-only partitions stand in the pending list of sign-off. `make release` for 1.2 has not run.
+
+| 1.2 level | Built on | Period | Verdict | Run |
+|---|---|---|---|---|
+| `ncc_lane_spare` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
+| `saimaa_ncc_spare` | routed `saimaa_ncc`, reading `ncc_lane_spare` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
+| `ncc_lane_eco_spare` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
+| `saimaa_ncc_eco_spare` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_spare` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
+| `ncc_lane_spare_maxnum` | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF OPEN`: setup -10.5 ps, slew on 12 spare inputs | whole run with `--record`, sources of 95e5a29 |
+| `saimaa_ncc_spare_maxnum` | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | METAL_TOP_VERDICT | METAL_TOP_RUN |
+| `ncc_lane_eco_spare_maxnum` | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF OPEN`: setup -46.1 ps | whole run with `--record`, sources of 95e5a29 |
+| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | METAL_ECO_TOP_VERDICT | METAL_ECO_TOP_RUN |
+
+![The 1.125 GHz spare partition: 35 spare groups (red) on their 15 um grid, each spare flop's clock buffer (orange) beside its leaf, drawn by make spare-images](doc/images/ncc_lane_eco_spare.png)
+
+**Release 1.1 is commit 65ec47c.** Release 1.1 makes FP MAX
 follow maximumNumber (a NaN element drops out of a maximum) by a functional ECO on the routed
 layouts of both revisions, giving four new levels. `make release` ran whole on a clean checkout of
 65ec47c: it built every level of both releases from the committed files, found the 1.0 layouts equal
@@ -115,10 +137,57 @@ that run (runs, Release 1.1 ECO, and Whole sign-off, section Release run of 1.1 
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 100%, 100% | 100%, 99.8% | sign-off |
 | Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | sign-off |
 
+### Release 1.2
+
+Sign-off figures of the spare levels come from their whole recorded runs (`runs/signoff.csv`) on
+the sources of cefe4f9, the spare stage's from `spare.figures`, the drill's from the metal-only
+stages of fa3c9c2, and the own checks' from `make checks-spare` and `make checks-eco-spare` (runs,
+Release 1.2 spare cells and metal-only drill). The revision's figure is in brackets.
+
+| Target | Limit | `ncc_lane_spare` | `saimaa_ncc_spare` | `ncc_lane_eco_spare` | `saimaa_ncc_eco_spare` | Source |
+|---|---|---|---|---|---|---|
+| Setup at SS | >= 0, within 1 ps of the revision | +53.1 ps (+53.1) | +55.8 ps (+56.4) | +22.2 ps (+22.1) | +19.9 ps (+20.7) | sign-off |
+| Hold at FF | >= 0, within 1 ps of the revision | +9.6 ps (+9.7) | +7.1 ps (+7.1) | +13.7 ps (+13.7) | +11.1 ps (+11.1) | sign-off |
+| Spare groups, cells, area | one group per about 15 x 15 um | 35, 700, 74.0 um2 | 73, 1,460, 154.3 um2 | 35, 700, 74.0 um2 | 73, 1,460, 154.3 um2 | `spare.figures` |
+| Cells of the revision moved, resized, removed | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | `spare.figures`, sign-off `frozen` |
+| Layout against the revision (ports, pins, pin order, outline, clock tree, logic, placement; `spare_*` excepted) | unchanged | pass | pass | pass | pass | sign-off `frozen` |
+| Partition LEF against the revision's | equal | equal | | equal | | `views/` |
+| Partition utilization | 54% within 1 point | 54.1% | | 54.2% | | own checks |
+| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | 1.58% | sign-off (estimate) |
+| Power on the workload | | 42.3 mW (42.1) | 209.4 mW (208.4) | 43.5 mW (43.3) | 215.3 mW (214.2) | sign-off (estimate) |
+| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +46.8 / +7.5 ps (+30.9 ps) | | +14.8 / +11.4 ps (+34.2 ps) | `make checks-spare`, `make checks-eco-spare` |
+| Scan shift of all 18 chains, no X after reset, channels, SLVT | pass | pass | pass | pass | pass | own checks |
+
+The drill, release 1.1's change on the spare partitions in metal alone:
+
+| Figure | `ncc_lane_spare_maxnum` | `ncc_lane_eco_spare_maxnum` | Source |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | `frozen` with `base_layers` |
+| Spares used, groups touched | 51, 9 of 35 | 51, 8 of 35 | `map.txt` |
+| Nets rerouted | 108 | 107 | `metal/metal.rpt` |
+| Masks changed | M1, V1, M2, V2, M3 | M1, V1, M2, V2, M3 | `metal/metal.rpt`, `frozen` `layers` |
+| Netlist equal to the patched RTL; outside the changed cones, to the spare netlist | proved, proved | proved, proved | `make equivalence-*_spare_maxnum`, `make metal-cones-*` |
+| Setup at SS in the flow (spare level) | -34.8 ps (+46.7) | -68.2 ps (+14.7) | `final.figures` |
+| Hold at SS / FF in the flow | +31.9 / +10.1 ps, unchanged | +38.8 / +13.8 ps, unchanged | `final.figures` |
+| Setup at SS, sign-off (spare level) | -10.5 ps (+53.1), 7 endpoints | -46.1 ps (+22.2), 47 endpoints | sign-off, open |
+| Slew at SS, at most 0.32 ns | 12 spare inputs up to 0.332 ns | met | sign-off, open at the base |
+| Flat timing, setup SS / hold FF (hold SS) | -34.3 / +7.5 ps (+30.9 ps) | -67.8 / +11.4 ps (+34.2 ps) | `make checks-metal`, `make checks-eco-metal` |
+| Scan shift, no X after reset, utilization, channels, SLVT | pass | pass | own checks |
+
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.2, spare cells: the spare stage on both levels of both revisions (35 groups in each
+  partition, 73 at each top), with no cell of a revision moved or resized, the spare flops clocked
+  from ungated leaves, M2 kept clear over the spares and the tie nets on M2 and M3; the four spare
+  levels `SIGNOFF PASS` in whole recorded runs, their setup and hold within 1 ps of their
+  revisions, and the partitions' LEF equal to the revisions'.
+- Release 1.2, the drill's route: release 1.1's change made on both spare partitions with 51 free
+  spares and M1 to M3 alone, DRC clean, every other net unchanged, proved equal to the patched RTL
+  and, outside the changed cones, to the spare netlist.
+- Review finding RV-1 (no spare cells): the layouts of release 1.2 carry spares; the spare map and
+  how to use a spare are in the hand-off notes.
 - Release 1.1 at 65ec47c: `make release` from a clean checkout, with `SIGNOFF PASS` under
   `--release` for all four 1.1 levels, the 1.0 layouts rebuilt byte for byte, and every own check
   of both 1.1 revisions passing (runs, Whole sign-off, section Release run of 1.1 at 65ec47c).
@@ -158,8 +227,18 @@ Open:
   failure on drifted stimulus was such a scoreboard fault and is fixed since 0107f90 (runs,
   Special values in the released bench). The release runs at 3a9cb21 and 65ec47c used the fixed
   bench.
-- Neither release carries spare cells, so a functional change after masks needs every layer
-  (review finding RV-1).
+- Release 1.2 is not declared. The metal-only drill misses its period on the changed paths, by
+  34.8 ps at 0.925 ns and 68.2 ps at 0.888 ns in the flow's analysis, because a spare stands 10 to
+  20 um from the points of each adder and a late signal goes out to it and back (review finding
+  SR-2; runs, Release 1.2 spare cells and metal-only drill). Both metal-only partitions stand in
+  `signoff/pending`; their tops read those views. Seven trials of the mix, the pitch and the map
+  did not close it, and `make release` for 1.2 has not run.
+- Release 1.2 DRC (review finding SR-5): draws continue until every window with a spare or a
+  changed wire has been drawn; RELEASE_12_DRC
+- The flat timing of both metal-only revisions misses with the drill, by 34.3 and 67.8 ps at SS
+  (own checks `make checks-metal`, `make checks-eco-metal`); their other own checks pass. The tops
+  of the metal-only step read the partitions' views, which carry the miss as a minimum period at
+  each partition's clock pin, and stand open on that row too.
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The 1.125 GHz revision and its 1.1 level wait for the package team's power approval
   (integration notes).
@@ -220,14 +299,16 @@ make final          # clock tree, routing, final database and GDS of both levels
 make handoff        # GDS, LEF, Liberty, netlists, SPEF, SDC by mode and scan chains of both
                     # revisions in build/handoff/ (handoff-base, handoff-eco)
 make views-commit   # the small hand-off views into views/, to be committed
-make signoff        # every level of both releases from a clean checkout, the eight sign-offs,
-                    # then the own checks of each revision (checks, checks-eco, checks-maxnum,
-                    # checks-eco-maxnum)
-make release        # release 1.1 on a clean checkout: every level built, the four 1.1 levels
+make signoff        # every level of the three releases from a clean checkout, the sixteen
+                    # sign-offs, then the own checks of each revision
+make release        # release 1.2 on a clean checkout: every level built, the eight 1.2 levels
                     # judged with the release bars (no open item, figures as in
-                    # runs/signoff.csv), the 1.0 layouts compared with the 1.0 build, and the
-                    # own checks of both 1.1 revisions
+                    # runs/signoff.csv), the 1.0 and 1.1 layouts compared with their release
+                    # builds, and the own checks of the four 1.2 revisions
 make maxnum         # the release 1.1 ECO of all four levels and the equivalence proofs
+make spare          # release 1.2: the spare stage of all four levels (spare-ncc_lane, ...)
+make metal          # release 1.2: release 1.1's change in metal layers only on both spare
+                    # partitions, the tops on them, and the equivalence proofs
 make checks         # the own checks on what is built
 make eco-analysis   # the routed base timed at 0.888 ns, endpoints by class, flat timing
 make eco-budgets    # the partition's port budgets at 0.888 ns from the routed base top
@@ -245,10 +326,13 @@ a link to a folder elsewhere (the whole build takes about 20 GB). The layout ste
 threads (`THREADS` in `tools/tools.mk`) and repeat exactly at that count, so the rebuilt views must
 equal the committed ones, which sign-off's `rebuilt` check compares.
 
-The 1.0 levels are rebuilt and judged from the 1.1 commits, whose 1.0 configurations and limits
-are those of release 1.0: `make layouts-1.0` checks that their final DEF and GDS are byte for byte
-those of the release 1.0 build. A checkout of b1d7a8a itself now fails sign-off's lock check,
-because the lock holds the limits of the four 1.1 levels, which that commit lacks.
+The 1.0 and 1.1 levels are rebuilt and judged from the 1.2 commits, whose 1.0 and 1.1
+configurations and limits are those of their releases: `make layouts-1.0` and `make layouts-1.1`
+check that their final DEF and GDS are byte for byte those of the release builds
+(`runs/release-1.0-layouts.sha256`, `runs/release-1.1-layouts.sha256`). A checkout of b1d7a8a or of
+65ec47c itself now fails sign-off's lock check, because the lock holds the limits of the eight 1.2
+levels, which those commits lack. The spare map needs the SCIP solver that the machine has in
+`/opt/or-tools/bin`.
 
 | Result | Command | Where |
 |---|---|---|
@@ -263,6 +347,10 @@ because the lock holds the limits of the four 1.1 levels, which that commit lack
 | Own checks of the 1.1 revisions | `make checks-maxnum`, `make checks-eco-maxnum` | `build/checks-maxnum/`, `build/checks-eco-maxnum/` |
 | Bench on the patched sources, and on the released RTL (must fail) | `make maxnum-bench`, `make case-maxnum-released` | `build/maxnum/`, `build/maxnum-released/` |
 | 1.0 layouts against the release 1.0 build | `make layouts-1.0` | printed |
+| 1.1 layouts against the release 1.1 build | `make layouts-1.1` | printed |
+| Release 1.2 spare levels of both revisions | `make spare` | `build/*_spare/` |
+| Release 1.2 metal-only levels, with equivalence and cone proofs | `make metal`, `make metal-cones-ncc_lane`, `metal-cones-ncc_lane_eco` | `build/*_spare_maxnum/` |
+| Own checks of the 1.2 revisions | `make checks-spare`, `checks-eco-spare`, `checks-metal`, `checks-eco-metal` | `build/checks-*/` |
 | Release 1.1: every level built, the 1.1 levels signed off with the release bars, the 1.0 layouts compared (about 70 minutes with `make -j3`, two sign-offs of up to 18 GB side by side) | `make release` | `build/signoff/LEVEL/` |
 | Bench at four FP lanes | `make test-fp-lanes-4` | `build/fp-lanes-4/` |
 | The top's cells by unit | `make cells-by-unit` | printed |
