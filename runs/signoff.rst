@@ -481,6 +481,8 @@ Level                            Verdict       Setup SS         Hold FF         
 ``saimaa_ncc_eco_spare``         SIGNOFF PASS  +19.9 (+20.7)    +11.1 (+11.1)    1.58%   215.29 mW
 ``ncc_lane_spare_maxnum``        SIGNOFF OPEN  -10.5 (+53.1)    +9.6 (+9.6)      0.72%   42.29 mW
 ``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  -46.1 (+22.2)    +13.7 (+13.7)    0.75%   43.53 mW
+``saimaa_ncc_spare_maxnum``      SIGNOFF OPEN  +55.8 (+55.8)    +7.1 (+7.1)      1.53%   209.43 mW
+``saimaa_ncc_eco_spare_maxnum``  SIGNOFF OPEN  +19.9 (+19.9)    +11.1 (+11.1)    1.58%   215.35 mW
 ===============================  ============  ===============  ===============  ======  =========
 
 Timing is in ps, with the revision's figure (for a spare level) or the spare level's (for a
@@ -501,6 +503,14 @@ changed::
             fail slew/func/SS: 12 pins over; worst spare_g08_and3_lvt/A 0.3316 ns (at most 0.32)
 
 The 1.125 GHz metal-only partition misses setup at 47 endpoints, by 46.1 ps at worst, and meets the
-slew limits. A first pair of runs listed the used spares and the moved cells under ``except`` and
+slew limits. The metal-only tops keep their spare tops' layout (``frozen`` passed with every layer
+kept) and time their own paths as before. They read the partition's timing view, which carries the
+partition's miss as a minimum period at each copy's clock pin, so each stands open on that row and
+on ``levels``, whose item for the partition reads the partition's open verdict::
+
+    OPEN  slack        41 of 42 items passed, 913 s
+            fail min_period/func/SS: -0.034779 ns (at least 0), u_lane0/core_clk; 4 of 4 endpoints miss
+
+The top at 0.888 ns gives -0.068204 ns there. A first pair of runs listed the used spares and the moved cells under ``except`` and
 failed ``frozen`` on the item ``listed``, since sign-off refuses names that match no change. Those
 runs were stopped and run again without the list.

@@ -26,9 +26,9 @@ metal-only partitions stand in the pending list of sign-off. `make release` for 
 | `ncc_lane_eco_spare` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
 | `saimaa_ncc_eco_spare` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_spare` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
 | `ncc_lane_spare_maxnum` | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF OPEN`: setup -10.5 ps, slew on 12 spare inputs | whole run with `--record`, sources of 95e5a29 |
-| `saimaa_ncc_spare_maxnum` | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | METAL_TOP_VERDICT | METAL_TOP_RUN |
+| `saimaa_ncc_spare_maxnum` | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | `SIGNOFF OPEN`: the partition's miss as a minimum period | whole run with `--record`, sources of 72c46fa |
 | `ncc_lane_eco_spare_maxnum` | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF OPEN`: setup -46.1 ps | whole run with `--record`, sources of 95e5a29 |
-| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | METAL_ECO_TOP_VERDICT | METAL_ECO_TOP_RUN |
+| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | `SIGNOFF OPEN`: the partition's miss as a minimum period | whole run with `--record`, sources of 72c46fa |
 
 ![The 1.125 GHz spare partition: 35 spare groups (red) on their 15 um grid, each spare flop's clock buffer (orange) beside its leaf, drawn by make spare-images](doc/images/ncc_lane_eco_spare.png)
 
