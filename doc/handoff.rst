@@ -462,12 +462,33 @@ the 1.1 partitions the draws covered every window that holds an ECO cell (runs, 
 section DRC of the ECO cells), and 21 runs at ``saimaa_ncc_maxnum`` covered at least 509 of the
 top's 952 windows, about a third of which lie in the notch (section Draws at the 1.1 top).
 
+The 1.2 levels were judged by whole recorded runs (runs, Whole sign-off, section Release 1.2):
+
+===============================  ============  ======================================
+Level                            Verdict       Figures
+===============================  ============  ======================================
+``ncc_lane_spare``               SIGNOFF PASS  setup +53.1 ps, hold +9.6 ps, IR drop
+                                               0.72%, power 42.27 mW
+``saimaa_ncc_spare``             SIGNOFF PASS  setup +55.8 ps, hold +7.1 ps, IR drop
+                                               1.53%, power 209.37 mW
+``ncc_lane_eco_spare``           SIGNOFF PASS  setup +22.2 ps, hold +13.7 ps, IR drop
+                                               0.75%, power 43.52 mW
+``saimaa_ncc_eco_spare``         SIGNOFF PASS  setup +19.9 ps, hold +11.1 ps, IR drop
+                                               1.58%, power 215.29 mW
+``ncc_lane_spare_maxnum``        SIGNOFF OPEN  setup -10.5 ps, slew on 12 spare inputs
+``saimaa_ncc_spare_maxnum``      SIGNOFF OPEN  the partition's miss as a minimum period
+``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  setup -46.1 ps
+``saimaa_ncc_eco_spare_maxnum``  SIGNOFF OPEN  the partition's miss as a minimum period
+===============================  ============  ======================================
+
 Known limits and open items
 ---------------------------
 
 - The ECO revision passed sign-off but waits for the package team's power approval (integration
   notes).
-- Neither release carries spare cells (review finding RV-1).
+- Releases 1.0 and 1.1 carry no spare cells (review finding RV-1). The spare levels of release 1.2
+  do, but release 1.2 is not declared, and its metal-only drill misses the period (review finding
+  SR-2).
 - The SRAM views are typical only, so timing, power and IR drop through them are estimates.
 - The top's ``core_clk`` tree is long (insertion about 247 to 299 ps at SS), and the top holds
   3,354 hold cells (``final.def`` at 27e0387), most of them on port and partition paths (runs,

@@ -514,3 +514,46 @@ on ``levels``, whose item for the partition reads the partition's open verdict::
 The top at 0.888 ns gives -0.068204 ns there. A first pair of runs listed the used spares and the moved cells under ``except`` and
 failed ``frozen`` on the item ``listed``, since sign-off refuses names that match no change. Those
 runs were stopped and run again without the list.
+
+DRC of release 1.2
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC draws a sample of the die's windows (13 x 8 in a partition, 28 x 34 at the top),
+and the sample depends on the seed and the die alone, not on the layout: seeds 2 to 5 drew the same
+windows on ``ncc_lane_maxnum`` and on ``ncc_lane_eco_spare``. ``make drc-windows`` counts the
+windows that a level's whole run and its further draws (``signoff run ... --only drc --seed N``)
+covered. At a spare partition it fails until every window with a spare cell has been drawn, and at
+a metal-only partition until every window with a wire that differs from the spare level's has been
+drawn. Every draw below ran on the layouts of fa3c9c2 (each run's report names the same GDS, which
+the count checks), and every draw passed with no violation, its markers all in the rules that stock
+blocks also break. ``make drc-windows`` passes at all four partitions::
+
+    spare cells: 700 in 79 windows, 79 drawn PASS               (ncc_lane_spare, ncc_lane_eco_spare)
+    changed wires: 4491 shapes of 108 nets in 21 windows, 21 drawn PASS   (ncc_lane_spare_maxnum)
+    changed wires: 4058 shapes of 107 nets in 18 windows, 18 drawn PASS   (ncc_lane_eco_spare_maxnum)
+
+=============================  =====================================  =====================================  ========
+Level                          Windows to draw                        Further seeds                          Result
+=============================  =====================================  =====================================  ========
+``ncc_lane_eco_spare``         79 with a spare, 30 in the whole run   2 to 9, 101 to 112                     79 drawn
+``ncc_lane_spare``             79 with a spare, 30 in the whole run   3, 5, 6, 101, 104, 105, 107, 110, 111  79 drawn
+``ncc_lane_spare_maxnum``      21 with a changed wire, 10 in the run  2, 8, 106                              21 drawn
+``ncc_lane_eco_spare_maxnum``  18 with a changed wire, 8 in the run   3, 7, 103                              18 drawn
+=============================  =====================================  =====================================  ========
+
+The seeds of ``ncc_lane_eco_spare`` were drawn blind. Those of the other partitions were picked from
+the windows that each seed had drawn there, so that the fewest draws finish the count. The changed
+wires of both metal-only partitions lie on M2, M3, V1 and V2 alone, and their components, pins and
+special nets equal the spare level's.
+
+At the tops the budget was the whole run's own sample, planned in advance, since a top's draw takes
+about 21 minutes and both tops carry the revision's layout outside their groups. ``make drc-windows``
+lists the groups that the sample left undrawn, the same at all four tops, whose spare layouts are
+equal in place::
+
+    spare groups: 30 of 73 not checked by the deck (7 with no window drawn, 23 in part)
+
+Groups g26, g43, g46, g47, g68, g69 and g70 have no window drawn, and g00, g01, g05, g07, g08, g09,
+g19, g21, g23, g24, g27, g36, g40, g44, g45, g48, g49, g52, g56, g57, g63, g66 and g72 only part of
+theirs (a group's windows include its flop's clock buffer). Those 30 groups are not checked by the
+deck.

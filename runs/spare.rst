@@ -16,7 +16,9 @@ grid and legalizes the groups into free sites around their points. Every cell of
 M2 blockage while the level is routed again, so that the nets which ran over the new cells move
 off them. The blockages then go, a second pass mends what they left, and the tie nets are routed
 on M2 and M3 alone by the held-net route of the drill, with every other wire held. The level is
-read back from that route, filled, checked and extracted.
+read back from that route, filled, checked and extracted. Each spare level copies its revision's
+routed database, DEF, SPEF and netlist beside it (``base.*``), and ``base.commit`` names the commit
+that they were built from.
 
 ========================  ======  =====  =========  =============  ============  ==========
 Level                     Groups  Cells  Area       Utilization    Worst offset  Nets moved

@@ -16,8 +16,11 @@ change again with spares and metal alone (specification, Release 1.2: spare cell
 commit the four spare levels are built, and the two spare partitions and the two spare tops were
 signed off by whole recorded runs (figures below). The drill routes the change on M1 to M3 alone
 at both partitions, with no cell added, moved or resized and every layer above M3 unchanged, but
-misses the period on the changed paths by 34.8 ps at 0.925 ns and 68.2 ps at 0.888 ns, so the two
-metal-only partitions stand in the pending list of sign-off. `make release` for 1.2 has not run.
+misses the period on the changed paths, by 10.5 ps at 0.925 ns and 46.1 ps at 0.888 ns at sign-off
+(34.8 and 68.2 ps in the flow's own analysis), and the base drill breaks the slew limit on 12 spare
+inputs. The two metal-only partitions and the tops on them stand open on rows of
+`signoff/pending`. Every window of the four 1.2 partitions that holds a spare or a changed wire has
+been through the DRC deck. `make release` for 1.2 has not run.
 
 | 1.2 level | Built on | Period | Verdict | Run |
 |---|---|---|---|---|
@@ -233,8 +236,10 @@ Open:
   SR-2; runs, Release 1.2 spare cells and metal-only drill). Both metal-only partitions stand in
   `signoff/pending`; their tops read those views. Seven trials of the mix, the pitch and the map
   did not close it, and `make release` for 1.2 has not run.
-- Release 1.2 DRC (review finding SR-5): draws continue until every window with a spare or a
-  changed wire has been drawn; RELEASE_12_DRC
+- Release 1.2 DRC at the tops (review finding SR-5): the budget was each top's whole-run sample,
+  which leaves 30 of the 73 spare groups not checked by the deck, 7 of them with no window drawn
+  (runs, Whole sign-off, section DRC of release 1.2). At the four 1.2 partitions every window with
+  a spare or a changed wire has been drawn, and every draw passed.
 - The flat timing of both metal-only revisions misses with the drill, by 34.3 and 67.8 ps at SS
   (own checks `make checks-metal`, `make checks-eco-metal`); their other own checks pass. The tops
   of the metal-only step read the partitions' views, which carry the miss as a minimum period at
@@ -355,4 +360,5 @@ levels, which those commits lack. The spare map needs the SCIP solver that the m
 | Bench at four FP lanes | `make test-fp-lanes-4` | `build/fp-lanes-4/` |
 | The top's cells by unit | `make cells-by-unit` | printed |
 | Pictures of both layouts | `make images` | `doc/images/` |
-| Further DRC draws of one level, and the windows covered (at a 1.1 partition, also those that hold ECO cells) | `make drc-draws DRC_LEVEL=LEVEL DRC_SEEDS="2 3 4"` | `build/signoff/LEVEL-drc-SEED/` |
+| Pictures of the spare levels with their groups marked | `make spare-images` | `doc/images/*_spare.png` |
+| Further DRC draws of one level, and the windows covered (at a 1.1 partition, also those that hold ECO cells; at a 1.2 partition, those with a spare or a changed wire; at a 1.2 top, the groups left undrawn) | `make drc-draws DRC_LEVEL=LEVEL DRC_SEEDS="2 3 4"` | `build/signoff/LEVEL-drc-SEED/` |
