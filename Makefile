@@ -793,8 +793,16 @@ spare: spare-saimaa_ncc spare-saimaa_ncc_eco
 METAL_LAYERS ?= M2 M3
 # Wire on a net with no slack in release 1.1 counts 101 times, falling to once at 200 ps,
 # and a late role pays 3000 um for an RVT spare where an LVT one is a candidate. Counted
-# plainly, the wire put the patch 118 ps short at 0.888 ns; so weighted, 68 ps.
-SPARE_MAP_ARGS ?= --slack-floor 200 --slack-scale 100 --late-rvt-um 3000
+# plainly, the wire put the patch 118 ps short at 0.888 ns; so weighted, 68 ps. A NAND3 or
+# AND3 may be split in two spares with its latest input into the second, so that the
+# readers of one late net can share a group.
+SPARE_MAP_ARGS ?= --slack-floor 200 --slack-scale 100 --late-rvt-um 3000 --split-late
+# Before the map, scripts/patch_pushin.py moves a point into the cell that drives its old
+# net where new nets on that cell's early pins give the point's function, so that the
+# late net keeps its wire and no spare hop lies after it; makes one of two complementary
+# gates on the same inputs an inverter of the other; and puts an early net that four or
+# more patch gates read behind a spare buffer, for the slew limit.
+PUSHIN_ARGS ?= --hop 50 --margin 25 --early 60 --fanout-min 4 --fanout-slack 300 --share-complements
 LANE_SPARE_MAXNUM := $(BUILD)/ncc_lane_spare_maxnum
 LANE_ECO_SPARE_MAXNUM := $(BUILD)/ncc_lane_eco_spare_maxnum
 LANE_SPARE_MAXNUM_ENV := $(subst $(LANE_MAXNUM),$(LANE_SPARE_MAXNUM),$(LANE_MAXNUM_ENV))
@@ -811,13 +819,26 @@ define metal_lane
 	  $(call maxnum_plan,$(1)))
 	$(call stage,$(1)/slacks.hash,$(1)/plan.hash $(4)/final.hash scripts/net_slack.tcl $(5),,\
 	  sed -n 's/^maxnum_cell [^ ]* [^ ]* {\([^}]*\)} \([^ ]*\) .*/\1 \2/p; s/^maxnum_rewire {[^}]*} [^ ]* \([^ ]*\) \([^ ]*\)$$/\1 \2/p' \
-	  $(1)/plan.tcl | tr ' ' '\n' | grep -E '^(_|net|maxnum|remap|rebuffer)' | sort -u > $(1)/slack_nets.txt && \
+	  $(1)/plan.tcl | tr ' ' '\n' | grep -E '^(_|net|remap|rebuffer)' | sort -u > $(1)/slack_nets.txt && \
 	  LIBS="$(SS_LIBS) $(LANE_MACRO_LIBS)" NETLIST=$(4)/final.v SPEF=$(4)/final.ss.spef SDC="$(5)" \
 	  NETS=$(1)/slack_nets.txt OUT=$(1)/slacks.txt sta -no_init -no_splash -exit scripts/net_slack.tcl > $(1)/slacks.log 2>&1 \
 	  && grep -q "^NET SLACK END" $(1)/slacks.log || { tail -20 $(1)/slacks.log; false; })
-	$(call stage,$(1)/map.hash,$(1)/plan.hash $(1)/slacks.hash $(1)/base.def $(2)/spares.json scripts/spare_map.py,$(SPARE_MAP_ARGS),\
-	  $(PYTHON) scripts/spare_map.py --plan $(1)/plan.tcl --spares $(2)/spares.json --def $(1)/base.def \
-	  --slacks $(1)/slacks.txt $(SPARE_MAP_ARGS) --out-change $(1)/change.json --out-record $(1)/record.json --report $(1)/map.txt \
+	$(call stage,$(1)/arrivals.hash,$(1)/plan.hash $(2)/final.hash scripts/net_arrival.tcl $(5),,\
+	  sed -n 's/^maxnum_cell [^ ]* [^ ]* {\([^}]*\)} .*/\1/p; s/^maxnum_rewire {[^}]*} [^ ]* \([^ ]*\) [^ ]*$$/\1/p' \
+	  $(1)/plan.tcl | tr ' ' '\n' | grep -E '^(_|net|remap|rebuffer)' | sort -u > $(1)/arrival_nets.txt && \
+	  sed -n 's/^maxnum_rewire {[^}]*} [^ ]* \([^ ]*\) [^ ]*$$/\1/p' $(1)/plan.tcl | sort -u > $(1)/arrival_drivers.txt && \
+	  LIBS="$(SS_LIBS) $(LANE_MACRO_LIBS)" NETLIST=$(2)/final.v SPEF=$(2)/final.ss.spef SDC="$(5)" \
+	  NETS=$(1)/arrival_nets.txt DRIVERS=$(1)/arrival_drivers.txt OUT=$(1)/arrivals.txt \
+	  sta -no_init -no_splash -exit scripts/net_arrival.tcl > $(1)/arrivals.log 2>&1 \
+	  && grep -q "^NET ARRIVAL END" $(1)/arrivals.log || { tail -20 $(1)/arrivals.log; false; })
+	$(call stage,$(1)/pushin.hash,$(1)/plan.hash $(1)/arrivals.hash $(1)/base.v scripts/patch_pushin.py scripts/eco_nets.py,$(PUSHIN_ARGS),\
+	  $(PYTHON) scripts/patch_pushin.py --plan $(1)/plan.tcl --netlist $(1)/base.v $(addprefix --lib ,$(MAXNUM_FUNCTION_LIBS)) \
+	  --arrivals $(1)/arrivals.txt $(PUSHIN_ARGS) --out-plan $(1)/plan_pushed.tcl --out-slacks $(1)/pushed_slacks.txt \
+	  --report $(1)/pushin.txt > $(1)/pushin.log 2>&1 || { tail -20 $(1)/pushin.log; false; })
+	$(call stage,$(1)/map.hash,$(1)/pushin.hash $(1)/slacks.hash $(1)/base.def $(2)/spares.json scripts/spare_map.py,$(SPARE_MAP_ARGS),\
+	  cat $(1)/slacks.txt $(1)/pushed_slacks.txt > $(1)/map_slacks.txt && \
+	  $(PYTHON) scripts/spare_map.py --plan $(1)/plan_pushed.tcl --spares $(2)/spares.json --def $(1)/base.def \
+	  --slacks $(1)/map_slacks.txt $(SPARE_MAP_ARGS) --out-change $(1)/change.json --out-record $(1)/record.json --report $(1)/map.txt \
 	  > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; false; })
 	@mkdir -p $(1)/metal
 	$(call stage,$(1)/metal.hash,$(1)/map.hash $(METAL_FLOW),$(METAL_LAYERS),\

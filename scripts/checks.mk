@@ -25,7 +25,7 @@ checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilizatio
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
   case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows \
   case-maxnum-released case-maxnum-cones case-spare-map case-drc-windows-wires case-drc-windows-spares \
-  case-metal-eco case-changed-paths
+  case-metal-eco case-changed-paths case-patch-pushin
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
@@ -206,6 +206,22 @@ case-spare-map:
 	  $(PYTHON) scripts/spare_map.py --plan tests/cases/spare_map_xnor.tcl --spares tests/cases/spare_map_case.json \
 	  --def tests/cases/spare_map_case.def $(addprefix --lef ,$(CELL_LEFS)) \
 	  --out-change $(CHECKS)/case-spare-map/change.json --out-record $(CHECKS)/case-spare-map/record.json
+
+# The push-in moves a point (an AND with a) into its AO21 driver by a new net on the early
+# pin B, and an arrival that is no number stops it.
+.PHONY: case-patch-pushin
+PUSHIN_CASE = $(PYTHON) scripts/patch_pushin.py --plan tests/cases/patch_pushin_case.tcl \
+  --netlist tests/cases/patch_pushin_case.v $(addprefix --lib ,$(MAXNUM_FUNCTION_LIBS)) \
+  --out-plan $(CHECKS)/case-patch-pushin/plan.tcl --out-slacks $(CHECKS)/case-patch-pushin/slacks.txt \
+  --report $(CHECKS)/case-patch-pushin/report.txt
+case-patch-pushin:
+	@mkdir -p $(CHECKS)/case-patch-pushin
+	$(PUSHIN_CASE) --arrivals tests/cases/patch_pushin_arrivals.txt
+	grep -qx 'maxnum_rewire {u_d} B c maxnum_lane0_wide_101_y' $(CHECKS)/case-patch-pushin/plan.tcl
+	grep -qx 'maxnum_cell maxnum_lane0_wide_101 AND2x2 {A a B c} maxnum_lane0_wide_101_y {u_d}' \
+	  $(CHECKS)/case-patch-pushin/plan.tcl
+	scripts/expect_failure.sh patch-pushin-arrival 'unparsed line: PIN u_d B c early$$' \
+	  $(PUSHIN_CASE) --arrivals tests/cases/patch_pushin_unparsed.txt
 
 # The moved DEF shortens one wire inside drawn windows and gives another a branch into
 # window (2, 1), which the run does not draw. The unread DEF holds a point with no y, and

@@ -39,6 +39,7 @@ FUNCTIONS = {
 # The last role drives the gate's output net.
 REALISATIONS = {
     "INV": {"inv": [("INV", {"A": "A"})]},
+    "BUF": {"buf": [("BUF", {"A": "A"})]},
     "NAND2": {"nand2": [("NAND2", {"A": "A", "B": "B"})]},
     "NAND3": {"nand3": [("NAND3", {"A": "A", "B": "B", "C": "C"})]},
     "AND2": {"and2": [("AND2", {"A": "A", "B": "B"})]},
@@ -496,6 +497,8 @@ def build_roles(gates, inventory, group_count):
         allowed = set(nearest[:group_count])
         gate["realisations"] = []
         for name, template in REALISATIONS[gate["stem"]].items():
+            if name.startswith("split_") and name != f"split_{gate.get('late_pin')}":
+                continue
             keys = []
             for index, (kind, wiring) in enumerate(template):
                 constants = {pin: value for pin, value in wiring.items() if isinstance(value, int)}
@@ -1048,13 +1051,35 @@ def default_lefs():
     return [os.path.join(platform, "lef", name) for name in names]
 
 
+# A NAND3 or AND3 may also be split in two stages, its latest input going straight into
+# the second, so that several readers of one late net fit into one group.
+def split_realisations():
+    for direct in ("A", "B", "C"):
+        first = [pin for pin in ("A", "B", "C") if pin != direct]
+        REALISATIONS["NAND3"][f"split_{direct}"] = [("AND2", {"A": first[0], "B": first[1]}),
+                                                     ("NAND2", {"A": direct, "B": "@0"})]
+        REALISATIONS["AND3"][f"split_{direct}"] = [("AND2", {"A": first[0], "B": first[1]}),
+                                                    ("AND2", {"A": "@0", "B": direct})]
+
+
+def latest_pins(gates, slacks):
+    """The input of each gate with the least slack, from the slack file; None if unknown."""
+    for gate in gates:
+        known = [(slacks[net], pin) for pin, net in gate["pins"].items() if net in slacks]
+        gate["late_pin"] = min(known)[1] if len(known) == len(gate["pins"]) else None
+
+
 def run(arguments):
+    if arguments.split_late:
+        split_realisations()
     check_realisations()
     gates, rewires = read_plan(arguments.plan)
     layout = Layout(read_def(arguments.layout), read_lefs(arguments.lef or default_lefs()), arguments.layout)
     inventory = read_inventory(arguments.spares, layout)
     by_output, points = build_patch(gates, rewires, layout)
-    weight = net_weights(read_slacks(arguments.slacks), arguments.slack_floor, arguments.slack_scale)
+    slacks = read_slacks(arguments.slacks)
+    weight = net_weights(slacks, arguments.slack_floor, arguments.slack_scale)
+    latest_pins(gates, slacks)
     LATE_RVT_UM[0] = arguments.late_rvt_um
     if not os.path.exists(arguments.solver):
         raise MapError(f"no solver at {arguments.solver}")
@@ -1131,6 +1156,8 @@ def main():
     parser.add_argument("--late-rvt-um", type=float, default=LATE_RVT_UM[0],
                         help="cost of an RVT spare on a late role that has an LVT candidate")
     parser.add_argument("--groups", type=int, default=6, help="candidate groups a gate, nearest first")
+    parser.add_argument("--split-late", action="store_true",
+                        help="let a NAND3 or AND3 be made of two spares, its latest input going into the second")
     parser.add_argument("--time-limit", type=int, default=300, help="solver limit in seconds")
     parser.add_argument("--no-swap-drivers", dest="swap_drivers", action="store_false",
                         help="move every sink to the patch output instead of cutting the old driver off its wire")
