@@ -39,7 +39,9 @@ foreach {corner delay} {ss max ff min} {
 # A setup miss whose worst path touches no changed cell would be a loss outside the
 # change.
 set outside 0
+set misses 0
 foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  incr misses
   set touched 0
   foreach point [get_property $path points] {
     set name [get_full_name [get_property $point pin]]
@@ -54,4 +56,5 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
     puts "CHANGED PATHS outside [get_full_name [get_property $path endpoint]] [get_property $path slack]"
   }
 }
+puts "CHANGED PATHS setup misses: $misses endpoints"
 puts "CHANGED PATHS END setup misses outside the change: $outside"
