@@ -393,17 +393,21 @@ ECO.
      - A group of 16 logic cells with NAND3, AND2, AND3, three AO21 and OA21, set from the patch
        mapped gate by gate. All twelve points are assigned together by one integer program, and
        groups stand where the grid puts them.
-     - The map records of both drills: 51 spares from 9 groups, each adder within two to four
-       groups around it, 26 groups untouched (runs, Release 1.2 spare cells and metal-only drill).
+     - The map records of both drills: 56 spares from 9 groups (8 at 1.125 GHz), each adder
+       within two to four groups around it, 26 and 27 groups untouched (runs, Release 1.2 spare
+       cells and metal-only drill).
    * - SR-2
      - Without resizing, the 1.125 GHz drill may miss its period. Release 1.1's new gates, at
        their drivers, missed 0.888 ns by 7.7 ps before threshold swaps.
      - high
      - LVT and x2 spares in the mix, a timed trial before the spare levels were frozen, and a map
        that weighs wire by release 1.1's slack.
-     - Seven trials, from -118.4 ps to -68.2 ps at 0.888 ns, and -34.8 ps at 0.925 ns. Not met:
-       a spare stands 10 to 20 µm from the points, and a late signal goes out to it and back. Both
-       metal-only partitions stand in the pending list of sign-off.
+     - Seven trials, from -118.4 ps to -68.2 ps at 0.888 ns, and -34.8 ps at 0.925 ns, then nine
+       drill rounds that move a point into its old driver where early pins allow, share
+       complementary gates and split gates so that late nets load fewer groups. Met at 0.925 ns
+       (``ncc_lane_spare_maxnum`` ``SIGNOFF PASS``, setup +26.9 ps). Not met at 0.888 ns: -21.6 ps
+       at sign-off on lane 1's wide NaN flag, which still goes out to a spare and back; the
+       1.125 GHz metal-only partition stands in the pending list of sign-off.
    * - SR-3
      - A spare flop with a tied clock is an unclocked register in both modes, which fails the
        constraint check at every level.

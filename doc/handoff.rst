@@ -265,8 +265,11 @@ and port timing are the revision's. The partition's LEF is the revision's byte f
 ``ncc_lane_eco_spare_maxnum``    ``ncc_lane_eco_maxnum``         ``build/handoff/ncc_lane_eco_spare_maxnum/``
 ===============================  ==============================  ============================================
 
-The metal-only levels (``*_spare_maxnum``) miss their period on the changed paths (below), so they
-do not replace the 1.1 levels in a product. They stand as the drill's record.
+The base revision's metal-only levels meet 0.925 ns (``ncc_lane_spare_maxnum`` and
+``saimaa_ncc_spare_maxnum`` ``SIGNOFF PASS``).
+The 1.125 GHz metal-only partition misses 0.888 ns on the changed paths (below), so
+``ncc_lane_eco_spare_maxnum`` and ``saimaa_ncc_eco_spare_maxnum`` do not replace the 1.1 levels in a
+product; they stand as the drill's record.
 
 Spare map and mix
 ~~~~~~~~~~~~~~~~~
@@ -278,9 +281,9 @@ spare cells). The groups stand on a grid of about 15 x 15 µm, 35 in each partit
 Every cell of a group has M2 free above it, apart from its own tie wires, and the tie nets run on
 M2 and M3 alone.
 
-After the drill, 509 logic spares and all 35 spare flops of each partition are free: the change
-used 51 spares from groups g07, g08, g14, g15, g21, g23, g24, g30 and g31. The top's 1,168 logic
-spares and 73 flops are all free.
+After the drill, 504 logic spares and all 35 spare flops of each partition are free: the change
+used 56 spares from groups g07, g08, g14, g15, g21, g23, g24, g30 and g31 (the same but g21 at
+1.125 GHz). The top's 1,168 logic spares and 73 flops are all free.
 
 Using a spare gate
 ~~~~~~~~~~~~~~~~~~
@@ -290,13 +293,19 @@ output onto the net that it drives, in metal alone. ``make metal-ncc_lane`` show
 release 1.1's change:
 
 1. ``scripts/eco_nets.py`` plans the change as gates on the level's nets (``plan.tcl``).
-2. ``scripts/spare_map.py`` maps the gates onto free spares and writes the pin moves
-   (``change.json``). It weighs wire by each net's slack and cuts an old driver off its wire where
-   every sink moves to the new function.
-3. ``scripts/metal_eco.py`` with ``flow/common/metal_route.tcl`` prunes the wire that served a lost
+2. ``scripts/patch_pushin.py`` rewrites the plan with the level's arrivals
+   (``scripts/net_arrival.tcl``): a point whose function the old net's driver can give with new
+   nets on its early pins moves into that driver, one of two complementary gates becomes an
+   inverter of the other, and an early net that many new gates read goes behind a spare buffer
+   (``plan_pushed.tcl``, ``pushin.txt``).
+3. ``scripts/spare_map.py`` maps the gates onto free spares and writes the pin moves
+   (``change.json``). It weighs wire by each net's slack, may split a NAND3 or AND3 so that the
+   latest input goes into the second spare, and cuts an old driver off its wire where every sink
+   moves to the new function.
+4. ``scripts/metal_eco.py`` with ``flow/common/metal_route.tcl`` prunes the wire that served a lost
    pin, holds every other net, routes the changed nets on the allowed layers (``METAL_LAYERS``,
    M2 and M3) and splices them into the DEF, then checks the result as a whole.
-4. The ECO netlist is proved equal to the new RTL, and everything outside the changed cones to the
+5. The ECO netlist is proved equal to the new RTL, and everything outside the changed cones to the
    spare level (``make equivalence-ncc_lane_spare_maxnum``, ``metal-cones-ncc_lane``).
 
 The drill changed shapes on M1 (via enclosures), V1, M2, V2 and M3 and none on V3, M4, V4 or M5, in
@@ -307,9 +316,11 @@ Timing and power of the new levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare levels keep their revisions' timing within 1 ps in the flow's analysis and at sign-off,
-and add 0.18 to 0.19 mW to a partition (Sign-off runs, below). The metal-only partitions lose 82
-and 83 ps on the paths through the change and miss setup at SS by 34.8 ps (0.925 ns) and 68.2 ps
-(0.888 ns), with hold unchanged (runs, Release 1.2 spare cells and metal-only drill).
+and add 0.18 to 0.19 mW to a partition (Sign-off runs, below). The metal-only partitions lose 37
+and 55 ps on the paths through the change in the flow's analysis. The base one keeps +26.9 ps of
+setup at sign-off (+9.5 ps in the flow); the 1.125 GHz one misses setup at SS by 21.6 ps at
+sign-off (40.2 ps in the flow) on lane 1's wide NaN flag. Hold is unchanged, and power is within
+0.02 mW of the spare level (runs, Release 1.2 spare cells and metal-only drill).
 
 Reset
 -----
@@ -475,9 +486,12 @@ Level                            Verdict       Figures
                                                0.75%, power 43.52 mW
 ``saimaa_ncc_eco_spare``         SIGNOFF PASS  setup +19.9 ps, hold +11.1 ps, IR drop
                                                1.58%, power 215.29 mW
-``ncc_lane_spare_maxnum``        SIGNOFF OPEN  setup -10.5 ps, slew on 12 spare inputs
-``saimaa_ncc_spare_maxnum``      SIGNOFF OPEN  the partition's miss as a minimum period
-``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  setup -46.1 ps
+``ncc_lane_spare_maxnum``        SIGNOFF PASS  setup +26.9 ps, hold +9.6 ps, IR drop
+                                               0.72%, power 42.29 mW
+``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  setup +55.8 ps, hold +7.1 ps, IR drop
+                                               1.53%, power 209.43 mW
+``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  setup -21.6 ps, hold +13.7 ps, IR drop
+                                               0.75%, power 43.53 mW
 ``saimaa_ncc_eco_spare_maxnum``  SIGNOFF OPEN  the partition's miss as a minimum period
 ===============================  ============  ======================================
 
@@ -487,7 +501,7 @@ Known limits and open items
 - The ECO revision passed sign-off but waits for the package team's power approval (integration
   notes).
 - Releases 1.0 and 1.1 carry no spare cells (review finding RV-1). The spare levels of release 1.2
-  do, but release 1.2 is not declared, and its metal-only drill misses the period (review finding
+  do, but release 1.2 is not declared, and its metal-only drill misses 0.888 ns (review finding
   SR-2).
 - The SRAM views are typical only, so timing, power and IR drop through them are estimates.
 - The top's ``core_clk`` tree is long (insertion about 247 to 299 ps at SS), and the top holds

@@ -67,13 +67,13 @@ ncc_lane_eco_spare_maxnum,core_area_um2,9179.89
 ncc_lane_eco_spare_maxnum,die_area_um2,9617.4
 ncc_lane_eco_spare_maxnum,excepted_endpoints,0
 ncc_lane_eco_spare_maxnum,exceptions,2
-ncc_lane_eco_spare_maxnum,hold_slack_ns,0.01366
+ncc_lane_eco_spare_maxnum,hold_slack_ns,0.013659
 ncc_lane_eco_spare_maxnum,period_ns,0.888
-ncc_lane_eco_spare_maxnum,power_mw,43.534
-ncc_lane_eco_spare_maxnum,setup_slack_ns,-0.04611
+ncc_lane_eco_spare_maxnum,power_mw,43.5337
+ncc_lane_eco_spare_maxnum,setup_slack_ns,-0.021639
 ncc_lane_eco_spare_maxnum,synth_cells,24036
 ncc_lane_eco_spare_maxnum,timed_endpoints,19340
-ncc_lane_eco_spare_maxnum,wire_length_um,167338
+ncc_lane_eco_spare_maxnum,wire_length_um,167335
 ncc_lane_maxnum,bench_fp_cycles_per_line,2
 ncc_lane_maxnum,bench_fp_lines_per_kcycle,500
 ncc_lane_maxnum,bench_int_lines_per_kcycle,1000
@@ -114,11 +114,11 @@ ncc_lane_spare_maxnum,excepted_endpoints,0
 ncc_lane_spare_maxnum,exceptions,2
 ncc_lane_spare_maxnum,hold_slack_ns,0.009558
 ncc_lane_spare_maxnum,period_ns,0.925
-ncc_lane_spare_maxnum,power_mw,42.289
-ncc_lane_spare_maxnum,setup_slack_ns,-0.010516
+ncc_lane_spare_maxnum,power_mw,42.2878
+ncc_lane_spare_maxnum,setup_slack_ns,0.02688
 ncc_lane_spare_maxnum,synth_cells,24036
 ncc_lane_spare_maxnum,timed_endpoints,19340
-ncc_lane_spare_maxnum,wire_length_um,167383
+ncc_lane_spare_maxnum,wire_length_um,167323
 saimaa_ncc,bench_fp_cycles_per_line,2
 saimaa_ncc,bench_fp_lines_per_kcycle,500
 saimaa_ncc,bench_int_lines_per_kcycle,1000
@@ -199,7 +199,7 @@ saimaa_ncc_eco_spare_maxnum,fp_line_rate_per_kcycle,1000
 saimaa_ncc_eco_spare_maxnum,hold_slack_ns,0.011061
 saimaa_ncc_eco_spare_maxnum,max_delays_ns,5.888
 saimaa_ncc_eco_spare_maxnum,period_ns,0.888
-saimaa_ncc_eco_spare_maxnum,power_mw,215.355
+saimaa_ncc_eco_spare_maxnum,power_mw,215.354
 saimaa_ncc_eco_spare_maxnum,setup_slack_ns,0.019935
 saimaa_ncc_eco_spare_maxnum,synth_cells,27022
 saimaa_ncc_eco_spare_maxnum,timed_endpoints,38866
@@ -250,7 +250,7 @@ saimaa_ncc_spare_maxnum,fp_line_rate_per_kcycle,1000
 saimaa_ncc_spare_maxnum,hold_slack_ns,0.007134
 saimaa_ncc_spare_maxnum,max_delays_ns,5.925
 saimaa_ncc_spare_maxnum,period_ns,0.925
-saimaa_ncc_spare_maxnum,power_mw,209.433
+saimaa_ncc_spare_maxnum,power_mw,209.428
 saimaa_ncc_spare_maxnum,setup_slack_ns,0.055778
 saimaa_ncc_spare_maxnum,synth_cells,27022
 saimaa_ncc_spare_maxnum,timed_endpoints,38866

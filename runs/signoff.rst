@@ -468,9 +468,10 @@ Release 1.2
 -----------
 
 The eight levels of release 1.2 were judged by whole runs with ``--record``, each partition before
-its top and at most two at a time: the spare partitions on the sources of cefe4f9, their tops after
-them, and the metal-only levels on the sources of 95e5a29, whose layouts are those of fa3c9c2. The
-verdicts are the last lines of the runs' logs, and the figures come from their ``report.json``:
+its top and at most two at a time: the spare partitions on the sources of cefe4f9 and their tops
+after them; the metal-only levels on the sources of aabed16, whose drill (round 16 of the drill
+record) replaced the one of fa3c9c2. The verdicts are the last lines of the runs' logs, and the
+figures come from their ``report.json``:
 
 ===============================  ============  ===============  ===============  ======  =========
 Level                            Verdict       Setup SS         Hold FF          IR      Power
@@ -479,9 +480,9 @@ Level                            Verdict       Setup SS         Hold FF         
 ``saimaa_ncc_spare``             SIGNOFF PASS  +55.8 (+56.4)    +7.1 (+7.1)      1.53%   209.37 mW
 ``ncc_lane_eco_spare``           SIGNOFF PASS  +22.2 (+22.1)    +13.7 (+13.7)    0.75%   43.52 mW
 ``saimaa_ncc_eco_spare``         SIGNOFF PASS  +19.9 (+20.7)    +11.1 (+11.1)    1.58%   215.29 mW
-``ncc_lane_spare_maxnum``        SIGNOFF OPEN  -10.5 (+53.1)    +9.6 (+9.6)      0.72%   42.29 mW
-``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  -46.1 (+22.2)    +13.7 (+13.7)    0.75%   43.53 mW
-``saimaa_ncc_spare_maxnum``      SIGNOFF OPEN  +55.8 (+55.8)    +7.1 (+7.1)      1.53%   209.43 mW
+``ncc_lane_spare_maxnum``        SIGNOFF PASS  +26.9 (+53.1)    +9.6 (+9.6)      0.72%   42.29 mW
+``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  -21.6 (+22.2)    +13.7 (+13.7)    0.75%   43.53 mW
+``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  +55.8 (+55.8)    +7.1 (+7.1)      1.53%   209.43 mW
 ``saimaa_ncc_eco_spare_maxnum``  SIGNOFF OPEN  +19.9 (+19.9)    +11.1 (+11.1)    1.58%   215.35 mW
 ===============================  ============  ===============  ===============  ======  =========
 
@@ -491,29 +492,49 @@ Their ``frozen`` check passed every item, the clock tree among them, with ``spar
 
     PASS  frozen       8 of 8 items passed, 55 s
 
-The metal-only partitions stand open on their pending rows alone. ``frozen`` passed with
-``base_layers`` and ``layers`` (V3, M4, V4 and M5), with no cell excepted, because no cell
-changed::
+At both metal-only partitions ``frozen`` passed with ``base_layers`` and ``layers`` (V3, M4, V4 and
+M5), with no cell excepted, because no cell changed, and the slew limits are met. The base one
+passed every check::
 
-    PASS  frozen       11 of 11 items passed, 55 s
-    OPEN  slack        35 of 36 items passed, 401 s
-            fail setup/func/SS: -0.010516 ns (at least 0), u_fp_unit.lane_upper[0]$_DFFE_PP_/QN to
-            u_fp_unit.g_lane[0].u_lane.u_wide.special_value_q[31]$_DFF_P_/D; 7 of 11312 endpoints miss
-    OPEN  electrical   11 of 13 items passed, 401 s
-            fail slew/func/SS: 12 pins over; worst spare_g08_and3_lvt/A 0.3316 ns (at most 0.32)
+    PASS  frozen       11 of 11 items passed, 52 s
+    PASS  electrical   13 of 13 items passed, 120 s
+    PASS  slack        36 of 36 items passed, 120 s
+    SIGNOFF PASS ncc_lane_spare_maxnum: 30 passed; not applicable: antenna, levels, faults, record
 
-The 1.125 GHz metal-only partition misses setup at 47 endpoints, by 46.1 ps at worst, and meets the
-slew limits. The metal-only tops keep their spare tops' layout (``frozen`` passed with every layer
-kept) and time their own paths as before. They read the partition's timing view, which carries the
-partition's miss as a minimum period at each copy's clock pin, so each stands open on that row and
-on ``levels``, whose item for the partition reads the partition's open verdict::
+The 1.125 GHz one stands open on its pending row alone::
 
-    OPEN  slack        41 of 42 items passed, 913 s
-            fail min_period/func/SS: -0.034779 ns (at least 0), u_lane0/core_clk; 4 of 4 endpoints miss
+    OPEN  slack        35 of 36 items passed, 500 s
+            fail setup/func/SS: -0.021639 ns (at least 0), a_line[59]$_DFF_P_/QN to
+            u_fp_unit.g_lane[1].u_lane.u_wide.special_value_q[29]$_DFF_P_/D; 19 of 11312 endpoints
+            miss, by 0.1822 ns in all
+    SIGNOFF OPEN ncc_lane_eco_spare_maxnum (not signed off): 29 passed; open: slack; not
+    applicable: antenna, levels, faults, record
 
-The top at 0.888 ns gives -0.068204 ns there. A first pair of runs listed the used spares and the moved cells under ``except`` and
-failed ``frozen`` on the item ``listed``, since sign-off refuses names that match no change. Those
-runs were stopped and run again without the list.
+The metal-only tops keep their spare tops' layout (``frozen`` passed with every layer kept) and
+time their own paths as before. They read the partition's timing view, which at 0.888 ns carries
+the partition's miss as a minimum period at each copy's clock pin::
+
+    SIGNOFF PASS saimaa_ncc_spare_maxnum: 31 passed; not applicable: antenna, faults, record
+
+    OPEN  slack        41 of 42 items passed, 416 s
+            fail min_period/func/SS: -0.040226 ns (at least 0), u_lane0/core_clk; 4 of 4 endpoints miss
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail ncc_lane: build/signoff/ncc_lane_eco_spare_maxnum/report.json says OPEN
+    SIGNOFF OPEN saimaa_ncc_eco_spare_maxnum (not signed off): 29 passed; open: slack, levels; not
+    applicable: antenna, faults, record
+
+The two metal-only partitions' whole runs started before the hand-off views of aabed16 were
+written and committed, so their ``rebuilt`` item compared the views of fa3c9c2; ``signoff run ...
+--only rebuilt`` on each afterwards passed on the committed views (7 of 7 items), and the tops'
+runs started after them. The base metal-only top passed every check, ``levels`` reading the
+partition's pass. The top at
+0.888 ns stands open on the partition's miss alone, as its pending row and ``levels`` say.
+
+The drill of fa3c9c2, which these runs replace, had left both metal-only partitions open (-10.5 ps
+at 0.925 ns with 12 spare inputs over the slew limit, and -46.1 ps at 0.888 ns). A first pair of
+runs on it listed the used spares and the moved cells under ``except`` and failed ``frozen`` on the
+item ``listed``, since sign-off refuses names that match no change. Those runs were stopped and run
+again without the list.
 
 DRC of release 1.2
 ~~~~~~~~~~~~~~~~~~
@@ -524,13 +545,14 @@ windows on ``ncc_lane_maxnum`` and on ``ncc_lane_eco_spare``. ``make drc-windows
 windows that a level's whole run and its further draws (``signoff run ... --only drc --seed N``)
 covered. At a spare partition it fails until every window with a spare cell has been drawn, and at
 a metal-only partition until every window with a wire that differs from the spare level's has been
-drawn. Every draw below ran on the layouts of fa3c9c2 (each run's report names the same GDS, which
-the count checks), and every draw passed with no violation, its markers all in the rules that stock
-blocks also break. ``make drc-windows`` passes at all four partitions::
+drawn. The draws of the spare levels ran on the layouts of fa3c9c2, those of the metal-only levels
+on the layouts of aabed16, whose drill replaced that of fa3c9c2 (each run's report names the same
+GDS, which the count checks). Every draw passed with no violation, its markers all in the rules
+that stock blocks also break. ``make drc-windows`` passes at all four partitions::
 
     spare cells: 700 in 79 windows, 79 drawn PASS               (ncc_lane_spare, ncc_lane_eco_spare)
-    changed wires: 4491 shapes of 108 nets in 21 windows, 21 drawn PASS   (ncc_lane_spare_maxnum)
-    changed wires: 4058 shapes of 107 nets in 18 windows, 18 drawn PASS   (ncc_lane_eco_spare_maxnum)
+    changed wires: 4337 shapes of 112 nets in 21 windows, 21 drawn PASS   (ncc_lane_spare_maxnum)
+    changed wires: 4051 shapes of 111 nets in 18 windows, 18 drawn PASS   (ncc_lane_eco_spare_maxnum)
 
 =============================  =====================================  =====================================  ========
 Level                          Windows to draw                        Further seeds                          Result
@@ -542,7 +564,9 @@ Level                          Windows to draw                        Further se
 =============================  =====================================  =====================================  ========
 
 The seeds of ``ncc_lane_eco_spare`` were drawn blind. Those of the other partitions were picked from
-the windows that each seed had drawn there, so that the fewest draws finish the count. The changed
+the windows that each seed had drawn there, so that the fewest draws finish the count. The drill
+of aabed16 touches the same windows as that of fa3c9c2, so the same seeds were drawn again on its
+layouts. The changed
 wires of both metal-only partitions lie on M2, M3, V1 and V2 alone, and their components, pins and
 special nets equal the spare level's.
 

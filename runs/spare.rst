@@ -4,7 +4,9 @@ Release 1.2 spare cells and metal-only drill
 Release 1.2 puts spare groups into the routed layouts of both revisions and then makes release
 1.1's change again with free spares and the wires of M1 to M3 alone. The spare stage runs on each
 level's routed database (``make spare``), and the drill on each spare partition (``make metal``).
-The figures below come from the build of commit fa3c9c2 and were read from ``spare.figures``,
+The figures of the spare stage and the trials come from the build of commit fa3c9c2, those of
+the drill's round 16 from the build of commit aabed16 (rounds 8 to 15 ran in scratch folders on
+the scripts as they stood before that commit), and were read from ``spare.figures``,
 ``final.figures``, ``spare_clocks.txt``, ``skew_*.rpt``, ``map.txt``, ``metal/metal.rpt`` and
 ``changed_*.rpt`` of each level, and from the whole sign-off runs named in the last section.
 
@@ -100,78 +102,154 @@ mix of trial 3, -31.4 ps at trial 6 and -34.8 ps at trial 7, whose settings the 
 they serve the 1.125 GHz revision best. The 12 µm pitch was given up after its tie route failed. It
 adds about half a point of utilization to a band of one, and shortens each hop by a fifth at most.
 
-Every trial misses at the same place. Release 1.1 put each new gate at the cell that drives the
+Every trial missed at the same place. Release 1.1 put each new gate at the cell that drives the
 net it replaces, so its changed paths kept 25 to 64 ps of slack at 0.888 ns. A spare stands 10 to
 20 µm from its driver and from its sinks, and a late signal goes out to it and back: the sign of a
 max leaves ``_39589_`` (an AO32, which the drill may not resize) for the group 14.6 µm away and
 returns along the old wire to ``special_value_q[31]``. The worst path of trial 7 crosses two such
 hops, the OA21 of the NaN flag in group g15 and the AO21 of the sign in group g08, and loses 82 ps
-against the spare level. Spares, wire and layers within M1 to M3 cannot shorten a hop, and
-splitting a load does not shorten it either. Closing the drill needs spares within about 5 µm of
-the adders, which the grid and the utilization band do not give, or a patch whose late signals
-reach only one spare.
+against the spare level. Half of that loss lay before the first hop: each late mantissa term of an
+adder (an OR3 or OR4 of size 1) had gained four spare pins in two or three groups, and its delay
+rose from about 52 to 91 ps. The drill rounds below, made after the spare levels were frozen,
+change the patch and its map, never the spare levels.
 
 Metal-only drill
 ----------------
 
-``scripts/spare_map.py`` maps the patch that ``scripts/eco_nets.py`` plans on the spare netlist (the
-same 43 gates as release 1.1) onto free spares, all twelve points in one integer program solved by
-SCIP. Wire counts by the slack that each net had in release 1.1's ECO of the revision, and late
-roles take LVT spares. Where every sink of an old net moves to one patch output, the old driver is
-cut off its wire instead, which then carries the patch output (nine nets). ``scripts/metal_eco.py``
-and ``flow/common/metal_route.tcl`` then patch the DEF, prune the branches that served only a lost
-pin, hold every other net as special wiring, route the changed nets on M2 and M3, and splice the
-result into the layout, which is checked as a whole by the router's DRC.
+``scripts/eco_nets.py`` plans the patch on the spare netlist (the same 43 gates as release 1.1).
+``scripts/patch_pushin.py`` then rewrites that plan with the arrivals of the spare level
+(``scripts/net_arrival.tcl``), in three steps:
+
+- A point whose old net loses every sink to the patch, and whose function the old net's driver
+  can give with new nets on its early pins (each made by one spare over the point's nets), moves
+  into that driver: the late inputs keep their wires and no spare follows them. The function must
+  hold on every row of the truth table; only the check that a sink left on the old net sees no
+  change counts the rows that a biased random simulation of the netlist reaches (the OR3 of the
+  special flag, which a max sets in any case). A move is taken when the driver's estimated arrival
+  stays within 25 ps of the spare level's. Lane 0's wide NaN flag moved into ``_39543_`` (an AO32)
+  at both revisions, by an AO21 and an AND2 on its pins A2 and B2; the other eleven points found
+  no such pins within the margin.
+- Of two gates on the same inputs, one the complement of the other (the AND3 and NAND3 of both NaN
+  terms of lane 1), the one that feeds the sign becomes an inverter of the other, so that each late
+  mantissa term loses a reader.
+- An early net that four or more patch gates read (``_19115_`` and ``_24144_``, the max operation
+  of each lane) goes behind a spare buffer, for the slew limit.
+
+``scripts/spare_map.py`` maps the result onto free spares, all points in one integer program solved
+by SCIP. Wire counts by the slack that each net had in release 1.1's ECO of the revision, and a
+new patch net by the spare-level slack of the points that it feeds; late roles take LVT spares.
+A NAND3 or AND3 may be split into an AND2 and a second gate that takes the latest input, so that
+the readers of one late net can share a group, which holds one NAND3 and one AND3. Where every
+sink of an old net moves to one patch output, the old driver is cut off its wire instead, which
+then carries the patch output. ``scripts/metal_eco.py`` and ``flow/common/metal_route.tcl`` then
+patch the DEF, prune the branches that served only a lost pin, hold every other net as special
+wiring, route the changed nets on M2 and M3, and splice the result into the layout, which is
+checked as a whole by the router's DRC.
+
+Drill rounds
+~~~~~~~~~~~~
+
+Each round ran ``make metal-ncc_lane`` and ``make metal-ncc_lane_eco`` with the settings named,
+each in a folder of its own, and is judged by the flow's worst setup slack at SS (``final.figures``)
+of the drill level. Trial 7 above is the starting point.
+
+=====  ===============================================  ==========  ==========  ===============================
+Round  Plan and map                                     0.925 ns    0.888 ns    Outcome
+=====  ===============================================  ==========  ==========  ===============================
+7      trial 7's plan and map                           -34.8 ps    -68.2 ps    recorded at 00171f2
+8      three NaN flags moved into their drivers on the  -2.2 ps     -41.8 ps    dropped with round 9
+       rows that simulation reached; late nets' other
+       readers behind a spare buffer
+9      as 8 without the buffers                         +21.0 ps    -7.9 ps     NOT EQUIVALENT to the patched
+                                                                                RTL (0.888 ns netlist): the
+                                                                                reached rows were too few
+10     as 9, the sign's readers of late nets behind a   +12.7 ps    route fault dropped
+       buffer                                                       on M2
+11     as 9, early nets of four or more readers behind  +24.2 ps    -4.6 ps     same moves as 9, dropped
+       a buffer (slew)
+12     moves exact on every row (one point), buffers    -19.6 ps    -52.9 ps
+       as 11
+13     as 12, each operand's NaN flag made once in the  -33.8 ps    -63.2 ps    dropped: a spare stage more on
+       plan                                                                     the late paths
+14     as 12, NAND3 and AND3 split, late input last     -9.8 ps     -48.6 ps    EQUIVALENT (0.888 ns)
+15     as 14, every reader of a late net that drives    -12.5 ps    -53.0 ps    dropped (-47.3 ps at 0.888 ns
+       no point behind a buffer                                                 with the sign's readers only)
+16     as 14, complements made by an inverter           +9.5 ps     -40.2 ps    kept; both EQUIVALENT
+=====  ===============================================  ==========  ==========  ===============================
+
+Rounds 8 to 11 trusted the truth-table rows that the simulation reached (18 to 29 of 256) for the
+point's function itself. Their netlists gave the best figures because their NaN flags were wrong;
+the proof of round 9 failed, and from round 12 on the function must hold on every row.
+
+Round 16 meets 0.925 ns and misses 0.888 ns by 40.2 ps in the flow. Both revisions miss on the
+same path, which arrives at 1014.9 ps in both: from ``a_line[59]`` through ``remap6047`` (an OR3 of
+size 1 that drives lane 1's wide mantissa term ``_20370_``; 98 ps, against 52 ps on the spare
+level, for three spare pins in groups g24 and g31, 10 and 15 µm away), the NaN flag
+``remap4340``, its OA21 spare in g31 (8 µm away, 34 ps and the wire out and back) and
+``remap4510`` to ``special_value_q[29]`` of lane 1's wide adder. No metal-only change recovers the
+40 ps: the flag's driver takes the change on early pins only with a later estimate than the hop
+(815 against 720 ps); its sinks take the flag on a single-pin term (an AOI21's B) and an inverter;
+the readers of ``_20370_`` need two NAND3 or AND3 spares, one more than a group holds, and a
+buffer in front of them cost more on the max pick than it saved (round 15). Release 1.1 closed
+0.888 ns only with threshold swaps, which a metal-only change may not make.
+
+Against release 1.1's functional ECO, in round 16:
 
 ==============================  ===================  ==================================
 Figure                          Release 1.1 ECO      Metal-only drill
 ==============================  ===================  ==================================
 cells added, removed, resized   43, 0, 8 or 10       0, 0, 0
 cells moved                     0                    0
-spares used                     none                 51 of 560 logic spares
-nets rerouted                   83                   108 (base), 107 (1.125 GHz)
+spares used                     none                 56 of 560 logic spares, both
+nets rerouted                   83                   112 (base), 111 (1.125 GHz)
 masks changed                   every layer          M1, V1, M2, V2, M3
-setup at SS against its base    0.0 ps, both         -81.6 ps (base), -82.9 ps (1.125 GHz)
+setup at SS against its base    0.0 ps, both         -37.3 ps (base), -55.0 ps (1.125 GHz)
 ==============================  ===================  ==================================
 
-Spares used, by type, in ``ncc_lane_spare_maxnum``: 12 x2 LVT AO21, 5 RVT AO21, 8 LVT AND2, 3 RVT
-AND2, 8 LVT AND3, 6 NAND3, 5 OA21, 2 NAND2 and 2 INV. The adders took groups g07, g08, g14, g15
-and g21 (lane 0) and g23, g24, g30 and g31 (lane 1). The 1.125 GHz partition used the same types
-within one. Of the 35 groups, 26 were not touched, and 509 logic spares and every spare flop are
-free in the datapath region after the drill.
+Spares used, by type, in ``ncc_lane_spare_maxnum``: 11 x2 LVT AO21, 7 RVT AO21, 9 LVT AND2, 4 RVT
+AND2, 7 LVT AND3, 3 NAND3, 4 NAND2, 4 OA21, 5 INV and 2 BUF. The adders took groups g07, g08, g14,
+g15 and g21 (lane 0) and g23, g24, g30 and g31 (lane 1); the 1.125 GHz partition took the same
+types within one, from the same groups but g21. Of the 35 groups, 26 (27 at 1.125 GHz) were not
+touched, and 504 logic spares and every spare flop are free in the datapath region after the
+drill.
 
-The route changed 239 V1, 1,016 M2, 1,540 V2 and 858 M3 shapes of the base partition and removed
-191, 287, 208 and 152, and no shape on V3, M4, V4 or M5 (``metal/metal.rpt``). Its DRC check found
-no marker. The listed layers of the frozen check are V3, M4, V4 and M5, fixed from trial 4 before
-the final run. No trial needed a layer beyond M3.
+The route changed 243 V1, 993 M2, 1,491 V2 and 818 M3 shapes of the base partition and removed 189,
+269, 193 and 141, and no shape on V3, M4, V4 or M5 (``metal/metal.rpt``; at 1.125 GHz 241, 907,
+1,365 and 755 added, 188, 265, 189 and 141 removed). Its DRC check found no marker. The listed
+layers of the frozen check are V3, M4, V4 and M5, fixed from trial 4 before the final run. No
+trial or round needed a layer beyond M3.
 
-The ECO netlists were proved equal to the patched RTL (``make equivalence-ncc_lane_spare_maxnum``,
-``equivalence-ncc_lane_eco_spare_maxnum``), and every register and output outside the changed cones
-equal to the spare level's netlist (``make metal-cones-ncc_lane``, ``metal-cones-ncc_lane_eco``), all
-EQUIVALENT. The failing case of release 1.1's cone proof (``make case-maxnum-cones``) stands for the
-cone proof.
+The ECO netlists of round 16 were proved equal to the patched RTL (``make
+equivalence-ncc_lane_spare_maxnum``, ``equivalence-ncc_lane_eco_spare_maxnum``), and every register
+and output outside the changed cones equal to the spare level's netlist (``make
+metal-cones-ncc_lane``, ``metal-cones-ncc_lane_eco``), all EQUIVALENT. The failing case of release
+1.1's cone proof (``make case-maxnum-cones``) stands for the cone proof, and ``make
+case-patch-pushin`` shows a move into a driver and fails on an arrival that is no number.
 
 Changed paths
 ~~~~~~~~~~~~~
 
 ``make metal-ncc_lane`` writes ``changed_before.rpt`` and ``changed_after.rpt``: the worst paths
-at SS setup and FF hold through the 276 to 288 cells on a changed net, on the spare level and on
-the drill level. Every setup miss of the drill lies on such a path
-(``scripts/changed_paths_compare.py``: 0 misses outside the change before and after). Hold is
-unchanged at both corners (base +32.0 / +10.1 ps, 1.125 GHz +38.8 / +13.8 ps).
+at SS setup and FF hold through the 275 to 287 cells on a changed net, on the spare level and on
+the drill level, and ``changed_*.log`` counts the setup misses. Every setup miss of the drill lies
+on such a path (``scripts/changed_paths_compare.py``: 0 misses outside the change before and
+after). Hold is unchanged at both corners (base +32.0 / +10.1 ps, 1.125 GHz +38.8 / +13.8 ps).
+Round 16:
 
 =============================  ============  ============  ==================================
 Level                          Spare level   Drill         Endpoints that miss
 =============================  ============  ============  ==================================
-``ncc_lane_spare_maxnum``      +46.8 ps      -34.3 ps      33 special value registers
-``ncc_lane_eco_spare_maxnum``  +14.8 ps      -67.8 ps      66 special value registers
+``ncc_lane_spare_maxnum``      +46.8 ps      +9.8 ps       none
+``ncc_lane_eco_spare_maxnum``  +14.8 ps      -35.8 ps      46, all on changed paths
 =============================  ============  ============  ==================================
 
-The loss stands as a miss in the pending list of sign-off and in the README.
+The miss at 0.888 ns stands in the pending list of sign-off and in the README.
 
 Not done
 ~~~~~~~~
 
-- The drill misses its period at both revisions, so neither metal-only partition can pass sign-off
-  as it is, and the flat timing of both metal-only revisions misses with it.
+- The drill misses 0.888 ns, so ``ncc_lane_eco_spare_maxnum`` cannot pass sign-off as it is, and
+  the flat timing of the 1.125 GHz metal-only revision misses with it (setup -35.8 ps at SS,
+  ``make checks-eco-metal``). At 0.925 ns every own check passes (``make checks-metal``: flat setup
+  +9.8 ps, hold +7.5 ps at FF).
 - The top's spare groups were not used, and no drill was made at a top.

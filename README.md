@@ -15,12 +15,13 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 change again with spares and metal alone (specification, Release 1.2: spare cells). At this
 commit the four spare levels are built, and the two spare partitions and the two spare tops were
 signed off by whole recorded runs (figures below). The drill routes the change on M1 to M3 alone
-at both partitions, with no cell added, moved or resized and every layer above M3 unchanged, but
-misses the period on the changed paths, by 10.5 ps at 0.925 ns and 46.1 ps at 0.888 ns at sign-off
-(34.8 and 68.2 ps in the flow's own analysis), and the base drill breaks the slew limit on 12 spare
-inputs. The two metal-only partitions and the tops on them stand open on rows of
-`signoff/pending`. Every window of the four 1.2 partitions that holds a spare or a changed wire has
-been through the DRC deck. `make release` for 1.2 has not run.
+at both partitions, with no cell added, moved or resized and every layer above M3 unchanged. At
+0.925 ns it meets timing: `ncc_lane_spare_maxnum` and the top on it, `saimaa_ncc_spare_maxnum`,
+gave `SIGNOFF PASS` (partition setup +26.9 ps). At
+0.888 ns it misses by 21.6 ps at sign-off (40.2 ps in the flow's own analysis) on lane 1's wide NaN
+flag, so the 1.125 GHz metal-only partition and its top stand open on rows of `signoff/pending`.
+Every window of the four 1.2 partitions that holds a spare or a changed wire has been through the
+DRC deck. `make release` for 1.2 has not run.
 
 | 1.2 level | Built on | Period | Verdict | Run |
 |---|---|---|---|---|
@@ -28,10 +29,10 @@ been through the DRC deck. `make release` for 1.2 has not run.
 | `saimaa_ncc_spare` | routed `saimaa_ncc`, reading `ncc_lane_spare` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
 | `ncc_lane_eco_spare` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
 | `saimaa_ncc_eco_spare` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_spare` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
-| `ncc_lane_spare_maxnum` | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF OPEN`: setup -10.5 ps, slew on 12 spare inputs | whole run with `--record`, sources of 95e5a29 |
-| `saimaa_ncc_spare_maxnum` | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | `SIGNOFF OPEN`: the partition's miss as a minimum period | whole run with `--record`, sources of 72c46fa |
-| `ncc_lane_eco_spare_maxnum` | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF OPEN`: setup -46.1 ps | whole run with `--record`, sources of 95e5a29 |
-| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | `SIGNOFF OPEN`: the partition's miss as a minimum period | whole run with `--record`, sources of 72c46fa |
+| `ncc_lane_spare_maxnum` | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of aabed16 |
+| `saimaa_ncc_spare_maxnum` | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of aabed16 |
+| `ncc_lane_eco_spare_maxnum` | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF OPEN`: setup -21.6 ps | whole run with `--record`, sources of aabed16 |
+| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | `SIGNOFF OPEN`: the partition's miss as a minimum period | whole run with `--record`, sources of aabed16 |
 
 ![The 1.125 GHz spare partition: 35 spare groups (red) on their 15 um grid, each spare flop's clock buffer (orange) beside its leaf, drawn by make spare-images](doc/images/ncc_lane_eco_spare.png)
 
@@ -143,8 +144,9 @@ that run (runs, Release 1.1 ECO, and Whole sign-off, section Release run of 1.1 
 ### Release 1.2
 
 Sign-off figures of the spare levels come from their whole recorded runs (`runs/signoff.csv`) on
-the sources of cefe4f9, the spare stage's from `spare.figures`, the drill's from the metal-only
-stages of fa3c9c2, and the own checks' from `make checks-spare` and `make checks-eco-spare` (runs,
+the sources of cefe4f9 (the metal-only levels' on those of aabed16), the spare stage's from
+`spare.figures`, the drill's from the metal-only stages of aabed16, and the own checks' from
+`make checks-spare`, `checks-eco-spare`, `checks-metal` and `checks-eco-metal` (runs,
 Release 1.2 spare cells and metal-only drill). The revision's figure is in brackets.
 
 | Target | Limit | `ncc_lane_spare` | `saimaa_ncc_spare` | `ncc_lane_eco_spare` | `saimaa_ncc_eco_spare` | Source |
@@ -166,15 +168,17 @@ The drill, release 1.1's change on the spare partitions in metal alone:
 | Figure | `ncc_lane_spare_maxnum` | `ncc_lane_eco_spare_maxnum` | Source |
 |---|---|---|---|
 | Cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | `frozen` with `base_layers` |
-| Spares used, groups touched | 51, 9 of 35 | 51, 8 of 35 | `map.txt` |
-| Nets rerouted | 108 | 107 | `metal/metal.rpt` |
+| Spares used, groups touched | 56, 9 of 35 | 56, 8 of 35 | `map.txt` |
+| Points moved into their old driver | lane 0's wide NaN flag | lane 0's wide NaN flag | `pushin.txt` |
+| Nets rerouted | 112 | 111 | `make drc-windows` on the two DEFs |
 | Masks changed | M1, V1, M2, V2, M3 | M1, V1, M2, V2, M3 | `metal/metal.rpt`, `frozen` `layers` |
 | Netlist equal to the patched RTL; outside the changed cones, to the spare netlist | proved, proved | proved, proved | `make equivalence-*_spare_maxnum`, `make metal-cones-*` |
-| Setup at SS in the flow (spare level) | -34.8 ps (+46.7) | -68.2 ps (+14.7) | `final.figures` |
+| Setup at SS in the flow (spare level) | +9.5 ps (+46.7) | -40.2 ps (+14.7) | `final.figures` |
 | Hold at SS / FF in the flow | +31.9 / +10.1 ps, unchanged | +38.8 / +13.8 ps, unchanged | `final.figures` |
-| Setup at SS, sign-off (spare level) | -10.5 ps (+53.1), 7 endpoints | -46.1 ps (+22.2), 47 endpoints | sign-off, open |
-| Slew at SS, at most 0.32 ns | 12 spare inputs up to 0.332 ns | met | sign-off, open at the base |
-| Flat timing, setup SS / hold FF (hold SS) | -34.3 / +7.5 ps (+30.9 ps) | -67.8 / +11.4 ps (+34.2 ps) | `make checks-metal`, `make checks-eco-metal` |
+| Setup at SS, sign-off (spare level) | +26.9 ps (+53.1) | -21.6 ps (+22.2), 19 endpoints | sign-off; open at 0.888 ns |
+| Hold at FF, sign-off (spare level) | +9.6 ps (+9.6) | +13.7 ps (+13.7) | sign-off |
+| Slew at SS, at most 0.32 ns | met | met | sign-off |
+| Flat timing, setup SS / hold FF (hold SS) | +9.8 / +7.5 ps (+30.9 ps) | -35.8 / +11.4 ps (+34.2 ps) | `make checks-metal`, `make checks-eco-metal` |
 | Scan shift, no X after reset, utilization, channels, SLVT | pass | pass | own checks |
 
 ## What is closed and what is open
@@ -186,9 +190,13 @@ Closed:
   from ungated leaves, M2 kept clear over the spares and the tie nets on M2 and M3; the four spare
   levels `SIGNOFF PASS` in whole recorded runs, their setup and hold within 1 ps of their
   revisions, and the partitions' LEF equal to the revisions'.
-- Release 1.2, the drill's route: release 1.1's change made on both spare partitions with 51 free
+- Release 1.2, the drill's route: release 1.1's change made on both spare partitions with 56 free
   spares and M1 to M3 alone, DRC clean, every other net unchanged, proved equal to the patched RTL
   and, outside the changed cones, to the spare netlist.
+- Release 1.2, the drill at 0.925 ns: `ncc_lane_spare_maxnum` and `saimaa_ncc_spare_maxnum`
+  `SIGNOFF PASS` in whole recorded runs, every own check of the base metal-only revision passing, with `frozen` passing on `base_layers` and `layers` V3, M4, V4 and M5. Lane 0's wide NaN
+  flag moved into its old driver by new nets on two early pins, so no spare follows that late
+  signal (runs, Release 1.2 spare cells and metal-only drill, Drill rounds).
 - Review finding RV-1 (no spare cells): the layouts of release 1.2 carry spares; the spare map and
   how to use a spare are in the hand-off notes.
 - Release 1.1 at 65ec47c: `make release` from a clean checkout, with `SIGNOFF PASS` under
@@ -230,20 +238,21 @@ Open:
   failure on drifted stimulus was such a scoreboard fault and is fixed since 0107f90 (runs,
   Special values in the released bench). The release runs at 3a9cb21 and 65ec47c used the fixed
   bench.
-- Release 1.2 is not declared. The metal-only drill misses its period on the changed paths, by
-  34.8 ps at 0.925 ns and 68.2 ps at 0.888 ns in the flow's analysis, because a spare stands 10 to
-  20 um from the points of each adder and a late signal goes out to it and back (review finding
-  SR-2; runs, Release 1.2 spare cells and metal-only drill). Both metal-only partitions stand in
-  `signoff/pending`; their tops read those views. Seven trials of the mix, the pitch and the map
-  did not close it, and `make release` for 1.2 has not run.
+- Release 1.2 is not declared. The metal-only drill misses 0.888 ns by 21.6 ps at sign-off (40.2 ps
+  in the flow's analysis) on lane 1's wide NaN flag: the flag goes out to a spare OA21 8 um away
+  and back, behind a mantissa term that three spares load, and no metal-only change of the nine
+  drill rounds recovered it (review finding SR-2; runs, Release 1.2 spare cells and metal-only
+  drill). `ncc_lane_eco_spare_maxnum` and `saimaa_ncc_eco_spare_maxnum` stand in
+  `signoff/pending`, and `make release` for 1.2 has not run.
 - Release 1.2 DRC at the tops (review finding SR-5): the budget was each top's whole-run sample,
   which leaves 30 of the 73 spare groups not checked by the deck, 7 of them with no window drawn
   (runs, Whole sign-off, section DRC of release 1.2). At the four 1.2 partitions every window with
   a spare or a changed wire has been drawn, and every draw passed.
-- The flat timing of both metal-only revisions misses with the drill, by 34.3 and 67.8 ps at SS
-  (own checks `make checks-metal`, `make checks-eco-metal`); their other own checks pass. The tops
-  of the metal-only step read the partitions' views, which carry the miss as a minimum period at
-  each partition's clock pin, and stand open on that row too.
+- The flat timing of the 1.125 GHz metal-only revision misses with the drill, by 35.8 ps at SS
+  (own check `make checks-eco-metal`); its other own checks pass, and every own check of the base
+  metal-only revision passes (`make checks-metal`, flat setup +9.8 ps). The 1.125 GHz metal-only
+  top reads the partition's views, which carry the miss as a minimum period at each partition's
+  clock pin, and stands open on that row too.
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The 1.125 GHz revision and its 1.1 level wait for the package team's power approval
   (integration notes).
