@@ -158,7 +158,7 @@ Round  Plan and map                                     0.925 ns    0.888 ns    
 =====  ===============================================  ==========  ==========  ===============================
 7      trial 7's plan and map                           -34.8 ps    -68.2 ps    recorded at 00171f2
 8      three NaN flags moved into their drivers on the  -2.2 ps     -41.8 ps    dropped with round 9
-       rows that simulation reached; late nets' other
+       rows that simulation reached; each late net's
        readers behind a spare buffer
 9      as 8 without the buffers                         +21.0 ps    -7.9 ps     NOT EQUIVALENT to the patched
                                                                                 RTL (0.888 ns netlist): the
@@ -181,16 +181,16 @@ Rounds 8 to 11 trusted the truth-table rows that the simulation reached (18 to 2
 point's function itself. Their netlists gave the best figures because their NaN flags were wrong;
 the proof of round 9 failed, and from round 12 on the function must hold on every row.
 
-Round 16 meets 0.925 ns and misses 0.888 ns by 40.2 ps in the flow. Both revisions miss on the
-same path, which arrives at 1014.9 ps in both: from ``a_line[59]`` through ``remap6047`` (an OR3 of
+Round 16 meets 0.925 ns and misses 0.888 ns by 40.2 ps in the flow. The worst path is the same in
+both revisions and arrives at 1014.9 ps in both (+9.5 ps at 0.925 ns): from ``a_line[59]`` through ``remap6047`` (an OR3 of
 size 1 that drives lane 1's wide mantissa term ``_20370_``; 98 ps, against 52 ps on the spare
-level, for three spare pins in groups g24 and g31, 10 and 15 µm away), the NaN flag
+level, for three spare pins in groups g31 and g24, 10 and 15 µm away), the NaN flag
 ``remap4340``, its OA21 spare in g31 (8 µm away, 34 ps and the wire out and back) and
 ``remap4510`` to ``special_value_q[29]`` of lane 1's wide adder. No metal-only change recovers the
 40 ps: the flag's driver takes the change on early pins only with a later estimate than the hop
 (815 against 720 ps); its sinks take the flag on a single-pin term (an AOI21's B) and an inverter;
-the readers of ``_20370_`` need two NAND3 or AND3 spares, one more than a group holds, and a
-buffer in front of them cost more on the max pick than it saved (round 15). Release 1.1 closed
+the readers of ``_20370_`` sit in two groups, since g31, the nearest, has no AO21 left for the
+third, and a buffer in front of them cost more on the max pick than it saved (round 15). Release 1.1 closed
 0.888 ns only with threshold swaps, which a metal-only change may not make.
 
 Against release 1.1's functional ECO, in round 16:
@@ -203,7 +203,7 @@ cells moved                     0                    0
 spares used                     none                 56 of 560 logic spares, both
 nets rerouted                   83                   112 (base), 111 (1.125 GHz)
 masks changed                   every layer          M1, V1, M2, V2, M3
-setup at SS against its base    0.0 ps, both         -37.3 ps (base), -55.0 ps (1.125 GHz)
+setup at SS against its base    0.0 ps, both         -37.2 ps (base), -54.9 ps (1.125 GHz)
 ==============================  ===================  ==================================
 
 Spares used, by type, in ``ncc_lane_spare_maxnum``: 11 x2 LVT AO21, 7 RVT AO21, 9 LVT AND2, 4 RVT

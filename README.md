@@ -17,11 +17,11 @@ commit the four spare levels are built, and the two spare partitions and the two
 signed off by whole recorded runs (figures below). The drill routes the change on M1 to M3 alone
 at both partitions, with no cell added, moved or resized and every layer above M3 unchanged. At
 0.925 ns it meets timing: `ncc_lane_spare_maxnum` and the top on it, `saimaa_ncc_spare_maxnum`,
-gave `SIGNOFF PASS` (partition setup +26.9 ps). At
-0.888 ns it misses by 21.6 ps at sign-off (40.2 ps in the flow's own analysis) on lane 1's wide NaN
-flag, so the 1.125 GHz metal-only partition and its top stand open on rows of `signoff/pending`.
-Every window of the four 1.2 partitions that holds a spare or a changed wire has been through the
-DRC deck. `make release` for 1.2 has not run.
+gave `SIGNOFF PASS` (partition setup +26.9 ps). At 0.888 ns it misses by 21.6 ps at sign-off
+(40.2 ps in the flow's own analysis) on lane 1's wide NaN flag, so the 1.125 GHz metal-only
+partition and its top stand open on rows of `signoff/pending`. Every window of the four 1.2
+partitions that holds a spare or a changed wire has been through the DRC deck. `make release` for
+1.2 has not run.
 
 | 1.2 level | Built on | Period | Verdict | Run |
 |---|---|---|---|---|
@@ -194,7 +194,8 @@ Closed:
   spares and M1 to M3 alone, DRC clean, every other net unchanged, proved equal to the patched RTL
   and, outside the changed cones, to the spare netlist.
 - Release 1.2, the drill at 0.925 ns: `ncc_lane_spare_maxnum` and `saimaa_ncc_spare_maxnum`
-  `SIGNOFF PASS` in whole recorded runs, every own check of the base metal-only revision passing, with `frozen` passing on `base_layers` and `layers` V3, M4, V4 and M5. Lane 0's wide NaN
+  `SIGNOFF PASS` in whole recorded runs, with `frozen` passing on `base_layers` and `layers` V3,
+  M4, V4 and M5, and every own check of the base metal-only revision passing. Lane 0's wide NaN
   flag moved into its old driver by new nets on two early pins, so no spare follows that late
   signal (runs, Release 1.2 spare cells and metal-only drill, Drill rounds).
 - Review finding RV-1 (no spare cells): the layouts of release 1.2 carry spares; the spare map and
