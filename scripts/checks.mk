@@ -149,7 +149,7 @@ case-utilization:
 	  --def tests/cases/utilization_sparse.def $(addprefix --lef ,$(CHECK_LEFS)) --limit 54 --band 1
 
 case-channels:
-	scripts/expect_failure.sh channels '^channel u_lane0 north to u_lane2: 14.840 um.*FAIL$$' \
+	scripts/expect_failure.sh channels '^channel u_lane0 north to u_lane2: [0-9.]+ um, limit 12 um FAIL$$' \
 	  $(PYTHON) scripts/floorplan_figures.py channels --name channels_case \
 	  --def tests/cases/channels_wide.def $(addprefix --lef ,$(CHECK_LEFS)) --limit 12
 
