@@ -177,6 +177,12 @@ Round  Plan and map                                     0.925 ns    0.888 ns    
 16     as 14, complements made by an inverter           +9.5 ps     -40.2 ps    kept; both EQUIVALENT
 =====  ===============================================  ==========  ==========  ===============================
 
+Two further rounds at 0.888 ns alone, after round 16, were not kept: an AO21 that may be made of
+an AOI22 with its B pins on one net and an inverter, so that lane 1's third reader of
+``_20370_`` could join the other two in g31 (-41.7 ps, with or without heavier wire weights; a
+scratch change of the map that was not committed), and wire weights three times heavier
+(``--slack-scale 300``: the same map, -40.2 ps).
+
 Rounds 8 to 11 trusted the truth-table rows that the simulation reached (18 to 29 of 256) for the
 point's function itself. Their netlists gave the best figures because their NaN flags were wrong;
 the proof of round 9 failed, and from round 12 on the function must hold on every row.
