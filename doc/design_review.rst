@@ -402,7 +402,7 @@ ECO.
      - high
      - LVT and x2 spares in the mix, a timed trial before the spare levels were frozen, and a map
        that weighs wire by release 1.1's slack.
-     - Seven trials, from -118.4 ps to -68.2 ps at 0.888 ns, and -34.8 ps at 0.925 ns, then nine
+     - Seven trials, from -118.4 ps to -68.2 ps at 0.888 ns, and -34.8 ps at 0.925 ns, then eleven
        drill rounds that move a point into its old driver where early pins allow, share
        complementary gates and split gates so that late nets load fewer groups. Met at 0.925 ns
        (``ncc_lane_spare_maxnum`` ``SIGNOFF PASS``, setup +26.9 ps). Not met at 0.888 ns: -21.6 ps

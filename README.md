@@ -241,7 +241,7 @@ Open:
   bench.
 - Release 1.2 is not declared. The metal-only drill misses 0.888 ns by 21.6 ps at sign-off (40.2 ps
   in the flow's analysis) on lane 1's wide NaN flag: the flag goes out to a spare OA21 8 um away
-  and back, behind a mantissa term that three spares load, and no metal-only change of the nine
+  and back, behind a mantissa term that three spares load, and no metal-only change of the eleven
   drill rounds recovered it (review finding SR-2; runs, Release 1.2 spare cells and metal-only
   drill). `ncc_lane_eco_spare_maxnum` and `saimaa_ncc_eco_spare_maxnum` stand in
   `signoff/pending`, and `make release` for 1.2 has not run.
