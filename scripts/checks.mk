@@ -193,8 +193,9 @@ case-drc-windows:
 	  $(KLAYOUT_PYTHON) -B scripts/drc_windows.py $(CHECKS)/case-drc-windows
 
 # SPARE MAP
-# A spare input that is not on the tie net the inventory gives, and a gate type that no
-# spare or decomposition makes, must each stop the map.
+# A spare input that is not on the tie net the inventory gives, a gate type that no
+# spare or decomposition makes, and a mend that holds a gate which no plan line makes,
+# must each stop the map.
 .PHONY: case-spare-map
 case-spare-map:
 	@mkdir -p $(CHECKS)/case-spare-map
@@ -205,6 +206,10 @@ case-spare-map:
 	scripts/expect_failure.sh spare-map-type 'no realisation from spares for XNOR2x1 .* FAIL$$' \
 	  $(PYTHON) scripts/spare_map.py --plan tests/cases/spare_map_xnor.tcl --spares tests/cases/spare_map_case.json \
 	  --def tests/cases/spare_map_case.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --out-change $(CHECKS)/case-spare-map/change.json --out-record $(CHECKS)/case-spare-map/record.json
+	scripts/expect_failure.sh spare-map-mends 'maxnum_group names no gate: maxnum_lane0_wide_9 FAIL$$' \
+	  $(PYTHON) scripts/spare_map.py --plan tests/cases/spare_map_case.tcl --spares tests/cases/spare_map_case.json \
+	  --def tests/cases/spare_map_case.def $(addprefix --lef ,$(CELL_LEFS)) --mends tests/cases/spare_map_mends_unknown.mends \
 	  --out-change $(CHECKS)/case-spare-map/change.json --out-record $(CHECKS)/case-spare-map/record.json
 
 # The push-in moves a point (an AND with a) into its AO21 driver by a new net on the early

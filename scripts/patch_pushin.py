@@ -90,6 +90,10 @@ def evaluate(stem, values, mask):
         return (v["A1"] & v["A2"]) | v["B"]
     if stem == "OA21":
         return (v["A1"] | v["A2"]) & v["B"]
+    if stem == "OR2":
+        return v["A"] | v["B"]
+    if stem == "AOI21":
+        return ~((v["A1"] & v["A2"]) | v["B"]) & mask
     if stem == "AOI22":
         return ~((v["A1"] & v["A2"]) | (v["B1"] & v["B2"])) & mask
     if stem == "AO31":
@@ -455,6 +459,10 @@ def main():
                         help="ps of slack on the spare level under which a net read by the patch is late (0: no buffers)")
     parser.add_argument("--isolate-slack", type=float, default=150.0,
                         help="ps of slack on the spare level from which a point may wait for a buffer")
+    parser.add_argument("--isolate-min", type=int, default=2,
+                        help="relaxed readers of a late net that go behind one buffer, at least; with 1, one reader "
+                             "alone moves behind a buffer, whose wire then leaves the late net wherever the map "
+                             "puts the buffer nearer the net's other readers")
     parser.add_argument("--early", type=float, default=60.0,
                         help="ps before the driver's latest pin that a pin must arrive to be given a new net")
     parser.add_argument("--out-plan", required=True)
@@ -573,6 +581,46 @@ def main():
     report += ["", f"gates {len(gates)} planned, {len(new_gates)} added, {len(swept)} swept: {' '.join(swept) or 'none'}",
                f"gates in the new plan: {len(kept)}"]
 
+    # Complements are shared first, so that the readers of a late net are counted after it.
+    # Two gates on the same inputs, one the complement of the other (an AND3 and a NAND3
+    # of both NaN terms, say): the one whose points have more slack on the spare level
+    # becomes an inverter of the other, so that the late inputs lose a reader.
+    shared = []
+    if arguments.share_complements:
+        pairs = {("AND2", "NAND2"), ("NAND2", "AND2"), ("AND3", "NAND3"), ("NAND3", "AND3")}
+        point_slack = {}
+        for rewire in rewires:
+            if rewire["line"] not in dropped_rewires and rewire["from"] in net_arrival:
+                point_slack[rewire["to"]] = min(point_slack.get(rewire["to"], 1e9), net_arrival[rewire["from"]][1])
+        for instance, pin, old, new in new_rewires:
+            driven = [net for net, (name, _) in drivers.items() if name == instance]
+            point_slack[new] = min([point_slack.get(new, 1e9)] + [net_arrival[net][1] for net in driven if net in net_arrival])
+
+        def slack_of(gate, seen=None):
+            seen = seen if seen is not None else set()
+            if gate["output"] in seen:
+                return 1e9
+            seen.add(gate["output"])
+            value = point_slack.get(gate["output"], 1e9)
+            for other in kept:
+                if gate["output"] in other["pins"].values():
+                    value = min(value, slack_of(other, seen))
+            return value
+
+        done = set()
+        for first in list(kept):
+            for second in list(kept):
+                if first is second or first["name"] in done or second["name"] in done:
+                    continue
+                stems = (stem_of(first["master"])[0], stem_of(second["master"])[0])
+                if stems not in pairs or sorted(first["pins"].values()) != sorted(second["pins"].values()):
+                    continue
+                keep, turn = (first, second) if slack_of(first) <= slack_of(second) else (second, first)
+                turn["master"], turn["pins"] = "INVx1", {"A": keep["output"]}
+                done |= {first["name"], second["name"]}
+                shared.append(f"{turn['name']} = INV {keep['name']}")
+    report += ["", "Complements made by an inverter: " + ("; ".join(shared) or "none")]
+
     # A late net that several patch gates read loads its driver with a pin in each of
     # their groups. Those of its readers that only feed points with ample slack on the
     # spare level (the signs, say) go behind one spare buffer, so that the driver sees
@@ -614,7 +662,10 @@ def main():
             direct |= {new for *_, new in new_rewires}
             relaxed = [(gate, pin) for gate, pin in readers[net]
                        if gate["output"] not in direct and reach(gate) >= arguments.isolate_slack]
-            if len({gate["name"] for gate, _ in relaxed}) < 2:
+            # A buffer gains only where some reader stays on the net, beside which the
+            # buffer can stand.
+            if len({gate["name"] for gate, _ in relaxed}) < arguments.isolate_min or \
+                    len(relaxed) == len(readers[net]):
                 continue
             adder = re.match(r"^maxnum_(lane\d+_(?:wide|low))_", relaxed[0][0]["name"]).group(1)
             counter[adder] = counter.get(adder, 0) + 1
@@ -629,44 +680,6 @@ def main():
             slacks.append((output, min(reach(gate) for gate, _ in relaxed)))
             isolated.append(f"{net} (slack {net_arrival[net][1]:.1f} ps): {len(relaxed)} of {len(readers[net])} "
                             f"readers behind {gate_name}")
-    # Two gates on the same inputs, one the complement of the other (an AND3 and a NAND3
-    # of both NaN terms, say): the one whose points have more slack on the spare level
-    # becomes an inverter of the other, so that the late inputs lose a reader.
-    shared = []
-    if arguments.share_complements:
-        pairs = {("AND2", "NAND2"), ("NAND2", "AND2"), ("AND3", "NAND3"), ("NAND3", "AND3")}
-        point_slack = {}
-        for rewire in rewires:
-            if rewire["line"] not in dropped_rewires and rewire["from"] in net_arrival:
-                point_slack[rewire["to"]] = min(point_slack.get(rewire["to"], 1e9), net_arrival[rewire["from"]][1])
-        for instance, pin, old, new in new_rewires:
-            driven = [net for net, (name, _) in drivers.items() if name == instance]
-            point_slack[new] = min([point_slack.get(new, 1e9)] + [net_arrival[net][1] for net in driven if net in net_arrival])
-
-        def slack_of(gate, seen=None):
-            seen = seen if seen is not None else set()
-            if gate["output"] in seen:
-                return 1e9
-            seen.add(gate["output"])
-            value = point_slack.get(gate["output"], 1e9)
-            for other in kept:
-                if gate["output"] in other["pins"].values():
-                    value = min(value, slack_of(other, seen))
-            return value
-
-        done = set()
-        for first in list(kept):
-            for second in list(kept):
-                if first is second or first["name"] in done or second["name"] in done:
-                    continue
-                stems = (stem_of(first["master"])[0], stem_of(second["master"])[0])
-                if stems not in pairs or sorted(first["pins"].values()) != sorted(second["pins"].values()):
-                    continue
-                keep, turn = (first, second) if slack_of(first) <= slack_of(second) else (second, first)
-                turn["master"], turn["pins"] = "INVx1", {"A": keep["output"]}
-                done |= {first["name"], second["name"]}
-                shared.append(f"{turn['name']} = INV {keep['name']}")
-    report += ["", "Complements made by an inverter: " + ("; ".join(shared) or "none")]
 
     # An early net that many patch gates read, in groups apart, would pass a long wire
     # to a small driver and break the slew limit: those readers go behind one buffer.

@@ -26,6 +26,8 @@ FUNCTIONS = {
     "AND3": (("A", "B", "C"), lambda v: v["A"] & v["B"] & v["C"]),
     "XOR2": (("A", "B"), lambda v: v["A"] ^ v["B"]),
     "AO21": (("A1", "A2", "B"), lambda v: (v["A1"] & v["A2"]) | v["B"]),
+    "AOI21": (("A1", "A2", "B"), lambda v: 1 - ((v["A1"] & v["A2"]) | v["B"])),
+    "OR2": (("A", "B"), lambda v: v["A"] | v["B"]),
     "OA21": (("A1", "A2", "B"), lambda v: (v["A1"] | v["A2"]) & v["B"]),
     "AOI22": (("A1", "A2", "B1", "B2"), lambda v: 1 - ((v["A1"] & v["A2"]) | (v["B1"] & v["B2"]))),
     "AO31": (("A1", "A2", "A3", "B"), lambda v: (v["A1"] & v["A2"] & v["A3"]) | v["B"]),
@@ -61,7 +63,32 @@ REALISATIONS = {
     "OA22": {
         "or2_oa21": [("AO21", {"A1": "B1", "A2": 1, "B": "B2"}), ("OA21", {"A1": "A1", "A2": "A2", "B": "@0"})],
     },
+    # An AOI22 whose B2 stays on the group's high tie.
+    "AOI21": {"aoi22_b": [("AOI22", {"A1": "A1", "A2": "A2", "B1": "B", "B2": 1})]},
+    "NOR2": {"nor2": [("NOR2", {"A": "A", "B": "B"})]},
+    # An OR2 from an OA21 whose B stays high, or an AO21 whose A2 stays high.
+    "OR2": {
+        "oa21_or": [("OA21", {"A1": "A", "A2": "B", "B": 1})],
+        "ao21_or": [("AO21", {"A1": "A", "A2": 1, "B": "B"})],
+    },
 }
+
+
+# More ways to make a gate from the spares that a group has left, used with
+# --more-realisations: a buffer from an OA21 whose A pins stay high or from an XOR2 whose
+# B pin stays low, and an OR2 from an OA21 whose B pin stays high. (Two inverters as a
+# buffer, and an inverter from a NAND2 with both inputs on one net, were tried: the map,
+# which weighs wire alone, then split a buffer over two groups and took an adder's
+# inverter for it, and lane 0's narrow adder lost 18 ps.)
+def more_realisations():
+    REALISATIONS["BUF"].update({
+        "oa21_b": [("OA21", {"A1": 1, "A2": 1, "B": "A"})],
+        "xor2_a": [("XOR2", {"A": "A", "B": 0})],
+    })
+    REALISATIONS["AO31"]["and3_or"] = [("AND3", {"A": "A1", "B": "A2", "C": "A3"}),
+                                       ("OA21", {"A1": "@0", "A2": "B", "B": 1})]
+    REALISATIONS["OA22"]["or_oa21"] = [("OA21", {"A1": "B1", "A2": "B2", "B": 1}),
+                                       ("OA21", {"A1": "A1", "A2": "A2", "B": "@0"})]
 
 # Gates whose output is the max pick of an adder.
 MAX_PICK = ("OA22", "AO32")
@@ -133,7 +160,7 @@ def check_realisations():
 
 
 # PLAN
-def read_plan(path):
+def read_plan(path, earlier_outputs=(), require_gates=True):
     gates, rewires = [], []
     with open(path) as handle:
         lines = handle.read().split("\n")
@@ -168,7 +195,7 @@ def read_plan(path):
         raise MapError(f"{path}:{number}: unparsed line: {text}")
     if skip:
         raise MapError(f"{path}: unclosed maxnum_sizable list")
-    if not gates:
+    if require_gates and not gates:
         raise MapError(f"{path}: no maxnum_cell line")
 
     names = [gate["name"] for gate in gates]
@@ -185,11 +212,76 @@ def read_plan(path):
         if set(gate["pins"]) != set(pins):
             raise MapError(f"{path}:{gate['line']}: {gate['name']} wires {sorted(gate['pins'])}, "
                            f"{gate['master']} has {sorted(pins)}")
+    known = set(outputs) | set(earlier_outputs)
     for rewire in rewires:
-        if rewire["to"] not in outputs:
+        if rewire["to"] not in known:
             raise MapError(f"{path}:{rewire['line']}: {rewire['inst']}/{rewire['pin']} moves to "
                            f"{rewire['to']}, which no patch gate drives")
     return gates, rewires
+
+
+# MENDS
+# Timing mends of one level, written by hand after reading its paths: more gates and
+# rewires in the plan's own lines (a copy of an old gate near its late sinks, say),
+# maxnum_weight NET SLACK_PS lines that set the slack by which a net's wire is weighed,
+# maxnum_group GATE GROUP... lines that hold a gate to the groups named, and
+# maxnum_realise GATE NAME lines that hold a gate to one way of making it from spares.
+def read_mends(path, gates, rewires):
+    weights, groups_of, realise_of = {}, {}, {}
+    text_lines = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            match = re.match(r"^maxnum_group\s+(\S+)\s+(.+)$", text)
+            if match:
+                groups_of[match.group(1)] = (number, match.group(2).split())
+                text_lines.append("")
+                continue
+            match = re.match(r"^maxnum_realise\s+(\S+)\s+(\S+)$", text)
+            if match:
+                realise_of[match.group(1)] = (number, match.group(2))
+                text_lines.append("")
+                continue
+            match = re.match(r"^maxnum_weight\s+(\S+)\s+(\S+)$", text)
+            if match:
+                try:
+                    weights[match.group(1)] = float(match.group(2))
+                except ValueError:
+                    raise MapError(f"{path}:{number}: slack is not a number: {text}")
+                text_lines.append("")
+            else:
+                text_lines.append(line.rstrip("\n"))
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write("\n".join(text_lines) + "\n")
+        scratch = handle.name
+    try:
+        more_gates, more_rewires = read_plan(scratch, earlier_outputs=[gate["output"] for gate in gates],
+                                             require_gates=False)
+    except MapError as error:
+        raise MapError(str(error).replace(scratch, path))
+    finally:
+        os.unlink(scratch)
+    offset = max([gate["line"] for gate in gates] + [rewire["line"] for rewire in rewires] + [0])
+    for item in more_gates + more_rewires:
+        item["line"] += offset
+    by_name = {gate["name"]: gate for gate in gates + more_gates}
+    for name, (number, groups) in groups_of.items():
+        if name not in by_name:
+            raise MapError(f"{path}:{number}: maxnum_group names no gate: {name}")
+        by_name[name]["groups"] = set(groups)
+    for name, (number, realisation) in realise_of.items():
+        if name not in by_name:
+            raise MapError(f"{path}:{number}: maxnum_realise names no gate: {name}")
+        if realisation not in REALISATIONS.get(by_name[name]["stem"], {}):
+            raise MapError(f"{path}:{number}: {by_name[name]['stem']} has no realisation {realisation}")
+        by_name[name]["realise"] = realisation
+    names = [gate["name"] for gate in gates + more_gates]
+    outputs = [gate["output"] for gate in gates + more_gates]
+    for label, values in (("gate", names), ("output net", outputs)):
+        repeated = sorted({value for value in values if values.count(value) > 1})
+        if repeated:
+            raise MapError(f"{path}: {label} named twice with the plan: {' '.join(repeated)}")
+    return gates + more_gates, rewires + more_rewires, weights
 
 
 # LEF
@@ -495,9 +587,16 @@ def build_roles(gates, inventory, group_count):
     for gate in gates:
         nearest = sorted(groups, key=lambda name: (distance(gate["anchor"], groups[name]["grid"]), name))
         allowed = set(nearest[:group_count])
+        if gate.get("groups"):
+            unknown = gate["groups"] - set(groups)
+            if unknown:
+                raise MapError(f"{gate['name']}: no spare group {' '.join(sorted(unknown))}")
+            allowed = set(gate["groups"])
         gate["realisations"] = []
         for name, template in REALISATIONS[gate["stem"]].items():
             if name.startswith("split_") and name != f"split_{gate.get('late_pin')}":
+                continue
+            if gate.get("realise") and name != gate["realise"]:
                 continue
             keys = []
             for index, (kind, wiring) in enumerate(template):
@@ -1072,12 +1171,18 @@ def latest_pins(gates, slacks):
 def run(arguments):
     if arguments.split_late:
         split_realisations()
+    if arguments.more_realisations:
+        more_realisations()
     check_realisations()
     gates, rewires = read_plan(arguments.plan)
+    mend_weights = {}
+    if arguments.mends:
+        gates, rewires, mend_weights = read_mends(arguments.mends, gates, rewires)
     layout = Layout(read_def(arguments.layout), read_lefs(arguments.lef or default_lefs()), arguments.layout)
     inventory = read_inventory(arguments.spares, layout)
     by_output, points = build_patch(gates, rewires, layout)
     slacks = read_slacks(arguments.slacks)
+    slacks.update(mend_weights)
     weight = net_weights(slacks, arguments.slack_floor, arguments.slack_scale)
     latest_pins(gates, slacks)
     LATE_RVT_UM[0] = arguments.late_rvt_um
@@ -1158,6 +1263,9 @@ def main():
     parser.add_argument("--groups", type=int, default=6, help="candidate groups a gate, nearest first")
     parser.add_argument("--split-late", action="store_true",
                         help="let a NAND3 or AND3 be made of two spares, its latest input going into the second")
+    parser.add_argument("--more-realisations", action="store_true",
+                        help="also make buffers, inverters and OR terms from the other spares that a group has left")
+    parser.add_argument("--mends", help="timing mends of the level: plan lines and maxnum_weight NET SLACK_PS lines")
     parser.add_argument("--time-limit", type=int, default=300, help="solver limit in seconds")
     parser.add_argument("--no-swap-drivers", dest="swap_drivers", action="store_false",
                         help="move every sink to the patch output instead of cutting the old driver off its wire")
