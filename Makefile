@@ -803,13 +803,22 @@ SPARE_MAP_ARGS ?= --slack-floor 200 --slack-scale 100 --late-rvt-um 3000 --split
 # gates on the same inputs an inverter of the other; and puts an early net that four or
 # more patch gates read behind a spare buffer, for the slew limit.
 PUSHIN_ARGS ?= --hop 50 --margin 25 --early 60 --fanout-min 4 --fanout-slack 300 --share-complements
+# At 0.888 ns alone: the readers of a late net (under 70 ps of slack on the spare level)
+# that feed only points with 130 ps or more there (the signs and lane 1's max pick) go
+# behind a spare buffer, even one reader alone, so that their wire leaves the late net;
+# the map may make buffers and OR terms from a group's other spares; and the mends
+# written from that level's paths apply (eco/metal/ncc_lane_eco.mends).
+PUSHIN_ECO_ARGS ?= --isolate-late 70 --isolate-slack 130 --isolate-min 1
+SPARE_MAP_ECO_ARGS ?= --more-realisations
+METAL_ECO_MENDS ?= eco/metal/ncc_lane_eco.mends
 LANE_SPARE_MAXNUM := $(BUILD)/ncc_lane_spare_maxnum
 LANE_ECO_SPARE_MAXNUM := $(BUILD)/ncc_lane_eco_spare_maxnum
 LANE_SPARE_MAXNUM_ENV := $(subst $(LANE_MAXNUM),$(LANE_SPARE_MAXNUM),$(LANE_MAXNUM_ENV))
 LANE_ECO_SPARE_MAXNUM_ENV := $(subst $(LANE_ECO_MAXNUM),$(LANE_ECO_SPARE_MAXNUM),$(LANE_ECO_MAXNUM_ENV))
 
 
-# $(call metal_lane,LEVEL FOLDER,SPARE FOLDER,ENV,RELEASE 1.1 FOLDER,SDC)
+# $(call metal_lane,LEVEL FOLDER,SPARE FOLDER,ENV,RELEASE 1.1 FOLDER,SDC,MORE PUSH-IN ARGUMENTS,
+#   MORE MAP ARGUMENTS,MENDS FILE)
 # The map weighs each net's wire by the slack that the same net had in release 1.1's
 # functional ECO of the revision.
 define metal_lane
@@ -831,14 +840,14 @@ define metal_lane
 	  NETS=$(1)/arrival_nets.txt DRIVERS=$(1)/arrival_drivers.txt OUT=$(1)/arrivals.txt \
 	  sta -no_init -no_splash -exit scripts/net_arrival.tcl > $(1)/arrivals.log 2>&1 \
 	  && grep -q "^NET ARRIVAL END" $(1)/arrivals.log || { tail -20 $(1)/arrivals.log; false; })
-	$(call stage,$(1)/pushin.hash,$(1)/plan.hash $(1)/arrivals.hash $(1)/base.v scripts/patch_pushin.py scripts/eco_nets.py,$(PUSHIN_ARGS),\
+	$(call stage,$(1)/pushin.hash,$(1)/plan.hash $(1)/arrivals.hash $(1)/base.v scripts/patch_pushin.py scripts/eco_nets.py,$(PUSHIN_ARGS) $(6),\
 	  $(PYTHON) scripts/patch_pushin.py --plan $(1)/plan.tcl --netlist $(1)/base.v $(addprefix --lib ,$(MAXNUM_FUNCTION_LIBS)) \
-	  --arrivals $(1)/arrivals.txt $(PUSHIN_ARGS) --out-plan $(1)/plan_pushed.tcl --out-slacks $(1)/pushed_slacks.txt \
+	  --arrivals $(1)/arrivals.txt $(PUSHIN_ARGS) $(6) --out-plan $(1)/plan_pushed.tcl --out-slacks $(1)/pushed_slacks.txt \
 	  --report $(1)/pushin.txt > $(1)/pushin.log 2>&1 || { tail -20 $(1)/pushin.log; false; })
-	$(call stage,$(1)/map.hash,$(1)/pushin.hash $(1)/slacks.hash $(1)/base.def $(2)/spares.json scripts/spare_map.py,$(SPARE_MAP_ARGS),\
+	$(call stage,$(1)/map.hash,$(1)/pushin.hash $(1)/slacks.hash $(1)/base.def $(2)/spares.json scripts/spare_map.py $(8),$(SPARE_MAP_ARGS) $(7),\
 	  cat $(1)/slacks.txt $(1)/pushed_slacks.txt > $(1)/map_slacks.txt && \
 	  $(PYTHON) scripts/spare_map.py --plan $(1)/plan_pushed.tcl --spares $(2)/spares.json --def $(1)/base.def \
-	  --slacks $(1)/map_slacks.txt $(SPARE_MAP_ARGS) --out-change $(1)/change.json --out-record $(1)/record.json --report $(1)/map.txt \
+	  --slacks $(1)/map_slacks.txt $(SPARE_MAP_ARGS) $(7) $(if $(8),--mends $(8)) --out-change $(1)/change.json --out-record $(1)/record.json --report $(1)/map.txt \
 	  > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; false; })
 	@mkdir -p $(1)/metal
 	$(call stage,$(1)/metal.hash,$(1)/map.hash $(METAL_FLOW),$(METAL_LAYERS),\
@@ -875,7 +884,8 @@ metal-ncc_lane: spare-ncc_lane maxnum-ncc_lane
 	$(call metal_lane,$(LANE_SPARE_MAXNUM),$(LANE_SPARE),$(LANE_SPARE_MAXNUM_ENV),$(LANE_MAXNUM),$(LANE_SDC))
 
 metal-ncc_lane_eco: spare-ncc_lane_eco maxnum-ncc_lane_eco
-	$(call metal_lane,$(LANE_ECO_SPARE_MAXNUM),$(LANE_ECO_SPARE),$(LANE_ECO_SPARE_MAXNUM_ENV),$(LANE_ECO_MAXNUM),$(LANE_ECO_SDC))
+	$(call metal_lane,$(LANE_ECO_SPARE_MAXNUM),$(LANE_ECO_SPARE),$(LANE_ECO_SPARE_MAXNUM_ENV),$(LANE_ECO_MAXNUM),$(LANE_ECO_SDC),\
+	  $(PUSHIN_ECO_ARGS),$(SPARE_MAP_ECO_ARGS),$(METAL_ECO_MENDS))
 
 # The tops of the metal-only step keep their spare level's layout and logic, as the 1.1
 # tops did, and read the metal-only partition's views.
