@@ -67,13 +67,13 @@ ncc_lane_eco_spare_maxnum,core_area_um2,9179.89
 ncc_lane_eco_spare_maxnum,die_area_um2,9617.4
 ncc_lane_eco_spare_maxnum,excepted_endpoints,0
 ncc_lane_eco_spare_maxnum,exceptions,2
-ncc_lane_eco_spare_maxnum,hold_slack_ns,0.013659
+ncc_lane_eco_spare_maxnum,hold_slack_ns,0.013663
 ncc_lane_eco_spare_maxnum,period_ns,0.888
-ncc_lane_eco_spare_maxnum,power_mw,43.5337
-ncc_lane_eco_spare_maxnum,setup_slack_ns,-0.021639
+ncc_lane_eco_spare_maxnum,power_mw,43.5356
+ncc_lane_eco_spare_maxnum,setup_slack_ns,0.012237
 ncc_lane_eco_spare_maxnum,synth_cells,24036
 ncc_lane_eco_spare_maxnum,timed_endpoints,19340
-ncc_lane_eco_spare_maxnum,wire_length_um,167335
+ncc_lane_eco_spare_maxnum,wire_length_um,167390
 ncc_lane_maxnum,bench_fp_cycles_per_line,2
 ncc_lane_maxnum,bench_fp_lines_per_kcycle,500
 ncc_lane_maxnum,bench_int_lines_per_kcycle,1000

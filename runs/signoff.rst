@@ -469,9 +469,12 @@ Release 1.2
 
 The eight levels of release 1.2 were judged by whole runs with ``--record``, each partition before
 its top and at most two at a time: the spare partitions on the sources of cefe4f9 and their tops
-after them; the metal-only levels on the sources of aabed16, whose drill (round 16 of the drill
-record) replaced the one of fa3c9c2. The verdicts are the last lines of the runs' logs, and the
-figures come from their ``report.json``:
+after them; the base revision's metal-only levels on the sources of aabed16, whose drill (round 16
+of the drill record) replaced the one of fa3c9c2; the 1.125 GHz metal-only levels on the sources of
+cff41f7, whose drill (round 27, with the mends of fd3b799) replaced round 16 there. The base
+metal-only partition rebuilt at fd3b799 is the same layout as at aabed16 (netlist, GDS and views
+equal), so its runs stand. The verdicts are the last lines of the runs' logs, and the figures
+come from their ``report.json``:
 
 ===============================  ============  ===============  ===============  ======  =========
 Level                            Verdict       Setup SS         Hold FF          IR      Power
@@ -481,7 +484,7 @@ Level                            Verdict       Setup SS         Hold FF         
 ``ncc_lane_eco_spare``           SIGNOFF PASS  +22.2 (+22.1)    +13.7 (+13.7)    0.75%   43.52 mW
 ``saimaa_ncc_eco_spare``         SIGNOFF PASS  +19.9 (+20.7)    +11.1 (+11.1)    1.58%   215.29 mW
 ``ncc_lane_spare_maxnum``        SIGNOFF PASS  +26.9 (+53.1)    +9.6 (+9.6)      0.72%   42.29 mW
-``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  -21.6 (+22.2)    +13.7 (+13.7)    0.75%   43.53 mW
+``ncc_lane_eco_spare_maxnum``    SIGNOFF PASS  +12.2 (+22.2)    +13.7 (+13.7)    0.75%   43.54 mW
 ``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  +55.8 (+55.8)    +7.1 (+7.1)      1.53%   209.43 mW
 ``saimaa_ncc_eco_spare_maxnum``  SIGNOFF OPEN  +19.9 (+19.9)    +11.1 (+11.1)    1.58%   215.35 mW
 ===============================  ============  ===============  ===============  ======  =========
@@ -501,14 +504,16 @@ passed every check::
     PASS  slack        36 of 36 items passed, 120 s
     SIGNOFF PASS ncc_lane_spare_maxnum: 30 passed; not applicable: antenna, levels, faults, record
 
-The 1.125 GHz one stands open on its pending row alone::
+The 1.125 GHz one, on the drill with mends, passed every check too; its worst setup path is lane 0's
+narrow special value bit 1, then bit 16 of lane 1's wide one (+12.5 ps)::
 
-    OPEN  slack        35 of 36 items passed, 500 s
-            fail setup/func/SS: -0.021639 ns (at least 0), a_line[59]$_DFF_P_/QN to
-            u_fp_unit.g_lane[1].u_lane.u_wide.special_value_q[29]$_DFF_P_/D; 19 of 11312 endpoints
-            miss, by 0.1822 ns in all
-    SIGNOFF OPEN ncc_lane_eco_spare_maxnum (not signed off): 29 passed; open: slack; not
-    applicable: antenna, levels, faults, record
+    PASS  frozen       11 of 11 items passed, 56 s
+    PASS  slack        36 of 36 items passed, 202 s
+    SIGNOFF PASS ncc_lane_eco_spare_maxnum: 30 passed; not applicable: antenna, levels, faults, record
+
+Its run of aabed16 (round 16) had stood open on setup alone, -21.6 ps at 19 endpoints of lane 1's
+wide special value, with the top open on the same miss as a minimum period (-40.2 ps from the
+flow's view) and on ``levels``.
 
 The metal-only tops keep their spare tops' layout (``frozen`` passed with every layer kept) and
 time their own paths as before. They read the partition's timing view, which at 0.888 ns carries
@@ -545,14 +550,15 @@ windows on ``ncc_lane_maxnum`` and on ``ncc_lane_eco_spare``. ``make drc-windows
 windows that a level's whole run and its further draws (``signoff run ... --only drc --seed N``)
 covered. At a spare partition it fails until every window with a spare cell has been drawn, and at
 a metal-only partition until every window with a wire that differs from the spare level's has been
-drawn. The draws of the spare levels ran on the layouts of fa3c9c2, those of the metal-only levels
-on the layouts of aabed16, whose drill replaced that of fa3c9c2 (each run's report names the same
-GDS, which the count checks). Every draw passed with no violation, its markers all in the rules
+drawn. The draws of the spare levels ran on the layouts of fa3c9c2, those of the base metal-only
+level on the layout of aabed16, whose drill replaced that of fa3c9c2, and those of the 1.125 GHz
+metal-only level on the layout of fd3b799 (round 27 of the drill), after its whole run of cff41f7
+(each run's report names the same GDS, which the count checks). Every draw passed with no violation, its markers all in the rules
 that stock blocks also break. ``make drc-windows`` passes at all four partitions::
 
     spare cells: 700 in 79 windows, 79 drawn PASS               (ncc_lane_spare, ncc_lane_eco_spare)
     changed wires: 4337 shapes of 112 nets in 21 windows, 21 drawn PASS   (ncc_lane_spare_maxnum)
-    changed wires: 4051 shapes of 111 nets in 18 windows, 18 drawn PASS   (ncc_lane_eco_spare_maxnum)
+    changed wires: 4453 shapes of 117 nets in 18 windows, 18 drawn PASS   (ncc_lane_eco_spare_maxnum)
 
 =============================  =====================================  =====================================  ========
 Level                          Windows to draw                        Further seeds                          Result
@@ -565,8 +571,8 @@ Level                          Windows to draw                        Further se
 
 The seeds of ``ncc_lane_eco_spare`` were drawn blind. Those of the other partitions were picked from
 the windows that each seed had drawn there, so that the fewest draws finish the count. The drill
-of aabed16 touches the same windows as that of fa3c9c2, so the same seeds were drawn again on its
-layouts. The changed
+of aabed16 touches the same windows as that of fa3c9c2, and the 1.125 GHz drill of round 27 the
+same as round 16 there, so the same seeds were drawn again on their layouts. The changed
 wires of both metal-only partitions lie on M2, M3, V1 and V2 alone, and their components, pins and
 special nets equal the spare level's.
 

@@ -5,8 +5,9 @@ Release 1.2 puts spare groups into the routed layouts of both revisions and then
 1.1's change again with free spares and the wires of M1 to M3 alone. The spare stage runs on each
 level's routed database (``make spare``), and the drill on each spare partition (``make metal``).
 The figures of the spare stage and the trials come from the build of commit fa3c9c2, those of
-the drill's round 16 from the build of commit aabed16 (rounds 8 to 15 ran in scratch folders on
-the scripts as they stood before that commit), and were read from ``spare.figures``,
+the drill at 0.925 ns from the build of commit aabed16 (round 16), and those of the drill at
+0.888 ns from the build of commit fd3b799 (round 27; rounds 8 to 15 and 19 to 26 ran in scratch
+folders on the scripts as they stood before aabed16 and fd3b799), and were read from ``spare.figures``,
 ``final.figures``, ``spare_clocks.txt``, ``skew_*.rpt``, ``map.txt``, ``metal/metal.rpt`` and
 ``changed_*.rpt`` of each level, and from the whole sign-off runs named in the last section.
 
@@ -134,6 +135,11 @@ Metal-only drill
   mantissa term loses a reader.
 - An early net that four or more patch gates read (``_19115_`` and ``_24144_``, the max operation
   of each lane) goes behind a spare buffer, for the slew limit.
+- At 0.888 ns alone, the readers of a late net (under 70 ps of slack on the spare level) that
+  feed only points with 130 ps or more there (the signs, and lane 1's max pick) go behind a spare
+  buffer, even one reader alone, where another reader stays on the net. The late mantissa terms
+  ``_19372_`` and ``_20370_`` and lane 1's ``_20314_`` so lose the branches to the sign's group.
+  Complements are shared before this step, so that it counts the readers that remain.
 
 ``scripts/spare_map.py`` maps the result onto free spares, all points in one integer program solved
 by SCIP. Wire counts by the slack that each net had in release 1.1's ECO of the revision, and a
@@ -141,7 +147,10 @@ new patch net by the spare-level slack of the points that it feeds; late roles t
 A NAND3 or AND3 may be split into an AND2 and a second gate that takes the latest input, so that
 the readers of one late net can share a group, which holds one NAND3 and one AND3. Where every
 sink of an old net moves to one patch output, the old driver is cut off its wire instead, which
-then carries the patch output. ``scripts/metal_eco.py`` and ``flow/common/metal_route.tcl`` then
+then carries the patch output. At 0.888 ns the map may also make a buffer from an OA21 whose A pins
+stay high or an XOR2 whose B stays low, and an OR term from an OA21 or AO21 with one pin high
+(``--more-realisations``), and it reads the mends of that level (``eco/metal/ncc_lane_eco.mends``,
+below). ``scripts/metal_eco.py`` and ``flow/common/metal_route.tcl`` then
 patch the DEF, prune the branches that served only a lost pin, hold every other net as special
 wiring, route the changed nets on M2 and M3, and splice the result into the layout, which is
 checked as a whole by the router's DRC.
@@ -179,53 +188,112 @@ Round  Plan and map                                     0.925 ns    0.888 ns    
 
 Two further rounds at 0.888 ns alone, after round 16, were not kept: an AO21 that may be made of
 an AOI22 with its B pins on one net and an inverter, so that lane 1's third reader of
-``_20370_`` could join the other two in g31 (-41.7 ps, with or without heavier wire weights; a
-scratch change of the map that was not committed), and wire weights three times heavier
-(``--slack-scale 300``: the same map, -40.2 ps).
+``_20370_`` could join the other two in g31 (round 17, -41.7 ps, with or without heavier wire
+weights; a scratch change of the map that was not committed), and wire weights three times
+heavier (round 18, ``--slack-scale 300``: the same map, -40.2 ps).
 
 Rounds 8 to 11 trusted the truth-table rows that the simulation reached (18 to 29 of 256) for the
 point's function itself. Their netlists gave the best figures because their NaN flags were wrong;
 the proof of round 9 failed, and from round 12 on the function must hold on every row.
 
-Round 16 meets 0.925 ns and misses 0.888 ns by 40.2 ps in the flow. The worst path is the same in
-both revisions and arrives at 1014.9 ps in both (+9.5 ps at 0.925 ns): from ``a_line[59]`` through ``remap6047`` (an OR3 of
-size 1 that drives lane 1's wide mantissa term ``_20370_``; 98 ps, against 52 ps on the spare
-level, for three spare pins in groups g31 and g24, 10 and 15 µm away), the NaN flag
-``remap4340``, its OA21 spare in g31 (8 µm away, 34 ps and the wire out and back) and
-``remap4510`` to ``special_value_q[29]`` of lane 1's wide adder. No metal-only change recovers the
-40 ps: the flag's driver takes the change on early pins only with a later estimate than the hop
-(815 against 720 ps); its sinks take the flag on a single-pin term (an AOI21's B) and an inverter;
-the readers of ``_20370_`` sit in two groups, since g31, the nearest, has no AO21 left for the
-third, and a buffer in front of them cost more on the max pick than it saved (round 15). Release 1.1 closed
-0.888 ns only with threshold swaps, which a metal-only change may not make.
+Round 16 met 0.925 ns, and the base revision keeps it. At 0.888 ns it missed by 40.2 ps in the
+flow (-21.6 ps at sign-off). Its paths were read endpoint by endpoint (OpenSTA on the drill's
+netlist and SPEF, with the cells, loads and locations of every net on them). The loss had three
+causes:
 
-Against release 1.1's functional ECO, in round 16:
+- The late mantissa terms ran to groups in two or three directions: ``_19372_`` of lane 0 (an
+  OR3x1) to g07, g08 and g15 (11.4 fF of wire, 93 ps against about 52 on the spare level), and
+  ``_20370_`` of lane 1 to g24 and g31. The readers that went the other way fed the signs, whose
+  points had 130 ps or more on the spare level.
+- Lane 1's special value registers read the special flag through old cells far from any group:
+  AOI21 ``remap4510``, AND2x2 ``_40590_`` with 23 loads, and an INVx1 with eight loads, 116 ps
+  after the spare OA21 that makes the flag.
+- Lane 1's narrow NaN flag left OR5x1 ``_40067_`` (124 ps) while the max pick and the sign read the
+  same net in g23, 14 µm the other way.
+
+Rounds 19 to 27, at 0.888 ns alone, took these one at a time, in the folder of the 1.125 GHz
+drill level, each from the plan onwards (figures from ``final.figures``; sta is OpenSTA's worst
+setup slack of a register on the drill's netlist and SPEF, which the flat own check also reads):
+
+=====  ======================================================  ==========  ==================================
+Round  Plan, map and mends                                     0.888 ns    Outcome
+=====  ======================================================  ==========  ==================================
+19     late readers of points with 134 ps behind a buffer;     route fault a branch of ``_20463_`` kept for one
+       copies of ``_20381_`` (AOI22) and ``_20463_`` (NAND2)               register left a dead end under the
+       for seven registers                                                 held M4
+20     as 19, all eight registers moved; buffers also of two   -38.2 ps    lane 0's wide adder met; lane 1's
+       inverters, inverters of a NAND2                                     narrow -44.1 ps (its late net
+                                                                           behind an XOR2), lane 0's narrow
+                                                                           -18.3 ps (its inverter taken for
+                                                                           a buffer)
+21     late nets under 70 ps only, complements shared first,   -36.3 ps    lane 1's wide adder through the
+       neither of those two; a copy of ``_20464_`` too                     copies' slow AOI22
+22     copies held to g24; an AND2 copy of ``_20433_`` for     -32.2 ps    the AOI22 drove three copies from
+       six AO32 (a seventh had no M2 track for a via)                      14 µm, 47 ps
+23     ``X`` from an x2 AO21 beside the flag, OR terms in      -41.9 ps    eight OA22 met; the NOR2 copy of
+       g24, a NOR2 copy of ``_20433_`` in g31                              ``_20433_`` 15 ps later than
+                                                                           ``_40590_``
+24     NOR2 copy dropped; lane 1's max pick behind a buffer    -22.8 ps    the buffer went to g24 and
+       too (points of 130 ps)                                              ``remap6047`` kept 98 ps
+25     that buffer held to g31                                 -14.0 ps    it was an XOR2 (66 ps)
+26     it is the group's BUFx2; lane 1's narrow readers of     -22.8 ps    lane 1's narrow adder met; the
+       ``_19904_`` held to g30                                             flag's AND3 as a NAND3 and an
+                                                                           inverter, 66 ps
+27     the flag's AND3 is the group's AND3x1 LVT               -4.3 ps     kept: sta +0.4 ps; EQUIVALENT
+=====  ======================================================  ==========  ==================================
+
+Round 27 is built from commit fd3b799 (``make metal-ncc_lane_eco``), where the drill's settings at
+0.888 ns are ``PUSHIN_ECO_ARGS``, ``SPARE_MAP_ECO_ARGS`` and the mends file
+``eco/metal/ncc_lane_eco.mends``. The mends, written from the paths above, are plan lines that the
+map reads after the plan, each with its reason in that file:
+
+- ``X = (net3948 & _03448_) | F`` (``F`` the new NaN flag) once, from an x2 LVT AO21 beside the
+  flag's OA21 in g31, and from it ``X | !P`` and ``X | P`` (``P`` the max pick) in OR terms of
+  an AO21 and an OA21 in g24, which replace ``_20463_`` and ``_20464_`` at the eight OA22 of
+  lane 1's special value bits 23 to 30. The map cuts ``_40620_`` and ``_40621_`` off their wires,
+  which carry the copies; those two inverters are left with no load.
+- Groups held: the flag's OA21, ``X`` and the buffer of ``_20370_`` in g31, the copies in g24,
+  lane 1's narrow readers of ``_19904_`` in g30; the flag's AND3 held to the AND3x1 LVT of g31
+  and the buffer of ``_20370_`` to the BUFx2 there; the wires of the copies weighed as nets
+  without slack.
+
+The rebuilt base partition of fd3b799 is the same layout as round 16 (netlist and GDS equal to
+its hand-off of aabed16, the same ``final.figures``), since its settings did not change. In the
+flow's own timing the 1.125 GHz drill level stands at -4.3 ps (bit 16 of lane 1's wide special
+value); sign-off, on its own extraction, gave +12.2 ps (runs, Whole sign-off, section Release 1.2) and
+the flat check +0.4 ps. Its worst path now is lane 0's narrow special value bit 1 (``_39294_``, a NAND2x1
+of the spare level, 61 ps), which stood at +1.9 ps in round 16 too.
+
+Against release 1.1's functional ECO, at the kept rounds (16 at 0.925 ns, 27 at 0.888 ns):
 
 ==============================  ===================  ==================================
 Figure                          Release 1.1 ECO      Metal-only drill
 ==============================  ===================  ==================================
 cells added, removed, resized   43, 0, 8 or 10       0, 0, 0
 cells moved                     0                    0
-spares used                     none                 56 of 560 logic spares, both
-nets rerouted                   83                   112 (base), 111 (1.125 GHz)
+spares used                     none                 56 (base) and 61 (1.125 GHz) of 560
+                                                     logic spares
+nets rerouted                   83                   112 (base), 120 (1.125 GHz)
 masks changed                   every layer          M1, V1, M2, V2, M3
-setup at SS against its base    0.0 ps, both         -37.2 ps (base), -54.9 ps (1.125 GHz)
+setup at SS against its base    0.0 ps, both         -37.2 ps (base), -19.0 ps (1.125 GHz)
 ==============================  ===================  ==================================
 
 Spares used, by type, in ``ncc_lane_spare_maxnum``: 11 x2 LVT AO21, 7 RVT AO21, 9 LVT AND2, 4 RVT
 AND2, 7 LVT AND3, 3 NAND3, 4 NAND2, 4 OA21, 5 INV and 2 BUF. The adders took groups g07, g08, g14,
-g15 and g21 (lane 0) and g23, g24, g30 and g31 (lane 1); the 1.125 GHz partition took the same
-types within one, from the same groups but g21. Of the 35 groups, 26 (27 at 1.125 GHz) were not
-touched, and 504 logic spares and every spare flop are free in the datapath region after the
-drill.
+g15 and g21 (lane 0) and g23, g24, g30 and g31 (lane 1). In ``ncc_lane_eco_spare_maxnum``: 12 x2
+LVT AO21, 7 RVT AO21, 8 LVT AND2, 4 RVT AND2, 8 LVT AND3, 6 OA21, 5 INV, 3 NAND3, 3 NAND2, 3 XOR2
+and 2 BUF (the XOR2 and two of the OA21 as buffers or OR terms), from groups g07, g08, g14 and
+g15 (lane 0) and g23, g24, g30 and g31 (lane 1). Of the 35 groups, 26 (27 at 1.125 GHz) were not
+touched, and 504 logic spares (499 at 1.125 GHz) and every spare flop are free in the datapath
+region after the drill.
 
 The route changed 243 V1, 993 M2, 1,491 V2 and 818 M3 shapes of the base partition and removed 189,
 269, 193 and 141, and no shape on V3, M4, V4 or M5 (``metal/metal.rpt``; at 1.125 GHz 241, 907,
-1,365 and 755 added, 188, 265, 189 and 141 removed). Its DRC check found no marker. The listed
+1,478 and 816 added, 212, 303, 209 and 151 removed). Its DRC check found no marker. The listed
 layers of the frozen check are V3, M4, V4 and M5, fixed from trial 4 before the final run. No
 trial or round needed a layer beyond M3.
 
-The ECO netlists of round 16 were proved equal to the patched RTL (``make
+The ECO netlists of rounds 16 (base) and 27 (1.125 GHz) were proved equal to the patched RTL (``make
 equivalence-ncc_lane_spare_maxnum``, ``equivalence-ncc_lane_eco_spare_maxnum``), and every register
 and output outside the changed cones equal to the spare level's netlist (``make
 metal-cones-ncc_lane``, ``metal-cones-ncc_lane_eco``), all EQUIVALENT. The failing case of release
@@ -240,22 +308,22 @@ at SS setup and FF hold through the 275 to 287 cells on a changed net, on the sp
 the drill level, and ``changed_*.log`` counts the setup misses. Every setup miss of the drill lies
 on such a path (``scripts/changed_paths_compare.py``: 0 misses outside the change before and
 after). Hold is unchanged at both corners (base +32.0 / +10.1 ps, 1.125 GHz +38.8 / +13.8 ps).
-Round 16:
+Rounds 16 (base) and 27 (1.125 GHz; its changed cells differ from round 16's, so the spare
+level's figure does too):
 
 =============================  ============  ============  ==================================
 Level                          Spare level   Drill         Endpoints that miss
 =============================  ============  ============  ==================================
 ``ncc_lane_spare_maxnum``      +46.8 ps      +9.8 ps       none
-``ncc_lane_eco_spare_maxnum``  +14.8 ps      -35.8 ps      46, all on changed paths
+``ncc_lane_eco_spare_maxnum``  +20.6 ps      +0.4 ps       none
 =============================  ============  ============  ==================================
-
-The miss at 0.888 ns stands in the pending list of sign-off and in the README.
 
 Not done
 ~~~~~~~~
 
-- The drill misses 0.888 ns, so ``ncc_lane_eco_spare_maxnum`` cannot pass sign-off as it is, and
-  the flat timing of the 1.125 GHz metal-only revision misses with it (setup -35.8 ps at SS,
-  ``make checks-eco-metal``). At 0.925 ns every own check passes (``make checks-metal``: flat setup
-  +9.8 ps, hold +7.5 ps at FF).
+- The 1.125 GHz drill meets its period with little margin: +0.4 ps in the flat check (``make
+  checks-eco-metal``) and -4.3 ps in the flow's own timing, against +12.2 ps at sign-off. Its
+  mends are written by hand for this layout; a later change on these spares would need its paths
+  read again.
+- ``_40620_`` and ``_40621_`` of the 1.125 GHz partition are left with no load after the mends.
 - The top's spare groups were not used, and no drill was made at a top.
