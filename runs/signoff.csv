@@ -69,11 +69,11 @@ ncc_lane_eco_spare_maxnum,excepted_endpoints,0
 ncc_lane_eco_spare_maxnum,exceptions,2
 ncc_lane_eco_spare_maxnum,hold_slack_ns,0.013663
 ncc_lane_eco_spare_maxnum,period_ns,0.888
-ncc_lane_eco_spare_maxnum,power_mw,43.5356
-ncc_lane_eco_spare_maxnum,setup_slack_ns,0.012237
+ncc_lane_eco_spare_maxnum,power_mw,43.5364
+ncc_lane_eco_spare_maxnum,setup_slack_ns,0.012236
 ncc_lane_eco_spare_maxnum,synth_cells,24036
 ncc_lane_eco_spare_maxnum,timed_endpoints,19340
-ncc_lane_eco_spare_maxnum,wire_length_um,167390
+ncc_lane_eco_spare_maxnum,wire_length_um,167425
 ncc_lane_maxnum,bench_fp_cycles_per_line,2
 ncc_lane_maxnum,bench_fp_lines_per_kcycle,500
 ncc_lane_maxnum,bench_int_lines_per_kcycle,1000
@@ -199,7 +199,7 @@ saimaa_ncc_eco_spare_maxnum,fp_line_rate_per_kcycle,1000
 saimaa_ncc_eco_spare_maxnum,hold_slack_ns,0.011061
 saimaa_ncc_eco_spare_maxnum,max_delays_ns,5.888
 saimaa_ncc_eco_spare_maxnum,period_ns,0.888
-saimaa_ncc_eco_spare_maxnum,power_mw,215.354
+saimaa_ncc_eco_spare_maxnum,power_mw,215.361
 saimaa_ncc_eco_spare_maxnum,setup_slack_ns,0.019935
 saimaa_ncc_eco_spare_maxnum,synth_cells,27022
 saimaa_ncc_eco_spare_maxnum,timed_endpoints,38866
