@@ -405,9 +405,13 @@ ECO.
      - Seven trials, from -118.4 ps to -68.2 ps at 0.888 ns, and -34.8 ps at 0.925 ns, then eleven
        drill rounds that move a point into its old driver where early pins allow, share
        complementary gates and split gates so that late nets load fewer groups. Met at 0.925 ns
-       (``ncc_lane_spare_maxnum`` ``SIGNOFF PASS``, setup +26.9 ps). Not met at 0.888 ns: -21.6 ps
-       at sign-off on lane 1's wide NaN flag, which still goes out to a spare and back; the
-       1.125 GHz metal-only partition stands in the pending list of sign-off.
+       (``ncc_lane_spare_maxnum`` ``SIGNOFF PASS``, setup +26.9 ps). At 0.888 ns round 16 missed by
+       21.6 ps at sign-off; rounds 19 to 33 put the late mantissa terms' relaxed readers behind
+       spare buffers and added mends (copies of the special flag's old terms from spares next to
+       the registers, groups held), and ``ncc_lane_eco_spare_maxnum`` and its top passed
+       (``SIGNOFF PASS``, partition setup +12.2 ps; +1.0 ps in the flow's own timing, which the
+       views carry to the top), with no cell added, moved or resized (runs, Release 1.2 spare
+       cells and metal-only drill, Drill rounds).
    * - SR-3
      - A spare flop with a tied clock is an unclocked register in both modes, which fails the
        constraint check at every level.
@@ -455,9 +459,8 @@ worst paths), with one ``make signoff`` from a clean checkout of b1d7a8a.
      - Release 1.2 puts spare groups into both levels of both revisions and makes release 1.1's
        change again with spares and M1 to M3 alone (review of release 1.2 below).
      - Sign-off of the four spare levels (runs, Whole sign-off, section Release 1.2) and the spare
-       map and mix in the hand-off notes. The drill misses its period at both metal-only
-       partitions (SR-2), so a change after masks is shown to route on M1 to M3 but not yet to
-       time.
+       map and mix in the hand-off notes. The drill routes and times release 1.1's change on M1 to
+       M3 alone at both metal-only partitions, each ``SIGNOFF PASS`` (SR-2).
    * - RV-2
      - The released bench draws random FP operands with exponents 0 or 112 to 142, and its
        directed lines are finite. No NaN, infinity, overflow to infinity or inf + -inf reaches the

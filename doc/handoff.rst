@@ -265,11 +265,9 @@ and port timing are the revision's. The partition's LEF is the revision's byte f
 ``ncc_lane_eco_spare_maxnum``    ``ncc_lane_eco_maxnum``         ``build/handoff/ncc_lane_eco_spare_maxnum/``
 ===============================  ==============================  ============================================
 
-The base revision's metal-only levels meet 0.925 ns (``ncc_lane_spare_maxnum`` and
-``saimaa_ncc_spare_maxnum`` ``SIGNOFF PASS``).
-The 1.125 GHz metal-only partition misses 0.888 ns on the changed paths (below), so
-``ncc_lane_eco_spare_maxnum`` and ``saimaa_ncc_eco_spare_maxnum`` do not replace the 1.1 levels in a
-product; they stand as the drill's record.
+The base revision's metal-only levels meet 0.925 ns and the 1.125 GHz ones 0.888 ns, each
+``SIGNOFF PASS`` in a whole recorded run (below). Each replaces the 1.1 level named beside it, and
+each spare level the 1.0 level that it was built on, with the same function and pins.
 
 Spare map and mix
 ~~~~~~~~~~~~~~~~~
@@ -281,9 +279,11 @@ spare cells). The groups stand on a grid of about 15 x 15 µm, 35 in each partit
 Every cell of a group has M2 free above it, apart from its own tie wires, and the tie nets run on
 M2 and M3 alone.
 
-After the drill, 504 logic spares and all 35 spare flops of each partition are free: the change
-used 56 spares from groups g07, g08, g14, g15, g21, g23, g24, g30 and g31 (the same but g21 at
-1.125 GHz). The top's 1,168 logic spares and 73 flops are all free.
+After the drill, 504 logic spares of the base partition and 496 of the 1.125 GHz one, and all 35
+spare flops of each, are free: the change used 56 spares from groups g07, g08, g14, g15, g21, g23,
+g24, g30 and g31 in the base partition, and 64 from the same groups but g21 at 1.125 GHz. The free
+spares of each group are in the map's record (``build/<level>/record.json``, ``map.txt``). The
+top's 1,168 logic spares and 73 flops are all free.
 
 Using a spare gate
 ~~~~~~~~~~~~~~~~~~
@@ -301,7 +301,10 @@ release 1.1's change:
 3. ``scripts/spare_map.py`` maps the gates onto free spares and writes the pin moves
    (``change.json``). It weighs wire by each net's slack, may split a NAND3 or AND3 so that the
    latest input goes into the second spare, and cuts an old driver off its wire where every sink
-   moves to the new function.
+   moves to the new function. Where the paths need more than the map gives, a mends file adds
+   copies of old gates from spares next to their late sinks, holds a gate to named groups or to one
+   way of making it, and weighs chosen wires (``eco/metal/ncc_lane_eco.mends``, which closed
+   0.888 ns; runs, Release 1.2 spare cells and metal-only drill, Drill rounds).
 4. ``scripts/metal_eco.py`` with ``flow/common/metal_route.tcl`` prunes the wire that served a lost
    pin, holds every other net, routes the changed nets on the allowed layers (``METAL_LAYERS``,
    M2 and M3) and splices them into the DEF, then checks the result as a whole.
@@ -317,10 +320,11 @@ Timing and power of the new levels
 
 The spare levels keep their revisions' timing within 1 ps in the flow's analysis and at sign-off,
 and add 0.18 to 0.19 mW to a partition (Sign-off runs, below). The metal-only partitions lose 37
-and 55 ps on the paths through the change in the flow's analysis. The base one keeps +26.9 ps of
-setup at sign-off (+9.5 ps in the flow); the 1.125 GHz one misses setup at SS by 21.6 ps at
-sign-off (40.2 ps in the flow) on lane 1's wide NaN flag. Hold is unchanged, and power is within
-0.02 mW of the spare level (runs, Release 1.2 spare cells and metal-only drill).
+and 14 ps on the paths through the change in the flow's analysis. The base one keeps +26.9 ps of
+setup at sign-off (+9.5 ps in the flow); the 1.125 GHz one keeps +12.2 ps at sign-off, +1.0 ps in
+the flow's own, more pessimistic timing, which its timing views carry (minimum period 887.13 ps),
+and +0.5 ps in the flat check. Hold is unchanged, and
+power is within 0.02 mW of the spare level (runs, Release 1.2 spare cells and metal-only drill).
 
 Reset
 -----
@@ -490,9 +494,10 @@ Level                            Verdict       Figures
                                                0.72%, power 42.29 mW
 ``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  setup +55.8 ps, hold +7.1 ps, IR drop
                                                1.53%, power 209.43 mW
-``ncc_lane_eco_spare_maxnum``    SIGNOFF OPEN  setup -21.6 ps, hold +13.7 ps, IR drop
-                                               0.75%, power 43.53 mW
-``saimaa_ncc_eco_spare_maxnum``  SIGNOFF OPEN  the partition's miss as a minimum period
+``ncc_lane_eco_spare_maxnum``    SIGNOFF PASS  setup +12.2 ps, hold +13.7 ps, IR drop
+                                               0.75%, power 43.54 mW
+``saimaa_ncc_eco_spare_maxnum``  SIGNOFF PASS  setup +19.9 ps, hold +11.1 ps, IR drop
+                                               1.58%, power 215.36 mW
 ===============================  ============  ======================================
 
 Known limits and open items
@@ -500,9 +505,10 @@ Known limits and open items
 
 - The ECO revision passed sign-off but waits for the package team's power approval (integration
   notes).
-- Releases 1.0 and 1.1 carry no spare cells (review finding RV-1). The spare levels of release 1.2
-  do, but release 1.2 is not declared, and its metal-only drill misses 0.888 ns (review finding
-  SR-2).
+- Releases 1.0 and 1.1 carry no spare cells (review finding RV-1). The levels of release 1.2 do,
+  and all eight passed sign-off, but release 1.2 is not declared until its release run passes.
+  The 1.125 GHz metal-only partition meets 0.888 ns by 1.0 ps in the flow's own timing, which its
+  views carry (review finding SR-2).
 - The SRAM views are typical only, so timing, power and IR drop through them are estimates.
 - The top's ``core_clk`` tree is long (insertion about 247 to 299 ps at SS), and the top holds
   3,354 hold cells (``final.def`` at 27e0387), most of them on port and partition paths (runs,

@@ -91,5 +91,6 @@ Records:
 - ``maxnum_bench.rst``: the patched model and bench of release 1.1, failing on the released RTL and
   passing on the patched RTL.
 - ``spare.rst``: the spare stage of release 1.2 on the four levels, its seven trials at 0.888 ns,
-  and the metal-only drill of release 1.1's change on both spare partitions, with its eleven rounds
-  after the trials, against release 1.1's functional ECO.
+  and the metal-only drill of release 1.1's change on both spare partitions, with its rounds after
+  the trials (16 at 0.925 ns, 33 at 0.888 ns, where hand-written mends closed it), against
+  release 1.1's functional ECO.

@@ -199,7 +199,7 @@ saimaa_ncc_eco_spare_maxnum,fp_line_rate_per_kcycle,1000
 saimaa_ncc_eco_spare_maxnum,hold_slack_ns,0.011061
 saimaa_ncc_eco_spare_maxnum,max_delays_ns,5.888
 saimaa_ncc_eco_spare_maxnum,period_ns,0.888
-saimaa_ncc_eco_spare_maxnum,power_mw,215.361
+saimaa_ncc_eco_spare_maxnum,power_mw,215.364
 saimaa_ncc_eco_spare_maxnum,setup_slack_ns,0.019935
 saimaa_ncc_eco_spare_maxnum,synth_cells,27022
 saimaa_ncc_eco_spare_maxnum,timed_endpoints,38866

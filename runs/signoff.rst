@@ -470,10 +470,10 @@ Release 1.2
 The eight levels of release 1.2 were judged by whole runs with ``--record``, each partition before
 its top and at most two at a time: the spare partitions on the sources of cefe4f9 and their tops
 after them; the base revision's metal-only levels on the sources of aabed16, whose drill (round 16
-of the drill record) replaced the one of fa3c9c2; the 1.125 GHz metal-only levels on the sources of
-cff41f7, whose drill (round 27, with the mends of fd3b799) replaced round 16 there. The base
-metal-only partition rebuilt at fd3b799 is the same layout as at aabed16 (netlist, GDS and views
-equal), so its runs stand. The verdicts are the last lines of the runs' logs, and the figures
+of the drill record) replaced the one of fa3c9c2; the 1.125 GHz metal-only partition on the
+sources of 11a1b47 and its top on those of 4934fbc, whose drill (round 33, with the mends of
+dd9aa91) replaced round 16 there. The base metal-only partition rebuilt at fd3b799 (its inputs
+unchanged since) is the same layout as at aabed16 (netlist, GDS and views equal), so its runs stand. The verdicts are the last lines of the runs' logs, and the figures
 come from their ``report.json``:
 
 ===============================  ============  ===============  ===============  ======  =========
@@ -486,7 +486,7 @@ Level                            Verdict       Setup SS         Hold FF         
 ``ncc_lane_spare_maxnum``        SIGNOFF PASS  +26.9 (+53.1)    +9.6 (+9.6)      0.72%   42.29 mW
 ``ncc_lane_eco_spare_maxnum``    SIGNOFF PASS  +12.2 (+22.2)    +13.7 (+13.7)    0.75%   43.54 mW
 ``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  +55.8 (+55.8)    +7.1 (+7.1)      1.53%   209.43 mW
-``saimaa_ncc_eco_spare_maxnum``  SIGNOFF OPEN  +19.9 (+19.9)    +11.1 (+11.1)    1.58%   215.35 mW
+``saimaa_ncc_eco_spare_maxnum``  SIGNOFF PASS  +19.9 (+19.9)    +11.1 (+11.1)    1.58%   215.36 mW
 ===============================  ============  ===============  ===============  ======  =========
 
 Timing is in ps, with the revision's figure (for a spare level) or the spare level's (for a
@@ -504,36 +504,45 @@ passed every check::
     PASS  slack        36 of 36 items passed, 120 s
     SIGNOFF PASS ncc_lane_spare_maxnum: 30 passed; not applicable: antenna, levels, faults, record
 
-The 1.125 GHz one, on the drill with mends, passed every check too; its worst setup path is lane 0's
-narrow special value bit 1, then bit 16 of lane 1's wide one (+12.5 ps)::
+The 1.125 GHz one, on the drill of round 33, passed every check too; its worst setup path is lane
+0's narrow special value bit 1, a path of the spare level that the change does not cross::
 
-    PASS  frozen       11 of 11 items passed, 56 s
-    PASS  slack        36 of 36 items passed, 202 s
+    PASS  frozen       11 of 11 items passed, 89 s
+    PASS  slack        36 of 36 items passed, 268 s
     SIGNOFF PASS ncc_lane_eco_spare_maxnum: 30 passed; not applicable: antenna, levels, faults, record
 
 Its run of aabed16 (round 16) had stood open on setup alone, -21.6 ps at 19 endpoints of lane 1's
 wide special value, with the top open on the same miss as a minimum period (-40.2 ps from the
-flow's view) and on ``levels``.
+flow's view) and on ``levels``. The runs of round 27 (sources of cff41f7 and f0f53f5) passed at
+the partition (setup +12.2 ps) and failed at the top on that item alone::
+
+    FAIL  slack        41 of 42 items passed, 233 s
+            fail min_period/func/SS: -0.004467 ns (at least 0), u_lane0/core_clk; 4 of 4 endpoints miss
+    SIGNOFF FAIL saimaa_ncc_eco_spare_maxnum (not signed off): 30 passed; failed: slack
+
+The partition's timing views are written from the flow's own timing on the flow's extraction,
+where round 27 stood at -4.3 ps, and carry it as a minimum period of 892.47 ps; sign-off's own
+extraction gives the partition about 16 ps more on these paths. Round 33 meets 0.888 ns in the
+flow's timing too (+1.0 ps), and its views give 887.13 ps.
 
 The metal-only tops keep their spare tops' layout (``frozen`` passed with every layer kept) and
-time their own paths as before. They read the partition's timing view, which at 0.888 ns carries
-the partition's miss as a minimum period at each copy's clock pin::
+time their own paths as before. They read the partition's timing view, whose minimum period at
+each copy's clock pin is 887.13 ps at 0.888 ns (round 33)::
 
     SIGNOFF PASS saimaa_ncc_spare_maxnum: 31 passed; not applicable: antenna, faults, record
 
-    OPEN  slack        41 of 42 items passed, 416 s
-            fail min_period/func/SS: -0.040226 ns (at least 0), u_lane0/core_clk; 4 of 4 endpoints miss
-    OPEN  levels       0 of 1 items passed, 0 s
-            fail ncc_lane: build/signoff/ncc_lane_eco_spare_maxnum/report.json says OPEN
-    SIGNOFF OPEN saimaa_ncc_eco_spare_maxnum (not signed off): 29 passed; open: slack, levels; not
-    applicable: antenna, faults, record
+    PASS  frozen       28 of 28 items passed, 133 s
+    PASS  slack        42 of 42 items passed, 239 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS saimaa_ncc_eco_spare_maxnum: 31 passed; not applicable: antenna, faults, record
 
 The two metal-only partitions' whole runs started before the hand-off views of aabed16 were
 written and committed, so their ``rebuilt`` item compared the views of fa3c9c2; ``signoff run ...
 --only rebuilt`` on each afterwards passed on the committed views (7 of 7 items), and the tops'
 runs started after them. The base metal-only top passed every check, ``levels`` reading the
-partition's pass. The top at
-0.888 ns stands open on the partition's miss alone, as its pending row and ``levels`` say.
+partition's pass, and so did the top at 0.888 ns on the drill of round 33. Its run of aabed16
+(round 16) had stood open on the partition's miss as a minimum period (-40.2 ps) and on
+``levels``.
 
 The drill of fa3c9c2, which these runs replace, had left both metal-only partitions open (-10.5 ps
 at 0.925 ns with 12 spare inputs over the slew limit, and -46.1 ps at 0.888 ns). A first pair of
@@ -552,13 +561,13 @@ covered. At a spare partition it fails until every window with a spare cell has 
 a metal-only partition until every window with a wire that differs from the spare level's has been
 drawn. The draws of the spare levels ran on the layouts of fa3c9c2, those of the base metal-only
 level on the layout of aabed16, whose drill replaced that of fa3c9c2, and those of the 1.125 GHz
-metal-only level on the layout of fd3b799 (round 27 of the drill), after its whole run of cff41f7
+metal-only level on the layout of dd9aa91 (round 33 of the drill), with its whole run of 11a1b47
 (each run's report names the same GDS, which the count checks). Every draw passed with no violation, its markers all in the rules
 that stock blocks also break. ``make drc-windows`` passes at all four partitions::
 
     spare cells: 700 in 79 windows, 79 drawn PASS               (ncc_lane_spare, ncc_lane_eco_spare)
     changed wires: 4337 shapes of 112 nets in 21 windows, 21 drawn PASS   (ncc_lane_spare_maxnum)
-    changed wires: 4453 shapes of 117 nets in 18 windows, 18 drawn PASS   (ncc_lane_eco_spare_maxnum)
+    changed wires: 4659 shapes of 121 nets in 18 windows, 18 drawn PASS   (ncc_lane_eco_spare_maxnum)
 
 =============================  =====================================  =====================================  ========
 Level                          Windows to draw                        Further seeds                          Result
@@ -571,7 +580,7 @@ Level                          Windows to draw                        Further se
 
 The seeds of ``ncc_lane_eco_spare`` were drawn blind. Those of the other partitions were picked from
 the windows that each seed had drawn there, so that the fewest draws finish the count. The drill
-of aabed16 touches the same windows as that of fa3c9c2, and the 1.125 GHz drill of round 27 the
+of aabed16 touches the same windows as that of fa3c9c2, and the 1.125 GHz drill of round 33 the
 same as round 16 there, so the same seeds were drawn again on their layouts. The changed
 wires of both metal-only partitions lie on M2, M3, V1 and V2 alone, and their components, pins and
 special nets equal the spare level's.

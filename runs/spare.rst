@@ -6,8 +6,8 @@ Release 1.2 puts spare groups into the routed layouts of both revisions and then
 level's routed database (``make spare``), and the drill on each spare partition (``make metal``).
 The figures of the spare stage and the trials come from the build of commit fa3c9c2, those of
 the drill at 0.925 ns from the build of commit aabed16 (round 16), and those of the drill at
-0.888 ns from the build of commit fd3b799 (round 27; rounds 8 to 15 and 19 to 26 ran in scratch
-folders on the scripts as they stood before aabed16 and fd3b799), and were read from ``spare.figures``,
+0.888 ns from the build of commit dd9aa91 (round 33; rounds 8 to 15 and 19 to 32 ran in scratch
+folders on the scripts as they stood before aabed16 and dd9aa91), and were read from ``spare.figures``,
 ``final.figures``, ``spare_clocks.txt``, ``skew_*.rpt``, ``map.txt``, ``metal/metal.rpt`` and
 ``changed_*.rpt`` of each level, and from the whole sign-off runs named in the last section.
 
@@ -211,7 +211,7 @@ causes:
 - Lane 1's narrow NaN flag left OR5x1 ``_40067_`` (124 ps) while the max pick and the sign read the
   same net in g23, 14 µm the other way.
 
-Rounds 19 to 27, at 0.888 ns alone, took these one at a time, in the folder of the 1.125 GHz
+Rounds 19 to 33, at 0.888 ns alone, took these one at a time, in the folder of the 1.125 GHz
 drill level, each from the plan onwards (figures from ``final.figures``; sta is OpenSTA's worst
 setup slack of a register on the drill's netlist and SPEF, which the flat own check also reads):
 
@@ -239,10 +239,28 @@ Round  Plan, map and mends                                     0.888 ns    Outco
 26     it is the group's BUFx2; lane 1's narrow readers of     -22.8 ps    lane 1's narrow adder met; the
        ``_19904_`` held to g30                                             flag's AND3 as a NAND3 and an
                                                                            inverter, 66 ps
-27     the flag's AND3 is the group's AND3x1 LVT               -4.3 ps     kept: sta +0.4 ps; EQUIVALENT
+27     the flag's AND3 is the group's AND3x1 LVT               -4.3 ps     sta +0.4 ps; sign-off PASS, but
+                                                                           the top failed: the partition's
+                                                                           views carry -4.3 ps as a minimum
+                                                                           period
+28     a copy of ``_20433_`` for the six east AO32, from a     -1.4 ps     ``remap4510`` 12 ps slower for the
+       NAND2 on ``_20381_`` and an INVx2 in g31                            NAND2's wire
+29     as 28, a NOR2 !(X | P) for the ``_20435_`` pins of      -8.6 ps     the map moved the max pick's AO21
+       bits 16, 17 and 20                                                  to g31
+30     the NOR2 for bit 16's pin alone, lane 1's groups held   -0.3 ps     bit 9 through ``remap4510``
+31     the copy from an AOI22 on the flag, not ``_20381_``;    -0.5 ps     lane 0's sign
+       NOR2 dropped
+32     lane 0's max pick AND3 held to g15                      -3.5 ps     the map moved half of lane 0's
+                                                                           gates
+33     as 31, lane 0's sign OR from g07's OA21 (B high),       +1.0 ps     kept: sta +0.5 ps; EQUIVALENT
+       lane 0's groups held
 =====  ======================================================  ==========  ==================================
 
-Round 27 is built from commit fd3b799 (``make metal-ncc_lane_eco``), where the drill's settings at
+Round 27 passed sign-off at the partition (+12.2 ps), but its top failed on ``min_period``
+(-4.5 ps at each partition's clock pin). The partition's timing views are written from the flow's
+own timing, which reads the flow's extraction and stood at -4.3 ps; sign-off's own extraction gives
+about 16 ps more on these paths. Rounds 28 to 33 therefore judge the flow's own figure. Round 33
+is built from commit dd9aa91 (``make metal-ncc_lane_eco``), where the drill's settings at
 0.888 ns are ``PUSHIN_ECO_ARGS``, ``SPARE_MAP_ECO_ARGS`` and the mends file
 ``eco/metal/ncc_lane_eco.mends``. The mends, written from the paths above, are plan lines that the
 map reads after the plan, each with its reason in that file:
@@ -252,48 +270,54 @@ map reads after the plan, each with its reason in that file:
   an AO21 and an OA21 in g24, which replace ``_20463_`` and ``_20464_`` at the eight OA22 of
   lane 1's special value bits 23 to 30. The map cuts ``_40620_`` and ``_40621_`` off their wires,
   which carry the copies; those two inverters are left with no load.
-- Groups held: the flag's OA21, ``X`` and the buffer of ``_20370_`` in g31, the copies in g24,
-  lane 1's narrow readers of ``_19904_`` in g30; the flag's AND3 held to the AND3x1 LVT of g31
-  and the buffer of ``_20370_`` to the BUFx2 there; the wires of the copies weighed as nets
-  without slack.
+- A copy of ``_20433_ = !X & P`` for the six AO32 east of x = 60 µm (bits 15 to 21 but 19),
+  from an AOI22 that makes ``!X`` from the flag, a NAND2 and an INVx2, all in g31.
+- Lane 0's sign OR term made of g07's OA21 with B high (14 and 10 µm from the old sign gate and
+  the register, against 17 and 13 µm in g08).
+- Groups held: the flag's OA21, ``X``, the copies of ``_20433_`` and the buffer of ``_20370_`` in
+  g31, the OR copies in g24, lane 1's narrow readers of ``_19904_`` in g30, and the other gates
+  of both wide adders where round 27 put them; the flag's AND3 held to the AND3x1 LVT of g31 and
+  the buffer of ``_20370_`` to the BUFx2 there; the wires of the copies weighed as nets without
+  slack.
 
-The rebuilt base partition of fd3b799 is the same layout as round 16 (netlist and GDS equal to
-its hand-off of aabed16, the same ``final.figures``), since its settings did not change. In the
-flow's own timing the 1.125 GHz drill level stands at -4.3 ps (bit 16 of lane 1's wide special
-value); sign-off, on its own extraction, gave +12.2 ps (runs, Whole sign-off, section Release 1.2) and
-the flat check +0.4 ps. Its worst path now is lane 0's narrow special value bit 1 (``_39294_``, a NAND2x1
-of the spare level, 61 ps), which stood at +1.9 ps in round 16 too.
+The base partition rebuilt at fd3b799, whose inputs have not changed since, is the same layout as
+round 16 (netlist and GDS equal to its hand-off of aabed16, the same ``final.figures``), since its
+settings did not change. In the
+flow's own timing the 1.125 GHz drill level of round 33 stands at +1.0 ps (bit 16 of lane 1's wide
+special value, and lane 0's narrow bit 1 at +1.0 ps); sign-off's figure is in runs, Whole
+sign-off, section Release 1.2. Its worst path in sta is lane 0's narrow special value bit 1
+(``_39294_``, a NAND2x1 of the spare level, 61 ps), which stood at +1.9 ps in round 16 too.
 
-Against release 1.1's functional ECO, at the kept rounds (16 at 0.925 ns, 27 at 0.888 ns):
+Against release 1.1's functional ECO, at the kept rounds (16 at 0.925 ns, 33 at 0.888 ns):
 
 ==============================  ===================  ==================================
 Figure                          Release 1.1 ECO      Metal-only drill
 ==============================  ===================  ==================================
 cells added, removed, resized   43, 0, 8 or 10       0, 0, 0
 cells moved                     0                    0
-spares used                     none                 56 (base) and 61 (1.125 GHz) of 560
+spares used                     none                 56 (base) and 64 (1.125 GHz) of 560
                                                      logic spares
-nets rerouted                   83                   112 (base), 120 (1.125 GHz)
+nets rerouted                   83                   112 (base), 124 (1.125 GHz)
 masks changed                   every layer          M1, V1, M2, V2, M3
-setup at SS against its base    0.0 ps, both         -37.2 ps (base), -19.0 ps (1.125 GHz)
+setup at SS against its base    0.0 ps, both         -37.2 ps (base), -13.7 ps (1.125 GHz)
 ==============================  ===================  ==================================
 
 Spares used, by type, in ``ncc_lane_spare_maxnum``: 11 x2 LVT AO21, 7 RVT AO21, 9 LVT AND2, 4 RVT
 AND2, 7 LVT AND3, 3 NAND3, 4 NAND2, 4 OA21, 5 INV and 2 BUF. The adders took groups g07, g08, g14,
-g15 and g21 (lane 0) and g23, g24, g30 and g31 (lane 1). In ``ncc_lane_eco_spare_maxnum``: 12 x2
-LVT AO21, 7 RVT AO21, 8 LVT AND2, 4 RVT AND2, 8 LVT AND3, 6 OA21, 5 INV, 3 NAND3, 3 NAND2, 3 XOR2
-and 2 BUF (the XOR2 and two of the OA21 as buffers or OR terms), from groups g07, g08, g14 and
-g15 (lane 0) and g23, g24, g30 and g31 (lane 1). Of the 35 groups, 26 (27 at 1.125 GHz) were not
-touched, and 504 logic spares (499 at 1.125 GHz) and every spare flop are free in the datapath
-region after the drill.
+g15 and g21 (lane 0) and g23, g24, g30 and g31 (lane 1). In ``ncc_lane_eco_spare_maxnum``: 11 x2
+LVT AO21, 7 RVT AO21, 8 LVT AND2, 4 RVT AND2, 8 LVT AND3, 7 OA21, 6 INV, 4 NAND2, 3 NAND3, 3 XOR2,
+2 BUF and 1 AOI22 (the XOR2 and three of the OA21 as buffers or OR terms), from groups g07, g08,
+g14 and g15 (lane 0) and g23, g24, g30 and g31 (lane 1). Of the 35 groups, 26 (27 at 1.125 GHz)
+were not touched, and 504 logic spares (496 at 1.125 GHz) and every spare flop are free in the
+datapath region after the drill.
 
 The route changed 243 V1, 993 M2, 1,491 V2 and 818 M3 shapes of the base partition and removed 189,
 269, 193 and 141, and no shape on V3, M4, V4 or M5 (``metal/metal.rpt``; at 1.125 GHz 241, 907,
-1,478 and 816 added, 212, 303, 209 and 151 removed). Its DRC check found no marker. The listed
+1,549 and 851 added, 222, 314, 216 and 156 removed). Its DRC check found no marker. The listed
 layers of the frozen check are V3, M4, V4 and M5, fixed from trial 4 before the final run. No
 trial or round needed a layer beyond M3.
 
-The ECO netlists of rounds 16 (base) and 27 (1.125 GHz) were proved equal to the patched RTL (``make
+The ECO netlists of rounds 16 (base) and 33 (1.125 GHz) were proved equal to the patched RTL (``make
 equivalence-ncc_lane_spare_maxnum``, ``equivalence-ncc_lane_eco_spare_maxnum``), and every register
 and output outside the changed cones equal to the spare level's netlist (``make
 metal-cones-ncc_lane``, ``metal-cones-ncc_lane_eco``), all EQUIVALENT. The failing case of release
@@ -308,22 +332,22 @@ at SS setup and FF hold through the 275 to 287 cells on a changed net, on the sp
 the drill level, and ``changed_*.log`` counts the setup misses. Every setup miss of the drill lies
 on such a path (``scripts/changed_paths_compare.py``: 0 misses outside the change before and
 after). Hold is unchanged at both corners (base +32.0 / +10.1 ps, 1.125 GHz +38.8 / +13.8 ps).
-Rounds 16 (base) and 27 (1.125 GHz; its changed cells differ from round 16's, so the spare
+Rounds 16 (base) and 33 (1.125 GHz; its changed cells differ from round 16's, so the spare
 level's figure does too):
 
 =============================  ============  ============  ==================================
 Level                          Spare level   Drill         Endpoints that miss
 =============================  ============  ============  ==================================
 ``ncc_lane_spare_maxnum``      +46.8 ps      +9.8 ps       none
-``ncc_lane_eco_spare_maxnum``  +20.6 ps      +0.4 ps       none
+``ncc_lane_eco_spare_maxnum``  +20.6 ps      +0.5 ps       none
 =============================  ============  ============  ==================================
 
 Not done
 ~~~~~~~~
 
-- The 1.125 GHz drill meets its period with little margin: +0.4 ps in the flat check (``make
-  checks-eco-metal``) and -4.3 ps in the flow's own timing, against +12.2 ps at sign-off. Its
-  mends are written by hand for this layout; a later change on these spares would need its paths
-  read again.
+- The 1.125 GHz drill meets its period with little margin: +1.0 ps in the flow's own timing,
+  which the partition's views carry to the top, and about +0.5 ps in sta and the flat check.
+  Its mends are written by hand for this layout; a later change on these spares would need its
+  paths read again.
 - ``_40620_`` and ``_40621_`` of the 1.125 GHz partition are left with no load after the mends.
 - The top's spare groups were not used, and no drill was made at a top.

@@ -12,16 +12,18 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 **Status: release 1.2 is in progress and not declared; release 1.1 is commit 65ec47c and release
 1.0 is commit b1d7a8a.** Release 1.2 puts spare cells into both revisions and makes release 1.1's
-change again with spares and metal alone (specification, Release 1.2: spare cells). At this
-commit the four spare levels are built, and the two spare partitions and the two spare tops were
-signed off by whole recorded runs (figures below). The drill routes the change on M1 to M3 alone
-at both partitions, with no cell added, moved or resized and every layer above M3 unchanged. At
-0.925 ns it meets timing: `ncc_lane_spare_maxnum` and the top on it, `saimaa_ncc_spare_maxnum`,
-gave `SIGNOFF PASS` (partition setup +26.9 ps). At 0.888 ns it misses by 21.6 ps at sign-off
-(40.2 ps in the flow's own analysis) on lane 1's wide NaN flag, so the 1.125 GHz metal-only
-partition and its top stand open on rows of `signoff/pending`. Every window of the four 1.2
-partitions that holds a spare or a changed wire has been through the DRC deck. `make release` for
-1.2 has not run.
+change again with spares and metal alone (specification, Release 1.2: spare cells). All eight 1.2
+levels gave `SIGNOFF PASS` in whole recorded runs (figures below). The drill routes the change on
+M1 to M3 alone at both partitions, with no cell added, moved or resized and every layer above M3
+unchanged. At 0.925 ns it meets timing with the mapped patch (partition setup +26.9 ps at
+sign-off); at 0.888 ns it met only after the relaxed readers of the late mantissa terms went
+behind spare buffers and hand-written mends copied the special flag's old terms next to their
+registers (setup +12.2 ps at sign-off, +1.0 ps in the flow's own timing, which the partition's
+views carry to the top, +0.5 ps in the flat check; runs, Release 1.2 spare cells and metal-only
+drill). Every window of the four 1.2 partitions that holds a spare or a changed
+wire has been through the DRC deck. `make release` for 1.2 has not run to its end (one started
+on a clean checkout of f0f53f5 was stopped when the 1.125 GHz top of that drill failed), and
+release 1.2 is declared only at a commit whose release run passed.
 
 | 1.2 level | Built on | Period | Verdict | Run |
 |---|---|---|---|---|
@@ -31,8 +33,8 @@ partitions that holds a spare or a changed wire has been through the DRC deck. `
 | `saimaa_ncc_eco_spare` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_spare` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
 | `ncc_lane_spare_maxnum` | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of aabed16 |
 | `saimaa_ncc_spare_maxnum` | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of aabed16 |
-| `ncc_lane_eco_spare_maxnum` | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF OPEN`: setup -21.6 ps | whole run with `--record`, sources of aabed16 |
-| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | `SIGNOFF OPEN`: the partition's miss as a minimum period | whole run with `--record`, sources of aabed16 |
+| `ncc_lane_eco_spare_maxnum` | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of 11a1b47 |
+| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of 4934fbc |
 
 ![The 1.125 GHz spare partition: 35 spare groups (red) on their 15 um grid, each spare flop's clock buffer (orange) beside its leaf, drawn by make spare-images](doc/images/ncc_lane_eco_spare.png)
 
@@ -144,8 +146,10 @@ that run (runs, Release 1.1 ECO, and Whole sign-off, section Release run of 1.1 
 ### Release 1.2
 
 Sign-off figures of the spare levels come from their whole recorded runs (`runs/signoff.csv`) on
-the sources of cefe4f9 (the metal-only levels' on those of aabed16), the spare stage's from
-`spare.figures`, the drill's from the metal-only stages of aabed16, and the own checks' from
+the sources of cefe4f9 (the base metal-only levels' on those of aabed16, the 1.125 GHz ones' on
+those of 11a1b47 and 4934fbc), the spare stage's from `spare.figures`, the drill's from the
+metal-only stages of aabed16 (base; the same layout at dd9aa91) and dd9aa91 (1.125 GHz), and the
+own checks' from
 `make checks-spare`, `checks-eco-spare`, `checks-metal` and `checks-eco-metal` (runs,
 Release 1.2 spare cells and metal-only drill). The revision's figure is in brackets.
 
@@ -168,17 +172,18 @@ The drill, release 1.1's change on the spare partitions in metal alone:
 | Figure | `ncc_lane_spare_maxnum` | `ncc_lane_eco_spare_maxnum` | Source |
 |---|---|---|---|
 | Cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | `frozen` with `base_layers` |
-| Spares used, groups touched | 56, 9 of 35 | 56, 8 of 35 | `map.txt` |
+| Spares used, groups touched | 56, 9 of 35 | 64, 8 of 35 | `map.txt` |
+| Mends written from the paths | none | copies of lane 1's special flag terms; the groups of both wide adders and three realisations held | `eco/metal/ncc_lane_eco.mends` |
 | Points moved into their old driver | lane 0's wide NaN flag | lane 0's wide NaN flag | `pushin.txt` |
-| Nets rerouted | 112 | 111 | `make drc-windows` on the two DEFs |
+| Nets rerouted | 112 | 121 | `make drc-windows` on the two DEFs |
 | Masks changed | M1, V1, M2, V2, M3 | M1, V1, M2, V2, M3 | `metal/metal.rpt`, `frozen` `layers` |
 | Netlist equal to the patched RTL; outside the changed cones, to the spare netlist | proved, proved | proved, proved | `make equivalence-*_spare_maxnum`, `make metal-cones-*` |
-| Setup at SS in the flow (spare level) | +9.5 ps (+46.7) | -40.2 ps (+14.7) | `final.figures` |
+| Setup at SS in the flow (spare level) | +9.5 ps (+46.7) | +1.0 ps (+14.7) | `final.figures` |
 | Hold at SS / FF in the flow | +31.9 / +10.1 ps, unchanged | +38.8 / +13.8 ps, unchanged | `final.figures` |
-| Setup at SS, sign-off (spare level) | +26.9 ps (+53.1) | -21.6 ps (+22.2), 19 endpoints | sign-off; open at 0.888 ns |
+| Setup at SS, sign-off (spare level) | +26.9 ps (+53.1) | +12.2 ps (+22.2) | sign-off |
 | Hold at FF, sign-off (spare level) | +9.6 ps (+9.6) | +13.7 ps (+13.7) | sign-off |
 | Slew at SS, at most 0.32 ns | met | met | sign-off |
-| Flat timing, setup SS / hold FF (hold SS) | +9.8 / +7.5 ps (+30.9 ps) | -35.8 / +11.4 ps (+34.2 ps) | `make checks-metal`, `make checks-eco-metal` |
+| Flat timing, setup SS / hold FF (hold SS) | +9.8 / +7.5 ps (+30.9 ps) | +0.5 ps / +11.4 ps (+34.2 ps) | `make checks-metal`, `make checks-eco-metal` |
 | Scan shift, no X after reset, utilization, channels, SLVT | pass | pass | own checks |
 
 ## What is closed and what is open
@@ -190,14 +195,21 @@ Closed:
   from ungated leaves, M2 kept clear over the spares and the tie nets on M2 and M3; the four spare
   levels `SIGNOFF PASS` in whole recorded runs, their setup and hold within 1 ps of their
   revisions, and the partitions' LEF equal to the revisions'.
-- Release 1.2, the drill's route: release 1.1's change made on both spare partitions with 56 free
-  spares and M1 to M3 alone, DRC clean, every other net unchanged, proved equal to the patched RTL
-  and, outside the changed cones, to the spare netlist.
+- Release 1.2, the drill's route: release 1.1's change made on both spare partitions with 56 and 64
+  free spares and M1 to M3 alone, DRC clean, every other net unchanged, proved equal to the
+  patched RTL and, outside the changed cones, to the spare netlist.
 - Release 1.2, the drill at 0.925 ns: `ncc_lane_spare_maxnum` and `saimaa_ncc_spare_maxnum`
   `SIGNOFF PASS` in whole recorded runs, with `frozen` passing on `base_layers` and `layers` V3,
   M4, V4 and M5, and every own check of the base metal-only revision passing. Lane 0's wide NaN
   flag moved into its old driver by new nets on two early pins, so no spare follows that late
   signal (runs, Release 1.2 spare cells and metal-only drill, Drill rounds).
+- Release 1.2, the drill at 0.888 ns (review finding SR-2): `ncc_lane_eco_spare_maxnum` and
+  `saimaa_ncc_eco_spare_maxnum` `SIGNOFF PASS` in whole recorded runs, `frozen` passing on
+  `base_layers` and the same `layers`, and every own check of the 1.125 GHz metal-only revision
+  passing (`make checks-eco-metal`, flat setup +0.5 ps). Rounds 19 to 33 put the relaxed readers
+  of the late mantissa terms behind spare buffers and added the mends in
+  `eco/metal/ncc_lane_eco.mends`, written from the paths of round 16 and after (runs, Release
+  1.2 spare cells and metal-only drill, Drill rounds).
 - Review finding RV-1 (no spare cells): the layouts of release 1.2 carry spares; the spare map and
   how to use a spare are in the hand-off notes.
 - Release 1.1 at 65ec47c: `make release` from a clean checkout, with `SIGNOFF PASS` under
@@ -239,21 +251,16 @@ Open:
   failure on drifted stimulus was such a scoreboard fault and is fixed since 0107f90 (runs,
   Special values in the released bench). The release runs at 3a9cb21 and 65ec47c used the fixed
   bench.
-- Release 1.2 is not declared. The metal-only drill misses 0.888 ns by 21.6 ps at sign-off (40.2 ps
-  in the flow's analysis) on lane 1's wide NaN flag: the flag goes out to a spare OA21 8 um away
-  and back, behind a mantissa term that three spares load, and no metal-only change of the eleven
-  drill rounds recovered it (review finding SR-2; runs, Release 1.2 spare cells and metal-only
-  drill). `ncc_lane_eco_spare_maxnum` and `saimaa_ncc_eco_spare_maxnum` stand in
-  `signoff/pending`, and `make release` for 1.2 has not run.
+- Release 1.2 is not declared: `make release` on a clean checkout has not run to its end for
+  the eight 1.2 levels as they now stand.
+- The 1.125 GHz metal-only revision meets 0.888 ns with little margin: +0.5 ps in the flat check
+  and +1.0 ps in the flow's own, more pessimistic timing (which its timing views carry to the top
+  as a minimum period of 887.13 ps), against +12.2 ps at sign-off. Its mends are written by hand
+  for this layout, and leave two old inverters (`_40620_`, `_40621_`) with no load.
 - Release 1.2 DRC at the tops (review finding SR-5): the budget was each top's whole-run sample,
   which leaves 30 of the 73 spare groups not checked by the deck, 7 of them with no window drawn
   (runs, Whole sign-off, section DRC of release 1.2). At the four 1.2 partitions every window with
   a spare or a changed wire has been drawn, and every draw passed.
-- The flat timing of the 1.125 GHz metal-only revision misses with the drill, by 35.8 ps at SS
-  (own check `make checks-eco-metal`); its other own checks pass, and every own check of the base
-  metal-only revision passes (`make checks-metal`, flat setup +9.8 ps). The 1.125 GHz metal-only
-  top reads the partition's views, which carry the miss as a minimum period at each partition's
-  clock pin, and stands open on that row too.
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The 1.125 GHz revision and its 1.1 level wait for the package team's power approval
   (integration notes).
@@ -291,7 +298,7 @@ Open:
 | `flow/` | the Tcl flow: shared steps in `flow/common/`, per-level setup, floorplan, grid, placement, clock tree, routing and final steps |
 | `tools/` | the command lines of the synthesis, layout, simulation and equivalence programs, their versions, and which step each runs (`tools/README.rst`) |
 | `scripts/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | sign-off configurations, the specification's limits, and the open items (`signoff/pending`) |
+| `signoff/` | sign-off configurations, the specification's limits, and the open items when there are any (`signoff/pending`; none at this commit) |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tests/cases/` | inputs that the own checks must fail on |
 | `views/` | generated: LEF, Liberty at SS, TT and FF, SDC by mode and scan chains of each level of both releases, copied from `build/handoff/` by `make views-commit` and compared with the built ones by sign-off |
@@ -366,7 +373,7 @@ levels, which those commits lack. The spare map needs the SCIP solver that the m
 | Release 1.2 spare levels of both revisions | `make spare` | `build/*_spare/` |
 | Release 1.2 metal-only levels, with equivalence and cone proofs | `make metal`, `make metal-cones-ncc_lane`, `metal-cones-ncc_lane_eco` | `build/*_spare_maxnum/` |
 | Own checks of the 1.2 revisions | `make checks-spare`, `checks-eco-spare`, `checks-metal`, `checks-eco-metal` | `build/checks-*/` |
-| Release 1.1: every level built, the 1.1 levels signed off with the release bars, the 1.0 layouts compared (about 70 minutes with `make -j3`, two sign-offs of up to 18 GB side by side) | `make release` | `build/signoff/LEVEL/` |
+| Release 1.2: every level built, the eight 1.2 levels signed off with the release bars, the 1.0 and 1.1 layouts compared, and the own checks of the four 1.2 revisions (`make -j3`, two sign-offs of up to 18 GB side by side) | `make release` | `build/signoff/LEVEL/` |
 | Bench at four FP lanes | `make test-fp-lanes-4` | `build/fp-lanes-4/` |
 | The top's cells by unit | `make cells-by-unit` | printed |
 | Pictures of both layouts | `make images` | `doc/images/` |
