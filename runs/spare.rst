@@ -297,7 +297,7 @@ cells added, removed, resized   43, 0, 8 or 10       0, 0, 0
 cells moved                     0                    0
 spares used                     none                 56 (base) and 64 (1.125 GHz) of 560
                                                      logic spares
-nets rerouted                   83                   112 (base), 124 (1.125 GHz)
+nets rerouted                   83                   112 (base), 121 (1.125 GHz)
 masks changed                   every layer          M1, V1, M2, V2, M3
 setup at SS against its base    0.0 ps, both         -37.2 ps (base), -13.7 ps (1.125 GHz)
 ==============================  ===================  ==================================
