@@ -32,6 +32,10 @@ export PNR_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
 
 # DESIGN
 RTL := rtl/ncc_pkg.sv $(sort $(filter-out rtl/ncc_pkg.sv,$(wildcard rtl/*.sv)))
+# The files of the partition's hierarchy. Its synthesis reads every file but elaborates
+# ncc_lane alone, so a change to the top's files does not make the partition again.
+LANE_RTL := $(addprefix rtl/,ncc_pkg.sv ncc_lane.sv lane_fold.sv lane_fp_unit.sv lane_int_alu.sv \
+  lane_int_combine.sv lane_int_reduce.sv ncc_buffer_ram.sv ncc_clock_gate.sv ncc_fp_add.sv ncc_fp_lane.sv)
 
 # STAGES
 # A stage runs again only when the hash of its inputs differs from the one that its
@@ -76,7 +80,7 @@ LANE_SDC := constraints/ncc_lane.func.sdc
 
 .PHONY: synth-ncc_lane floorplan-ncc_lane place-ncc_lane
 synth-ncc_lane:
-	$(call stage,$(LANE)/synth.hash,$(RTL) $(LANE_SDC) constraints/common.sdc tools/synth.tcl,$(SYNTH_EFFORT) $(DONT_USE_CELLS),\
+	$(call stage,$(LANE)/synth.hash,$(LANE_RTL) $(LANE_SDC) constraints/common.sdc tools/synth.tcl,$(SYNTH_EFFORT) $(DONT_USE_CELLS),\
 	  SYNTH_TOP=ncc_lane SYNTH_OUT=$(LANE) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_BLACKBOX= \
 	  MACRO_SS_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS) \
 	  $(SYNTHESIZE) > $(LANE)/synth.log 2>&1 || { tail -30 $(LANE)/synth.log; false; })
@@ -209,7 +213,8 @@ views-saimaa_ncc: final-saimaa_ncc
 # the base in this build and otherwise the one under ECO_BASE. Each level's base
 # database, DEF, SPEF and synthesized netlist are copied into its ECO folder, with the
 # commit that they were built from in base.commit. Give BASE_COMMIT where that is not
-# this checkout's.
+# this checkout's. base.commit is a label only: the ECO stages hash the base's files, not
+# the commit, so a commit that leaves them unchanged does not run the round again.
 ECO_BASE ?= $(BUILD)
 BASE_COMMIT ?= $(shell git rev-parse HEAD)
 # A base in this build is made first; one under another ECO_BASE is taken as it is.
@@ -235,7 +240,7 @@ ECO_FLOW := flow/common/eco.tcl flow/common/eco_limits.tcl flow/common/corners.t
 .PHONY: eco-ncc_lane final-ncc_lane_eco views-ncc_lane_eco equivalence-ncc_lane_eco
 eco-ncc_lane: $(call eco_base_dep,final-ncc_lane)
 	$(call eco_base,ncc_lane,$(LANE_ECO))
-	$(call stage,$(LANE_ECO)/eco.hash,$(addprefix $(LANE_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
+	$(call stage,$(LANE_ECO)/eco.hash,$(addprefix $(LANE_ECO)/base.,odb ss.spef ff.spef) $(ECO_FLOW) \
 	  $(LANE_ECO_SDC) $(LANE_SDC) constraints/common.sdc flow/ncc_lane/setup.tcl flow/ncc_lane/eco.tcl,,\
 	  $(LANE_ECO_ENV) $(PNR) -log $(LANE_ECO)/eco.log flow/ncc_lane/eco.tcl > /dev/null \
 	  || { tail -30 $(LANE_ECO)/eco.log; false; })
@@ -276,7 +281,7 @@ TOP_ECO_ENV := BUILD_DIR=$(TOP_ECO) SDC=$(TOP_ECO_SDC) \
 .PHONY: eco-saimaa_ncc final-saimaa_ncc_eco views-saimaa_ncc_eco equivalence-saimaa_ncc_eco
 eco-saimaa_ncc: views-ncc_lane_eco $(call eco_base_dep,final-saimaa_ncc)
 	$(call eco_base,saimaa_ncc,$(TOP_ECO))
-	$(call stage,$(TOP_ECO)/eco.hash,$(addprefix $(TOP_ECO)/base.,odb ss.spef ff.spef commit) $(ECO_FLOW) \
+	$(call stage,$(TOP_ECO)/eco.hash,$(addprefix $(TOP_ECO)/base.,odb ss.spef ff.spef) $(ECO_FLOW) \
 	  $(LANE_ECO)/views.hash $(TOP_ECO_SDC) $(TOP_SDC) constraints/common.sdc flow/saimaa_ncc/setup.tcl \
 	  flow/saimaa_ncc/eco.tcl,,\
 	  $(TOP_ECO_ENV) $(PNR) -log $(TOP_ECO)/eco.log flow/saimaa_ncc/eco.tcl > /dev/null \
