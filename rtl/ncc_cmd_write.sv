@@ -35,6 +35,7 @@ module ncc_cmd_write
   logic [5:0]   read_gray;
   logic [5:0]   read_count;
   logic [5:0]   used;
+  logic         ready_q;
 
   // PORT REGISTERS
   always_ff @(posedge mesh_clk) begin
@@ -99,8 +100,12 @@ module ncc_cmd_write
   assign used = write_count - read_count;
 
   always_ff @(posedge mesh_clk) begin
-    cmd_ready <= mesh_run && !mesh_stop && (used <= READY_LIMIT);
+    ready_q <= mesh_run && !mesh_stop && (used <= READY_LIMIT);
   end
+
+  // The mesh reset clears its synchronizer at once, but ready_q falls only at the next edge.
+  // Gating the port with the synchronized reset keeps a flit from being taken at that edge.
+  assign cmd_ready = ready_q && mesh_reset_n;
 
   // CHECKS
   queue_overflow : assert property (

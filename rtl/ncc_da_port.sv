@@ -29,6 +29,7 @@ module ncc_da_port (
   input  logic         da_rsp_valid,
   output logic         da_rsp_ready,
   input  logic [511:0] da_rsp_rdata,
+  input  logic         rsp_take_next,
   output logic         rsp_valid,
   output logic [511:0] rsp_data
 );
@@ -142,16 +143,20 @@ module ncc_da_port (
   assign buffer_two_reads = out_valid && !da_req_write && spare_valid && !spare_write;
 
   // RESPONSE PIN REGISTERS
-  // Read data is taken in every cycle out of reset, so the ready pin is the core reset register itself.
-  assign da_rsp_ready = rst_n;
+  // The ready pin falls with the core reset register, as the request valid does.
+  logic rsp_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rsp_take  <= 1'b1;
       rsp_valid <= 1'b0;
     end else begin
-      rsp_valid <= da_rsp_valid;
+      rsp_take  <= rsp_take_next;
+      rsp_valid <= da_rsp_valid && rsp_take;
     end
   end
+
+  assign da_rsp_ready = rsp_take && rst_n;
 
   always_ff @(posedge clk) begin
     rsp_data <= da_rsp_rdata;

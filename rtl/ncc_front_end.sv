@@ -127,6 +127,7 @@ module ncc_front_end (
 
   ncc_rsp_read u_rsp_read (
     .mesh_clk      (mesh_clk),
+    .mesh_reset_n  (mesh_reset_n),
     .mesh_stop     (mesh_stop),
     .mesh_flush    (mesh_flush),
     .mesh_run      (mesh_run),

@@ -431,7 +431,7 @@ module ncc_hub
   logic         stage_target_next;
   logic         stage_reduce_last;
   logic [2:0]   stage_slot;
-  logic         stage_behind;
+  logic         rsp_take_next;
   logic [8:0]   reads_pending;
   logic         drain_now;
   logic [6:0]   drain_slot;
@@ -482,11 +482,12 @@ module ncc_hub
     .slot_available    (slot_available),
     .reads_pending     (reads_pending),
     .rsp_valid         (rsp_valid),
+    .rsp_take          (da_rsp_ready),
+    .rsp_take_next     (rsp_take_next),
     .stage_index_next  (stage_index_next),
     .stage_target_next (stage_target_next),
     .stage_reduce_last (stage_reduce_last),
     .stage_slot        (stage_slot),
-    .stage_behind      (stage_behind),
     .drain_now         (drain_now),
     .issue_valid       (issue_now),
     .issue_reduce      (issue_now_reduce),
@@ -603,6 +604,7 @@ module ncc_hub
     .da_rsp_valid     (da_rsp_valid),
     .da_rsp_ready     (da_rsp_ready),
     .da_rsp_rdata     (da_rsp_rdata),
+    .rsp_take_next    (rsp_take_next),
     .rsp_valid        (rsp_valid),
     .rsp_data         (rsp_data)
   );
@@ -635,6 +637,10 @@ module ncc_hub
 
   // LANE PORTS
   // Stage data leaves the read-data pin registers straight for the lanes; each lane takes its own 16 bytes.
+  logic read_beat;
+
+  assign read_beat = da_rsp_valid && da_rsp_ready;
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     assign stage_data[k] = rsp_data[128*k +: 128];
 
@@ -642,7 +648,7 @@ module ncc_hub
       .clk                  (clk),
       .rst_n                (rst_n),
       .core_reset_n         (core_reset_n),
-      .da_rsp_valid         (da_rsp_valid),
+      .da_rsp_valid         (read_beat),
       .stage_index_next     (stage_index_next),
       .stage_target_next    (stage_target_next),
       .issue_valid          (issue_now),
@@ -684,14 +690,12 @@ module ncc_hub
 
   // ASSERTIONS
   // A REDUCE answers at most REDUCE_BOUND cycles after the staging write of its last line, when no earlier
-  // response waits and the front end stays ready. With two FP lanes a line takes two cycles to issue, so
-  // reads that the array returns closer together than that queue up behind the issue, and the bound is only
-  // checked when no such queue stands at the last line. The simulator takes no cycle ranges, so the window
-  // of REDUCE_BOUND + 1 cycles is spelled out.
+  // response waits and the front end stays ready. The simulator takes no cycle ranges, so the window of
+  // REDUCE_BOUND + 1 cycles is spelled out.
   logic bound_start;
   logic bound_hold;
 
-  assign bound_start = stage_reduce_last && (slot_head == stage_slot) && !stage_behind;
+  assign bound_start = stage_reduce_last && (slot_head == stage_slot);
   assign bound_hold  = rst_n && response_ready && !response_valid;
 
   ncc_reduce_bound_window: assert property (

@@ -5,7 +5,7 @@ module ncc_lane_port (
   input  logic         core_reset_n,
 
   // HUB SIDE
-  input  logic         da_rsp_valid,        // the pin, taken once more for this lane
+  input  logic         da_rsp_valid,        // a beat taken at the pin, registered once more for this lane
   input  logic [6:0]   stage_index_next,
   input  logic         stage_target_next,
   input  logic         issue_valid,

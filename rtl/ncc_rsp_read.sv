@@ -1,6 +1,7 @@
 // Mesh side of the response queue: the read pointer and the two-entry buffer of the response port.
 module ncc_rsp_read (
   input  logic             mesh_clk,
+  input  logic             mesh_reset_n,
   input  logic             mesh_stop,
   input  logic             mesh_flush,
   input  logic             mesh_run,
@@ -27,6 +28,7 @@ module ncc_rsp_read (
   logic        spare_valid;
   logic [64:0] spare;
   logic        spare_clk;
+  logic        head_valid;
 
   // READ POINTER
   ncc_sync #(
@@ -77,15 +79,18 @@ module ncc_rsp_read (
 
   assign take_head  = spare_valid ? spare : entry;
   assign take_valid = !mesh_stop && (spare_valid || pop);
-  assign keep_valid = !mesh_stop && (rsp_valid || spare_valid || pop);
-  assign keep_spare = !mesh_stop && rsp_valid && (spare_valid || pop);
-  assign keep_head  = rsp_valid ? {rsp_fault, rsp_data} : take_head;
+  assign keep_valid = !mesh_stop && (head_valid || spare_valid || pop);
+  assign keep_spare = !mesh_stop && head_valid && (spare_valid || pop);
+  assign keep_head  = head_valid ? {rsp_fault, rsp_data} : take_head;
 
   always_ff @(posedge mesh_clk) begin
-    rsp_valid             <= rsp_ready ? take_valid : keep_valid;
+    head_valid            <= rsp_ready ? take_valid : keep_valid;
     spare_valid           <= !rsp_ready && keep_spare;
     {rsp_fault, rsp_data} <= rsp_ready ? take_head : keep_head;
   end
+
+  // As at the command port, the mesh reset takes the valid down before the edge that clears the head.
+  assign rsp_valid = head_valid && mesh_reset_n;
 
   ncc_clock_gate u_spare_gate (
     .clk       (mesh_clk),

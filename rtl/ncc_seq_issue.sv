@@ -33,11 +33,12 @@ module ncc_seq_issue
 
   // STAGING
   input  logic         rsp_valid,           // a beat is in the pin register
+  input  logic         rsp_take,            // da_rsp_ready in this cycle
+  output logic         rsp_take_next,       // da_rsp_ready in the next cycle
   output logic [6:0]   stage_index_next,
   output logic         stage_target_next,
   output logic         stage_reduce_last,   // the beat is the last line of a REDUCE
   output logic [2:0]   stage_slot,
-  output logic         stage_behind,        // more than one staged line waits for a floating-point issue
 
   // ISSUE
   input  logic         drain_now,
@@ -208,7 +209,6 @@ module ncc_seq_issue
                              && (beat_staged + 13'd1 == record_lines[beat_record[1:0]])
                              && !record_fault[beat_record[1:0]];
   assign stage_slot        = record_slot[beat_record[1:0]];
-  assign stage_behind      = record_fp[beat_record[1:0]] && (FP_CYCLES_PER_LINE > 1) && (lines_ready > 8'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,7 +263,7 @@ module ncc_seq_issue
       lines_ready <= '0;
       fp_wait     <= 1'b0;
     end else begin
-      lines_ready <= lines_ready + 8'(line_staged) - 8'(issue_valid);
+      lines_ready <= lines_ready_next;
       if (issue_valid) begin
         issue_slot <= issue_slot + 7'd1;
       end
@@ -276,6 +276,23 @@ module ncc_seq_issue
       fp_wait     <= issue_valid && record_fp[head[1:0]] && (FP_CYCLES_PER_LINE > 1);
     end
   end
+
+  // STAGING PACE
+  // Read data is taken no faster than lines issue, so that a staged line never waits behind more than one
+  // other and the time from a REDUCE's last staging write to its result stays bounded. A beat is counted as
+  // taken in every cycle that the port is open. Floating-point lines of two cycles, at the head or being
+  // staged, close the port at two such lines and the rest at three, which integers fill at one a cycle. A
+  // binary MAP at the head issues only once every read has returned, so it never closes the port.
+  logic [7:0] lines_ready_next;
+  logic [7:0] lines_ahead;
+  logic       pace_fp;
+
+  assign lines_ready_next = lines_ready + 8'(line_staged) - 8'(issue_valid);
+  assign lines_ahead      = lines_ready_next + 8'(rsp_take);
+  assign pace_fp          = (FP_CYCLES_PER_LINE > 1)
+                            && ((record_fp[head[1:0]] && (head != tail))
+                                || (record_fp[beat_record[1:0]] && (beat_record != tail)));
+  assign rsp_take_next    = (head == tail) || record_binary[head[1:0]] || (lines_ahead < (pace_fp ? 8'd2 : 8'd3));
 
   // PARTIAL TAGS
   // One entry for each REDUCE between its last issue and its partial.

@@ -599,7 +599,6 @@ module ncc_tb_scoreboard
       end
 
       if (core_rst_n && core_rise_edges >= 4) begin
-        if (!da_rsp_ready) fail("da_rsp_ready low with the core domain out of reset");
         if (req_held && da_req_valid
             && {da_req_write, da_req_addr, da_req_wdata, da_req_wbe} !== req_held_data)
           fail("data-array request changed while da_req_valid stayed high");

@@ -38,7 +38,13 @@ set row_min_size 5
 
 # SCAN
 set scan_enable scan_en
-set unscanned {*reset*stage*}
+# The two reset synchronizers, whose flops carry the only asynchronous clear, stay plain.
+set unscanned {
+  u_front_end.u_reset_ctrl.u_mesh_reset_sync.stage1*
+  u_front_end.u_reset_ctrl.u_mesh_reset_sync.stage2*
+  u_front_end.u_reset_ctrl.u_core_reset_sync.stage1*
+  u_front_end.u_reset_ctrl.u_core_reset_sync.stage2*
+}
 set synchronizer_first_stages {*stage1*}
 set scan_band 4.32
 set core_chain {scan_in[16] scan_out[16]}
