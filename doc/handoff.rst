@@ -344,7 +344,8 @@ After ``core_rst_n`` rises     the first command is taken only after the TLB swe
                                its 64 sets, one set a ``core_clk`` cycle
 =============================  =========================================================
 
-With ``test_mode`` at 1 both resets bypass their synchronizers and act at once.
+With ``test_mode`` at 1 both resets bypass their synchronizers; the handshake between the domains
+still runs.
 
 Power
 -----

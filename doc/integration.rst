@@ -28,6 +28,11 @@ and the clock latency at the pin is given in the Liberty views. Each reset must 
 least 16 ``mesh_clk`` cycles (16 ns), alone or together (the interface specification, section Clocks
 and resets). The resets are bypassed around their synchronizers when ``test_mode`` is 1.
 
+What the mesh stop must do
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Start again at a flit 0 after a mesh reset, for example by being reset with ``mesh_rst_n``.
+
 What the slice must do
 ~~~~~~~~~~~~~~~~~~~~~~
 

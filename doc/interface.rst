@@ -67,10 +67,10 @@ Bits        Field      Meaning
 [3:0]       opcode     1 ``MAP``, 2 ``REDUCE``, 3 ``CONFIG``; others illegal
 [6:4]       type       0 INT8, 1 INT16, 2 INT32, 3 BF16, 4 FP32; others illegal
 [10:7]      op         see Operations
-[11]        scalar     ``MAP``: B is the scalar of flit 1
+[11]        scalar     ``MAP``: B is the scalar of flit 1, ignored by ``REDUCE``
 [23:12]     count      number of lines minus one (1 to 4,096 lines)
 [71:32]     a          virtual line address of A[0]
-[111:72]    dst        ``MAP``: virtual line address of dst[0]
+[111:72]    dst        ``MAP``: virtual line address of dst[0], ignored by ``REDUCE``
 others                 ignored
 ==========  =========  ======================================================
 
@@ -85,6 +85,7 @@ Bits        Field      Meaning
 [63:0]      mask       byte i of every destination line is written if mask[i] is 1
 [103:64]    b          scalar = 0: virtual line address of B[0]
 [127:64]    value      scalar = 1: the scalar, in its low element-width bits
+others                 ignored
 ==========  =========  ======================================================
 
 ``CONFIG`` flit
@@ -99,10 +100,13 @@ Bits        Field      Meaning
 [15:14]     way        TLB way (target 0)
 [23:16]     register   control register number (target 2)
 [95:32]     value      the TLB entry or the register value
+others                 ignored
 ==========  =========  ======================================================
 
+Fields that a target does not use are ignored.
+
 There is one control register, number 0, ``arb_share`` (bits [3:0] of the value, reset value 1,
-0 read as 1): the number of cycles in a row that the NCC may own the data-array port while other
+0 read as 1, the other bits of the value are ignored): the number of cycles in a row that the NCC may own the data-array port while other
 LLC traffic waits. Other register numbers are illegal.
 
 Operations
@@ -319,7 +323,8 @@ ILLEGAL       3      an illegal opcode, type, op, combination, target or registe
 ============  =====  ====================================================================
 
 When line j is the first line whose A, B or dst translation fails (checked in that order), lines
-0 to j-1 are written in full, no line from j on is written, and the response carries j. A faulted
+0 to j-1 are written in full, no line from j on is written (whether such lines are read is free), and
+the response carries j. A faulted
 ``REDUCE`` discards its partials.
 
 Translation
@@ -349,6 +354,7 @@ Ordering
 
 - A command's first data-array read is accepted at the port after every write of every earlier
   command has been accepted.
+- A command's first write is accepted after every read of every earlier command.
 - A ``MAP`` reads A[k] and B[k] before it writes dst[k]. Its response is written only after the
   request of its last write has been accepted.
 - Within one ``MAP``, a read of a line that the same command also writes may return the line as
@@ -373,9 +379,9 @@ high whenever the core domain is out of reset, so the slice never needs to hold 
 Arbitration
 ~~~~~~~~~~~
 
-``llc_req`` and ``llc_fill`` are sampled at their pins, and ``llc_gnt`` leaves a register, so a
-grant comes two cycles after a request is first seen and may come up to two cycles after it is
-dropped. A grant that the LLC does not use is lost. For each cycle the arbiter grants:
+``llc_req`` and ``llc_fill`` are sampled at their pins, and ``llc_gnt`` leaves a register, so
+``llc_gnt`` in cycle t+2 is decided from ``llc_req`` and ``llc_fill`` as they stand in cycle t. A
+grant may therefore come up to two cycles after a request is dropped. A grant that the LLC does not use is lost. For each cycle the arbiter grants:
 
 1. the LLC, while ``llc_fill`` is high (demand fills always win);
 2. otherwise, when both the LLC and the NCC want the port, the NCC for up to ``arb_share`` cycles
@@ -387,7 +393,8 @@ Clocks and resets
 
 ``core_rst_n`` and ``mesh_rst_n`` are asynchronous and active low. Each is synchronized in its
 own domain and bypassed when ``test_mode`` is 1. Each must stay low for at least 16 cycles of
-``mesh_clk`` (16 ns), which covers the handshakes below.
+``mesh_clk`` (16 ns), which covers the handshakes below. A reset may start in any cycle, also right
+after the end of an earlier one.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -400,8 +407,9 @@ Core reset alone
   response. Both sides of both clock-crossing queues are cleared.
 - A command cut by the reset after its first flit was accepted is completed by the mesh side: the
   rest of its flits are accepted and discarded, so the next command starts at a flit 0.
-- ``da_req_valid``, ``da_rsp_ready`` and ``llc_gnt`` are low while the core domain is in reset.
-  ``core_rst_n`` also resets the slice's data-array port, so the slice must hold ``da_req_ready``
+- ``da_req_valid``, ``da_rsp_ready`` and ``llc_gnt`` are low from at most five ``core_clk`` edges
+  after the ``mesh_clk`` edge at which ``cmd_ready`` falls until the third ``core_clk`` edge after
+  ``core_rst_n`` rises, from which ``da_rsp_ready`` is high. ``core_rst_n`` also resets the slice's data-array port, so the slice must hold ``da_req_ready``
   and ``da_rsp_valid`` low while ``core_rst_n`` is low, and must send no read data afterwards for a
   request accepted before the reset.
 - After the release the TLB is invalidated by a sweep of its 64 sets before the first command is
@@ -430,11 +438,15 @@ Throughput and latency
   floating-point line takes two cycles.
 - Back-to-back 128-line ``REDUCE`` commands with a data array that accepts every request and
   answers in order sustain at least 990 lines per 1,000 core cycles (integer, and floating point
-  times its cycles per line), counted between the first and the last read accepted.
+  times its cycles per line), counted between the first and the last read accepted, at read
+  latencies up to 100 ``core_clk`` cycles.
 - A ``REDUCE`` result is written into the response queue at most 27 core cycles after the hub
   sends the staging write of the command's last line to the lane partitions, when no earlier
   response is waiting and the response queue has room. Cycles in which the queue is full, because
-  ``rsp_ready`` is held low, are not counted.
+  ``rsp_ready`` is held low, are not counted. At the ports, ``rsp_valid`` rises at most 28
+  ``core_clk`` cycles plus 4 ``mesh_clk`` cycles after the ``core_clk`` edge that takes the
+  command's last read beat, when every earlier response was taken before that beat and
+  ``rsp_ready`` stays high.
 
 Test and scan
 -------------
