@@ -4,6 +4,7 @@ module ncc_cmd_write
 (
   input  logic         mesh_clk,
   input  logic         mesh_reset_n,
+  input  logic         mesh_port_n,
   input  logic         mesh_stop,
   input  logic         mesh_flush,
   input  logic         mesh_run,
@@ -104,8 +105,10 @@ module ncc_cmd_write
   end
 
   // The mesh reset clears its synchronizer at once, but ready_q falls only at the next edge.
-  // Gating the port with the synchronized reset keeps a flit from being taken at that edge.
-  assign cmd_ready = ready_q && mesh_reset_n;
+  // Gating the port with the synchronizer's output keeps a flit from being taken at that edge.
+  // The gate takes the synchronizer ahead of its test bypass, which clears with the pin in
+  // both modes, so test_mode has no path to the port.
+  assign cmd_ready = ready_q && mesh_port_n;
 
   // CHECKS
   queue_overflow : assert property (

@@ -30,6 +30,7 @@ module ncc_front_end (
 );
 
   logic             mesh_reset_n;
+  logic             mesh_port_n;
   logic             mesh_stop;
   logic             mesh_flush;
   logic             mesh_run;
@@ -57,6 +58,7 @@ module ncc_front_end (
     .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
     .mesh_reset_n (mesh_reset_n),
+    .mesh_port_n  (mesh_port_n),
     .mesh_stop    (mesh_stop),
     .mesh_flush   (mesh_flush),
     .mesh_run     (mesh_run),
@@ -68,6 +70,7 @@ module ncc_front_end (
   ncc_cmd_write u_cmd_write (
     .mesh_clk          (mesh_clk),
     .mesh_reset_n      (mesh_reset_n),
+    .mesh_port_n       (mesh_port_n),
     .mesh_stop         (mesh_stop),
     .mesh_flush        (mesh_flush),
     .mesh_run          (mesh_run),
@@ -127,7 +130,7 @@ module ncc_front_end (
 
   ncc_rsp_read u_rsp_read (
     .mesh_clk      (mesh_clk),
-    .mesh_reset_n  (mesh_reset_n),
+    .mesh_port_n   (mesh_port_n),
     .mesh_stop     (mesh_stop),
     .mesh_flush    (mesh_flush),
     .mesh_run      (mesh_run),

@@ -7,6 +7,7 @@ module ncc_reset_ctrl (
   input  logic test_mode,
 
   output logic mesh_reset_n,   // synchronized mesh_rst_n
+  output logic mesh_port_n,    // low from the fall of mesh_rst_n, for the port gates
   output logic mesh_stop,      // drop the ports at this edge
   output logic mesh_flush,     // clear the mesh-side pointers at this edge
   output logic mesh_run,       // both sides of both queues are out of their clear
@@ -31,8 +32,9 @@ module ncc_reset_ctrl (
   ncc_reset_sync u_mesh_reset_sync (
     .clk       (mesh_clk),
     .rst_n_in  (mesh_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (mesh_reset_n)
+    .test_mode  (test_mode),
+    .rst_n_out  (mesh_reset_n),
+    .rst_n_sync (mesh_port_n)
   );
 
   // The mesh stop stays live through a core reset, so its ports are stopped from registers
@@ -71,8 +73,9 @@ module ncc_reset_ctrl (
   ncc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_pin_n)
+    .test_mode  (test_mode),
+    .rst_n_out  (core_pin_n),
+    .rst_n_sync ()
   );
 
   ncc_sync u_clear_request_sync (

@@ -3,7 +3,8 @@ module ncc_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sync     // never bypassed, cleared with the pin in either mode
 );
 
   logic stage1;
@@ -20,6 +21,7 @@ module ncc_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  assign rst_n_out  = test_mode ? rst_n_in : stage2;
+  assign rst_n_sync = stage2;
 
 endmodule

@@ -1,7 +1,7 @@
 // Mesh side of the response queue: the read pointer and the two-entry buffer of the response port.
 module ncc_rsp_read (
   input  logic             mesh_clk,
-  input  logic             mesh_reset_n,
+  input  logic             mesh_port_n,
   input  logic             mesh_stop,
   input  logic             mesh_flush,
   input  logic             mesh_run,
@@ -90,7 +90,7 @@ module ncc_rsp_read (
   end
 
   // As at the command port, the mesh reset takes the valid down before the edge that clears the head.
-  assign rsp_valid = head_valid && mesh_reset_n;
+  assign rsp_valid = head_valid && mesh_port_n;
 
   ncc_clock_gate u_spare_gate (
     .clk       (mesh_clk),
