@@ -405,26 +405,75 @@ foreach chain $chain_list {
   pass "chain $scan_in to $scan_out: [llength $order] flops on $clocks"
 }
 
+# UNSCANNED FLOPS
+# The list is the one in the Saimaa-NCC specification, section Test, and is kept here
+# rather than read from the flow's settings, so that a wrong pattern in the flow cannot
+# pass its own output. A name matches its stem alone or with the suffix that synthesis
+# appends after a dollar sign (stage1$_DFF_PN0_).
+set documented [dict create \
+  ncc_lane {} \
+  saimaa_ncc {
+    u_front_end.u_reset_ctrl.u_core_reset_sync.stage1
+    u_front_end.u_reset_ctrl.u_core_reset_sync.stage2
+    u_front_end.u_reset_ctrl.u_mesh_reset_sync.stage1
+    u_front_end.u_reset_ctrl.u_mesh_reset_sync.stage2
+  }]
+set stems [dict get $documented $block_name]
+
+proc documented_stem {name stems} {
+  foreach stem $stems {
+    if {$name eq $stem || [string first "$stem\$" $name] == 0} {
+      return $stem
+    }
+  }
+  return ""
+}
+
 set off_chain 0
 set plain {}
+set found [dict create]
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  set name [$inst getName]
+  set scan [string match SDFH* $master]
+  if {!$scan && ![regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} continue
+  set stem [documented_stem $name $stems]
+  if {$stem ne ""} {
+    dict lappend found $stem [list $name $master]
+  }
+  if {$scan} {
     if {![dict exists $on_chain $inst]} { incr off_chain }
-  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
-    if {![matches_any [$inst getName] $unscanned]} {
-      lappend plain [$inst getName]
-    }
+  } elseif {$stem eq ""} {
+    lappend plain $name
   }
 }
 if {$off_chain} {
   fault "$off_chain scan flops are on no chain"
 }
 if {[llength $plain]} {
-  fault "[llength $plain] plain flops outside the unscanned list, such as [lrange $plain 0 4]"
+  fault "[llength $plain] plain flops are not in the documented unscanned list, such as [lrange $plain 0 4]"
 }
-if {!$off_chain && ![llength $plain]} {
-  pass "every flop but the unscanned ones is on a chain"
+set listed_faults 0
+foreach stem $stems {
+  if {![dict exists $found $stem]} {
+    fault "documented unscanned flop $stem is missing"
+    incr listed_faults
+    continue
+  }
+  foreach entry [dict get $found $stem] {
+    lassign $entry name master
+    if {[string match SDFH* $master]} {
+      fault "documented unscanned flop $name is a scan flop ($master)"
+      incr listed_faults
+    }
+  }
+}
+if {!$off_chain && ![llength $plain] && !$listed_faults} {
+  if {[llength $stems]} {
+    pass "every flop is on a chain but the [llength $stems] documented unscanned flops, which are plain"
+  } else {
+    pass "every flop is on a chain, none is documented as unscanned"
+  }
 }
 
 # The partitions' chains run between the top's scan pins and theirs.
