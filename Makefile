@@ -1108,6 +1108,19 @@ check-floorplan-saimaa_ncc: place-saimaa_ncc
 	  scripts/check_floorplan.tcl > /dev/null || { grep -E "^FAIL|Error" $(TOP)/check_floorplan.log; false; }
 	@grep -E "^(ok|FAIL)" $(TOP)/check_floorplan.log
 
+# A scan flop of the placed partition made plain again, with its chain closed around
+# it, must fail the check as a plain flop outside the documented list.
+.PHONY: case-unscanned
+UNSCANNED_CASE := $(CHECKS)/case-unscanned
+case-unscanned: place-ncc_lane
+	@rm -rf $(UNSCANNED_CASE) && mkdir -p $(UNSCANNED_CASE)
+	@CASE_DATABASE=$(LANE)/place.odb CASE_OUT=$(UNSCANNED_CASE)/place.odb $(PNR) -log $(UNSCANNED_CASE)/plain.log \
+	  tests/cases/unscanned_flop.tcl > /dev/null || { tail -30 $(UNSCANNED_CASE)/plain.log; false; }
+	@grep '^case:' $(UNSCANNED_CASE)/plain.log
+	BLOCK=ncc_lane DATABASE=$(UNSCANNED_CASE)/place.odb scripts/expect_failure.sh unscanned \
+	  '^FAIL 1 plain flops are not in the documented unscanned list' \
+	  $(PNR) -log $(UNSCANNED_CASE)/check_floorplan.log scripts/check_floorplan.tcl
+
 # EARLY SIGN-OFF
 # Constraints and taps of each level against its limits: the partition on the DEF
 # that it placed, the top on its netlist, which CI does not place.
@@ -1141,7 +1154,8 @@ case-fp-lanes:
 # The partition through placement, which stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply pin; its
 # netlist proved equal to the RTL; early sign-off of both levels; the floorplan and
-# scan check of the partition; every bench run at four FP lanes, and its bad input.
+# scan check of the partition and its bad input; every bench run at four FP lanes,
+# and its bad input.
 # The two bench runs and the flow are independent: .ci/run gives make -j3. Release 1.1 adds
 # every bench run on the patched sources and the patched bench's failure on the released RTL.
 .PHONY: ci ci-bench-ncc_lane ci-bench-saimaa_ncc ci-flow ci-equivalence ci-early ci-floorplan ci-fp-lanes ci-maxnum
@@ -1152,7 +1166,7 @@ ci-bench-saimaa_ncc:
 	signoff run signoff/saimaa_ncc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/saimaa_ncc.bench
 ci-flow: place-ncc_lane
 ci-equivalence: equivalence-ncc_lane
-ci-floorplan: check-floorplan-ncc_lane
+ci-floorplan: check-floorplan-ncc_lane case-unscanned
 ci-early: early-ncc_lane early-saimaa_ncc
 ci-fp-lanes: test-fp-lanes-4 case-fp-lanes
 ci-maxnum: maxnum-bench case-maxnum-released

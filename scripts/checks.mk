@@ -25,7 +25,7 @@ checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilizatio
 check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
   case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows \
   case-maxnum-released case-maxnum-cones case-spare-map case-drc-windows-wires case-drc-windows-spares \
-  case-metal-eco case-changed-paths case-patch-pushin
+  case-metal-eco case-changed-paths case-patch-pushin case-unscanned
 
 # SCAN SHIFT
 # The chains are stitched again after the clock tree, so the clock tree's log holds
