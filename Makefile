@@ -1104,7 +1104,7 @@ check-floorplan-ncc_lane: place-ncc_lane
 	@grep -E "^(ok|FAIL)" $(LANE)/check_floorplan.log
 
 check-floorplan-saimaa_ncc: place-saimaa_ncc
-	@BLOCK=saimaa_ncc DATABASE=$(TOP)/place.odb $(PNR) -log $(TOP)/check_floorplan.log \
+	@BLOCK=saimaa_ncc DATABASE=$(TOP)/place.odb BUILD_DIR=$(TOP) $(PNR) -log $(TOP)/check_floorplan.log \
 	  scripts/check_floorplan.tcl > /dev/null || { grep -E "^FAIL|Error" $(TOP)/check_floorplan.log; false; }
 	@grep -E "^(ok|FAIL)" $(TOP)/check_floorplan.log
 
