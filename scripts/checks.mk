@@ -22,7 +22,7 @@ TOP_STITCHING ?= $(TOP)/cts.log
 .PHONY: checks check-cases
 checks: check-scan-ncc_lane check-scan-saimaa_ncc check-reset-x check-utilization-ncc_lane \
   check-channels-saimaa_ncc check-slvt-ncc_lane check-slvt-saimaa_ncc check-flat-ss check-flat-ff
-check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
+check-cases: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-flat-reset case-hold-cells \
   case-eco-limits case-scan-description case-fp-lanes case-cells-by-unit case-drc-windows \
   case-maxnum-released case-maxnum-cones case-spare-map case-drc-windows-wires case-drc-windows-spares \
   case-metal-eco case-changed-paths case-patch-pushin case-unscanned
@@ -117,7 +117,7 @@ cells-by-unit:
 
 # BAD INPUTS
 # Each case feeds a check one broken input and passes only when the check fails on it.
-.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-hold-cells \
+.PHONY: case-scan case-reset-x case-utilization case-channels case-slvt case-flat-timing case-flat-reset case-hold-cells \
   case-eco-limits case-scan-description case-cells-by-unit case-drc-windows
 case-scan:
 	@mkdir -p $(CHECKS)/case-scan
@@ -163,6 +163,12 @@ case-flat-timing:
 	  $(PYTHON) scripts/flat_timing.py --corner ff --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) \
 	  $(addprefix --lib ,$(FF_LIBS) $(MACRO_TIMING)) --sdc tests/cases/flat_timing_tight.sdc \
 	  $(call flat_parasitics,FF) --work $(CHECKS)/case-flat
+
+case-flat-reset:
+	scripts/expect_failure.sh flat-reset '^flat reset_ports ss: WNS -[0-9.]+ ps .*FAIL$$' \
+	  $(PYTHON) scripts/flat_timing.py --corner ss --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) \
+	  $(addprefix --lib ,$(SS_LIBS) $(MACRO_TIMING)) --sdc tests/cases/flat_timing_reset.sdc \
+	  $(call flat_parasitics,SS) --work $(CHECKS)/case-flat-reset
 
 case-hold-cells:
 	scripts/expect_failure.sh hold-cells '^hold cells: .*hold_truncated.v: the text ends early FAIL$$' \

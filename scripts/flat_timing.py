@@ -4,7 +4,7 @@ import re
 import subprocess
 import sys
 
-CHECKS = {"ss": ["setup", "hold"], "ff": ["hold"]}
+CHECKS = {"ss": ["setup", "hold", "reset_ports"], "ff": ["hold"]}
 
 
 def main():

@@ -58,4 +58,29 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min
+
+# MESH RESET TO THE MESH PORTS
+# The mesh reset takes cmd_ready and rsp_valid down through the clear of its synchronizer,
+# an arc that timing leaves out by default. With it enabled, the paths from mesh_rst_n to
+# both ports are timed against the constraints' bound on the reset ports. A path that is
+# not found prints no figure, which fails the check.
+if {$corner eq "ss"} {
+  set sta_preset_clear_arcs_enabled 1
+  set ends [get_ports {cmd_ready rsp_valid}]
+  set worst ""
+  set total 0.0
+  set found 0
+  foreach end $ends {
+    set path [find_timing_paths -from [get_ports mesh_rst_n] -to $end -path_delay max]
+    if {![llength $path]} continue
+    incr found
+    set slack [get_property [lindex $path 0] slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  if {$found == [llength $ends]} {
+    puts "FLAT ss reset_ports $worst $total"
+  }
+  report_checks -path_delay max -from [get_ports mesh_rst_n] -to $ends -group_path_count 2 -endpoint_path_count 1
+}
 puts "FLAT END"
