@@ -509,6 +509,16 @@ package ncc_bench_pkg;
     LLC_STEADY_FILL
   } llc_mode_t;
 
+  // MESH STOP AT A MESH RESET
+  // STOP_DROPS is reset with the pin and drops its valid at once. STOP_KEEPS is not reset and holds
+  // valid and payload until the transfer. STOP_RESTARTS is reset at its first mesh_clk edge in
+  // reset, so a transfer at that edge counts, and then starts its command again at flit 0.
+  typedef enum int {
+    STOP_DROPS,
+    STOP_KEEPS,
+    STOP_RESTARTS
+  } stop_reset_t;
+
   // COMMANDS
   // Offered while the mesh side is in reset. Its opcode is illegal, so a flit taken by mistake
   // would also show up as an extra response.

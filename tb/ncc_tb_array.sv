@@ -23,6 +23,8 @@ module ncc_tb_array
   bit          stall_enable  = 1'b0;   // hold ready low on one write address
   logic [39:0] stall_address = '0;
   int unsigned stall_cycles  = 0;
+  int unsigned hold_after    = 0;      // hold answers once this many reads were accepted, 0 for never
+  int unsigned hold_cycles   = 0;
 
   // COUNTERS
   longint unsigned cycle          = 0;
@@ -30,6 +32,7 @@ module ncc_tb_array
   int unsigned     writes_accepted = 0;
   longint unsigned first_read_cycle = 0;
   longint unsigned last_read_cycle  = 0;
+  longint unsigned hold_until       = 0;
 
   // LINE STORE
   logic [511:0] lines [logic [39:0]];
@@ -104,10 +107,16 @@ module ncc_tb_array
           if (reads_accepted == 0) first_read_cycle = cycle;
           last_read_cycle = cycle;
           reads_accepted++;
+          if (reads_accepted == hold_after) begin
+            hold_until = cycle + hold_cycles;
+            hold_after = 0;
+          end
         end
       end
 
-      if (answers.size() > 0 && answers[0].due <= cycle) begin
+      // A beat already on the port stays there through a hold, because a valid may not fall
+      // before its transfer.
+      if (answers.size() > 0 && answers[0].due <= cycle && (presented || cycle >= hold_until)) begin
         da_rsp_valid <= 1'b1;
         da_rsp_rdata <= answers[0].data;
       end else begin
@@ -122,6 +131,13 @@ module ncc_tb_array
   task automatic clear_counts();
     reads_accepted  = 0;
     writes_accepted = 0;
+  endtask
+
+  // Once count more reads are accepted, no answer is sent for the given number of cycles. The
+  // held answers then follow one a cycle, in order.
+  task automatic hold_answers(input int unsigned count, input int unsigned cycles);
+    hold_after  = reads_accepted + count;
+    hold_cycles = cycles;
   endtask
 
   task automatic stall_write(input logic [39:0] address, input int unsigned cycles);

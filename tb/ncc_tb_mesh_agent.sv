@@ -15,12 +15,15 @@ module ncc_tb_mesh_agent
   int unsigned gap_percent   = 0;     // idle cycle before a flit
   int unsigned ready_percent = 100;   // rsp_ready
   bit          hold_flit1    = 1'b0;  // keep flit 1 of a MAP back
+  stop_reset_t reset_style   = STOP_DROPS;
 
   // STATE
   command_t    queue[$];
   int unsigned flit_index    = 0;
   bit          poison        = 1'b0;
+  bit          in_reset      = 1'b0;
   int unsigned flits_sent    = 0;
+  logic [127:0] sent_log[$];          // flit 0 of each command sent whole
 
   initial begin
     cmd_valid = 1'b0;
@@ -40,18 +43,37 @@ module ncc_tb_mesh_agent
     return (flit_index == 0) ? queue[0].flit0 : queue[0].flit1;
   endfunction
 
-  // A mesh reset resets the mesh stop too: everything not yet sent is dropped, including the
+  function automatic void count_transfer();
+    flits_sent++;
+    flit_index++;
+    if (flit_index == queue[0].flits) begin
+      sent_log.push_back(queue[0].flit0);
+      void'(queue.pop_front());
+      flit_index = 0;
+    end
+  endfunction
+
+  // A stop that drops is reset with the pin: everything not yet sent is dropped, including the
   // second flit of a command whose first flit was taken.
   always @(negedge mesh_rst_n) begin
-    queue.delete();
-    flit_index = 0;
-    poison     = 1'b0;
-    cmd_valid <= 1'b0;
-    rsp_ready <= 1'b0;
+    if (reset_style == STOP_DROPS) begin
+      queue.delete();
+      flit_index = 0;
+      poison     = 1'b0;
+      cmd_valid <= 1'b0;
+      rsp_ready <= 1'b0;
+    end
   end
 
   always @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    // first edge of the reset for a stop that restarts
+    if (!mesh_rst_n && reset_style == STOP_RESTARTS && !in_reset) begin
+      if (cmd_valid && cmd_ready && !poison) count_transfer();
+      flit_index = 0;
+    end
+    in_reset = !mesh_rst_n;
+
+    if (!mesh_rst_n && reset_style != STOP_KEEPS) begin
       if (queue.size() > 0) begin
         cmd_valid <= 1'b1;
         cmd_flit  <= next_flit();
@@ -67,12 +89,7 @@ module ncc_tb_mesh_agent
       offer = !cmd_valid || poison;
 
       if (cmd_valid && cmd_ready && !poison) begin
-        flits_sent++;
-        flit_index++;
-        if (flit_index == queue[0].flits) begin
-          void'(queue.pop_front());
-          flit_index = 0;
-        end
+        count_transfer();
         offer = 1'b1;
       end
       poison = 1'b0;

@@ -72,6 +72,7 @@ module ncc_tb_scoreboard
   } read_slot_t;
 
   read_slot_t    reads_owed[$];
+  logic [127:0]  taken_log[$];      // flit 0 of each command taken whole
 
   // COUNTS
   int unsigned commands_seen   = 0;
@@ -230,6 +231,7 @@ module ncc_tb_scoreboard
       record.mask  = flit[63:0];
       record.b     = flit[103:64];
       record.value = flit[127:64];
+      taken_log.push_back(record.flit0);
       predict(record);
       if (record.a_limit > 0 || record.b_limit > 0) traffic.push_back(record);
       return;
@@ -243,6 +245,7 @@ module ncc_tb_scoreboard
       pending = record;
       expect_flit1 = 1'b1;
     end else begin
+      taken_log.push_back(flit);
       predict(record);
       if (record.a_limit > 0) traffic.push_back(record);
     end
@@ -291,6 +294,39 @@ module ncc_tb_scoreboard
       reduces_checked++;
       if (is_fp(record.elem_type)) count_reduce(record.elem_type, record.op, record.a_data, record.lines);
     end
+  endfunction
+
+  // REDUCE RESPONSE TIME
+  // From the core_clk edge that takes the last read beat of a REDUCE to the mesh_clk edge that
+  // raises rsp_valid for it, timed only when every earlier response was taken before that beat
+  // and rsp_ready stays high. A reset in between cancels the timing. The bound is 28 core_clk
+  // periods and 4 mesh_clk periods, with both periods measured here.
+  realtime     last_beat [int unsigned];   // by command id
+  realtime     core_edge_time   = 0.0;
+  realtime     core_period_seen = 0.0;
+  realtime     mesh_edge_time   = 0.0;
+  realtime     mesh_period_seen = 0.0;
+  int unsigned reduces_timed    = 0;
+  real         reduce_worst     = 0.0;     // in core cycles
+  string       reduce_worst_label = "";
+
+  function automatic void time_reduce(command_record record, input realtime raised);
+    realtime span;
+    realtime bound;
+    real     cycles;
+
+    span  = raised - last_beat[record.id];
+    bound = 28.0 * core_period_seen + 4.0 * mesh_period_seen;
+    cycles = span / core_period_seen;
+    last_beat.delete(record.id);
+    reduces_timed++;
+    if (cycles > reduce_worst) begin
+      reduce_worst       = cycles;
+      reduce_worst_label = record.describe();
+    end
+    if (span > bound + core_period_seen / 1000.0)
+      fail($sformatf("%s: rsp_valid rose %0.1f core cycles after the last read beat, bound %0.1f",
+                     record.describe(), cycles, bound / core_period_seen));
   endfunction
 
   // DATA-ARRAY MONITOR
@@ -478,23 +514,35 @@ module ncc_tb_scoreboard
     if (slot.stream == STREAM_A) begin
       slot.record.a_data[slot.line] = data;
       slot.record.a_returned++;
+      if (slot.record.opcode == OPC_REDUCE && !slot.record.faulted
+          && slot.record.a_returned == slot.record.lines
+          && responses.size() > 0 && responses[0] == slot.record)
+        last_beat[slot.record.id] = $realtime;
     end else begin
       slot.record.b_data[slot.line] = data;
       slot.record.b_returned++;
     end
   endfunction
 
+  // DA_RSP_READY LOW OUT OF RESET
+  int unsigned ready_low_run  = 0;
+  int unsigned ready_low_most = 0;
+  int unsigned beat_held_run  = 0;
+  int unsigned beat_held_most = 0;
+
   // RESET BOOKKEEPING
   int unsigned core_fall_edges = 0;   // mesh edges since core_rst_n fell
   int unsigned core_rise_edges = 0;   // core edges since core_rst_n rose
   int unsigned core_held_edges = 0;   // core edges in reset after the mesh side acknowledged
   int unsigned mesh_low_edges  = 0;   // mesh edges with mesh_rst_n low
+  int unsigned mesh_high_edges = 0;   // mesh edges with mesh_rst_n high since it was low
 
   always @(negedge core_rst_n) begin
     if (checks_on) begin
       core_resets++;
       traffic.delete();
       reads_owed.delete();
+      last_beat.delete();
     end
   end
 
@@ -515,6 +563,7 @@ module ncc_tb_scoreboard
   always @(negedge mesh_rst_n) begin
     if (checks_on) begin
       mesh_resets++;
+      last_beat.delete();
       if (expect_flit1) begin
         pending.discarded = 1'b1;
         expect_flit1 = 1'b0;
@@ -533,30 +582,48 @@ module ncc_tb_scoreboard
   logic [64:0] rsp_held_data = '0;
 
   always @(posedge mesh_clk) begin
-    bit core_window;
-    bit mesh_window;
+    bit      core_window;
+    bit      mesh_window;
+    realtime previous_edge;
 
-    if (!mesh_rst_n) mesh_low_edges++;
-    else mesh_low_edges = 0;
+    if (!mesh_rst_n) begin
+      mesh_low_edges++;
+      mesh_high_edges = 0;
+    end else begin
+      mesh_low_edges = 0;
+      if (mesh_high_edges < 1000) mesh_high_edges++;
+    end
     if (!core_rst_n) core_fall_edges++;
     else if (core_rise_edges >= 2) core_fall_edges = 0;
 
+    previous_edge = mesh_edge_time;
+    if (mesh_edge_time > 0.0) mesh_period_seen = $realtime - mesh_edge_time;
+    mesh_edge_time = $realtime;
+
+    // The mesh side is in reset from the fall of mesh_rst_n, which clears its synchronizer at
+    // once, until the second edge after the rise, or only while the pin is low in test mode.
     core_window = core_fall_edges >= 4;
-    mesh_window = mesh_low_edges >= 1;
+    mesh_window = mesh_low_edges >= 1 || mesh_high_edges <= (test_mode ? 0 : 2);
 
     if (checks_on) begin
       if (core_window || mesh_window) begin
         if (cmd_valid && cmd_ready)
-          fail($sformatf("command flit taken while in reset (core edges %0d, mesh edges %0d)",
-                         core_fall_edges, mesh_low_edges));
+          fail($sformatf("command flit taken while in reset (core edges %0d, mesh edges %0d low, %0d high)",
+                         core_fall_edges, mesh_low_edges, mesh_high_edges));
         if (rsp_valid && rsp_ready)
-          fail($sformatf("response taken while in reset (core edges %0d, mesh edges %0d)",
-                         core_fall_edges, mesh_low_edges));
-        if ((core_window || mesh_low_edges >= 2) && (cmd_ready || rsp_valid))
-          fail($sformatf("cmd_ready %0d rsp_valid %0d while in reset (core edges %0d, mesh edges %0d)",
-                         cmd_ready, rsp_valid, core_fall_edges, mesh_low_edges));
+          fail($sformatf("response taken while in reset (core edges %0d, mesh edges %0d low, %0d high)",
+                         core_fall_edges, mesh_low_edges, mesh_high_edges));
+        if (cmd_ready || rsp_valid)
+          fail($sformatf("cmd_ready %0d rsp_valid %0d while in reset (core edges %0d, mesh edges %0d low, %0d high)",
+                         cmd_ready, rsp_valid, core_fall_edges, mesh_low_edges, mesh_high_edges));
       end else begin
         if (cmd_valid && cmd_ready) take_flit(cmd_flit);
+
+        // rsp_valid is a register, so it rose at the edge before the first one that shows it.
+        if (responses.size() > 0 && last_beat.exists(responses[0].id)) begin
+          if (rsp_valid) time_reduce(responses[0], previous_edge);
+          else if (!rsp_ready) last_beat.delete(responses[0].id);
+        end
 
         if (rsp_held && mesh_rst_n && core_fall_edges == 0
             && (!rsp_valid || {rsp_fault, rsp_data} !== rsp_held_data))
@@ -584,6 +651,8 @@ module ncc_tb_scoreboard
 
     if (!core_rst_n) core_rise_edges = 0;
     else if (core_rise_edges < 1000) core_rise_edges++;
+    if (core_edge_time > 0.0) core_period_seen = $realtime - core_edge_time;
+    core_edge_time = $realtime;
     if (!core_rst_n && core_fall_edges >= 3) core_held_edges++;
     else if (core_rst_n && core_rise_edges > 2) core_held_edges = 0;
 
@@ -597,6 +666,11 @@ module ncc_tb_scoreboard
           fail($sformatf("da_req_valid %0d da_rsp_ready %0d llc_gnt %0d while the core domain is in reset",
                          da_req_valid, da_rsp_ready, llc_gnt));
       end
+
+      ready_low_run = (core_rst_n && core_rise_edges >= 4 && !da_rsp_ready) ? ready_low_run + 1 : 0;
+      beat_held_run = (core_rst_n && core_rise_edges >= 4 && da_rsp_valid && !da_rsp_ready) ? beat_held_run + 1 : 0;
+      if (ready_low_run > ready_low_most) ready_low_most = ready_low_run;
+      if (beat_held_run > beat_held_most) beat_held_most = beat_held_run;
 
       if (core_rst_n && core_rise_edges >= 4) begin
         if (req_held && da_req_valid

@@ -1448,6 +1448,13 @@ module saimaa_ncc_tb;
 
   task automatic finish_run();
     u_score.check_idle();
+    if (u_score.reduces_timed > 0) begin
+      $display("[%0t] %0d REDUCE responses timed, the slowest %0.1f core cycles after its last read beat (%s)",
+               $time, u_score.reduces_timed, u_score.reduce_worst, u_score.reduce_worst_label);
+      $display("FIGURE reduce_response_core_cycles %0.1f", u_score.reduce_worst);
+    end
+    $display("FIGURE da_rsp_ready_low_cycles %0d", u_score.ready_low_most);
+    $display("FIGURE read_beat_held_cycles %0d", u_score.beat_held_most);
     for (int r = 0; r < RULES; r++)
       $display("RULE %-26s %s %6d  %s %6d  %s %6d  %s %6d", rule_name(r), column_name(0), rule_hits[0][r],
                column_name(1), rule_hits[1][r], column_name(2), rule_hits[2][r], column_name(3),
