@@ -1443,6 +1443,284 @@ module saimaa_ncc_tb;
     end
   endtask
 
+  // MESH RESET AT A TRANSFER EDGE
+  // The mesh reset falls a short lead before the mesh_clk edge at which a command flit, a waiting
+  // response, or both would be taken, and the mesh stop holds valid, payload and rsp_ready through
+  // that edge. The scoreboard fails any transfer, and any cmd_ready or rsp_valid, at an edge in
+  // the reset. Here every command taken whole must also be one that the stop sent whole.
+  typedef enum int {
+    EDGE_NO_FLIT,
+    EDGE_REDUCE,
+    EDGE_MAP_AS_REDUCE,     // flit 1, taken as a flit 0, reads as a one-line REDUCE
+    EDGE_MAP_AS_MAP,        // flit 1, taken as a flit 0, reads as a two-line MAP
+    EDGE_FLIT1,             // flit 1 of a MAP whose flit 0 was taken before
+    EDGE_CONFIG
+  } edge_flit_t;
+
+  function automatic command_t edge_command(input edge_flit_t kind, input int unsigned step);
+    command_t command;
+    case (kind)
+      EDGE_REDUCE: command = make_reduce(TYPE_INT32, OP_ADD, 1, region_va(REGION_RW, 40 + step % 8));
+      EDGE_MAP_AS_REDUCE: begin
+        command = make_map(TYPE_INT8, OP_ADD, 2, region_va(REGION_RW, step % 16), region_va(REGION_RW, 64),
+                           region_va(REGION_RW, 100 + step % 16), 64'hFFFF_FFFF_FF00_0022);
+        command.flit1[103:64] = region_va(REGION_RW, 20);
+      end
+      EDGE_MAP_AS_MAP:
+        command = make_map(TYPE_INT16, OP_XOR, 3, region_va(REGION_RW, step % 16), region_va(REGION_SCRAMBLE, 8),
+                           region_va(REGION_RW, 120 + step % 16), 64'hFFFF_FFFF_FF00_1001);
+      EDGE_FLIT1:
+        command = make_map(TYPE_INT32, OP_SUB, 2, region_va(REGION_RW, 30), region_va(REGION_SCRAMBLE, 30 + step % 8),
+                           region_va(REGION_SCRAMBLE, 140 + step % 16), '1);
+      default: command = make_register_write(REG_ARB_SHARE, 64'(1 + step % 7));
+    endcase
+    return command;
+  endfunction
+
+  function automatic bit clear_of_core_edges(input realtime at);
+    realtime phase;
+    phase = (at - last_core_edge) - core_period * $floor((at - last_core_edge) / core_period);
+    return phase > 0.03 && phase < core_period - 0.03;
+  endfunction
+
+  task automatic edge_point(input stop_reset_t style, input edge_flit_t kind, input bit with_response,
+                            input int unsigned response_wait, input realtime lead, input bit core,
+                            input int unsigned step);
+    command_t    command;
+    int unsigned start_count;
+    realtime     edge_at;
+    string       label;
+
+    label = $sformatf("%s, %s, response %0d wait %0d, lead %0.2f ns, core %0d, test_mode %0d", style.name(),
+                      kind.name(), with_response, response_wait, lead, core, test_mode);
+    quiet_port(1);
+    for (int i = 0; i < 100 && !cmd_ready; i++) @(posedge mesh_clk);
+    u_mesh.reset_style = style;
+    u_mesh.sent_log.delete();
+    u_score.taken_log.delete();
+    command = edge_command(kind, step);
+
+    // a response waiting at the port
+    if (with_response) begin
+      if (response_wait > 0) u_mesh.ready_percent = 0;
+      send(make_reduce(TYPE_INT32, OP_ADD, 1, region_va(REGION_RW, 50 + step % 8)));
+      do begin
+        @(posedge mesh_clk);
+        edge_at = $realtime;
+        #0.01;
+      end while (!rsp_valid);
+      if (response_wait > 0) mesh_cycles(response_wait - 1);
+    end
+
+    // a flit kept back until the edge before the reset
+    if (kind == EDGE_FLIT1) begin
+      u_mesh.hold_flit1 = 1'b1;
+      start_count = u_mesh.flits_sent;
+      send(command);
+      while (u_mesh.flits_sent == start_count) @(posedge mesh_clk);
+    end else if (kind != EDGE_NO_FLIT) begin
+      u_mesh.gap_percent = 100;
+      send(command);
+    end
+
+    // Both are offered from edge m on, so they would be taken at edge m + 1. A response that
+    // was never held is taken at the first edge that shows it, so that edge is m + 1 already.
+    if (kind != EDGE_NO_FLIT || response_wait > 0) begin
+      off_edges();
+      while (!clear_of_core_edges(last_mesh_edge + 2.0 * mesh_period - lead)) begin
+        @(posedge mesh_clk);
+        off_edges();
+      end
+      u_mesh.gap_percent   = 0;
+      u_mesh.hold_flit1    = 1'b0;
+      u_mesh.ready_percent = 100;
+      @(posedge mesh_clk);
+      edge_at = $realtime;
+    end
+    #(edge_at + mesh_period - lead - $realtime);
+
+    if (kind != EDGE_NO_FLIT
+        && !(cmd_valid && cmd_ready && cmd_flit == ((kind == EDGE_FLIT1) ? command.flit1 : command.flit0)))
+      fail($sformatf("bench: %s: flit not offered to a ready port before the reset", label));
+    if (with_response && !(rsp_valid && rsp_ready))
+      fail($sformatf("bench: %s: response not offered to a ready stop before the reset", label));
+
+    mesh_rst_n = 1'b0;
+    if (core) core_rst_n = 1'b0;
+    #(MIN_RESET);
+    off_edges();
+    mesh_rst_n = 1'b1;
+    if (core) core_rst_n = 1'b1;
+    if (core) reinstall();
+    drain(label);
+
+    while (u_mesh.sent_log.size() > 0 || u_score.taken_log.size() > 0) begin
+      if (u_score.taken_log.size() == 0)
+        fail($sformatf("%s: command %h sent but never taken whole", label, u_mesh.sent_log[0]));
+      else if (u_mesh.sent_log.size() == 0)
+        fail($sformatf("%s: command %h taken but never sent", label, u_score.taken_log[0]));
+      else if (u_mesh.sent_log[0] !== u_score.taken_log[0])
+        fail($sformatf("%s: command %h taken where %h was sent", label, u_score.taken_log[0], u_mesh.sent_log[0]));
+      if (u_mesh.sent_log.size() > 0) void'(u_mesh.sent_log.pop_front());
+      if (u_score.taken_log.size() > 0) void'(u_score.taken_log.pop_front());
+    end
+    u_mesh.reset_style = STOP_DROPS;
+  endtask
+
+  task automatic test_mesh_reset_edge();
+    stop_reset_t styles[2];
+    edge_flit_t  kinds[5];
+    realtime     leads[3];
+    int unsigned step;
+
+    styles = '{STOP_KEEPS, STOP_RESTARTS};
+    kinds  = '{EDGE_REDUCE, EDGE_MAP_AS_REDUCE, EDGE_MAP_AS_MAP, EDGE_FLIT1, EDGE_CONFIG};
+    leads  = '{0.3, 0.05, 0.7};
+    step   = 0;
+    install_regions(3);
+    drain("edge setup");
+
+    check_begin("mesh reset before the edge that takes a flit");
+    foreach (styles[s])
+      foreach (kinds[k])
+        foreach (leads[l]) begin
+          // A stop that is not reset sends flit 1 on after the reset, which is then a new command.
+          if (styles[s] == STOP_KEEPS && kinds[k] == EDGE_FLIT1) continue;
+          edge_point(styles[s], kinds[k], 1'b0, 0, leads[l], 1'b0, step++);
+        end
+    check_end();
+
+    check_begin("mesh reset before the edge that takes a response");
+    foreach (styles[s])
+      for (int wait_cycles = 0; wait_cycles <= 3; wait_cycles++)
+        edge_point(styles[s], EDGE_NO_FLIT, 1'b1, wait_cycles, leads[wait_cycles % 3], 1'b0, step++);
+    check_end();
+
+    check_begin("mesh reset before the edge that takes a flit and a response");
+    foreach (styles[s])
+      foreach (kinds[k]) begin
+        if (styles[s] == STOP_KEEPS && kinds[k] == EDGE_FLIT1) continue;
+        edge_point(styles[s], kinds[k], 1'b1, 1 + k % 3, leads[k % 3], 1'b0, step++);
+      end
+    check_end();
+
+    check_begin("joint reset before the edge that takes a flit and a response");
+    foreach (styles[s])
+      foreach (kinds[k]) begin
+        if (styles[s] == STOP_KEEPS && kinds[k] == EDGE_FLIT1) continue;
+        edge_point(styles[s], kinds[k], 1'b1, 2, leads[(k + 1) % 3], 1'b1, step++);
+      end
+    check_end();
+
+    // The synchronizer is bypassed, so the mesh side leaves its reset with the pin.
+    check_begin("mesh reset before a transfer edge with test_mode 1");
+    off_edges();
+    test_mode = 1'b1;
+    foreach (styles[s]) begin
+      edge_point(styles[s], EDGE_MAP_AS_REDUCE, 1'b0, 0, 0.3, 1'b0, step++);
+      edge_point(styles[s], EDGE_NO_FLIT, 1'b1, 0, 0.3, 1'b0, step++);
+      edge_point(styles[s], EDGE_REDUCE, 1'b1, 2, 0.3, 1'b1, step++);
+    end
+    off_edges();
+    test_mode = 1'b0;
+    send(make_reduce(TYPE_INT16, OP_ADD, 2, region_va(REGION_RW, 10)));
+    drain("edge test mode off");
+    check_end();
+  endtask
+
+  // REDUCE BOUND WITH HELD ANSWERS
+  // The array holds every answer for a while after a chosen read and then returns the held
+  // answers one a cycle. With two FP lanes a line issues every other cycle, so the burst must
+  // not queue staged lines ahead of the last one of a REDUCE. The scoreboard times every REDUCE
+  // from its last read beat to rsp_valid, and every one sent here must have been timed.
+  task automatic held_reduces(input string label, input command_t commands[$],
+                              input int unsigned hold_after, input int unsigned hold_cycles);
+    int unsigned reduces;
+    int unsigned timed_before;
+
+    reduces      = 0;
+    timed_before = u_score.reduces_timed;
+    foreach (commands[i]) begin
+      logic [2:0] elem_type;
+      elem_type = commands[i].flit0[6:4];
+      if (is_fp(elem_type)) preload(commands[i].flit0[71:32], int'(commands[i].flit0[23:12]) + 1, elem_type);
+      if (commands[i].flit0[3:0] == OPC_REDUCE) reduces++;
+    end
+    u_array.hold_answers(hold_after, hold_cycles);
+    foreach (commands[i]) send(commands[i]);
+    drain(label);
+    if (u_score.reduces_timed - timed_before != reduces)
+      fail($sformatf("bench: %s: %0d of %0d REDUCE responses timed", label,
+                     u_score.reduces_timed - timed_before, reduces));
+    $display("[%0t] %s: answers held %0d cycles after read %0d, worst so far %0.1f core cycles", $time, label,
+             hold_cycles, hold_after, u_score.reduce_worst);
+  endtask
+
+  task automatic test_reduce_bound();
+    install_regions(16);
+    drain("bound setup");
+    quiet_port(2);
+
+    check_begin("FP32 and INT8 REDUCE, answers held after the 11th read");
+    held_reduces("FP32 147 lines, INT8 59 lines",
+                 '{make_reduce(TYPE_FP32, OP_ADD, 147, region_va(REGION_RW, 0)),
+                   make_reduce(TYPE_INT8, OP_ADD, 59, region_va(REGION_RW, 300))}, 11, 23);
+    check_end();
+
+    check_begin("FP32 REDUCE of 900 lines, answers held 1500 cycles");
+    held_reduces("FP32 900 lines", '{make_reduce(TYPE_FP32, OP_ADD, 900, region_va(REGION_RW, 0))}, 1, 1500);
+    check_end();
+
+    // The hold starts near the end of the FP command, in the integer one behind it, or at the
+    // start, and lasts from a few cycles to longer than the staging buffer takes to fill.
+    check_begin("FP REDUCE and a command behind it, answers held");
+    for (int i = 0; i < 12; i++) begin
+      logic [2:0]  fp_type;
+      logic [3:0]  fp_op;
+      int unsigned fp_lines;
+      int unsigned after;
+      command_t    commands[$];
+
+      fp_type  = (i % 2) ? TYPE_BF16 : TYPE_FP32;
+      fp_op    = (i % 4 < 2) ? OP_ADD : OP_MAX;
+      fp_lines = rand_range(20, 160);
+      case (i % 3)
+        0: after = fp_lines - rand_range(1, 12);
+        1: after = fp_lines + rand_range(1, 20);
+        default: after = rand_range(1, fp_lines);
+      endcase
+
+      // an FP MAP ahead, scalar or binary, in half the rounds
+      commands.delete();
+      case (i % 4)
+        0: begin
+          commands.push_back(make_map_scalar(fp_type, OP_ADD, 24, region_va(REGION_SCRAMBLE, 0),
+                                             {32'd0, rand_fp32()}, region_va(REGION_SCRAMBLE, 200), '1));
+          after += 24;
+        end
+        2: begin
+          commands.push_back(make_map(fp_type, OP_MAX, 24, region_va(REGION_SCRAMBLE, 0),
+                                      region_va(REGION_SCRAMBLE, 100), region_va(REGION_SCRAMBLE, 200), '1));
+          preload(region_va(REGION_SCRAMBLE, 100), 24, fp_type);
+          after += 48;
+        end
+        default: ;
+      endcase
+      commands.push_back(make_reduce(fp_type, fp_op, fp_lines, region_va(REGION_RW, rand_range(0, 500))));
+      case (i % 3)
+        0: commands.push_back(make_reduce(TYPE_INT16, OP_MIN, rand_range(40, 90), region_va(REGION_RW, 600)));
+        1: commands.push_back(make_reduce(TYPE_INT32, OP_XOR, rand_range(40, 90), region_va(REGION_RO, 0)));
+        default: begin
+          commands.push_back(make_reduce(TYPE_INT8, OP_MAX, rand_range(40, 90), region_va(REGION_RO, 100)));
+          commands.push_back(make_reduce((fp_type == TYPE_BF16) ? TYPE_FP32 : TYPE_BF16, OP_ADD,
+                                         rand_range(40, 90), region_va(REGION_RW, 700)));
+        end
+      endcase
+      held_reduces($sformatf("round %0d", i), commands, after, (i % 4 == 3) ? 300 : rand_range(4, 60));
+    end
+    check_end();
+  endtask
+
   // SEQUENCER
   int unsigned seed = 1;
 
@@ -1508,6 +1786,8 @@ module saimaa_ncc_tb;
       "core_reset":  test_core_reset();
       "mesh_reset":  test_mesh_reset();
       "reset_sweep": test_reset_sweep();
+      "mesh_reset_edge": test_mesh_reset_edge();
+      "reduce_bound": test_reduce_bound();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of test");
