@@ -1175,7 +1175,8 @@ ci-maxnum: maxnum-bench case-maxnum-released
 # Every run of the bench in the simulator on one source folder, by default the copy that
 # make maxnum-sources patches. The patched model and bench must fail on the released RTL:
 # case-maxnum-released builds them on it in its own folder, and its directed run must stop
-# on a REDUCE MAX that answers a NaN, which shows a NaN in a MAX of the fold or the top.
+# on a REDUCE MAX that answers a NaN, which shows a NaN in a MAX of the fold or the top. The
+# case reads that line from the run's log, since the bench prints only its first failures.
 BENCH_SOURCES ?= $(MAXNUM_SRC)
 BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -1205,4 +1206,5 @@ case-maxnum-released:
 	  patch -s -p1 -d $(MAXNUM_RELEASED) < $$patch || exit 1; \
 	done
 	scripts/expect_failure.sh maxnum-released 'so a NaN reached a fold or top MAX' \
-	  $(MAKE) --no-print-directory bench-runs BENCH_SOURCES=$(MAXNUM_RELEASED) BENCH_RUNS=+test=directed,+seed=4
+	  sh -c '$(MAKE) --no-print-directory bench-runs BENCH_SOURCES=$(MAXNUM_RELEASED) BENCH_RUNS=+test=directed,+seed=4; \
+	  status=$$?; grep -m 3 "so a NaN reached a fold or top MAX" $(MAXNUM_RELEASED)/test_directed_seed_4.log; exit $$status'

@@ -72,7 +72,9 @@
       "+test=directed +seed=4",
       "+test=core_reset +seed=5",
       "+test=mesh_reset +seed=6",
-      "+test=reset_sweep +seed=7"
+      "+test=reset_sweep +seed=7",
+      "+test=mesh_reset_edge +seed=8",
+      "+test=reduce_bound +seed=9"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"
