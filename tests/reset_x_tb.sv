@@ -50,13 +50,18 @@ module reset_x_tb;
 
   // DATA ARRAY
   // Reads are answered in order three cycles after acceptance, with FP32 ones in every word,
-  // which are also small integers of every width.
-  // Every input of the bench changes on a falling edge, where the outputs are settled.
+  // which are also small integers of every width. A beat is held until da_rsp_ready takes it.
+  // Every input of the bench changes on a falling edge, where the outputs are settled, so the
+  // ready seen there is the one that the next rising edge samples.
   logic [2:0] read_pipe = '0;
+  int         owed = 0;
   assign da_req_ready = !llc_gnt;
   always @(negedge core_clk) begin
-    da_rsp_valid <= read_pipe[2];
+    int waiting;
+    waiting      = core_rst_n ? owed + read_pipe[2] : 0;
+    da_rsp_valid <= (waiting > 0);
     da_rsp_rdata <= {16{32'h3f80_0000}};
+    owed         = waiting - ((waiting > 0 && da_rsp_ready) ? 1 : 0);
     read_pipe    <= {read_pipe[1:0], da_req_valid && da_req_ready && !da_req_write};
   end
 
