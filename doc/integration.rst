@@ -32,6 +32,8 @@ What the mesh stop must do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Start again at a flit 0 after a mesh reset, for example by being reset with ``mesh_rst_n``.
+- Drive ``mesh_rst_n`` from a ``mesh_clk`` register, unless the mesh stop is itself reset with it, so
+  that ``cmd_ready`` and ``rsp_valid`` are seen low at the edge after its fall.
 
 What the slice must do
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -41,16 +43,19 @@ What the slice must do
 - Hold ``da_req_ready`` and ``da_rsp_valid`` low while ``core_rst_n`` is low.
 - Send no read data after a core reset for a request accepted before it.
 - Return read data in the order of acceptance, one ``da_rsp_*`` beat per read.
+- Hold a read beat, ``da_rsp_valid`` and ``da_rsp_rdata`` unchanged, until ``da_rsp_ready`` takes it.
 
 The NCC in turn keeps ``da_req_valid``, ``da_rsp_ready`` and ``llc_gnt`` low while its core domain
-is in reset, and keeps ``da_rsp_ready`` high at every other time, so the slice never has to hold a
-read beat. The arbitration rules and the two-cycle grant delay are in the interface specification,
+is in reset. Out of reset it takes read data no faster than it computes the lines, so
+``da_rsp_ready`` falls in some cycles, for example every other cycle while floating-point lines
+arrive back to back. The arbitration rules and the two-cycle grant delay are in the interface specification,
 section Arbitration.
 
 Ports and budgets
 -----------------
 
-Every output leaves a register, and every input is registered at its pin except ``da_req_ready`` and
+Every output leaves a register, and ``cmd_ready`` and ``rsp_valid`` are also gated by the mesh
+reset synchronizer. Every input is registered at its pin except ``da_req_ready`` and
 ``rsp_ready``. Those two select whether a two-entry output buffer holds or advances, so each drives
 one mux level inside the NCC. The budgets below are the specification's limits. The outside delay is
 what the slice or the mesh stop may use, counted from the mean clock arrival at the NCC's port

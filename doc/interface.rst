@@ -41,7 +41,8 @@ Port               Dir  Width  Clock         Meaning
 ``scan_out``       out  18                   scan chain outputs
 =================  ===  =====  ============  ================================================
 
-Every output leaves a register. Every input is registered at its pin, except ``da_req_ready``
+Every output leaves a register, and ``cmd_ready`` and ``rsp_valid`` are also gated by the mesh
+reset (see Mesh reset alone). Every input is registered at its pin, except ``da_req_ready``
 and ``rsp_ready``, which select whether the two-entry output buffer behind their interface holds
 or advances. A transfer on a valid/ready pair takes place at a rising edge of its clock at which
 both are high. A valid, once raised, stays high with its payload unchanged until the transfer,
@@ -373,8 +374,14 @@ Data-array port
 Reads return one ``da_rsp_*`` beat each, in the order in which they were accepted. The slice may
 hold ``da_req_ready`` low in any cycle and must hold it low in every cycle in which ``llc_gnt`` is
 high. Because the arbiter may give the port to the LLC, ``da_req_valid`` may fall without a
-transfer; its payload is unchanged until it is accepted or the valid falls. ``da_rsp_ready`` is
-high whenever the core domain is out of reset, so the slice never needs to hold a read beat.
+transfer; its payload is unchanged until it is accepted or the valid falls.
+
+Read data are taken no faster than the lines can be computed, so ``da_rsp_ready`` falls in some
+cycles while lines wait for compute, for example every other cycle while floating-point lines
+arrive back to back with ``FP_LANES`` = 2. The slice must then hold its beat, ``da_rsp_valid`` and
+``da_rsp_rdata`` unchanged, until it is taken. A held beat never stops the NCC from taking the
+beats that follow once the lines ahead of it are computed, whatever the slice does with its
+request port meanwhile.
 
 Arbitration
 ~~~~~~~~~~~
@@ -409,16 +416,22 @@ Core reset alone
   rest of its flits are accepted and discarded, so the next command starts at a flit 0.
 - ``da_req_valid``, ``da_rsp_ready`` and ``llc_gnt`` are low from at most five ``core_clk`` edges
   after the ``mesh_clk`` edge at which ``cmd_ready`` falls until the third ``core_clk`` edge after
-  ``core_rst_n`` rises, from which ``da_rsp_ready`` is high. ``core_rst_n`` also resets the slice's data-array port, so the slice must hold ``da_req_ready``
-  and ``da_rsp_valid`` low while ``core_rst_n`` is low, and must send no read data afterwards for a
-  request accepted before the reset.
+  ``core_rst_n`` rises, from which ``da_rsp_ready`` is high. ``core_rst_n`` also resets the
+  slice's data-array port, so the slice must hold ``da_req_ready`` and ``da_rsp_valid`` low while
+  ``core_rst_n`` is low, and must send no read data afterwards for a request accepted before the
+  reset.
 - After the release the TLB is invalidated by a sweep of its 64 sets before the first command is
   taken. ``cmd_ready`` rises once both sides of the command queue have left reset.
 
 Mesh reset alone
 ~~~~~~~~~~~~~~~~
 
-- ``cmd_ready`` and ``rsp_valid`` are low from the first ``mesh_clk`` edge of the reset.
+- ``cmd_ready`` and ``rsp_valid`` fall with ``mesh_rst_n``, through the clear of the mesh reset
+  synchronizer and not at the next ``mesh_clk`` edge, so no transfer on either port completes at
+  an edge at which the mesh side is in reset. The path from the pin to both ports is timed at one
+  ``core_clk`` period less the ports' 500 ps output delay. A ``mesh_rst_n`` that falls with a
+  ``mesh_clk`` edge therefore has both low for the mesh stop at the next edge. The same holds with
+  ``test_mode`` at 1.
 - Every command that the core side has taken whole, or taken in part, keeps no response: a whole
   command finishes (its writes take place) and its response is dropped; a command of which only
   flit 0 was taken is discarded. Both sides of both queues are cleared.

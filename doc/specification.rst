@@ -120,8 +120,14 @@ Read path
    stage write.
 
 A command's first read waits until every write of the earlier commands has been accepted at the
-port. Reads are issued at the compute rate of the command's type, so staging never runs ahead of
-compute. With ``FP_LANES`` = 2 an FP command reads one line every two cycles.
+port. Reads are issued at the compute rate of the command's type, and with ``FP_LANES`` = 2 an FP
+command reads one line every two cycles. The array may still return answers closer together, so
+read data are also taken at the compute rate. ``da_rsp_ready`` leaves a register and falls when
+the lines staged and not yet issued, with the beat that may be taken in the current cycle, reach
+two where a two-cycle FP line is at the head of the issue queue or being staged, and three
+otherwise. A binary ``MAP`` at the head issues only once every read has returned, so it never
+closes the port. Staging therefore never runs ahead of compute by more than one line, whatever the
+array's latency.
 
 The operand buffer is a circular staging queue for A. The result buffer holds B and then the results
 until they are written back. A line holds its slot from its read request until its write-back leaves
@@ -260,9 +266,11 @@ Core reset alone:
 
 Mesh reset alone:
 
-1. At its first edge the mesh side drops ``cmd_ready`` and ``rsp_valid`` (1.0 ns). Its queue pointers
-   are held until the core side acknowledges and are cleared only then, because pointers cleared at
-   once would look to the running core side like new flits.
+1. The reset clears the synchronizer at once, whose output gates ``cmd_ready`` and ``rsp_valid``
+   low before the next edge, and at its first edge the mesh side drops their registers (1.0 ns). The
+   gates take the synchronizer ahead of its test bypass, so ``test_mode`` has no path to the ports.
+   The mesh side's queue pointers are held until the core side acknowledges and are cleared only
+   then, because pointers cleared at once would look to the running core side like new flits.
 2. The core side sees the reset through a two-flop synchronizer (at most 3 core edges, 2.8 ns). It
    discards a partial command and records how many responses the hub still owes, and drops that
    many responses as they arrive, so every command already handed to the hub finishes with no
