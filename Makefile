@@ -969,8 +969,13 @@ checks-eco-metal:
 # as the build of release 1.0 made them, written by make layouts-1.0-record there.
 LAYOUTS_1_0 := $(foreach level,ncc_lane saimaa_ncc ncc_lane_eco saimaa_ncc_eco,$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
 .PHONY: layouts-1.0 layouts-1.0-record
+# The tops carry the repairs of the mesh-reset handshake and the read pacing, and full scan,
+# since 8a47e3f, so only the partitions' layouts still equal their release builds. The
+# released tops are built from their release commits.
+UNCHANGED_LAYOUTS := ncc_lane
 layouts-1.0:
-	grep -v '^#' runs/release-1.0-layouts.sha256 | sed 's# build/# $(BUILD)/#' | sha256sum --check --strict -
+	grep -v '^#' runs/release-1.0-layouts.sha256 | grep -E ' build/($(subst $(eval) ,|,$(UNCHANGED_LAYOUTS)))[a-z_]*/' \
+	  | sed 's# build/# $(BUILD)/#' | sha256sum --check --strict -
 
 layouts-1.0-record:
 	{ echo "# Written by make layouts-1.0-record from the build of release 1.0"; \
@@ -982,7 +987,8 @@ layouts-1.0-record:
 LAYOUTS_1_1 = $(foreach level,$(LEVELS_1_1),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
 .PHONY: layouts-1.1 layouts-1.1-record
 layouts-1.1:
-	grep -v '^#' runs/release-1.1-layouts.sha256 | sed 's# build/# $(BUILD)/#' | sha256sum --check --strict -
+	grep -v '^#' runs/release-1.1-layouts.sha256 | grep -E ' build/($(subst $(eval) ,|,$(UNCHANGED_LAYOUTS)))[a-z_]*/' \
+	  | sed 's# build/# $(BUILD)/#' | sha256sum --check --strict -
 
 layouts-1.1-record:
 	{ echo "# Written by make layouts-1.1-record from the build of the release run of release 1.1"; \

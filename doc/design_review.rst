@@ -49,10 +49,16 @@ First review
      - high
      - ``cmd_ready`` and ``rsp_valid`` fall before the other domain enters reset and rise only after
        a round-trip acknowledgement that both sides of the queue have left reset (the mechanism was
-       later changed, see DR-16). The minimum reset lengths cover the round trip.
+       later changed, see DR-16). The minimum reset lengths cover the round trip. A mesh reset also
+       gates both ports through its synchronizer, so no transfer completes at the ``mesh_clk`` edge
+       after ``mesh_rst_n`` falls.
      - ``+test=reset_sweep +seed=7``, with core, mesh and joint resets of the minimum length started
        in each cycle of a command transfer and of a response transfer, two cycles beyond the measured
-       latency of each.
+       latency of each. ``+test=mesh_reset_edge +seed=8``, with mesh and joint resets that fall 0.05
+       to 0.7 ns before an edge at which a flit, a response or both would be handed over, and a mesh
+       stop that keeps its valid or starts again at a flit 0. The scoreboard fails a transfer at any
+       edge at which the mesh side is in reset. The own flat check times the path from
+       ``mesh_rst_n`` to both ports.
    * - DR-4
      - FP32 elements 2^24, 1, 1 and -2^24 over four lines. With partials chosen by cycle slot, no
        stall gives 1.0, a one-cycle delay of line 2 gives 2.0 and two FP lanes give 0.0, so the
@@ -74,12 +80,17 @@ First review
        write. With separate load commands a correct run fails the bound.
      - high
      - ``MAP`` and ``REDUCE`` stream their own operands, reads are issued at the compute rate of the
-       type, and the bound counts from the staging write of the command's own last line.
-     - The ``REDUCE_BOUND`` assertion in the hub, held in every run. The worst latency measured is 25
-       cycles. ``+test=directed +seed=4`` with ``REDUCE`` of 1, 5 and 128 lines of every type with no
-       contention, and a 20-line ``REDUCE`` of every type whose last lines are held back by a demand
-       fill. With two FP lanes the assertion leaves out a last line staged while more than one line
-       waits for issue.
+       type, and the bound counts from the staging write of the command's own last line. Read data
+       are taken at the compute rate too (``da_rsp_ready``), so an array that holds its answers and
+       returns them together queues no lines behind the issue.
+     - The ``REDUCE_BOUND`` assertion in the hub, with no exemption, in every run. The bench times
+       every REDUCE at the ports against 28 ``core_clk`` plus 4 ``mesh_clk`` cycles from the edge
+       that takes its last read beat (32.3 core cycles). The worst measured is 28.2 core cycles at
+       two FP lanes and 26.2 at four. ``+test=reduce_bound +seed=9`` with FP REDUCE commands and
+       integer ones behind them while the array holds its answers for 4 to 1,500 cycles, and
+       ``+test=directed +seed=4`` with ``REDUCE`` of 1, 5 and 128 lines of every type with no
+       contention and a 20-line ``REDUCE`` of every type whose last lines are held back by a demand
+       fill.
    * - DR-6
      - The result buffer has one write port. A staging write of B and the result write of an
        earlier line fall in the same cycle at data-array delays above about 5 cycles, and one is

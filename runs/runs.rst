@@ -54,6 +54,9 @@ lane-maxnum        ncc_lane    ECO 1.1    27,420  +42.4   0          +32.6 / +10
 lane-eco-maxnum    ncc_lane    ECO 1.1    27,542  +14.9   0          +38.4 / +13.8  0     0         3,781
 lane-maxnum-2      ncc_lane    ECO 1.1    27,420  +46.7   0          +32.6 / +10.1  0     0         3,772
 lane-eco-maxnum-2  ncc_lane    ECO 1.1    27,542  +14.9   0          +38.4 / +13.8  0     0         3,781
+top-cts-gate       saimaa_ncc  tree       37,048  -159.7  -309.8     +5.2 (SS)      not read  not run   6,107
+top-route-10       saimaa_ncc  routing    44,158  +27.0   0          +29.6 / +7.1   0     0         6,739
+top-eco-2          saimaa_ncc  ECO        44,177  +15.9   0          +31.0 / +10.1  0     0         not read
 =================  ==========  =========  ======  ======  =========  =============  ====  ========  ==========
 
 Records:
@@ -94,3 +97,7 @@ Records:
   and the metal-only drill of release 1.1's change on both spare partitions, with its rounds after
   the trials (16 at 0.925 ns, 33 at 0.888 ns, where hand-written mends closed it), against
   release 1.1's functional ECO.
+- ``reset_pacing.rst``: the repairs of the mesh-reset handshake and of the read pacing, with the
+  top's scan setting, the bench runs before and after, top-cts-gate (stopped at the tree on a
+  path from ``test_mode`` to ``rsp_valid``), top-route-10 and top-eco-2, the new top and its ECO
+  round, from which every top level is now made, and their sign-off.
