@@ -54,7 +54,7 @@ lane-maxnum        ncc_lane    ECO 1.1    27,420  +42.4   0          +32.6 / +10
 lane-eco-maxnum    ncc_lane    ECO 1.1    27,542  +14.9   0          +38.4 / +13.8  0     0         3,781
 lane-maxnum-2      ncc_lane    ECO 1.1    27,420  +46.7   0          +32.6 / +10.1  0     0         3,772
 lane-eco-maxnum-2  ncc_lane    ECO 1.1    27,542  +14.9   0          +38.4 / +13.8  0     0         3,781
-top-cts-gate       saimaa_ncc  tree       37,048  -159.7  -309.8     +5.2 (SS)      not read  not run   6,107
+top-cts-gate       saimaa_ncc  tree       37,048  -159.7  -309.8     +5.2 (SS)      n/a   not run   6,107
 top-route-10       saimaa_ncc  routing    44,158  +27.0   0          +29.6 / +7.1   0     0         6,739
 top-eco-2          saimaa_ncc  ECO        44,177  +15.9   0          +31.0 / +10.1  0     0         not read
 =================  ==========  =========  ======  ======  =========  =============  ====  ========  ==========
