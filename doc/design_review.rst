@@ -278,11 +278,11 @@ record named.
        the shift time.
      - medium
      - Each partition chain continues at the top through 440 hub flops to its own scan output,
-       and the hub chain keeps 1,355. The core chains are at most 0.4% over their mean, and a
-       pattern takes 1,355 shift cycles instead of 8,395. No chain crosses clock domains.
+       and the hub chain keeps 1,357. The core chains are at most 0.6% over their mean, and a
+       pattern takes 1,357 shift cycles instead of 8,395. No chain crosses clock domains.
      - ``make check-scan-saimaa_ncc`` traces and shifts all 18 chains at their new lengths.
    * - PR-4
-     - The specification planned 16,000 cells for the top's own logic, and synthesis gives 27,022.
+     - The specification planned 16,000 cells for the top's own logic, and synthesis gives 27,070.
      - low
      - The specification's cell counts give the synthesized and routed figures of both levels and
        the chip, and the top's cells by unit. Seven whole lines are held in registers, 41% of the

@@ -45,48 +45,49 @@ Cell counts
 
 The plan gave 24,000 cells to each partition and 16,000 to the top's own logic, about 112,000 in
 all. The partition came in within 1% of its plan and the top at 1.7 times it. Counts are standard
-cells without taps and fill, with macros and partitions left out. The synthesized counts are from
-the synthesis of the release build (commit b1d7a8a). The routed counts are from the runs
-lane-route-13 and top-route-9 (commit 27e0387), which sign-off judged.
+cells without taps and fill, with macros and partitions left out. The partition's counts are from
+the synthesis of the release build (commit b1d7a8a) and the run lane-route-13 (commit 27e0387),
+whose layout every later build repeats. The top's are from its synthesis and the run top-route-10
+on the RTL with the repaired mesh-reset ports and read pacing (commit 8a47e3f).
 
 =========================  =======  ===========  =======  =======================
 Level                      Plan     Synthesized  Routed   Registers (synthesized)
 =========================  =======  ===========  =======  =======================
 partition, each copy       24,000   23,781       27,377   3,636
-top, its own cells         16,000   27,022       44,915   8,719
-chip, top and four copies  112,000  122,146      154,423  23,263
+top, its own cells         16,000   27,070       44,158   8,720
+chip, top and four copies  112,000  122,194      153,666  23,264
 =========================  =======  ===========  =======  =======================
 
-From synthesis to the routed layout the partition grows by 15% and the top by 66%. The growth is the
-clock tree, the buffers of repair and the hold cells (888 in the partition and 3,354 at the top).
-At the top most of it is the buffers of setup and slew repair (about 11,500), many of them on the
-partitions' buses, which run up to 330 um from the hub.
+From synthesis to the routed layout the partition grows by 15% and the top by 63%. The growth is the
+clock tree, the buffers of repair and the hold cells (888 in the partition and 3,412 at the top).
+At the top most of it is the buffers of setup and slew repair, many of them on the partitions'
+buses, which run up to 330 um from the hub.
 
 The top's synthesized cells are given below by unit. The table is written by ``make cells-by-unit``
-from the synthesized netlist of the release build (commit b1d7a8a). Registers are counted by the
-instance name of the flop, and macros by theirs (the command queue's RAM is ``u_cmd_ram``). Other
+from the synthesized netlist of commit 8a47e3f. Registers are counted by the instance name of the
+flop, and macros by theirs (the command queue's RAM is ``u_cmd_ram``). Other
 cells mostly carry no unit in their names, so each is counted with the registers and macro inputs
 that its fan-out reaches, split evenly where it reaches several units. The fractions are summed per
 unit and rounded only at the end, so the total is exact. A cell that drives only partition pins or
-output ports is counted with the registers behind it (793 cells). Two buffers carry the output of a
+output ports is counted with the registers behind it (794 cells). Two buffers carry the output of a
 tie-low cell to ``scan_out[16]`` and ``scan_out[17]``. They have no register on either side and are
 given a row of their own. Any other cell that reaches no unit makes the count fail.
 
 ===============================  ==========================================================  =========  ===========  ======
 Unit                             Instance prefix                                             Registers  Other cells  Total
 ===============================  ==========================================================  =========  ===========  ======
-top reduction                    ``u_hub.u_top_reduce``                                      1,192      6,303        7,495
-data-array port registers        ``u_hub.u_da_port``                                         1,752      5,453        7,205
-sequencer                        ``u_hub.u_decode``, ``u_issue``, ``u_gen``, ``g_stream``    1,234      2,275        3,509
-write side and write-data queue  ``u_hub.u_write``                                           1,789      814          2,603
-response queue                   ``u_front_end.u_rsp_write``, ``u_rsp_read``                 701        1,029        1,730
-response slots                   ``u_hub.u_slots``                                           538        967          1,505
-partition port registers         ``u_hub.g_lane``                                            1,049      444          1,493
-TLB                              ``u_hub.u_tlb``                                             44         668          712
-command queue                    ``u_front_end.u_cmd_write``, ``u_cmd_read``, ``u_cmd_ram``  391        274          665
-arbiter and reset control        ``u_hub.u_arbiter``, ``u_front_end.u_reset_ctrl``           29         74           103
+top reduction                    ``u_hub.u_top_reduce``                                      1,192      6,327        7,519
+data-array port registers        ``u_hub.u_da_port``                                         1,753      5,527        7,280
+sequencer                        ``u_hub.u_decode``, ``u_issue``, ``u_gen``, ``g_stream``    1,234      2,274        3,508
+write side and write-data queue  ``u_hub.u_write``                                           1,789      811          2,600
+response queue                   ``u_front_end.u_rsp_write``, ``u_rsp_read``                 701        1,053        1,754
+response slots                   ``u_hub.u_slots``                                           538        936          1,474
+partition port registers         ``u_hub.g_lane``                                            1,049      420          1,469
+TLB                              ``u_hub.u_tlb``                                             44         650          694
+command queue                    ``u_front_end.u_cmd_write``, ``u_cmd_read``, ``u_cmd_ram``  391        275          666
+arbiter and reset control        ``u_hub.u_arbiter``, ``u_front_end.u_reset_ctrl``           29         75           104
 tie-offs at output ports         none                                                        0          2            2
-total                                                                                        8,719      18,303       27,022
+total                                                                                        8,720      18,350       27,070
 ===============================  ==========================================================  =========  ===========  ======
 
 The top is large because it holds whole lines. Seven 512-bit lines are kept in registers: the three
