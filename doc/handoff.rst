@@ -342,6 +342,12 @@ Clocks during reset            both running, because the handshakes count edges 
                                both clocks
 After ``core_rst_n`` rises     the first command is taken only after the TLB sweep of
                                its 64 sets, one set a ``core_clk`` cycle
+``mesh_rst_n`` falling         from a ``mesh_clk`` register, or with the mesh stop reset
+                               by it, so that ``cmd_ready`` and ``rsp_valid``, which the
+                               reset gates at once, are seen low at the next edge
+After a mesh reset             the mesh stop starts again at a flit 0
+Read data                      a beat held until ``da_rsp_ready`` takes it, since read
+                               data are taken at the compute rate
 =============================  =========================================================
 
 With ``test_mode`` at 1 both resets bypass their synchronizers; the handshake between the domains
