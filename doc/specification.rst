@@ -859,11 +859,18 @@ Run                              Purpose
                                  with ``test_mode`` at 1
 ``+test=reset_sweep``            core, mesh and joint resets at the minimum length, started in
                                  each cycle of a command transfer and of a response transfer
+``+test=mesh_reset_edge``        mesh and joint resets that fall just before the ``mesh_clk``
+                                 edge at which a flit or a response would be handed over
+``+test=reduce_bound``           FP ``REDUCE`` commands with others behind them while the array
+                                 holds its answers and then returns them one a cycle. Prints
+                                 ``FIGURE reduce_response_core_cycles``
 ===============================  ===============================================================
 
 The goals of the specification hold the integer rate, and the FP rate times its cycles per line, at
-990 lines or more per 1,000 core cycles. The top's assertions (the reduce bound and no data-array
-response without a read outstanding) and the partition's assertions on the hub rules run in every
+990 lines or more per 1,000 core cycles. Every run times each ``REDUCE`` at the ports against 28
+``core_clk`` plus 4 ``mesh_clk`` cycles from the edge that takes its last read beat. The top's
+assertions (the reduce bound, with no exemption, and no data-array response without a read
+outstanding) and the partition's assertions on the hub rules run in every
 run. The bench runs at the released ``FP_LANES`` = 2. The value 4 is checked by every run of the
 bench against a copy of the package with the constant changed (``make test-fp-lanes-4``).
 
@@ -875,3 +882,8 @@ and declare before use"). The bench's eight runs pass on it, its coverage is abo
 and branches, and the mutant check catches 29 of 30 mutants over all modules and 19 of 20 in
 control logic. From this commit on, coverage and mutants run in every landing, and an RTL change
 needs a reason from a report, a review or a failing test, which its commit message gives.
+
+The top's RTL changed since, at commits c9f7d9a and 8a47e3f, for two faults at the ports: the mesh
+reset now gates ``cmd_ready`` and ``rsp_valid`` through its synchronizer, and read data are taken
+at the compute rate. Each has its own bench run that fails without it (``+test=mesh_reset_edge``
+and ``+test=reduce_bound``), so the bench has ten runs. The partitions' RTL is unchanged.
