@@ -9,14 +9,20 @@ engineer who places the macro in the slice. They add the figures of the built la
 integration notes and do not repeat them. The slice's duties at the ports are in the integration
 notes, section What the slice must do.
 
-The delivered views are those of release 1.0, commit b1d7a8a. ``make release`` built both revisions
-from a clean checkout of that commit and judged each level with ``signoff run --release``
-(Sign-off runs, below). Its layouts and views are byte for byte those built at commit 27e0387, so
-the figures below, which were read from the 27e0387 build unless a row names another source, hold
-for the release. The partition's layout is also byte-identical to the one built at 46be4c7. The
+The partition's views are those of release 1.0, commit b1d7a8a. ``make release`` built both
+revisions from a clean checkout of that commit and judged each level with ``signoff run --release``
+(Sign-off runs, below). Its partition layouts and views are byte for byte those built at commit
+27e0387 and those of the current build, so the partition figures below, which were read from the
+27e0387 build unless a row names another source, hold for both. The top was laid out again after
+release 1.1, on the RTL with the repaired mesh-reset ports and read pacing (run top-route-10,
+commit 8a47e3f), and every top level was made again from that layout by its own scripted stage
+(runs, Mesh reset at the ports and read pacing). The top's figures below are read from the current
+build, which holds that layout, and from the sign-off runs of its levels, unless a row names
+another source. The partition's layout is also byte-identical to the one built at 46be4c7. The
 top's changed after 46be4c7, because its M6 straps were doubled over the partitions and its M7
 straps moved (Power, below). The ECO levels are built by ``make eco`` on the base of the same
-checkout, whose commit each ECO folder names in ``base.commit`` (b1d7a8a in the release build).
+checkout, whose commit each ECO folder names in ``base.commit`` (b1d7a8a in the release build and
+edb43ab in the current one).
 
 Views
 -----
@@ -99,18 +105,18 @@ Each Liberty view carries the insertion delay from the clock pin to the register
 are clocked together with the slice's data-array registers. The port budgets below count from the
 mean arrival at those registers. ``mesh_clk`` is matched in the same way by the mesh stop.
 
-Insertion delay from the Liberty views of the 27e0387 build and of the ECO levels built on it
-(``build/handoff/``, equal to those under ``views/``), rising edge at 20 ps input transition, the
-fourth point of each table:
+Insertion delay from the Liberty views (``build/handoff/``, equal to those under ``views/``), the
+tops' from the current build and the partitions' from the 27e0387 build and the ECO level built on
+it, rising edge at 20 ps input transition, the fourth point of each table:
 
 ===========================  ================  ================  ================
 Pin                          SS (min, max)     TT (min, max)     FF (min, max)
 ===========================  ================  ================  ================
-base top ``core_clk``        246.7, 299.1 ps   191.5, 231.9 ps   159.4, 196.8 ps
-base top ``mesh_clk``        66.6, 75.2 ps     51.7, 58.8 ps     43.4, 49.8 ps
+base top ``core_clk``        244.6, 296.2 ps   191.2, 229.8 ps   160.2, 194.5 ps
+base top ``mesh_clk``        66.0, 82.6 ps     51.1, 63.9 ps     43.1, 53.6 ps
 base partition ``core_clk``  117.7, 158.0 ps   91.3, 120.4 ps    76.3, 100.2 ps
-ECO top ``core_clk``         246.7, 299.1 ps   191.5, 232.0 ps   159.4, 196.9 ps
-ECO top ``mesh_clk``         66.6, 75.2 ps     51.7, 58.8 ps     43.4, 49.8 ps
+ECO top ``core_clk``         244.6, 296.2 ps   191.2, 230.0 ps   160.2, 194.6 ps
+ECO top ``mesh_clk``         66.0, 82.6 ps     51.1, 63.9 ps     43.1, 53.6 ps
 ECO partition ``core_clk``   117.7, 158.0 ps   91.3, 120.6 ps    76.3, 100.3 ps
 ===========================  ================  ================  ================
 
@@ -172,29 +178,29 @@ and 26.7 ps in the ECO revision on ``core_clk``, 30 ps on ``mesh_clk`` and 150 p
 ECO revision
 ------------
 
-Each ECO level is the routed base of 27e0387 with one ECO round at 0.888 ns. The round may only size
-cells, swap Vt and add buffers, legalizes the new and resized cells alone and routes the touched
-nets again. The figures are the round's own (``eco.figures`` of each ECO build), setup at SS and
-hold at SS and FF in the functional mode, before the round on the base's SPEF and after it on its
-own extraction:
+Each ECO level is the routed base with one ECO round at 0.888 ns, the partition on the base of
+27e0387 and the top on that of the current build. The round may only size cells, swap Vt and add
+buffers, legalizes the new and resized cells alone and routes the touched nets again. The figures
+are the round's own (``eco.figures`` of each ECO build), setup at SS and hold at SS and FF in the
+functional mode, before the round on the base's SPEF and after it on its own extraction:
 
 ==========================  ======================  ======================
 Figure                      ``ncc_lane_eco``        ``saimaa_ncc_eco``
 ==========================  ======================  ======================
-Setup at 0.888 ns, before   +11.0 ps                +16.8 ps
-Setup at 0.888 ns, after    +14.9 ps (TNS 0)        +16.8 ps (TNS 0)
-Hold SS / FF, before        +32.6 / +10.1 ps        +31.0 / +7.3 ps
-Hold SS / FF, after         +38.4 / +13.8 ps        +34.2 / +11.4 ps
-Cells                       27,499 (base 27,377)    44,949 (base 44,915)
-Added / resized / removed   122 / 34 / 0            34 / 48 / 0
-Moved base cells            0 (0.00%)               0 (0.00%)
-SLVT share                  9.8% (base 9.9%)        5.2% (base 5.3%)
-Nets routed again           344                     164
+Setup at 0.888 ns, before   +11.0 ps                -8.7 ps (TNS -8.7 ps)
+Setup at 0.888 ns, after    +14.9 ps (TNS 0)        +15.9 ps (TNS 0)
+Hold SS / FF, before        +32.6 / +10.1 ps        +29.6 / +7.1 ps
+Hold SS / FF, after         +38.4 / +13.8 ps        +31.0 / +10.1 ps
+Cells                       27,499 (base 27,377)    44,177 (base 44,158)
+Added / resized / removed   122 / 34 / 0            19 / 22 / 0
+Moved base cells            0 (0.00%)               2 (0.00%)
+SLVT share                  9.8% (base 9.9%)        5.1% (base 5.1%)
+Nets routed again           344                     110
 ==========================  ======================  ======================
 
 The new cells are hold buffers (``hold*``): the partition has 1,010 of them against 888 in the
-base, and the top 3,388 against 3,354 (``final.def`` of each level). The final step of the ECO top
-reads hold at FF as +11.7 ps (``final.figures``). Both levels stay well inside the limits of 3%
+base, and the top 3,431 against 3,412 (``final.def`` of each level). The final step of the ECO top
+reads hold at FF as +10.1 ps (``final.figures``). Both levels stay well inside the limits of 3%
 moved cells and 25% SLVT. Sign-off's ``frozen`` check counted the same cells at both levels, none
 moved, with 381 nets routed again in the partition and 157 at the top.
 
@@ -230,14 +236,15 @@ Standard cells              27,420 (base 27,377)         27,542 (base 27,499)
 SLVT share                  9.8%                         9.8%
 Setup at SS, flow           +46.7 ps (base +46.7 ps)     +14.9 ps (base +14.9 ps)
 Hold at FF, flow            +10.1 ps (base +10.1 ps)     +13.8 ps (base +13.8 ps)
-Flat timing, setup SS       +46.8 ps (1.0: +46.8 ps)     +15.0 ps (1.0: +15.0 ps)
-Flat timing, hold SS / FF   +31.0 / +7.5 ps (1.0 same)   +34.2 / +11.4 ps (1.0 same)
+Flat timing, setup SS       +28.6 ps (base +28.6 ps)     +15.0 ps (base +15.0 ps)
+Flat timing, hold SS / FF   +29.8 / +7.0 ps (base same)  +31.0 / +10.1 ps (base same)
 ==========================  ===========================  ===========================
 
 The flow figures are the ECO round's (``eco.figures``), and flat timing is ``make checks-maxnum``
-and ``make checks-eco-maxnum`` on the 1.1 layouts of both levels. Both revisions keep their
-margin, because the round sized cells on the changed paths, by threshold swaps alone, to 6 ps over
-the base's worst slack, so that the worst path of each level is its base's. Timing and power at
+and ``make checks-eco-maxnum`` on the 1.1 layouts of both levels in the current build, against
+``make checks`` and ``make checks-eco`` on their bases. Both revisions keep their margin, because
+the round sized cells on the changed paths, by threshold swaps alone, to 6 ps over the base's worst
+slack, so that the worst path of each level is its base's. Timing and power at
 sign-off are in Sign-off runs, below.
 
 The layouts of releases 1.0 and 1.1 carry no spare cells. Release 1.1 was made on the routed
@@ -396,7 +403,7 @@ Test
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 5.0 ns (200 MHz,
 ``set period 5000`` in the shift SDCs). There are 18 chains on ``scan_in[17:0]`` and
-``scan_out[17:0]``. The lengths below come from the scan descriptions of the 27e0387 build, which
+``scan_out[17:0]``. The lengths below come from the scan descriptions of the current build, which
 trace every chain in the routed netlist and agree with the stitching lines of the clock tree step
 (``cts.log``).
 
@@ -405,11 +412,11 @@ Chains     Clock      Length       Contents
 =========  =========  ===========  ========================================================
 0 to 15    core_clk   1,349 each   chain k mod 4 of ``u_lane(k/4)`` (909 flops), then 440
                                    hub flops
-16         core_clk   1,355        hub flops
-17         mesh_clk   317          the mesh side of the front end
+16         core_clk   1,357        hub flops
+17         mesh_clk   319          the mesh side of the front end
 =========  =========  ===========  ========================================================
 
-A load therefore takes 1,355 shift cycles (6.8 us at 5.0 ns). The spare flops of release 1.2 (35 in
+A load therefore takes 1,357 shift cycles (6.8 us at 5.0 ns). The spare flops of release 1.2 (35 in
 each partition, ``spare_g00_flop`` to ``spare_g34_flop``, and 73 at the top, ``spare_g00_flop`` to
 ``spare_g72_flop``) are on no chain. Their data, scan data and scan enable are tied low and their
 output is open, so they hold 0 in both modes and are not tested. The ASAP7 scan flop has only an
@@ -517,8 +524,9 @@ Known limits and open items
   The 1.125 GHz metal-only partition meets 0.888 ns by 1.0 ps in the flow's own timing, which its
   views carry (review finding SR-2).
 - The SRAM views are typical only, so timing, power and IR drop through them are estimates.
-- The top's ``core_clk`` tree is long (insertion about 247 to 299 ps at SS), and the top holds
-  3,354 hold cells (``final.def`` at 27e0387), most of them on port and partition paths (runs,
-  Closure on the 54% outline). A shorter trunk would change the Liberty views' clock arcs.
+- The top's ``core_clk`` tree is long (insertion about 245 to 296 ps at SS), and the top holds
+  3,412 hold cells (``final.def`` of the current build), about half of them (1,662) on port and
+  partition paths (``make hold-report-saimaa_ncc``, classes as in runs, Closure on the 54%
+  outline). A shorter trunk would change the Liberty views' clock arcs.
 - The IR drop was computed with ideal supplies on every top strap. It must be repeated with the
   chip's bump map once the pitch of the chip grid is agreed.
