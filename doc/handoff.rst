@@ -122,18 +122,19 @@ ECO partition ``core_clk``   117.7, 158.0 ps   91.3, 120.6 ps    76.3, 100.3 ps
 
 The ECO levels' insertion delays differ from the base's by 0.2 ps at most.
 
-Arrival and skew from the sign-off run of each level (``report.json``, check ``clocks``):
+Arrival and skew from the sign-off run of each level (``report.json``, check ``clocks``), the
+tops' from their whole runs on the current build:
 
 ==================  ======================  =====================  =======  =========  =======
 Level               ``core_clk`` arrival    ``mesh_clk`` arrival   Skew     Port skew  Slew
 ==================  ======================  =====================  =======  =========  =======
 ``ncc_lane``        139.9, 106.1, 88.2 ps                          18.2 ps  10.7 ps    28.3 ps
                                                                             (SS)
-``saimaa_ncc``      271.2, 208.3, 175.1 ps  87.3, 64.5, 52.7 ps    32.5 ps  11.8 ps    24.8 ps
+``saimaa_ncc``      270.0, 207.9, 175.1 ps  88.5, 65.2, 53.2 ps    31.5 ps  12.1 ps    23.4 ps
                                                                             (SS)
 ``ncc_lane_eco``    139.9, 106.1, 88.3 ps                          18.4 ps  11.0 ps    28.3 ps
                                                                             (SS)
-``saimaa_ncc_eco``  271.2, 208.3, 175.1 ps  87.3, 64.5, 52.8 ps    32.5 ps  11.8 ps    24.8 ps
+``saimaa_ncc_eco``  270.0, 207.9, 175.1 ps  88.5, 65.2, 53.2 ps    31.5 ps  12.1 ps    23.4 ps
                                                                             (SS)
 ==================  ======================  =====================  =======  =========  =======
 
@@ -142,10 +143,10 @@ is the worst corner's spread of the port registers about their mean (limit 5% of
 ps in the base and 44.4 ps in the ECO revision), and slew is the worst clock slew at TT (limit
 60 ps). The partition's figures equal those of its run at 46be4c7, as its layout does.
 
-The slice's data-array registers are to be clocked 271.2 ps after the NCC's ``core_clk`` pin at SS
-(208.3 ps at TT, 175.1 ps at FF), the mean arrival at the NCC's 1,155 ``core_clk`` port registers.
-This is 5.6 ps earlier than in the 46be4c7 build, and the ECO top is the same. The mesh stop's
-registers are to be clocked 87.3 ps after the ``mesh_clk`` pin at SS.
+The slice's data-array registers are to be clocked 270.0 ps after the NCC's ``core_clk`` pin at SS
+(207.9 ps at TT, 175.1 ps at FF), the mean arrival at the NCC's 1,154 ``core_clk`` port registers.
+This is 1.2 ps earlier than in the 27e0387 build, and the ECO top is the same. The mesh stop's
+registers are to be clocked 88.5 ps after the ``mesh_clk`` pin at SS.
 
 A slice tree that clocks its registers at the NCC's pin instead loses about that difference, as
 hold on the paths into the NCC and as setup on the paths out of it.
@@ -202,7 +203,8 @@ The new cells are hold buffers (``hold*``): the partition has 1,010 of them agai
 base, and the top 3,431 against 3,412 (``final.def`` of each level). The final step of the ECO top
 reads hold at FF as +10.1 ps (``final.figures``). Both levels stay well inside the limits of 3%
 moved cells and 25% SLVT. Sign-off's ``frozen`` check counted the same cells at both levels, none
-moved, with 381 nets routed again in the partition and 157 at the top.
+moved in the partition and two at the top, with 381 nets routed again in the partition and 97 at
+the top.
 
 Release 1.1
 -----------
@@ -384,7 +386,7 @@ Static drop, partition         0.72% (VSS), 0.66% (VDD), limit 1%, sign-off ``ir
 Static drop, top               1.53% (VSS, at ``u_lane1``) and 1.40% (VDD), limit 2%, sign-off
                                ``ir``, fed over the 29 M7 pin shapes of each net, and 1.57%
                                at the ECO top
-Power on the workload          208.36 mW at TT for the whole NCC, each partition counted at
+Power on the workload          208.37 mW at TT for the whole NCC, each partition counted at
                                the 42.09 mW of its own run (35.87 mW of that in its buffer
                                macros), sign-off ``power`` on the run ``test=workload``, and
                                214.25 mW at 0.888 ns in the ECO revision (43.33 mW a partition)
@@ -438,26 +440,27 @@ GDS and are checked by their LEF pins only.
 Sign-off runs
 -------------
 
-==================  =======================  ============  ======================================
-Level               Run                      Verdict       Figures
-==================  =======================  ============  ======================================
-``ncc_lane``        release run at b1d7a8a   SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
-                                                           0.72%, power 42.09 mW
-``saimaa_ncc``      release run at b1d7a8a   SIGNOFF PASS  setup +56.4 ps, hold +7.1 ps, IR drop
-                                                           1.53%, power 208.36 mW
-``ncc_lane_eco``    release run at b1d7a8a   SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
-                                                           0.75%, power 43.33 mW
-``saimaa_ncc_eco``  release run at b1d7a8a   SIGNOFF PASS  setup +20.7 ps, hold +11.1 ps, IR drop
-                                                           1.57%, power 214.25 mW
-==================  =======================  ============  ======================================
+==================  ==========================  ============  ======================================
+Level               Run                         Verdict       Figures
+==================  ==========================  ============  ======================================
+``ncc_lane``        release run at b1d7a8a      SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
+                                                              0.72%, power 42.09 mW
+``saimaa_ncc``      whole run on current build  SIGNOFF PASS  setup +37.4 ps, hold +6.6 ps, IR drop
+                                                              1.53%, power 208.37 mW
+``ncc_lane_eco``    release run at b1d7a8a      SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
+                                                              0.75%, power 43.33 mW
+``saimaa_ncc_eco``  whole run on current build  SIGNOFF PASS  setup +23.3 ps, hold +10.0 ps, IR drop
+                                                              1.57%, power 214.25 mW
+==================  ==========================  ============  ======================================
 
-Each level was judged by ``signoff run --release`` within ``make release`` on a clean checkout of
-b1d7a8a, one after another (runs, Whole sign-off, section Release 1.0). The verdict is the
+The partitions were judged by ``signoff run --release`` within ``make release`` on a clean checkout
+of b1d7a8a, one after another (runs, Whole sign-off, section Release 1.0), and their figures equal
+those of the whole runs at 27e0387, whose layouts were the same byte for byte. The tops were judged
+by whole sign-off runs on the current build, without the release bars. The verdict is the
 ``SIGNOFF`` line of the run's log, and the figures come from its ``report.json``: setup at SS and
 hold at the worst corner (FF), both in the functional mode, at 0.925 ns in the base and 0.888 ns in
-the ECO revision. They equal those of the whole runs at 27e0387, whose layouts were the same byte
-for byte. The top's run at 46be4c7 had failed ``ir`` alone (2.09% against 2%), which led to the
-new grid.
+the ECO revision. The top's run at 46be4c7 had failed ``ir`` alone (2.09% against 2%), which led to
+the new grid.
 
 The 1.1 levels were judged by whole recorded runs, the partitions on the sources of caf5070 after
 the sized ECO round and the tops on those of eec3c65, whose ``frozen`` check starts at the released
@@ -478,10 +481,10 @@ Level                      Run                      Verdict       Figures
                                                                   1.57%, power 214.27 mW
 =========================  =======================  ============  ======================================
 
-Timing, IR drop and power of the 1.1 levels equal those of the levels they replace; the tops'
-workload power rose by 0.02 mW with the changed partitions. Each top's ``frozen`` check found its
-released layout unchanged: no cell added, removed, resized or moved, no net rerouted, and every
-layer's wires and vias the same.
+In those runs, timing, IR drop and power of the 1.1 levels equal those of the release 1.0 levels
+that they replace, and the tops' workload power rose by 0.02 mW with the changed partitions. Each
+top's ``frozen`` check found its released layout unchanged: no cell added, removed, resized or
+moved, no net rerouted, and every layer's wires and vias the same.
 
 Not checked: the DRC deck ran on a sample of windows in each run (191 of 952 at the top, 36 of 104
 in the partition), as the command draws them, and markers in the rules that stock blocks also break
@@ -491,7 +494,8 @@ the 1.1 partitions the draws covered every window that holds an ECO cell (runs, 
 section DRC of the ECO cells), and 21 runs at ``saimaa_ncc_maxnum`` covered at least 509 of the
 top's 952 windows, about a third of which lie in the notch (section Draws at the 1.1 top).
 
-The 1.2 levels were judged by whole recorded runs (runs, Whole sign-off, section Release 1.2):
+The 1.2 levels were judged by whole recorded runs (runs, Whole sign-off, section Release 1.2).
+The figures of ``saimaa_ncc_eco_spare`` come from its whole run on the current build:
 
 ===============================  ============  ======================================
 Level                            Verdict       Figures
@@ -502,8 +506,8 @@ Level                            Verdict       Figures
                                                1.53%, power 209.37 mW
 ``ncc_lane_eco_spare``           SIGNOFF PASS  setup +22.2 ps, hold +13.7 ps, IR drop
                                                0.75%, power 43.52 mW
-``saimaa_ncc_eco_spare``         SIGNOFF PASS  setup +19.9 ps, hold +11.1 ps, IR drop
-                                               1.58%, power 215.29 mW
+``saimaa_ncc_eco_spare``         SIGNOFF PASS  setup +22.7 ps, hold +10.0 ps, IR drop
+                                               1.58%, power 215.30 mW
 ``ncc_lane_spare_maxnum``        SIGNOFF PASS  setup +26.9 ps, hold +9.6 ps, IR drop
                                                0.72%, power 42.29 mW
 ``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  setup +55.8 ps, hold +7.1 ps, IR drop
