@@ -462,27 +462,27 @@ hold at the worst corner (FF), both in the functional mode, at 0.925 ns in the b
 the ECO revision. The top's run at 46be4c7 had failed ``ir`` alone (2.09% against 2%), which led to
 the new grid.
 
-The 1.1 levels were judged by whole recorded runs, the partitions on the sources of caf5070 after
-the sized ECO round and the tops on those of eec3c65, whose ``frozen`` check starts at the released
-top, and again with the release bars in ``make release`` at 65ec47c, with the same verdicts and
-figures (runs, Whole sign-off, sections Sized round, Frozen start of the tops and Release run of 1.1
-at 65ec47c):
+The 1.1 levels were judged with the release bars in ``make release`` at 65ec47c (runs, Whole
+sign-off, sections Sized round, Frozen start of the tops and Release run of 1.1 at 65ec47c). The
+rows marked this build come from whole recorded runs on the current build, whose tops are the new
+layout:
 
 =========================  =======================  ============  ======================================
 Level                      Run                      Verdict       Figures
 =========================  =======================  ============  ======================================
-``ncc_lane_maxnum``        release run at 65ec47c   SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
+``ncc_lane_maxnum``        this build               SIGNOFF PASS  setup +53.1 ps, hold +9.7 ps, IR drop
                                                                   0.72%, power 42.09 mW
-``saimaa_ncc_maxnum``      release run at 65ec47c   SIGNOFF PASS  setup +56.4 ps, hold +7.1 ps, IR drop
-                                                                  1.53%, power 208.38 mW
-``ncc_lane_eco_maxnum``    release run at 65ec47c   SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
+``saimaa_ncc_maxnum``      this build               SIGNOFF PASS  setup +37.4 ps, hold +6.6 ps, IR drop
+                                                                  1.53%, power 208.39 mW
+``ncc_lane_eco_maxnum``    this build               SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
                                                                   0.75%, power 43.33 mW
 ``saimaa_ncc_eco_maxnum``  release run at 65ec47c   SIGNOFF PASS  setup +20.7 ps, hold +11.1 ps, IR drop
                                                                   1.57%, power 214.27 mW
 =========================  =======================  ============  ======================================
 
-In those runs, timing, IR drop and power of the 1.1 levels equal those of the release 1.0 levels
-that they replace, and the tops' workload power rose by 0.02 mW with the changed partitions. Each
+In the release runs at 65ec47c, timing, IR drop and power of the 1.1 levels equal those of the
+release 1.0 levels that they replace, and the tops' workload power rose by 0.02 mW with the changed
+partitions. Each
 top's ``frozen`` check found its released layout unchanged: no cell added, removed, resized or
 moved, no net rerouted, and every layer's wires and vias the same.
 
@@ -494,8 +494,10 @@ the 1.1 partitions the draws covered every window that holds an ECO cell (runs, 
 section DRC of the ECO cells), and 21 runs at ``saimaa_ncc_maxnum`` covered at least 509 of the
 top's 952 windows, about a third of which lie in the notch (section Draws at the 1.1 top).
 
-The 1.2 levels were judged by whole recorded runs (runs, Whole sign-off, section Release 1.2).
-The figures of ``saimaa_ncc_eco_spare`` come from its whole run on the current build:
+The 1.2 levels were judged by whole recorded runs on the current build, except
+``saimaa_ncc_spare`` and ``saimaa_ncc_eco_spare_maxnum``, whose rows are still those of their runs
+on the earlier top (runs, Whole sign-off, section Release 1.2), since their runs on the new top have
+not been made:
 
 ===============================  ============  ======================================
 Level                            Verdict       Figures

@@ -107,3 +107,47 @@ plain (``make check-floorplan-saimaa_ncc``), the hub's core chain 1,357 flops an
 The own check of unknown outputs after reset first failed with 4 of 6 responses: its array
 presented each answer for one cycle, and the beats that the NCC did not take were lost. Its array
 now holds a beat until it is taken.
+
+Sign-off
+--------
+
+Every level was judged by a whole ``signoff run`` with ``--record`` on the sources of 00c6fff, each
+partition's run before its top's. The partitions' figures equal those of their earlier runs, as
+their layouts do. The first whole runs of ``saimaa_ncc`` and ``saimaa_ncc_eco`` started before
+their partitions' runs had ended and failed ``levels`` alone::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ncc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+Both were run again after their partitions. The first run of ``ncc_lane_spare_maxnum`` read a
+copy of the release 1.1 bench made before the two new runs were added, and failed on them
+(``unknown test mesh_reset_edge``). It was run again once make had copied the sources anew. At 13:35 UTC five tops ran side by side, and the
+kernel stopped two compiler processes for want of memory, in the coverage build of
+``saimaa_ncc_eco_maxnum`` and the gate simulation build of ``saimaa_ncc_spare_maxnum``, whose runs
+could then only end in error. Both runs and those of ``saimaa_ncc_spare`` and
+``saimaa_ncc_eco_spare_maxnum``, started at 13:27 and 13:33, were stopped, and
+``saimaa_ncc_eco_maxnum`` was run again alone beside ``saimaa_ncc_maxnum``. A level listed as not
+run below has no whole run on the new top yet, and its row in ``runs/signoff.csv`` is still that
+of the earlier top. Power and IR drop rest on the
+typical-only SRAM views and are estimates.
+
+=================================  ============  ==========  =========  =======  ==========
+Level                              Verdict       Setup SS    Hold FF    IR       Power
+=================================  ============  ==========  =========  =======  ==========
+``ncc_lane``                       PASS          +53.1 ps    +9.7 ps    0.72%    42.1 mW
+``saimaa_ncc``                     PASS          +37.4 ps    +6.6 ps    1.53%    208.4 mW
+``ncc_lane_eco``                   PASS          +22.1 ps    +13.7 ps   0.75%    43.3 mW
+``saimaa_ncc_eco``                 PASS          +23.3 ps    +10.0 ps   1.57%    214.3 mW
+``ncc_lane_maxnum``                PASS          +53.1 ps    +9.7 ps    0.72%    42.1 mW
+``saimaa_ncc_maxnum``              PASS          +37.4 ps    +6.6 ps    1.53%    208.4 mW
+``ncc_lane_eco_maxnum``            PASS          +22.1 ps    +13.7 ps   0.75%    43.3 mW
+``saimaa_ncc_eco_maxnum``          not run
+``ncc_lane_spare``                 PASS          +53.1 ps    +9.6 ps    0.72%    42.3 mW
+``saimaa_ncc_spare``               not run
+``ncc_lane_eco_spare``             PASS          +22.2 ps    +13.7 ps   0.75%    43.5 mW
+``saimaa_ncc_eco_spare``           PASS          +22.7 ps    +10.0 ps   1.58%    215.3 mW
+``ncc_lane_spare_maxnum``          PASS          +26.9 ps    +9.6 ps    0.72%    42.3 mW
+``saimaa_ncc_spare_maxnum``        not run
+``ncc_lane_eco_spare_maxnum``      PASS          +12.2 ps    +13.7 ps   0.75%    43.5 mW
+``saimaa_ncc_eco_spare_maxnum``    not run
+=================================  ============  ==========  =========  =======  ==========

@@ -10,31 +10,58 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: release 1.2 is in progress and not declared; release 1.1 is commit 65ec47c and release
-1.0 is commit b1d7a8a.** Release 1.2 puts spare cells into both revisions and makes release 1.1's
-change again with spares and metal alone (specification, Release 1.2: spare cells). All eight 1.2
-levels gave `SIGNOFF PASS` in whole recorded runs (figures below). The drill routes the change on
-M1 to M3 alone at both partitions, with no cell added, moved or resized and every layer above M3
-unchanged. At 0.925 ns it meets timing with the mapped patch (partition setup +26.9 ps at
-sign-off); at 0.888 ns it met only after the relaxed readers of the late mantissa terms went
-behind spare buffers and hand-written mends copied the special flag's old terms next to their
-registers (setup +12.2 ps at sign-off, +1.0 ps in the flow's own timing, which the partition's
-views carry to the top, +0.5 ps in the flat check; runs, Release 1.2 spare cells and metal-only
-drill). Every window of the four 1.2 partitions that holds a spare or a changed
-wire has been through the DRC deck. `make release` for 1.2 has not run to its end (one started
-on a clean checkout of f0f53f5 was stopped when the 1.125 GHz top of that drill failed), and
-release 1.2 is declared only at a commit whose release run passed.
+**Status: 12 of the sixteen levels give `SIGNOFF PASS` in whole recorded runs on the sources of
+00c6fff, whose tops carry the repairs of the mesh-reset handshake and of the read pacing, and full
+scan. The whole runs of `saimaa_ncc_eco_maxnum`, `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and
+`saimaa_ncc_eco_spare_maxnum` on the new top have not been made (see Open below). Release 1.2 is not
+declared. Release 1.1 is commit 65ec47c and release 1.0 is commit b1d7a8a, and their tops carry both
+faults.**
 
-| 1.2 level | Built on | Period | Verdict | Run |
-|---|---|---|---|---|
-| `ncc_lane_spare` | routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
-| `saimaa_ncc_spare` | routed `saimaa_ncc`, reading `ncc_lane_spare` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
-| `ncc_lane_eco_spare` | routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
-| `saimaa_ncc_eco_spare` | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_spare` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of cefe4f9 |
-| `ncc_lane_spare_maxnum` | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of aabed16 |
-| `saimaa_ncc_spare_maxnum` | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | `SIGNOFF PASS` | whole run with `--record`, sources of aabed16 |
-| `ncc_lane_eco_spare_maxnum` | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of 11a1b47 |
-| `saimaa_ncc_eco_spare_maxnum` | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | `SIGNOFF PASS` | whole run with `--record`, sources of 4934fbc |
+Two faults at the ports were repaired in the top's RTL. A mesh reset now gates `cmd_ready` and
+`rsp_valid` through its synchronizer, so no command or response transfer completes at a `mesh_clk`
+edge at which the mesh side is in reset (interface specification, Mesh reset alone). Read data are
+now taken no faster than the lines are computed, so `da_rsp_ready` falls in some cycles and the
+slice holds its beat, and a `REDUCE` answers within its bound whatever the array's latency, also
+with two FP lanes (interface specification, Data-array port, and Throughput and latency). The hub's
+bound assertion covers every `REDUCE`, and only the four flops of the two reset synchronizers are
+off the scan chains. The partitions' RTL did not change, and their layouts are byte for byte those
+of releases 1.0 and 1.1. The top was laid out once more (run top-route-10), and every top level
+was made again from it by its own scripted stage: the ECO round at 0.888 ns, the 1.1 tops, and the
+spare and metal-only tops of release 1.2. Every ECO, spare and metal-only script still runs on the
+new layouts, so none was retired (runs, Mesh reset at the ports and read pacing).
+
+| Level | Release | Built on | Period | Verdict | Setup at SS | Hold at FF |
+|---|---|---|---|---|---|---|
+| `ncc_lane` | 1.0 | RTL | 0.925 ns | `SIGNOFF PASS` | +53.1 ps | +9.7 ps |
+| `saimaa_ncc` | 1.0 | RTL, reading `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | +37.4 ps | +6.6 ps |
+| `ncc_lane_eco` | 1.0 | ECO round on routed `ncc_lane` | 0.888 ns | `SIGNOFF PASS` | +22.1 ps | +13.7 ps |
+| `saimaa_ncc_eco` | 1.0 | ECO round on routed `saimaa_ncc` | 0.888 ns | `SIGNOFF PASS` | +23.3 ps | +10.0 ps |
+| `ncc_lane_maxnum` | 1.1 | functional ECO on routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | +53.1 ps | +9.7 ps |
+| `saimaa_ncc_maxnum` | 1.1 | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF PASS` | +37.4 ps | +6.6 ps |
+| `ncc_lane_eco_maxnum` | 1.1 | functional ECO on routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | +22.1 ps | +13.7 ps |
+| `saimaa_ncc_eco_maxnum` | 1.1 | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | not run on the new top |  |  |
+| `ncc_lane_spare` | 1.2 | spare stage on routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | +53.1 ps | +9.6 ps |
+| `saimaa_ncc_spare` | 1.2 | spare stage on routed `saimaa_ncc` | 0.925 ns | not run on the new top |  |  |
+| `ncc_lane_eco_spare` | 1.2 | spare stage on routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | +22.2 ps | +13.7 ps |
+| `saimaa_ncc_eco_spare` | 1.2 | spare stage on routed `saimaa_ncc_eco` | 0.888 ns | `SIGNOFF PASS` | +22.7 ps | +10.0 ps |
+| `ncc_lane_spare_maxnum` | 1.2 | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF PASS` | +26.9 ps | +9.6 ps |
+| `saimaa_ncc_spare_maxnum` | 1.2 | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | not run on the new top |  |  |
+| `ncc_lane_eco_spare_maxnum` | 1.2 | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF PASS` | +12.2 ps | +13.7 ps |
+| `saimaa_ncc_eco_spare_maxnum` | 1.2 | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | not run on the new top |  |  |
+
+Each verdict is a whole `signoff run` with `--record` on this build, each partition's run before its
+top's (`runs/signoff.csv`, runs, Mesh reset at the ports and read pacing).
+
+Release 1.2 puts spare cells into both revisions and makes release 1.1's change again with spares
+and metal alone (specification, Release 1.2: spare cells). The drill routes the change on M1 to M3
+alone at both partitions, with no cell added, moved or resized and every layer above M3 unchanged.
+At 0.925 ns it meets timing with the mapped patch (partition setup +26.9 ps at sign-off); at 0.888
+ns it met only after the relaxed readers of the late mantissa terms went behind spare buffers and
+hand-written mends copied the special flag's old terms next to their registers (setup +12.2 ps at
+sign-off, +1.0 ps in the flow's own timing, which the partition's views carry to the top, +0.5 ps
+in the flat check; runs, Release 1.2 spare cells and metal-only drill). Every window of the four
+1.2 partitions that holds a spare or a changed wire has been through the DRC deck. `make release`
+for 1.2 has not run, and release 1.2 is declared only at a commit whose release run passed.
 
 ![The 1.125 GHz spare partition: 35 spare groups (red) on their 15 um grid, each spare flop's clock buffer (orange) beside its leaf, drawn by make spare-images](doc/images/ncc_lane_eco_spare.png)
 
@@ -85,69 +112,73 @@ in the released bench), and `make release` is now the release run of 1.1.
 
 ## Targets and results
 
-Figures come from the release runs at b1d7a8a (`runs/signoff.rst`), which equal the recorded
-runs at 27e0387 (`runs/signoff.csv`), unless the row names another source. The ECO levels are
+Figures come from the whole recorded runs of this build (`runs/signoff.csv`, runs, Mesh reset at
+the ports and read pacing) and from its own checks, unless the row names another source. The
+partitions' layouts and figures equal those of the release runs at b1d7a8a. The ECO levels are
 timed at 0.888 ns with the 1.125 GHz constraints. The SRAMs have typical-only timing views, so
 every figure through them (timing, power, IR drop) is an estimate.
 
 | Target | Limit | `ncc_lane` | `saimaa_ncc` | `ncc_lane_eco` | `saimaa_ncc_eco` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 3% uncertainty | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | +20.7 ps | sign-off |
-| Hold at FF (worst corner), 8 ps uncertainty | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | +11.1 ps | sign-off |
-| Flat timing across both levels, setup SS / hold FF | >= 0 | | +46.8 / +7.5 ps (hold at SS +31.0 ps) | | +15.0 / +11.4 ps (hold at SS +34.2 ps) | `make checks`, `make checks-eco` in `make release` |
+| Setup at SS, 5% OCV, 3% uncertainty | >= 0 | +53.1 ps | +37.4 ps | +22.1 ps | +23.3 ps | sign-off |
+| Hold at FF (worst corner), 8 ps uncertainty | >= 0 | +9.7 ps | +6.6 ps | +13.7 ps | +10.0 ps | sign-off |
+| Flat timing across both levels, setup SS / hold FF | >= 0 | | +28.6 / +7.0 ps (hold at SS +29.8 ps) | | +15.0 / +10.1 ps (hold at SS +31.0 ps) | `make checks`, `make checks-eco` |
+| Flat paths from `mesh_rst_n` to `cmd_ready` and `rsp_valid` through the synchronizer's clear | within one core period less 500 ps | | +194.3 ps | | +157.3 ps | `make checks`, `make checks-eco` |
 | Die area | 10,000 um2 partition, 96,000 um2 top box | 9,617 | 93,290 | 9,617 | 93,290 | sign-off goals |
 | Partition utilization | 54% within 1 point | 53.3% | | 53.4% | | `make checks`, `make checks-eco` |
 | Channels between partitions | <= 12 um | | 11.89 um | | 11.89 um | `make checks` |
 | Static IR drop | 1% partition, 2% top | 0.72% | 1.53% | 0.75% | 1.57% | sign-off (estimate) |
-| Clock latency, mean at SS | | 140 ps | 271 ps | 140 ps | 271 ps | sign-off |
-| Clock slew at TT | <= 60 ps | 28.2 ps | 24.8 ps | 28.3 ps | 24.8 ps | sign-off |
-| SLVT share | <= 25% of cells | 9.9% | 5.3% | 9.8% | 5.2% | `make checks`, ECO round |
-| Hold cells (was 3,189 and 11,738, 24,494 over the chip) | half | 888 | 3,354 | | | `make hold-report` |
-| Longest core scan chain, against the mean | within 10% | 909 | 1,355 against 1,349 | 909 | 1,355 | `make check-scan-*` |
-| Shift cycles per pattern (was 8,395 at the top) | | 909 | 1,355 | 909 | 1,355 | `make check-scan-*` |
-| ECO cells added, resized, moved | moved <= 3% | | | 122, 34, 0 | 34, 48, 0 | ECO round (`eco.figures`) |
+| Clock latency, mean at SS | | 140 ps | 270 ps | 140 ps | 270 ps | sign-off |
+| Clock slew at TT | <= 60 ps | 28.2 ps | 23.4 ps | 28.3 ps | 23.4 ps | sign-off |
+| SLVT share | <= 25% of cells | 9.9% | 5.1% | 9.8% | 5.1% | `make checks`, ECO round |
+| Hold cells (was 3,189 and 11,738, 24,494 over the chip) | half | 888 | 3,412 | | | `make hold-report` |
+| Longest core scan chain, against the mean | within 10% | 909 | 1,357 against 1,349 | 909 | 1,357 | `make check-scan-*` |
+| Shift cycles per pattern (was 8,395 at the top) | | 909 | 1,357 | 909 | 1,357 | `make check-scan-*` |
+| Unscanned flops | the four of the two reset synchronizers | none | 4 | none | 4 | `make check-floorplan-*` |
+| ECO cells added, resized, moved | moved <= 3% | | | 122, 34, 0 | 19, 22, 2 | ECO round (`eco.figures`) |
 | ECO netlist equivalent to the RTL | proved | | | proved | proved | `make eco` (equivalence) and sign-off `equiv` |
 | ECO layout against its base (ports, pins, pin order, outline, clock tree, logic) | unchanged | | | pass | pass | sign-off `frozen` |
 | DRC and LVS | clean | pass | pass | pass | pass | sign-off (deck on a sample of windows; further draws in `runs/signoff.rst`) |
 | Integer REDUCE throughput | >= 990 lines per 1,000 cycles | | 1000 | | 1000 | bench `+test=workload` |
 | FP REDUCE throughput times cycles per line | >= 990 | | 500 x 2 = 1000 | | 500 x 2 = 1000 | bench `+test=workload` |
-| REDUCE result to response queue | <= 27 cycles | | 25 worst measured | | 25 | hub assertion in every run |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 99.6%, 99.4% | 99.8%, 99.6% | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 93%, 95% (100%, 95% with the bench after the release) | 100%, 95% | 93%, 95% | 100%, 95% | sign-off; the later bench in `tb/README.rst`, Mutants |
-| Cells, synthesized and routed | | 23,781, 27,377 | 27,022, 44,915 | 27,499 routed | 44,949 routed | specification, Cell counts |
-| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.2 mW | sign-off (estimate) |
+| REDUCE result to response queue | <= 27 cycles | | held | | held | hub assertion, with no exemption, in every run |
+| REDUCE result at the ports, from the edge that takes the last read beat | <= 28 core plus 4 mesh cycles (32.3 core cycles at 0.925 ns) | | 28.2 worst | | 28.4 worst | every bench run in sign-off (`FIGURE reduce_response_core_cycles`) |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 100%, 100% | 100%, 99.8% | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | sign-off |
+| Cells, synthesized and routed | | 23,781, 27,377 | 27,070, 44,158 | 27,499 routed | 44,177 routed | specification, Cell counts |
+| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.3 mW | sign-off (estimate) |
 
 ![Hold cells per 5 x 5 um bin at the top, in the first base (left, 11,738) and the final base of 27e0387 (right, 3,354), drawn by make hold-density](doc/images/saimaa_ncc_hold_density.png)
 
 ### Release 1.1
 
-Figures of the 1.1 levels come from the release run at 65ec47c: sign-off's from its four runs with
-the release bars, which equal the recorded whole runs (`runs/signoff.csv`), the ECO round's from
-its `eco.figures`, and the own checks' from `make checks-maxnum` and `make checks-eco-maxnum` in
-that run (runs, Release 1.1 ECO, and Whole sign-off, section Release run of 1.1 at 65ec47c).
+Figures of the 1.1 levels come from the whole recorded runs of this build (`runs/signoff.csv`),
+the ECO round's from its `eco.figures`, and the own checks' from `make checks-maxnum` and `make
+checks-eco-maxnum`. The partitions' figures equal those of the release run at 65ec47c (runs, Release
+1.1 ECO, and Whole sign-off, section Release run of 1.1 at 65ec47c), whose tops are the layouts
+before the repairs.
 
 | Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS | >= 0 | +53.1 ps | +56.4 ps | +22.1 ps | +20.7 ps | sign-off |
-| Hold at FF | >= 0 | +9.7 ps | +7.1 ps | +13.7 ps | +11.1 ps | sign-off |
-| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +46.8 / +7.5 ps (+31.0 ps) | | +15.0 / +11.4 ps (+34.2 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
-| Setup at SS in the ECO round, against its base | | +46.7 ps (+46.7) | +52.5 ps (+52.5) | +14.9 ps (+14.9) | +16.8 ps (+16.8) | `eco.figures` |
+| Setup at SS | >= 0 | +53.1 ps | +37.4 ps | +22.1 ps | not run | sign-off |
+| Hold at FF | >= 0 | +9.7 ps | +6.6 ps | +13.7 ps | not run | sign-off |
+| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +28.6 / +7.0 ps (+29.8 ps) | | +15.0 / +10.1 ps (+31.0 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
+| Setup at SS in the ECO round, against its base | | +46.7 ps (+46.7) | +27.0 ps (+27.0) | +14.9 ps (+14.9) | +15.9 ps (+15.9) | `eco.figures` |
 | ECO cells added, resized, moved | moved <= 3% | 43, 8, 0 | 0, 0, 0 | 43, 10, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` (partitions) |
 | ECO layout against its base (ports, pins, pin order, outline, clock tree; at the tops also logic, placement and every layer) | unchanged | pass (except allows 82 changes) | pass, 0 changes | pass (except allows 84 changes) | pass, 0 changes | sign-off `frozen` |
-| SLVT share | <= 25% | 9.8% | 5.3% | 9.8% | 5.2% | own checks |
+| SLVT share | <= 25% | 9.8% | 5.1% | 9.8% | 5.1% | own checks |
 | ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
 | Registers and outputs outside the changed cones equal to the released netlist | proved | proved | layout unchanged | proved | layout unchanged | `make maxnum-cones-*`, sign-off `frozen` (tops) |
 | Scan shift of all 18 chains, no X after reset, utilization, channels | pass | pass | pass | pass | pass | own checks |
-| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | 1.57% | sign-off (estimate) |
-| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.3 mW | sign-off (estimate) |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 100%, 100% | 100%, 99.8% | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | sign-off |
+| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | not run | sign-off (estimate) |
+| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | not run | sign-off (estimate) |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 100%, 100% | not run | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 95% | 100%, 95% | not run | sign-off |
 
 ### Release 1.2
 
-Sign-off figures of the spare levels come from their whole recorded runs (`runs/signoff.csv`) on
-the sources of cefe4f9 (the base metal-only levels' on those of aabed16, the 1.125 GHz ones' on
-those of 11a1b47 and 4934fbc), the spare stage's from `spare.figures`, the drill's from the
+Sign-off figures of the 1.2 levels come from their whole recorded runs of this build
+(`runs/signoff.csv`), the spare stage's from `spare.figures`, the drill's from the
 metal-only stages of aabed16 (base; the same layout at dd9aa91) and dd9aa91 (1.125 GHz), and the
 own checks' from
 `make checks-spare`, `checks-eco-spare`, `checks-metal` and `checks-eco-metal` (runs,
@@ -155,16 +186,16 @@ Release 1.2 spare cells and metal-only drill). The revision's figure is in brack
 
 | Target | Limit | `ncc_lane_spare` | `saimaa_ncc_spare` | `ncc_lane_eco_spare` | `saimaa_ncc_eco_spare` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS | >= 0, within 1 ps of the revision | +53.1 ps (+53.1) | +55.8 ps (+56.4) | +22.2 ps (+22.1) | +19.9 ps (+20.7) | sign-off |
-| Hold at FF | >= 0, within 1 ps of the revision | +9.6 ps (+9.7) | +7.1 ps (+7.1) | +13.7 ps (+13.7) | +11.1 ps (+11.1) | sign-off |
+| Setup at SS | >= 0, within 1 ps of the revision | +53.1 ps (+53.1) | not run (+37.4) | +22.2 ps (+22.1) | +22.7 ps (+23.3) | sign-off |
+| Hold at FF | >= 0, within 1 ps of the revision | +9.6 ps (+9.7) | not run (+6.6) | +13.7 ps (+13.7) | +10.0 ps (+10.0) | sign-off |
 | Spare groups, cells, area | one group per about 15 x 15 um | 35, 700, 74.0 um2 | 73, 1,460, 154.3 um2 | 35, 700, 74.0 um2 | 73, 1,460, 154.3 um2 | `spare.figures` |
 | Cells of the revision moved, resized, removed | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | `spare.figures`, sign-off `frozen` |
 | Layout against the revision (ports, pins, pin order, outline, clock tree, logic, placement; `spare_*` excepted) | unchanged | pass | pass | pass | pass | sign-off `frozen` |
 | Partition LEF against the revision's | equal | equal | | equal | | `views/` |
 | Partition utilization | 54% within 1 point | 54.1% | | 54.2% | | own checks |
-| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | 1.58% | sign-off (estimate) |
-| Power on the workload | | 42.3 mW (42.1) | 209.4 mW (208.4) | 43.5 mW (43.3) | 215.3 mW (214.2) | sign-off (estimate) |
-| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +46.8 / +7.5 ps (+30.9 ps) | | +14.8 / +11.4 ps (+34.2 ps) | `make checks-spare`, `make checks-eco-spare` |
+| Static IR drop | 1%, 2% | 0.72% | not run | 0.75% | 1.58% | sign-off (estimate) |
+| Power on the workload | | 42.3 mW (42.1) | not run (208.4) | 43.5 mW (43.3) | 215.3 mW (214.3) | sign-off (estimate) |
+| Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +28.7 / +7.0 ps (+29.8 ps) | | +14.8 / +10.1 ps (+31.0 ps) | `make checks-spare`, `make checks-eco-spare` |
 | Scan shift of all 18 chains, no X after reset, channels, SLVT | pass | pass | pass | pass | pass | own checks |
 
 The drill, release 1.1's change on the spare partitions in metal alone:
@@ -180,16 +211,29 @@ The drill, release 1.1's change on the spare partitions in metal alone:
 | Netlist equal to the patched RTL; outside the changed cones, to the spare netlist | proved, proved | proved, proved | `make equivalence-*_spare_maxnum`, `make metal-cones-*` |
 | Setup at SS in the flow (spare level) | +9.5 ps (+46.7) | +1.0 ps (+14.7) | `final.figures` |
 | Hold at SS / FF in the flow | +31.9 / +10.1 ps, unchanged | +38.8 / +13.8 ps, unchanged | `final.figures` |
-| Setup at SS, sign-off (spare level) | +26.9 ps (+53.1) | +12.2 ps (+22.2) | sign-off |
-| Hold at FF, sign-off (spare level) | +9.6 ps (+9.6) | +13.7 ps (+13.7) | sign-off |
+| Setup at SS, sign-off (spare level) | +26.9 ps (+53.1 ps) | +12.2 ps (+22.2 ps) | sign-off |
+| Hold at FF, sign-off (spare level) | +9.6 ps (+9.6 ps) | +13.7 ps (+13.7 ps) | sign-off |
 | Slew at SS, at most 0.32 ns | met | met | sign-off |
-| Flat timing, setup SS / hold FF (hold SS) | +9.8 / +7.5 ps (+30.9 ps) | +0.5 ps / +11.4 ps (+34.2 ps) | `make checks-metal`, `make checks-eco-metal` |
+| Flat timing, setup SS / hold FF (hold SS) | +9.8 / +7.0 ps (+29.8 ps) | +0.5 ps / +10.1 ps (+31.0 ps) | `make checks-metal`, `make checks-eco-metal` |
 | Scan shift, no X after reset, utilization, channels, SLVT | pass | pass | own checks |
 
 ## What is closed and what is open
 
 Closed:
 
+- The mesh-reset handshake: `cmd_ready` and `rsp_valid` are gated by the mesh reset synchronizer,
+  so no transfer completes at a `mesh_clk` edge at which the mesh side is in reset, in either mode.
+  `+test=mesh_reset_edge` drops the reset 0.05 to 0.7 ns before such an edge with a flit, a
+  response or both offered, and fails on the RTL without the gates. The own flat check times the
+  path from `mesh_rst_n` to both ports through the synchronizer's clear (+194.3 ps at 0.925 ns,
+  +157.3 ps at 0.888 ns), which sign-off leaves out, and `make case-flat-reset` must fail.
+- The REDUCE bound with two FP lanes: read data are taken at the compute rate, the hub's assertion
+  covers every `REDUCE` with no exemption, and every bench run times each `REDUCE` at the ports
+  against 28 `core_clk` plus 4 `mesh_clk` cycles. `+test=reduce_bound` holds the array's answers
+  for 4 to 1,500 cycles and fails on the RTL without the pacing (271.3 core cycles there). The
+  worst at the ports is 28.4 core cycles in sign-off's runs, against 32.3.
+- Full scan: only the four flops of the two reset synchronizers are plain, and the floorplan
+  check compares the plain flops with its own list of them (`make case-unscanned` must fail).
 - Release 1.2, spare cells: the spare stage on both levels of both revisions (35 groups in each
   partition, 73 at each top), with no cell of a revision moved or resized, the spare flops clocked
   from ungated leaves, M2 kept clear over the spares and the tie nets on M2 and M3; the four spare
@@ -228,12 +272,13 @@ Closed:
   failing case), the own checks of both 1.1 revisions, and the hand-off views of the four levels.
 - The specification, interface specification, integration and hand-off notes, and the review table
   (DR-1 to DR-18, PR-1 to PR-6).
-- The reference model, the RTL (frozen at e1fc71b) and the self-checking bench with eight runs,
-  which also run at four FP lanes against a copy of the package (review finding DR-4).
+- The reference model, the RTL (frozen at e1fc71b, and changed since only at c9f7d9a and 8a47e3f
+  for the two faults at the ports) and the self-checking bench with ten runs, which also run at
+  four FP lanes against a copy of the package (review finding DR-4).
 - The 54% outline at both levels, with the die-area goals met (runs, Closure on the 54% outline).
 - Hold repair at its causes: the chains are stitched after the clock tree, the trees are shorter,
   and hold repair uses the delay cells; the chip's hold cells fell from 24,494 to 6,906.
-- Scan balance: the core chains are at most 0.4% over their mean, and a pattern takes 1,355 shift
+- Scan balance: the core chains are at most 0.6% over their mean, and a pattern takes 1,357 shift
   cycles instead of 8,395.
 - Release 1.0 at b1d7a8a: `make release` from a clean checkout, with `SIGNOFF PASS` under
   `--release` for the base at 0.925 ns and the 1.125 GHz revision at 0.888 ns at both levels, each
@@ -245,6 +290,11 @@ Closed:
 
 Open:
 
+- The whole sign-off runs of `saimaa_ncc_eco_maxnum`, `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and `saimaa_ncc_eco_spare_maxnum` on the new top have not been made. Their
+  partitions passed, but five tops side by side ran the machine out of memory (two runs lost a
+  compiler process and were stopped), and the remaining runs, over an hour each beside the others,
+  could not end in this session. Their rows in `runs/signoff.csv` are still those of the earlier
+  top (runs, Mesh reset at the ports and read pacing).
 - The bench's scoreboard cannot tell a design that issued the first reads of a command and then
   dropped it in a mesh reset from one that dropped it whole, when the next command starts on the
   same lines, and it moves no B read ahead of a fault (testbench notes, Limits). The `mesh_reset`
@@ -258,8 +308,9 @@ Open:
   as a minimum period of 887.13 ps), against +12.2 ps at sign-off. Its mends are written by hand
   for this layout, and leave two old inverters (`_40620_`, `_40621_`) with no load.
 - Release 1.2 DRC at the tops (review finding SR-5): the budget was each top's whole-run sample,
-  which leaves 30 of the 73 spare groups not checked by the deck, 7 of them with no window drawn
-  (runs, Whole sign-off, section DRC of release 1.2). At the four 1.2 partitions every window with
+  which on the earlier tops left 30 of the 73 spare groups not checked by the deck, 7 of them with
+  no window drawn (runs, Whole sign-off, section DRC of release 1.2). The groups of the new spare
+  tops have not been counted again. At the four 1.2 partitions every window with
   a spare or a changed wire has been drawn, and every draw passed.
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The 1.125 GHz revision and its 1.1 level wait for the package team's power approval
@@ -273,12 +324,13 @@ Open:
   swapped) and #94 at the top (a command-queue read during a reset's clear). Neither can be seen at
   a port; `tb/README.rst`, Mutants, gives the reasoning and a proof that ran outside the bench. The
   bench's known limits are listed there too.
-- The top's own cells (27,022 synthesized) stand well above the plan's 16,000; the specification,
+- The top's own cells (27,070 synthesized) stand well above the plan's 16,000; the specification,
   Cell counts, says where they are.
 - The DRC deck runs on a sample of windows, as the sign-off command draws them. Further draws on
   the release build (`make drc-draws`) all passed and covered at least 86 of the partition's 104
-  windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0), so most of the top has
-  not been through the deck. In release 1.1 the draws of both partitions covered at least 80 of
+  windows and 293 of the top's 952 (runs, Whole sign-off, section Release 1.0). The new top
+  layouts have been through each sign-off run's own sample alone (191 of 952 windows), so most of
+  each top has not been through the deck. In release 1.1 the draws of both partitions covered at least 80 of
   the 104 windows, every window with an ECO cell among them (runs, Whole sign-off, section DRC of
   the ECO cells), and 21 runs at the base 1.1 top covered at least 509 of its 952, about a third
   of which lie in the notch (section Draws at the 1.1 top). All of these draws passed.
@@ -348,12 +400,13 @@ a link to a folder elsewhere (the whole build takes about 20 GB). The layout ste
 threads (`THREADS` in `tools/tools.mk`) and repeat exactly at that count, so the rebuilt views must
 equal the committed ones, which sign-off's `rebuilt` check compares.
 
-The 1.0 and 1.1 levels are rebuilt and judged from the 1.2 commits, whose 1.0 and 1.1
-configurations and limits are those of their releases: `make layouts-1.0` and `make layouts-1.1`
-check that their final DEF and GDS are byte for byte those of the release builds
-(`runs/release-1.0-layouts.sha256`, `runs/release-1.1-layouts.sha256`). A checkout of b1d7a8a or of
-65ec47c itself now fails sign-off's lock check, because the lock holds the limits of the eight 1.2
-levels, which those commits lack. The spare map needs the SCIP solver that the machine has in
+The 1.0 and 1.1 levels are rebuilt and judged from this commit, whose 1.0 and 1.1 configurations
+and limits are those of their releases. Their partitions are unchanged: `make layouts-1.0` and
+`make layouts-1.1` check that the partitions' final DEF and GDS are byte for byte those of the
+release builds (`runs/release-1.0-layouts.sha256`, `runs/release-1.1-layouts.sha256`). Their tops
+carry the repairs since 8a47e3f and differ from the released ones, which are built from b1d7a8a
+and 65ec47c. A checkout of either commit itself now fails sign-off's lock check, because the lock
+holds the limits of the eight 1.2 levels, which those commits lack. The spare map needs the SCIP solver that the machine has in
 `/opt/or-tools/bin`.
 
 | Result | Command | Where |
@@ -368,8 +421,8 @@ levels, which those commits lack. The spare map needs the SCIP solver that the m
 | Proof outside the changed cones, and its failing case | `make maxnum-cones-ncc_lane`, `maxnum-cones-ncc_lane_eco`, `case-maxnum-cones` | `build/*_maxnum/cones/` |
 | Own checks of the 1.1 revisions | `make checks-maxnum`, `make checks-eco-maxnum` | `build/checks-maxnum/`, `build/checks-eco-maxnum/` |
 | Bench on the patched sources, and on the released RTL (must fail) | `make maxnum-bench`, `make case-maxnum-released` | `build/maxnum/`, `build/maxnum-released/` |
-| 1.0 layouts against the release 1.0 build | `make layouts-1.0` | printed |
-| 1.1 layouts against the release 1.1 build | `make layouts-1.1` | printed |
+| 1.0 partition layouts against the release 1.0 build | `make layouts-1.0` | printed |
+| 1.1 partition layouts against the release 1.1 build | `make layouts-1.1` | printed |
 | Release 1.2 spare levels of both revisions | `make spare` | `build/*_spare/` |
 | Release 1.2 metal-only levels, with equivalence and cone proofs | `make metal`, `make metal-cones-ncc_lane`, `metal-cones-ncc_lane_eco` | `build/*_spare_maxnum/` |
 | Own checks of the 1.2 revisions | `make checks-spare`, `checks-eco-spare`, `checks-metal`, `checks-eco-metal` | `build/checks-*/` |
