@@ -495,9 +495,9 @@ section DRC of the ECO cells), and 21 runs at ``saimaa_ncc_maxnum`` covered at l
 top's 952 windows, about a third of which lie in the notch (section Draws at the 1.1 top).
 
 The 1.2 levels were judged by whole recorded runs on the current build, except
-``saimaa_ncc_spare`` and ``saimaa_ncc_eco_spare_maxnum``, whose rows are still those of their runs
-on the earlier top (runs, Whole sign-off, section Release 1.2), since their runs on the new top have
-not been made:
+``saimaa_ncc_spare``, ``saimaa_ncc_spare_maxnum`` and ``saimaa_ncc_eco_spare_maxnum``, whose rows
+are still those of their runs on the earlier top (runs, Whole sign-off, section Release 1.2), since
+their runs on the new top have not been made:
 
 ===============================  ============  ======================================
 Level                            Verdict       Figures
