@@ -476,8 +476,8 @@ Level                      Run                      Verdict       Figures
                                                                   1.53%, power 208.39 mW
 ``ncc_lane_eco_maxnum``    this build               SIGNOFF PASS  setup +22.1 ps, hold +13.7 ps, IR drop
                                                                   0.75%, power 43.33 mW
-``saimaa_ncc_eco_maxnum``  release run at 65ec47c   SIGNOFF PASS  setup +20.7 ps, hold +11.1 ps, IR drop
-                                                                  1.57%, power 214.27 mW
+``saimaa_ncc_eco_maxnum``  this build               SIGNOFF PASS  setup +23.3 ps, hold +10.0 ps, IR drop
+                                                                  1.57%, power 214.28 mW
 =========================  =======================  ============  ======================================
 
 In the release runs at 65ec47c, timing, IR drop and power of the 1.1 levels equal those of the

@@ -141,7 +141,7 @@ Level                              Verdict       Setup SS    Hold FF    IR      
 ``ncc_lane_maxnum``                PASS          +53.1 ps    +9.7 ps    0.72%    42.1 mW
 ``saimaa_ncc_maxnum``              PASS          +37.4 ps    +6.6 ps    1.53%    208.4 mW
 ``ncc_lane_eco_maxnum``            PASS          +22.1 ps    +13.7 ps   0.75%    43.3 mW
-``saimaa_ncc_eco_maxnum``          not run
+``saimaa_ncc_eco_maxnum``          PASS          +23.3 ps    +10.0 ps   1.57%    214.3 mW
 ``ncc_lane_spare``                 PASS          +53.1 ps    +9.6 ps    0.72%    42.3 mW
 ``saimaa_ncc_spare``               not run
 ``ncc_lane_eco_spare``             PASS          +22.2 ps    +13.7 ps   0.75%    43.5 mW

@@ -183,23 +183,26 @@ saimaa_ncc_eco,setup_slack_ns,0.023298
 saimaa_ncc_eco,synth_cells,27070
 saimaa_ncc_eco,timed_endpoints,38876
 saimaa_ncc_eco,wire_length_um,464821
+saimaa_ncc_eco_maxnum,bench_da_rsp_ready_low_cycles,1
 saimaa_ncc_eco_maxnum,bench_fp_cycles_per_line,2
 saimaa_ncc_eco_maxnum,bench_fp_lines_per_kcycle,500
 saimaa_ncc_eco_maxnum,bench_int_lines_per_kcycle,1000
-saimaa_ncc_eco_maxnum,cell_area_um2,6754.4
+saimaa_ncc_eco_maxnum,bench_read_beat_held_cycles,1
+saimaa_ncc_eco_maxnum,bench_reduce_response_core_cycles,28.3
+saimaa_ncc_eco_maxnum,cell_area_um2,6670.76
 saimaa_ncc_eco_maxnum,core_area_um2,69295.2
 saimaa_ncc_eco_maxnum,die_area_um2,93290.4
 saimaa_ncc_eco_maxnum,excepted_endpoints,656
 saimaa_ncc_eco_maxnum,exceptions,16
 saimaa_ncc_eco_maxnum,fp_line_rate_per_kcycle,1000
-saimaa_ncc_eco_maxnum,hold_slack_ns,0.011059
+saimaa_ncc_eco_maxnum,hold_slack_ns,0.009978
 saimaa_ncc_eco_maxnum,max_delays_ns,5.888
 saimaa_ncc_eco_maxnum,period_ns,0.888
-saimaa_ncc_eco_maxnum,power_mw,214.273
-saimaa_ncc_eco_maxnum,setup_slack_ns,0.02074
-saimaa_ncc_eco_maxnum,synth_cells,27022
-saimaa_ncc_eco_maxnum,timed_endpoints,38866
-saimaa_ncc_eco_maxnum,wire_length_um,470507
+saimaa_ncc_eco_maxnum,power_mw,214.282
+saimaa_ncc_eco_maxnum,setup_slack_ns,0.023298
+saimaa_ncc_eco_maxnum,synth_cells,27070
+saimaa_ncc_eco_maxnum,timed_endpoints,38876
+saimaa_ncc_eco_maxnum,wire_length_um,464821
 saimaa_ncc_eco_spare,bench_da_rsp_ready_low_cycles,1
 saimaa_ncc_eco_spare,bench_fp_cycles_per_line,2
 saimaa_ncc_eco_spare,bench_fp_lines_per_kcycle,500

@@ -10,9 +10,9 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: 12 of the sixteen levels give `SIGNOFF PASS` in whole recorded runs on the sources of
+**Status: 13 of the sixteen levels give `SIGNOFF PASS` in whole recorded runs on the sources of
 00c6fff, whose tops carry the repairs of the mesh-reset handshake and of the read pacing, and full
-scan. The whole runs of `saimaa_ncc_eco_maxnum`, `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and
+scan. The whole runs of `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and
 `saimaa_ncc_eco_spare_maxnum` on the new top have not been made (see Open below). Release 1.2 is not
 declared. Release 1.1 is commit 65ec47c and release 1.0 is commit b1d7a8a, and their tops carry both
 faults.**
@@ -39,7 +39,7 @@ new layouts, so none was retired (runs, Mesh reset at the ports and read pacing)
 | `ncc_lane_maxnum` | 1.1 | functional ECO on routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | +53.1 ps | +9.7 ps |
 | `saimaa_ncc_maxnum` | 1.1 | routed `saimaa_ncc`, reading `ncc_lane_maxnum` | 0.925 ns | `SIGNOFF PASS` | +37.4 ps | +6.6 ps |
 | `ncc_lane_eco_maxnum` | 1.1 | functional ECO on routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | +22.1 ps | +13.7 ps |
-| `saimaa_ncc_eco_maxnum` | 1.1 | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | not run on the new top |  |  |
+| `saimaa_ncc_eco_maxnum` | 1.1 | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF PASS` | +23.3 ps | +10.0 ps |
 | `ncc_lane_spare` | 1.2 | spare stage on routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | +53.1 ps | +9.6 ps |
 | `saimaa_ncc_spare` | 1.2 | spare stage on routed `saimaa_ncc` | 0.925 ns | not run on the new top |  |  |
 | `ncc_lane_eco_spare` | 1.2 | spare stage on routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | +22.2 ps | +13.7 ps |
@@ -160,8 +160,8 @@ before the repairs.
 
 | Target | Limit | `ncc_lane_maxnum` | `saimaa_ncc_maxnum` | `ncc_lane_eco_maxnum` | `saimaa_ncc_eco_maxnum` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS | >= 0 | +53.1 ps | +37.4 ps | +22.1 ps | not run | sign-off |
-| Hold at FF | >= 0 | +9.7 ps | +6.6 ps | +13.7 ps | not run | sign-off |
+| Setup at SS | >= 0 | +53.1 ps | +37.4 ps | +22.1 ps | +23.3 ps | sign-off |
+| Hold at FF | >= 0 | +9.7 ps | +6.6 ps | +13.7 ps | +10.0 ps | sign-off |
 | Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +28.6 / +7.0 ps (+29.8 ps) | | +15.0 / +10.1 ps (+31.0 ps) | `make checks-maxnum`, `make checks-eco-maxnum` |
 | Setup at SS in the ECO round, against its base | | +46.7 ps (+46.7) | +27.0 ps (+27.0) | +14.9 ps (+14.9) | +15.9 ps (+15.9) | `eco.figures` |
 | ECO cells added, resized, moved | moved <= 3% | 43, 8, 0 | 0, 0, 0 | 43, 10, 0 | 0, 0, 0 | `eco.figures`, sign-off `frozen` (partitions) |
@@ -170,10 +170,10 @@ before the repairs.
 | ECO netlist equal to the patched RTL | proved | proved | | proved | | `make equivalence-ncc_lane_maxnum`, `-eco_maxnum` |
 | Registers and outputs outside the changed cones equal to the released netlist | proved | proved | layout unchanged | proved | layout unchanged | `make maxnum-cones-*`, sign-off `frozen` (tops) |
 | Scan shift of all 18 chains, no X after reset, utilization, channels | pass | pass | pass | pass | pass | own checks |
-| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | not run | sign-off (estimate) |
-| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | not run | sign-off (estimate) |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 100%, 100% | not run | sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 95% | 100%, 95% | not run | sign-off |
+| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | 1.57% | sign-off (estimate) |
+| Power on the workload | | 42.1 mW | 208.4 mW | 43.3 mW | 214.3 mW | sign-off (estimate) |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% | 100%, 100% | 100%, 99.8% | sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | sign-off |
 
 ### Release 1.2
 
@@ -290,7 +290,7 @@ Closed:
 
 Open:
 
-- The whole sign-off runs of `saimaa_ncc_eco_maxnum`, `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and `saimaa_ncc_eco_spare_maxnum` on the new top have not been made. Their
+- The whole sign-off runs of `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and `saimaa_ncc_eco_spare_maxnum` on the new top have not been made. Their
   partitions passed, but five tops side by side ran the machine out of memory (two runs lost a
   compiler process and were stopped), and the remaining runs, over an hour each beside the others,
   could not end in this session. Their rows in `runs/signoff.csv` are still those of the earlier
