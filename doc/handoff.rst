@@ -494,17 +494,15 @@ the 1.1 partitions the draws covered every window that holds an ECO cell (runs, 
 section DRC of the ECO cells), and 21 runs at ``saimaa_ncc_maxnum`` covered at least 509 of the
 top's 952 windows, about a third of which lie in the notch (section Draws at the 1.1 top).
 
-The 1.2 levels were judged by whole recorded runs on the current build, except
-``saimaa_ncc_spare``, ``saimaa_ncc_spare_maxnum`` and ``saimaa_ncc_eco_spare_maxnum``, whose rows
-are still those of their runs on the earlier top (runs, Whole sign-off, section Release 1.2), since
-their runs on the new top have not been made:
+The 1.2 levels were judged by whole recorded runs on the current build, whose tops are the new
+layout (runs, Mesh reset at the ports and read pacing, section Sign-off):
 
 ===============================  ============  ======================================
 Level                            Verdict       Figures
 ===============================  ============  ======================================
 ``ncc_lane_spare``               SIGNOFF PASS  setup +53.1 ps, hold +9.6 ps, IR drop
                                                0.72%, power 42.27 mW
-``saimaa_ncc_spare``             SIGNOFF PASS  setup +55.8 ps, hold +7.1 ps, IR drop
+``saimaa_ncc_spare``             SIGNOFF PASS  setup +37.4 ps, hold +6.6 ps, IR drop
                                                1.53%, power 209.37 mW
 ``ncc_lane_eco_spare``           SIGNOFF PASS  setup +22.2 ps, hold +13.7 ps, IR drop
                                                0.75%, power 43.52 mW
@@ -512,12 +510,12 @@ Level                            Verdict       Figures
                                                1.58%, power 215.30 mW
 ``ncc_lane_spare_maxnum``        SIGNOFF PASS  setup +26.9 ps, hold +9.6 ps, IR drop
                                                0.72%, power 42.29 mW
-``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  setup +55.8 ps, hold +7.1 ps, IR drop
+``saimaa_ncc_spare_maxnum``      SIGNOFF PASS  setup +37.4 ps, hold +6.6 ps, IR drop
                                                1.53%, power 209.43 mW
 ``ncc_lane_eco_spare_maxnum``    SIGNOFF PASS  setup +12.2 ps, hold +13.7 ps, IR drop
                                                0.75%, power 43.54 mW
-``saimaa_ncc_eco_spare_maxnum``  SIGNOFF PASS  setup +19.9 ps, hold +11.1 ps, IR drop
-                                               1.58%, power 215.36 mW
+``saimaa_ncc_eco_spare_maxnum``  SIGNOFF PASS  setup +22.7 ps, hold +10.0 ps, IR drop
+                                               1.58%, power 215.37 mW
 ===============================  ============  ======================================
 
 Known limits and open items

@@ -126,10 +126,16 @@ kernel stopped two compiler processes for want of memory, in the coverage build 
 ``saimaa_ncc_eco_maxnum`` and the gate simulation build of ``saimaa_ncc_spare_maxnum``, whose runs
 could then only end in error. Both runs and those of ``saimaa_ncc_spare`` and
 ``saimaa_ncc_eco_spare_maxnum``, started at 13:27 and 13:33, were stopped, and
-``saimaa_ncc_eco_maxnum`` was run again alone beside ``saimaa_ncc_maxnum``. A level listed as not
-run below has no whole run on the new top yet, and its row in ``runs/signoff.csv`` is still that
-of the earlier top. Power and IR drop rest on the
-typical-only SRAM views and are estimates.
+``saimaa_ncc_eco_maxnum`` was run again alone beside ``saimaa_ncc_maxnum``. Later, on a checkout
+of 889f53c (the same design sources and the same build), ``saimaa_ncc_spare`` and
+``saimaa_ncc_eco_spare_maxnum`` ran side by side and then ``saimaa_ncc_spare_maxnum``, 49 minutes
+each, all three after their partitions' passing runs. Their last lines::
+
+    SIGNOFF PASS saimaa_ncc_spare: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS saimaa_ncc_eco_spare_maxnum: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS saimaa_ncc_spare_maxnum: 31 passed; not applicable: antenna, faults, record
+
+Power and IR drop rest on the typical-only SRAM views and are estimates.
 
 =================================  ============  ==========  =========  =======  ==========
 Level                              Verdict       Setup SS    Hold FF    IR       Power
@@ -143,11 +149,11 @@ Level                              Verdict       Setup SS    Hold FF    IR      
 ``ncc_lane_eco_maxnum``            PASS          +22.1 ps    +13.7 ps   0.75%    43.3 mW
 ``saimaa_ncc_eco_maxnum``          PASS          +23.3 ps    +10.0 ps   1.57%    214.3 mW
 ``ncc_lane_spare``                 PASS          +53.1 ps    +9.6 ps    0.72%    42.3 mW
-``saimaa_ncc_spare``               not run
+``saimaa_ncc_spare``               PASS          +37.4 ps    +6.6 ps    1.53%    209.4 mW
 ``ncc_lane_eco_spare``             PASS          +22.2 ps    +13.7 ps   0.75%    43.5 mW
 ``saimaa_ncc_eco_spare``           PASS          +22.7 ps    +10.0 ps   1.58%    215.3 mW
 ``ncc_lane_spare_maxnum``          PASS          +26.9 ps    +9.6 ps    0.72%    42.3 mW
-``saimaa_ncc_spare_maxnum``        not run
+``saimaa_ncc_spare_maxnum``        PASS          +37.4 ps    +6.6 ps    1.53%    209.4 mW
 ``ncc_lane_eco_spare_maxnum``      PASS          +12.2 ps    +13.7 ps   0.75%    43.5 mW
-``saimaa_ncc_eco_spare_maxnum``    not run
+``saimaa_ncc_eco_spare_maxnum``    PASS          +22.7 ps    +10.0 ps   1.58%    215.4 mW
 =================================  ============  ==========  =========  =======  ==========

@@ -223,23 +223,26 @@ saimaa_ncc_eco_spare,setup_slack_ns,0.022657
 saimaa_ncc_eco_spare,synth_cells,27070
 saimaa_ncc_eco_spare,timed_endpoints,38876
 saimaa_ncc_eco_spare,wire_length_um,466121
+saimaa_ncc_eco_spare_maxnum,bench_da_rsp_ready_low_cycles,1
 saimaa_ncc_eco_spare_maxnum,bench_fp_cycles_per_line,2
 saimaa_ncc_eco_spare_maxnum,bench_fp_lines_per_kcycle,500
 saimaa_ncc_eco_spare_maxnum,bench_int_lines_per_kcycle,1000
-saimaa_ncc_eco_spare_maxnum,cell_area_um2,6908.73
+saimaa_ncc_eco_spare_maxnum,bench_read_beat_held_cycles,1
+saimaa_ncc_eco_spare_maxnum,bench_reduce_response_core_cycles,28.3
+saimaa_ncc_eco_spare_maxnum,cell_area_um2,6825.09
 saimaa_ncc_eco_spare_maxnum,core_area_um2,69295.2
 saimaa_ncc_eco_spare_maxnum,die_area_um2,93290.4
 saimaa_ncc_eco_spare_maxnum,excepted_endpoints,656
 saimaa_ncc_eco_spare_maxnum,exceptions,16
 saimaa_ncc_eco_spare_maxnum,fp_line_rate_per_kcycle,1000
-saimaa_ncc_eco_spare_maxnum,hold_slack_ns,0.011061
+saimaa_ncc_eco_spare_maxnum,hold_slack_ns,0.009978
 saimaa_ncc_eco_spare_maxnum,max_delays_ns,5.888
 saimaa_ncc_eco_spare_maxnum,period_ns,0.888
-saimaa_ncc_eco_spare_maxnum,power_mw,215.364
-saimaa_ncc_eco_spare_maxnum,setup_slack_ns,0.019935
-saimaa_ncc_eco_spare_maxnum,synth_cells,27022
-saimaa_ncc_eco_spare_maxnum,timed_endpoints,38866
-saimaa_ncc_eco_spare_maxnum,wire_length_um,471832
+saimaa_ncc_eco_spare_maxnum,power_mw,215.37
+saimaa_ncc_eco_spare_maxnum,setup_slack_ns,0.022657
+saimaa_ncc_eco_spare_maxnum,synth_cells,27070
+saimaa_ncc_eco_spare_maxnum,timed_endpoints,38876
+saimaa_ncc_eco_spare_maxnum,wire_length_um,466121
 saimaa_ncc_maxnum,bench_da_rsp_ready_low_cycles,1
 saimaa_ncc_maxnum,bench_fp_cycles_per_line,2
 saimaa_ncc_maxnum,bench_fp_lines_per_kcycle,500
@@ -260,37 +263,43 @@ saimaa_ncc_maxnum,setup_slack_ns,0.037374
 saimaa_ncc_maxnum,synth_cells,27070
 saimaa_ncc_maxnum,timed_endpoints,38876
 saimaa_ncc_maxnum,wire_length_um,464805
+saimaa_ncc_spare,bench_da_rsp_ready_low_cycles,1
 saimaa_ncc_spare,bench_fp_cycles_per_line,2
 saimaa_ncc_spare,bench_fp_lines_per_kcycle,500
 saimaa_ncc_spare,bench_int_lines_per_kcycle,1000
-saimaa_ncc_spare,cell_area_um2,6906.33
+saimaa_ncc_spare,bench_read_beat_held_cycles,1
+saimaa_ncc_spare,bench_reduce_response_core_cycles,28.1
+saimaa_ncc_spare,cell_area_um2,6823.73
 saimaa_ncc_spare,core_area_um2,69295.2
 saimaa_ncc_spare,die_area_um2,93290.4
 saimaa_ncc_spare,excepted_endpoints,656
 saimaa_ncc_spare,exceptions,16
 saimaa_ncc_spare,fp_line_rate_per_kcycle,1000
-saimaa_ncc_spare,hold_slack_ns,0.007134
+saimaa_ncc_spare,hold_slack_ns,0.00664
 saimaa_ncc_spare,max_delays_ns,5.925
 saimaa_ncc_spare,period_ns,0.925
-saimaa_ncc_spare,power_mw,209.367
-saimaa_ncc_spare,setup_slack_ns,0.055778
-saimaa_ncc_spare,synth_cells,27022
-saimaa_ncc_spare,timed_endpoints,38866
-saimaa_ncc_spare,wire_length_um,471813
+saimaa_ncc_spare,power_mw,209.371
+saimaa_ncc_spare,setup_slack_ns,0.037405
+saimaa_ncc_spare,synth_cells,27070
+saimaa_ncc_spare,timed_endpoints,38876
+saimaa_ncc_spare,wire_length_um,466088
+saimaa_ncc_spare_maxnum,bench_da_rsp_ready_low_cycles,1
 saimaa_ncc_spare_maxnum,bench_fp_cycles_per_line,2
 saimaa_ncc_spare_maxnum,bench_fp_lines_per_kcycle,500
 saimaa_ncc_spare_maxnum,bench_int_lines_per_kcycle,1000
-saimaa_ncc_spare_maxnum,cell_area_um2,6906.33
+saimaa_ncc_spare_maxnum,bench_read_beat_held_cycles,1
+saimaa_ncc_spare_maxnum,bench_reduce_response_core_cycles,28.1
+saimaa_ncc_spare_maxnum,cell_area_um2,6823.73
 saimaa_ncc_spare_maxnum,core_area_um2,69295.2
 saimaa_ncc_spare_maxnum,die_area_um2,93290.4
 saimaa_ncc_spare_maxnum,excepted_endpoints,656
 saimaa_ncc_spare_maxnum,exceptions,16
 saimaa_ncc_spare_maxnum,fp_line_rate_per_kcycle,1000
-saimaa_ncc_spare_maxnum,hold_slack_ns,0.007134
+saimaa_ncc_spare_maxnum,hold_slack_ns,0.00664
 saimaa_ncc_spare_maxnum,max_delays_ns,5.925
 saimaa_ncc_spare_maxnum,period_ns,0.925
-saimaa_ncc_spare_maxnum,power_mw,209.428
-saimaa_ncc_spare_maxnum,setup_slack_ns,0.055778
-saimaa_ncc_spare_maxnum,synth_cells,27022
-saimaa_ncc_spare_maxnum,timed_endpoints,38866
-saimaa_ncc_spare_maxnum,wire_length_um,471813
+saimaa_ncc_spare_maxnum,power_mw,209.432
+saimaa_ncc_spare_maxnum,setup_slack_ns,0.037405
+saimaa_ncc_spare_maxnum,synth_cells,27070
+saimaa_ncc_spare_maxnum,timed_endpoints,38876
+saimaa_ncc_spare_maxnum,wire_length_um,466088

@@ -10,12 +10,10 @@ targets 1.08 GHz (0.925 ns) at SS (0.63 V, 100 C); a second revision is to reach
 
 ![The routed top level: the L outline with its northeast notch, the four partitions, and the hub along the south edge](doc/images/saimaa_ncc.png)
 
-**Status: 13 of the sixteen levels give `SIGNOFF PASS` in whole recorded runs on the sources of
-00c6fff, whose tops carry the repairs of the mesh-reset handshake and of the read pacing, and full
-scan. The whole runs of `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and
-`saimaa_ncc_eco_spare_maxnum` on the new top have not been made (see Open below). Release 1.2 is not
-declared. Release 1.1 is commit 65ec47c and release 1.0 is commit b1d7a8a, and their tops carry both
-faults.**
+**Status: all sixteen levels give `SIGNOFF PASS` in whole recorded runs on the sources of 00c6fff,
+whose tops carry the repairs of the mesh-reset handshake and of the read pacing, and full scan.
+Release 1.2 is not declared. Release 1.1 is commit 65ec47c and release 1.0 is commit b1d7a8a, and
+their tops carry both faults.**
 
 Two faults at the ports were repaired in the top's RTL. A mesh reset now gates `cmd_ready` and
 `rsp_valid` through its synchronizer, so no command or response transfer completes at a `mesh_clk`
@@ -41,13 +39,13 @@ new layouts, so none was retired (runs, Mesh reset at the ports and read pacing)
 | `ncc_lane_eco_maxnum` | 1.1 | functional ECO on routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | +22.1 ps | +13.7 ps |
 | `saimaa_ncc_eco_maxnum` | 1.1 | routed `saimaa_ncc_eco`, reading `ncc_lane_eco_maxnum` | 0.888 ns | `SIGNOFF PASS` | +23.3 ps | +10.0 ps |
 | `ncc_lane_spare` | 1.2 | spare stage on routed `ncc_lane` | 0.925 ns | `SIGNOFF PASS` | +53.1 ps | +9.6 ps |
-| `saimaa_ncc_spare` | 1.2 | spare stage on routed `saimaa_ncc` | 0.925 ns | not run on the new top |  |  |
+| `saimaa_ncc_spare` | 1.2 | spare stage on routed `saimaa_ncc` | 0.925 ns | `SIGNOFF PASS` | +37.4 ps | +6.6 ps |
 | `ncc_lane_eco_spare` | 1.2 | spare stage on routed `ncc_lane_eco` | 0.888 ns | `SIGNOFF PASS` | +22.2 ps | +13.7 ps |
 | `saimaa_ncc_eco_spare` | 1.2 | spare stage on routed `saimaa_ncc_eco` | 0.888 ns | `SIGNOFF PASS` | +22.7 ps | +10.0 ps |
 | `ncc_lane_spare_maxnum` | 1.2 | routed `ncc_lane_spare`, metal only | 0.925 ns | `SIGNOFF PASS` | +26.9 ps | +9.6 ps |
-| `saimaa_ncc_spare_maxnum` | 1.2 | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | not run on the new top |  |  |
+| `saimaa_ncc_spare_maxnum` | 1.2 | routed `saimaa_ncc_spare`, reading `ncc_lane_spare_maxnum` | 0.925 ns | `SIGNOFF PASS` | +37.4 ps | +6.6 ps |
 | `ncc_lane_eco_spare_maxnum` | 1.2 | routed `ncc_lane_eco_spare`, metal only | 0.888 ns | `SIGNOFF PASS` | +12.2 ps | +13.7 ps |
-| `saimaa_ncc_eco_spare_maxnum` | 1.2 | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | not run on the new top |  |  |
+| `saimaa_ncc_eco_spare_maxnum` | 1.2 | routed `saimaa_ncc_eco_spare`, reading `ncc_lane_eco_spare_maxnum` | 0.888 ns | `SIGNOFF PASS` | +22.7 ps | +10.0 ps |
 
 Each verdict is a whole `signoff run` with `--record` on this build, each partition's run before its
 top's (`runs/signoff.csv`, runs, Mesh reset at the ports and read pacing).
@@ -186,15 +184,15 @@ Release 1.2 spare cells and metal-only drill). The revision's figure is in brack
 
 | Target | Limit | `ncc_lane_spare` | `saimaa_ncc_spare` | `ncc_lane_eco_spare` | `saimaa_ncc_eco_spare` | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS | >= 0, within 1 ps of the revision | +53.1 ps (+53.1) | not run (+37.4) | +22.2 ps (+22.1) | +22.7 ps (+23.3) | sign-off |
-| Hold at FF | >= 0, within 1 ps of the revision | +9.6 ps (+9.7) | not run (+6.6) | +13.7 ps (+13.7) | +10.0 ps (+10.0) | sign-off |
+| Setup at SS | >= 0, within 1 ps of the revision | +53.1 ps (+53.1) | +37.4 ps (+37.4) | +22.2 ps (+22.1) | +22.7 ps (+23.3) | sign-off |
+| Hold at FF | >= 0, within 1 ps of the revision | +9.6 ps (+9.7) | +6.6 ps (+6.6) | +13.7 ps (+13.7) | +10.0 ps (+10.0) | sign-off |
 | Spare groups, cells, area | one group per about 15 x 15 um | 35, 700, 74.0 um2 | 73, 1,460, 154.3 um2 | 35, 700, 74.0 um2 | 73, 1,460, 154.3 um2 | `spare.figures` |
 | Cells of the revision moved, resized, removed | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | `spare.figures`, sign-off `frozen` |
 | Layout against the revision (ports, pins, pin order, outline, clock tree, logic, placement; `spare_*` excepted) | unchanged | pass | pass | pass | pass | sign-off `frozen` |
 | Partition LEF against the revision's | equal | equal | | equal | | `views/` |
 | Partition utilization | 54% within 1 point | 54.1% | | 54.2% | | own checks |
-| Static IR drop | 1%, 2% | 0.72% | not run | 0.75% | 1.58% | sign-off (estimate) |
-| Power on the workload | | 42.3 mW (42.1) | not run (208.4) | 43.5 mW (43.3) | 215.3 mW (214.3) | sign-off (estimate) |
+| Static IR drop | 1%, 2% | 0.72% | 1.53% | 0.75% | 1.58% | sign-off (estimate) |
+| Power on the workload | | 42.3 mW (42.1) | 209.4 mW (208.4) | 43.5 mW (43.3) | 215.3 mW (214.3) | sign-off (estimate) |
 | Flat timing, setup SS / hold FF (hold SS) | >= 0 | | +28.7 / +7.0 ps (+29.8 ps) | | +14.8 / +10.1 ps (+31.0 ps) | `make checks-spare`, `make checks-eco-spare` |
 | Scan shift of all 18 chains, no X after reset, channels, SLVT | pass | pass | pass | pass | pass | own checks |
 
@@ -290,11 +288,6 @@ Closed:
 
 Open:
 
-- The whole sign-off runs of `saimaa_ncc_spare`, `saimaa_ncc_spare_maxnum` and `saimaa_ncc_eco_spare_maxnum` on the new top have not been made. Their
-  partitions passed, but five tops side by side ran the machine out of memory (two runs lost a
-  compiler process and were stopped), and the remaining runs, over an hour each beside the others,
-  could not end in this session. Their rows in `runs/signoff.csv` are still those of the earlier
-  top (runs, Mesh reset at the ports and read pacing).
 - The bench's scoreboard cannot tell a design that issued the first reads of a command and then
   dropped it in a mesh reset from one that dropped it whole, when the next command starts on the
   same lines, and it moves no B read ahead of a fault (testbench notes, Limits). The `mesh_reset`
