@@ -446,7 +446,9 @@ ECO.
      - Draws continue until every window with a changed wire (metal-only partitions) or a spare
        group (spare partitions) has been drawn, with the check failing otherwise; at a spare top
        a planned budget, with undrawn groups listed.
-     - The DRC records of the eight levels (runs, Whole sign-off, section Release 1.2).
+     - The DRC records of the eight levels (runs, Whole sign-off, section Release 1.2), and the
+       draws at the spare tops of the current layout (runs, Mesh reset at the ports and read
+       pacing, section DRC draws at the spare tops), which leave one window of one group undrawn.
 
 Review of release 1.0
 ---------------------

@@ -100,4 +100,5 @@ Records:
 - ``reset_pacing.rst``: the repairs of the mesh-reset handshake and of the read pacing, with the
   top's scan setting, the bench runs before and after, top-cts-gate (stopped at the tree on a
   path from ``test_mode`` to ``rsp_valid``), top-route-10 and top-eco-2, the new top and its ECO
-  round, from which every top level is now made, and their sign-off.
+  round, from which every top level is now made, their sign-off, and the further DRC draws at
+  the spare tops.

@@ -300,11 +300,13 @@ Open:
   and +1.0 ps in the flow's own, more pessimistic timing (which its timing views carry to the top
   as a minimum period of 887.13 ps), against +12.2 ps at sign-off. Its mends are written by hand
   for this layout, and leave two old inverters (`_40620_`, `_40621_`) with no load.
-- Release 1.2 DRC at the tops (review finding SR-5): the budget was each top's whole-run sample,
-  which on the earlier tops left 30 of the 73 spare groups not checked by the deck, 7 of them with
-  no window drawn (runs, Whole sign-off, section DRC of release 1.2). The groups of the new spare
-  tops have not been counted again. At the four 1.2 partitions every window with
-  a spare or a changed wire has been drawn, and every draw passed.
+- Release 1.2 DRC at the tops (review finding SR-5): at the new spare tops the whole runs' sample
+  left 32 of the 73 spare groups not checked by the deck. Further draws, seeds 2 to 21 at
+  `saimaa_ncc_eco_spare` and six of them at `saimaa_ncc_spare`, all passed, and left one group,
+  `spare_g36`, with one of its four windows not drawn, so part of it is not checked by the deck
+  (runs, Mesh reset at the ports and read pacing, section DRC draws at the spare tops). The
+  metal-only tops were not drawn again. At the four 1.2 partitions every window with a spare or a
+  changed wire has been drawn, and every draw passed.
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The 1.125 GHz revision and its 1.1 level wait for the package team's power approval
   (integration notes).
