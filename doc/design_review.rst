@@ -448,7 +448,7 @@ ECO.
        a planned budget, with undrawn groups listed.
      - The DRC records of the eight levels (runs, Whole sign-off, section Release 1.2), and the
        draws at the spare tops of the current layout (runs, Mesh reset at the ports and read
-       pacing, section DRC draws at the spare tops), which leave one window of one group undrawn.
+       pacing, section DRC draws at the spare tops), which drew every window of every group there.
 
 Review of release 1.0
 ---------------------

@@ -493,10 +493,9 @@ partition's 104 windows and 293 of the top's 952 (runs, Whole sign-off, section 
 the 1.1 partitions the draws covered every window that holds an ECO cell (runs, Whole sign-off,
 section DRC of the ECO cells), and 21 runs at ``saimaa_ncc_maxnum`` covered at least 509 of the
 top's 952 windows, about a third of which lie in the notch (section Draws at the 1.1 top). At the
-spare tops of the current layout, the whole runs and 20 further draws at ``saimaa_ncc_eco_spare``
-(6 at ``saimaa_ncc_spare``) drew every window of 72 of the 73 spare groups; one window of
-``spare_g36`` was not drawn (runs, Mesh reset at the ports and read pacing, section DRC draws at the
-spare tops).
+spare tops of the current layout, the whole runs and 23 further draws at ``saimaa_ncc_eco_spare``
+(7 at ``saimaa_ncc_spare``) drew every window of all 73 spare groups, and every draw passed (runs,
+Mesh reset at the ports and read pacing, section DRC draws at the spare tops).
 
 The 1.2 levels were judged by whole recorded runs on the current build, whose tops are the new
 layout (runs, Mesh reset at the ports and read pacing, section Sign-off):

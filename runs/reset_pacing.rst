@@ -165,13 +165,13 @@ Sign-off's DRC draws a sample of the die's windows that depends on the seed and 
 Whole sign-off, section DRC of release 1.2). At the new tops, the spare groups of
 ``saimaa_ncc_spare`` and ``saimaa_ncc_eco_spare`` lie in the same windows, and the whole runs'
 sample left 32 of the 73 groups not checked by the deck, 11 of them with no window drawn. Further
-draws (``signoff run signoff/LEVEL.toml --only drc --seed N -j 4``, as ``make drc-draws`` runs
-them) ran three or four at a time on this build, 19 to 25 minutes each: seeds 2 to 21 at
-``saimaa_ncc_eco_spare``, drawn blind, and at ``saimaa_ncc_spare`` six of them, 2, 3, 4, 7, 8 and
-11, which together drew every group window that the twenty drew at ``saimaa_ncc_eco_spare``. Every
-draw passed, with
-75,155 to 83,066 markers in the rules that stock blocks also break and none in another rule. ``make
-drc-windows`` counted the windows drawn with the whole run's, at ``saimaa_ncc_eco_spare``::
+draws (``signoff run signoff/LEVEL.toml --only drc --seed N -j 4``, as ``make drc-draws`` runs them)
+ran three or four at a time on this build, 19 to 25 minutes each: seeds 2 to 24 at
+``saimaa_ncc_eco_spare``, drawn blind, and at ``saimaa_ncc_spare`` 7 of them, 2, 3, 4, 7, 8, 11 and
+22, which together drew every group window that the 23 drew at ``saimaa_ncc_eco_spare``. Every draw
+passed, with 75,155 to 83,066 markers in the rules that stock blocks also break and none in another
+rule. ``make drc-windows`` counted the windows drawn with the whole run's, at
+``saimaa_ncc_eco_spare``::
 
     build/signoff/saimaa_ncc_eco_spare: 191 windows at 179 places, 179 not drawn before
     build/signoff/saimaa_ncc_eco_spare-drc-2: 191 windows at 176 places, 52 not drawn before
@@ -194,8 +194,11 @@ drc-windows`` counted the windows drawn with the whole run's, at ``saimaa_ncc_ec
     build/signoff/saimaa_ncc_eco_spare-drc-19: 191 windows at 179 places, 4 not drawn before
     build/signoff/saimaa_ncc_eco_spare-drc-20: 191 windows at 178 places, 5 not drawn before
     build/signoff/saimaa_ncc_eco_spare-drc-21: 191 windows at 178 places, 11 not drawn before
-    windows drawn: at least 508 of 952 in 21 runs
-    spare groups: 1 of 73 not checked by the deck (0 with no window drawn, 1 in part)
+    build/signoff/saimaa_ncc_eco_spare-drc-22: 191 windows at 176 places, 3 not drawn before
+    build/signoff/saimaa_ncc_eco_spare-drc-23: 191 windows at 180 places, 7 not drawn before
+    build/signoff/saimaa_ncc_eco_spare-drc-24: 191 windows at 176 places, 6 not drawn before
+    windows drawn: at least 524 of 952 in 24 runs
+    spare groups: 0 of 73 not checked by the deck (0 with no window drawn, 0 in part)
 
 and at ``saimaa_ncc_spare``::
 
@@ -206,13 +209,11 @@ and at ``saimaa_ncc_spare``::
     build/signoff/saimaa_ncc_spare-drc-7: 191 windows at 166 places, 21 not drawn before
     build/signoff/saimaa_ncc_spare-drc-8: 191 windows at 179 places, 15 not drawn before
     build/signoff/saimaa_ncc_spare-drc-11: 191 windows at 185 places, 25 not drawn before
-    windows drawn: at least 353 of 952 in 7 runs
-    spare groups: 1 of 73 not checked by the deck (0 with no window drawn, 1 in part)
+    build/signoff/saimaa_ncc_spare-drc-22: 191 windows at 176 places, 17 not drawn before
+    windows drawn: at least 370 of 952 in 8 runs
+    spare groups: 0 of 73 not checked by the deck (0 with no window drawn, 0 in part)
 
-The group left, ``spare_g36``, has one of its four windows (column 20, row 1) that no draw
-reached in 21 runs, so part of it is not checked by the deck::
-
-    spare_g36: 20 cells in 4 windows, 3 drawn: 20,0 20,1* 21,0 21,1
+Every window of each of the 73 groups has been drawn at both spare tops, and every draw passed.
 
 The metal-only tops were not drawn again: their own layout is that of their spare tops, and their
 partitions differ only by the drill's wires, every window of which was drawn at the partitions.

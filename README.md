@@ -58,8 +58,9 @@ ns it met only after the relaxed readers of the late mantissa terms went behind 
 hand-written mends copied the special flag's old terms next to their registers (setup +12.2 ps at
 sign-off, +1.0 ps in the flow's own timing, which the partition's views carry to the top, +0.5 ps
 in the flat check; runs, Release 1.2 spare cells and metal-only drill). Every window of the four
-1.2 partitions that holds a spare or a changed wire has been through the DRC deck. `make release`
-for 1.2 has not run, and release 1.2 is declared only at a commit whose release run passed.
+1.2 partitions that holds a spare or a changed wire, and every window of a spare group at the two
+spare tops, has been through the DRC deck. `make release` for 1.2 has not run, and release 1.2 is
+declared only at a commit whose release run passed.
 
 ![The 1.125 GHz spare partition: 35 spare groups (red) on their 15 um grid, each spare flop's clock buffer (orange) beside its leaf, drawn by make spare-images](doc/images/ncc_lane_eco_spare.png)
 
@@ -237,6 +238,10 @@ Closed:
   from ungated leaves, M2 kept clear over the spares and the tie nets on M2 and M3; the four spare
   levels `SIGNOFF PASS` in whole recorded runs, their setup and hold within 1 ps of their
   revisions, and the partitions' LEF equal to the revisions'.
+- Release 1.2 DRC at the spare tops (review finding SR-5): with 23 further draws at
+  `saimaa_ncc_eco_spare` and 7 at `saimaa_ncc_spare`, every window of all 73 spare groups of the
+  new tops has been through the deck, and every draw passed (runs, Mesh reset at the ports and read
+  pacing, section DRC draws at the spare tops).
 - Release 1.2, the drill's route: release 1.1's change made on both spare partitions with 56 and 64
   free spares and M1 to M3 alone, DRC clean, every other net unchanged, proved equal to the
   patched RTL and, outside the changed cones, to the spare netlist.
@@ -300,13 +305,12 @@ Open:
   and +1.0 ps in the flow's own, more pessimistic timing (which its timing views carry to the top
   as a minimum period of 887.13 ps), against +12.2 ps at sign-off. Its mends are written by hand
   for this layout, and leave two old inverters (`_40620_`, `_40621_`) with no load.
-- Release 1.2 DRC at the tops (review finding SR-5): at the new spare tops the whole runs' sample
-  left 32 of the 73 spare groups not checked by the deck. Further draws, seeds 2 to 21 at
-  `saimaa_ncc_eco_spare` and six of them at `saimaa_ncc_spare`, all passed, and left one group,
-  `spare_g36`, with one of its four windows not drawn, so part of it is not checked by the deck
-  (runs, Mesh reset at the ports and read pacing, section DRC draws at the spare tops). The
-  metal-only tops were not drawn again. At the four 1.2 partitions every window with a spare or a
-  changed wire has been drawn, and every draw passed.
+- Release 1.2 DRC at the metal-only tops (review finding SR-5): they were judged by their whole
+  runs' sample alone, not drawn further. Their own layout is that of their spare tops, where every
+  window of all 73 spare groups has been drawn (seeds 2 to 24 at `saimaa_ncc_eco_spare`, seven of
+  them at `saimaa_ncc_spare`, every draw passing; runs, Mesh reset at the ports and read pacing,
+  section DRC draws at the spare tops), and their partitions differ by the drill's wires, every
+  window of which was drawn at the partitions.
 - The SRAMs have typical-only views, so figures through them are estimates.
 - The 1.125 GHz revision and its 1.1 level wait for the package team's power approval
   (integration notes).
